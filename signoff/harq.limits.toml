@@ -1,0 +1,101 @@
+# Cromarty-HARQ base revision: limits of the specification
+kind = "block"
+kit = "asap7"
+
+# Twice the estimated 50,000 cells, since synthesis settings alone move the count by half
+cells = 100000
+
+[limits]
+ir_drop_pct = 2.5
+
+[power]
+macro_mw.fakeregfile_128x64 = 2.5
+macro_mw.fakeregfile_32x46 = 0.4
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# Clocks in functional mode
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.9042
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "fab_clk"
+modes = ["func"]
+period_ns = 2.0
+uncertainty_ns = [0.008, 0.060]
+
+# Clocks in scan shift
+[[timing.clock]]
+name = "core_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "fab_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.060]
+
+# Port budgets in functional mode
+[[timing.port]]
+name = "det_*"
+modes = ["func"]
+input_ns = [0.0, 0.360]
+output_ns = [0.0, 0.360]
+
+[[timing.port]]
+name = "ldpc_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["fill_*", "spill_*"]
+modes = ["func"]
+input_ns = [0.0, 0.490]
+output_ns = [0.0, 0.490]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["func"]
+input_ns = [0.0, 1.000]
+output_ns = [0.0, 1.000]
+
+# Every port in scan shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# Drivers and loads at every port, in every mode
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# Throughput and latency from the testbench
+[[goal]]
+figure = "bench_llr_per_cycle"
+min = 10.0
+
+[[goal]]
+figure = "bench_peak_llr_per_cycle"
+min = 16.0
+
+[[goal]]
+figure = "bench_max_latency_cycles"
+max = 13
+
+# Outline aspect ratio, width to height
+[[goal]]
+figure = "aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.59
+max = 1.61
