@@ -1,0 +1,193 @@
+=============
+Design review
+=============
+
+The specification was reviewed before any design work by readers who had no
+part in it and were given only the requirements and the specification. They
+worked concrete cases through it, recomputed its budgets and reported the
+faults they could show. A second reading of the fixed specification found
+R14 to R18. Every finding below is fixed in the specification, and the last
+column names the testbench run (``+test=``), model or flow run that covers
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 33 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Each same-word lane of a beat asked for its own queue entry. With QPSK,
+       one layer and back-to-back beats, the eight even lanes hit one word,
+       two entries opened and six lanes waited, so every beat took two cycles
+       (8 LLRs a cycle, 16 cycles for an isolated four-layer group).
+     - high
+     - P3 registers a same-word matrix. The lanes of one word form a write
+       group led by its lowest lane, and the round robin runs over leaders.
+     - ``peak``, ``latency``, ``workload``
+   * - R2
+     - Two LLRs of one beat for one soft value could be queued out of order.
+       256QAM, BG2, Zc 72, Ncb 3,600, E 4,112: lanes 0 and 7 share a byte, and
+       with the round-robin pointer at 5 lane 7 was queued first. Stored 100,
+       lane 0 -100 and lane 7 +100 must give 100 and gave 27.
+     - high
+     - A lane whose soft value appears lower in its word starts the next
+       write group, which waits for the previous one. Entries opened in one
+       cycle are queued in lane order.
+     - ``repetition``, Murphi write path
+   * - R3
+     - Overwriting on the first pass lost LLRs, and a new transmission with
+       k0 > 0 drained short. QPSK, N' 1,000, E 2,200: position 500 received
+       e = 1,500 before e = 500, which then overwrote it (900 of 1,000
+       positions lost an LLR). BG2, Zc 160, rv2, k0 4,000, E 6,000: the drain
+       stopped near 2,047 and lost positions 4,000 to 7,999.
+     - high
+     - A valid bit per bank word, cleared over the region at arming. Invalid
+       words read zero and every LLR is added. The drain sends Ncb positions
+       except for a new transmission with k0 = 0 that does not wrap.
+     - ``repetition``, ``k0``
+   * - R4
+     - One context macro read port served two stages. Single-layer slots A, B,
+       A at one beat a cycle: ingress read the layer count of B while the
+       descrambler read x1 of A from ``u_ctx0`` (8 LLRs a cycle). The
+       scrambling write-back also landed on the edge of the next read of the
+       same slot two beats later.
+     - high
+     - Layer count and modulation in per-slot flops. Each macro is read at
+       most once a cycle, one cycle before the descrambler, with a forward
+       over two beats. A commit takes a write cycle by holding ``adv``.
+     - ``interleave``
+   * - R5
+     - Isolated groups whose words share a bank missed 13 cycles. 256QAM,
+       four layers, E 1,920: words 0, 90 and 180 fell in bank 0 and the last
+       write ended at c14. 64QAM, three layers, E 3,456: the fold put all six
+       rows in two banks.
+     - high
+     - Addresses are computed beside regroup and descramble, so the arbiter
+       follows P3 (12 cycles for four layers). The fold is chosen by a sweep
+       over every valid (E, Qm, nu). The specification defines contention and
+       bounds the latency by the busiest bank's load.
+     - ``latency``, cycle model
+   * - R6
+     - A queue depth of 4 misses 10 LLRs a cycle under the ready threshold of
+       three free entries. The estimate was 8.
+     - high
+     - D = 5, with cells, area and the cluster sized for it. The cycle model
+       and the first synthesis decide D within 3 to 6.
+     - ``workload``, cycle model
+   * - R7
+     - The outline was sized from the synthesized area and the ratio taken
+       from the core. With spares and hold buffers the 171 x 107 um core read
+       53.6%, and a 1.08 um margin gave a die ratio of 1.586.
+     - high
+     - The outline comes from the expected routed area (core 20,000 to
+       22,000 um2), and the core from a 1.6:1 die. Utilization counts
+       standard cells less fill and decap over the core less the macros.
+     - Utilization script
+   * - R8
+     - A 5 um gap between banks cannot hold RD, CB and WR and the pin escape,
+       and the SRAMs' 50 ps input hold would take about five buffers on each
+       of 1,464 inputs.
+     - medium
+     - Banks in mirrored pairs facing an 18 um channel, pairs back to back
+       (row 139 um). SRAM clock pins tapped about 40 ps early.
+     - First placement, hold report at FF
+   * - R9
+     - A core reset just before an edge let ``det_tready``, a synchronously
+       reset flop, take a beat that the ingress flops then lost. The first AHB
+       access after the fabric reset was sampled by flops still in reset
+       while HREADYOUT was high. Gated flops could miss a synchronous reset.
+     - high
+     - Two-flop reset synchronizers on each domain clock. Ready and valid
+       forced low from the cycle the internal reset asserts. AHB
+       address-phase registers without reset. Every clock-gate enable
+       includes the reset.
+     - ``reset_core``, ``reset_fab``
+   * - R10
+     - Staging words could change under a pending commit. Arming slots 3 and
+       4 back to back, the first staging write for slot 4 landed 2 ns after
+       the command, inside the core's capture window, and a second command
+       inside the handshake was dropped without notice.
+     - high
+     - Staging and command writes while pending are dropped and set ERR[4].
+       STATUS[0] shows the pending commit.
+     - ``backpressure``, ``reset_fab``, Murphi slot protocol
+   * - R11
+     - Code blocks end inside beats. QPSK, one layer, E 1,002: the block ends
+       at symbol 501, inside the beat of symbols 496 to 503, and a beat could
+       carry only one slot.
+     - high
+     - The last group may be short, with ``det_tkeep`` covering whole symbols
+       from lane 0. Every allocation starts at lane 0, and a lane-valid mask
+       runs through the pipeline.
+     - ``short``, ``workload``
+   * - R12
+     - The respin's force bit was a spare flop without reset, so it could
+       power up at 1 and silently turn off combining.
+     - medium
+     - A synchronous reset made of spare gates. The bit reaches the core only
+       through the staged new-transmission bit (see R15).
+     - ``reset_fab`` in the respin's testbench
+   * - R13
+     - The cell limit of 100,000 lets synthesis reach 150,000, three times
+       the estimate.
+     - medium
+     - None. The limit is twice the estimate because synthesis settings alone
+       move the count by half. The size is held near 50,000 by the queue
+       depth and the project's own count.
+     - First placement (cell count)
+   * - R14
+     - A detector that interleaved beats of three groups (A0, B0, C0, A1)
+       filled the double layer buffer with two open groups, and ingress hung.
+     - high
+     - The beats of a group arrive back to back in layer order. Any other
+       beat is dropped and sets ERR[5], so the buffer holds one open group.
+     - ``errors``, ``interleave``
+   * - R15
+     - The respin's force bit sits in CTRL, has a reset and is not frozen by
+       the pending bit, so it could change while the core copied the staging
+       words.
+     - medium
+     - A second fabric spare flop without reset captures the force bit when
+       a command is accepted, and is ORed into the staged new-transmission
+       bit, which is stable for the whole handshake.
+     - ``backpressure`` in the respin's testbench (CTRL written during
+       commits)
+   * - R16
+     - Beats sent just after a commit found the slot still IDLE while it
+       armed, and were dropped.
+     - high
+     - The core enters ARMING when it takes the commit, before the
+       acknowledge. Ingress and fill beats for an ARMING slot wait.
+     - Murphi slot protocol, ``backpressure``
+   * - R17
+     - Two write groups of one word (a soft value repeated in one beat) could
+       merge into one queue entry in the same cycle, and an LLR was lost.
+     - high
+     - A later group of a word may neither merge nor open an entry until the
+       cycle after the previous group of that word was queued, for any number
+       of groups.
+     - Murphi write path, ``repetition``
+   * - R18
+     - An 8-bit filler length is too small. BG1, K' 2,872, Zc 144 gives
+       F = 296, and BG1 reaches 703.
+     - high
+     - F is 10 bits, STAGE4[9:0]. The context macro keeps F[7:0] and per-slot
+       flops keep F[9:8].
+     - ``xcheck`` (F = 296 and 703), ``k0``
+
+Lesser points were also taken into the specification: ``det_tready`` falls
+when the ingress skid is short of room, LLRs beyond E are dropped and
+flagged, a drain beat advances only when both ``ldpc_`` and ``spill_`` have
+taken it, fill values of -128 are clamped, the supported Ncb range is
+stated, the per-slot flops are clock-gated for idle power, and the forward
+from WR is taken at RD.
+
+Two proposals were not taken. Sending each group in interleaver-row order
+would cut read-modify-writes, but the requirements fix codeword order and a
+descrambler of 16 bits a cycle. A 64QAM beat carries 12 LLRs so that every
+beat holds whole symbols, so the 64QAM peak is 12 LLRs a cycle and the
+16-LLR peak is shown with the other modulations.

@@ -1,0 +1,897 @@
+===========================
+Cromarty-HARQ specification
+===========================
+
+Cromarty-HARQ is the uplink layer demapper and HARQ soft combiner of the 5G
+distributed-unit accelerator. It takes per-layer LLRs from the MIMO detector,
+puts them back into codeword order, removes the scrambling, undoes rate
+matching and combines them into a soft buffer of 8,192 values held in eight
+SRAM banks. Finished code blocks leave for the LDPC decoder and, as the same
+beats, for HARQ memory. The accelerator carries four instances, one for each
+100 MHz, 16-layer cell.
+
+The block is implemented flat in ASAP7 as one level, ``harq``, with top
+module ``cromarty_harq``. It runs at 1105.92 MHz (9 x 122.88 MHz) and holds
+about 50,000 standard cells and 11 SRAM macros. The metal-only respin is a
+second level, ``harq_eco``, built from the routed ``harq`` database.
+
+The ports, the registers and every outcome that you can observe at them are
+given in the Cromarty-HARQ interface specification. This document gives the
+function, the microarchitecture, the physical design and the budgets behind
+them. The executable form of the definitions below is ``model/harq_ref.py``,
+and its cross-check file ``tests/cases/xcheck.hex`` feeds the testbench.
+
+
+Function and data flow
+======================
+
+An allocation is one code block in flight. It owns one of 32 context slots and
+a region of the soft buffer that starts at its cache base (a multiple of 64
+positions) and holds Ncb positions, at most 8,192. That covers BG1 up to
+Zc = 120 and BG2 up to Zc = 160 with a full buffer, and larger lifting sizes
+with limited-buffer rate matching.
+
+Software arms an allocation over AHB-Lite on the fabric clock. It writes five
+staging words and then the slot number to the command register. The commit
+crosses to the core clock by a four-phase handshake, and the core writes the
+context into its three context macros and per-slot flops. A retransmission is
+then filled from HARQ memory through the ``fill_`` port. A new transmission
+starts from a region that reads zero.
+
+The detector sends one beat per layer for every group of modulation symbols.
+The data then flows through these units, all on the core clock:
+
+#. The ingress port and its skid register take the beats.
+#. The layer regroup collects the beats of one symbol group in a double layer
+   buffer and sends them out in codeword order, one beat a cycle.
+#. The descrambler negates LLRs where the NR Gold sequence is 1, 16 bits a
+   cycle (12 for 64QAM), from the state held for the slot.
+#. The de-rate-matching address generator gives each lane its soft-buffer
+   address. It undoes the bit interleaver, applies k0, skips the filler range
+   and wraps at Ncb.
+#. The lane register and the write arbiter carry the 16 lanes to the eight
+   banks. Lanes that hit one word are merged, the rest are queued, and every
+   bank takes one word a cycle from its queue.
+#. Each bank combines by read-modify-write with a saturating add.
+#. Once every write of the allocation has retired, the drain sends positions
+   0 to L - 1 to ``ldpc_`` and ``spill_`` together.
+
+Value format
+------------
+
+LLRs and soft values are signed 8-bit numbers held to [-127, +127]. A value of
+-128 at ingress or fill is taken as -127, and every addition saturates at
++/-127, so negation in the descrambler is exact. A positive LLR favours bit 0,
+so a filler bit, which is known to be 0, drains as +127.
+
+Beats and symbol groups
+-----------------------
+
+Modulation is coded as ``qm`` = Qm / 2. A full beat holds whole symbols:
+
+.. list-table::
+   :header-rows: 1
+
+   * - qm
+     - Modulation
+     - Qm
+     - Symbols per full beat (S)
+     - LLRs per full beat
+     - Lanes used
+   * - 1
+     - QPSK
+     - 2
+     - 8
+     - 16
+     - 0 to 15
+   * - 2
+     - 16QAM
+     - 4
+     - 4
+     - 16
+     - 0 to 15
+   * - 3
+     - 64QAM
+     - 6
+     - 2
+     - 12
+     - 0 to 11
+   * - 4
+     - 256QAM
+     - 8
+     - 2
+     - 16
+     - 0 to 15
+
+A symbol group is the set of beats, one per layer of the allocation (nu + 1
+layers, nu = 0 to 3), that carry the same modulation symbols. Layer l carries
+per-layer symbols i, and per-layer symbol i of layer l is codeword symbol
+(nu + 1) i + l. The last group of a code block may be short. It then carries
+n < S symbols on every layer, from lane 0. Every allocation starts at lane 0 of
+a new beat, so E must be a multiple of Qm (nu + 1).
+
+Layer regroup
+-------------
+
+Inside a group, number the group's codeword symbols m = 0 to (nu + 1) n - 1,
+where n is the group's symbols per layer. Symbol m comes from layer
+m mod (nu + 1), per-layer symbol floor(m / (nu + 1)) of the group, and keeps
+its Qm LLRs in lane order. The group leaves the regroup as nu + 1 beats of n
+symbols each, beat b holding symbols m = b n to (b + 1) n - 1. Codeword LLR
+index n_cw counts LLRs from the start of the code block in this order.
+
+The detector must send the beats of one group back to back, in layer order
+0 to nu, with no beat of another group between them. A beat that breaks this
+rule is dropped and sets ERR[5] (see the interface specification, section
+Detector ingress). The layer buffer therefore holds at most one open group
+besides the one that is leaving, and it never waits for a group that cannot
+complete. Without the rule a detector that interleaved beats of several
+groups (A0, B0, C0, A1) would fill the double buffer with two open groups
+that the third could never join, and ingress would hang.
+
+Descrambling
+------------
+
+Software writes the x1 and x2 states of the NR Gold sequence (3GPP TS 38.211,
+section 5.2.1) at the code block's first codeword bit, already advanced by
+Nc = 1600. State bit i holds x(n + i), so c(0) = x1[0] xor x2[0]. The
+registers advance as
+
+* x1(n + 31) = x1(n + 3) xor x1(n)
+* x2(n + 31) = x2(n + 3) xor x2(n + 2) xor x2(n + 1) xor x2(n)
+
+and c(n) = x1(n) xor x2(n). Codeword LLR n_cw is negated when c(n_cw) = 1. The
+generator advances by exactly the number of LLRs in each beat (n Qm), and the
+state after a beat is written back to the slot's context for its next beat.
+
+De-rate-matching
+----------------
+
+The definition follows the bit selection and bit interleaving of
+3GPP TS 38.212, sections 5.4.2.1 and 5.4.2.2, for one code block. The filler
+bits of the code block occupy one range [Fs, Fs + F) inside [0, Ncb), and
+N' = Ncb - F positions remain. For codeword LLR n_cw (0 to E - 1):
+
+#. j = floor(n_cw / Qm), i = n_cw mod Qm, and the rate-matched index is
+   e = i (E / Qm) + j.
+#. p0 is the number of non-filler positions below k0, that is k0 less the
+   number of filler positions in [0, k0).
+#. nf = (p0 + e) mod N', and the position is k = nf if nf < Fs, else nf + F.
+#. The soft-buffer address is a = (64 base + k) mod 8192.
+
+Combining
+---------
+
+Every LLR is added, in codeword order, as soft[k] = sat(soft[k] + llr), where
+sat() holds the result to [-127, +127]. Saturation makes the order matter.
+Two LLRs for one position are added earlier beat first and, inside a beat,
+lower lane first. Repetition (E > N') and retransmission both combine.
+
+Every bank word (8 values) has a valid bit, 1,024 in all. Arming a slot clears
+the valid bits of every row of its region, rows base to
+base + ceil(Ncb / 64) - 1 (mod 128), in all eight banks in one cycle. A read
+of an invalid word returns zero, and the first write to it writes the whole
+word and sets the bit. A core reset clears every valid bit. A new
+transmission therefore starts from zero, and the first LLR at a position is
+stored as it is.
+
+Fill
+----
+
+A retransmission is filled before it combines. The fill writes positions 0,
+1, 2 and so on in order, 16 a beat, each value with -128 taken as -127.
+Positions after the beat with ``fill_tlast`` read zero. A fill of more than
+Ncb positions is a software error, and what the block does with the extra
+positions is not specified.
+
+Drain and spill content
+-----------------------
+
+The drain sends positions 0 to L - 1 in order, 16 a beat, with ``tkeep`` on
+the last beat covering its remaining positions from lane 0. A filler position
+drains as +127 whatever the buffer holds. Every other position drains as its
+soft value (zero where the word is invalid).
+
+L = Ncb, except for a new transmission with k0 = 0 whose E < N', which never
+wraps. Its drain stops at the end of the beat that holds its last position:
+L = min(Ncb, 16 ceil((k_last + 1) / 16)), where k_last is the position of
+e = E - 1. With E = N' exactly, L = Ncb. Every other new transmission
+drains in full, because with k0 > 0 its written positions need not start at 0
+(BG2, Zc 160, rv2, k0 4,000 and E 6,000 write positions 4,000 to 7,999 and
+then wrap).
+
+``ldpc_`` and ``spill_`` carry the same beats, with ``tuser`` = slot and
+``tlast`` on the last beat.
+
+
+Pipeline
+========
+
+The table gives the cycles of one four-layer group without contention. c0 is
+the cycle of the handshake of the beat that completes the group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 72
+
+   * - Stage
+     - Cycle (4 layers)
+     - Work
+   * - IS
+     - c0
+     - Ingress handshake. The beat is written into the layer buffer.
+   * - RG
+     - c1 to c4
+     - One codeword-ordered beat a cycle leaves the buffer (``rg_*``). The
+       context macros are addressed for the beat's slot in the same cycle.
+   * - P1
+     - c2 to c5
+     - Context read data, Gold generator (16 or 12 steps), address of the
+       first lane from the slot's counters.
+   * - P2
+     - c3 to c6
+     - Descramble (negation where c = 1). Rate-matched lane indices.
+   * - P3
+     - c4 to c7
+     - Soft-buffer address, bank and word of every lane. Same-word and
+       same-value matrices. LLRs past E are dropped here.
+   * - XA
+     - c5 to c8
+     - Lane register, write arbiter, queue write.
+   * - RD
+     - c6 to c9
+     - Each bank reads its queue head, or takes a fill word.
+   * - CB
+     - c7 to c10
+     - Stored or forwarded word plus the new bytes, saturating.
+   * - WR
+     - c8 to c11
+     - Masked write into the bank.
+
+The last write of a group of nu + 1 layers happens in cycle c(nu + 8), so the
+latency counted from c0 to the cycle of the last write inclusive is nu + 9
+cycles: 9, 10, 11 and 12 cycles for one to four layers, against the
+specification's bound of 13. A lane's address depends only on the slot's
+counters, so it is computed beside the data and the arbiter directly follows
+P3.
+
+The front stages (RG, P1, P2, P3) move on one advance enable ``adv``. It is a
+flop owned by the lane register. When ``adv`` is 1 every front stage moves one
+step, and the P3 output is taken by the lane register, or by the single skid
+register when the lane register still holds a beat. When ``adv`` is 0 every
+front stage holds, and the context read data of the beat held in P1 is kept.
+The lane register keeps a beat until every lane is accepted. ``adv`` falls
+when the lane register will still hold a beat after the next edge and the
+skid is full, or when a commit takes the context write ports for one cycle.
+
+``det_tready`` is a flop. It falls when the ingress skid cannot take two more
+beats, when any bank queue has fewer than three free entries (``READY_FREE``),
+when CTRL.ingress_en is 0, or in reset. It is only a flow-control policy.
+Correctness rests on the lane register and the skid, and no queue can
+overflow.
+
+
+Bank mapping and write arbiter
+==============================
+
+A soft-buffer address a[12:0] splits into the word W = a[12:3], the byte
+a[2:0] and the row W[9:3]. The bank is W[2:0] xor fold(W[9:3]), with
+fold(r) = r[2:0] xor r[5:3] xor (r[6] << 2), as ``harq_pkg::bank_of``. The
+fold was chosen by sweeping every valid (E, Qm, nu) in the cycle model for the
+fewest words of one group in one bank. Each 64-value block is then one row in
+all eight banks, and two aligned consecutive words always sit in different
+banks, so the drain reads two banks a cycle.
+
+Each bank has a write queue of D = 5 entries (``QDEPTH``), each holding a row
+(7 bits), 64 data bits and an 8-bit byte mask, 79 bits in all.
+
+P3 registers two matrices for every lane i: bit j < i of ``p3_same_word[i]``
+is set when lane j of the beat has the same word, and bit j < i of
+``p3_same_val[i]`` when lane j has the same soft value. From them the lanes of
+one word form write groups:
+
+* The first write group of a word holds every lane of that word whose soft
+  value does not appear in a lower lane of the word, and is led by the lowest.
+* A lane whose soft value already appears lower in its word starts the next
+  write group of that word, and so on. A repeated value in one beat only
+  happens with repetition (E > N').
+
+Each cycle, in every bank:
+
+#. A group merges into the youngest queued entry of its word if none of its
+   bytes is taken there.
+#. Otherwise it needs a new entry. The bank opens at most two new entries a
+   cycle, chosen by a 16-way round robin over the leaders that want one.
+   Entries opened in one cycle are queued in lane order.
+#. A later write group of a word may neither merge nor open an entry until
+   the cycle after the previous group of that word has been queued, for any
+   number of groups. Without this rule, two groups of one word could merge
+   into one entry in the same cycle and one of the two LLRs for a soft value
+   was lost.
+#. A group that gets neither waits in the lane register.
+#. The queue head goes to the bank, one word a cycle.
+
+A fill word enters the bank pipeline at RD in place of a queue entry, so it
+owns the write port two cycles later. The drain reads at RD and has priority
+at the bank's read port.
+
+
+Ordering rules
+==============
+
+* Two LLRs for one soft value are added in codeword order, earlier beats
+  first and, inside a beat, the lower lane first. With stored value 100 and
+  lanes 0 and 7 of one 256QAM beat carrying -100 and +100, the result is 100
+  (27 in the wrong order).
+* A word read again while it is in CB or WR is forwarded, newest first. The
+  word in WR is written on the same edge as the read, and the macro then
+  returns the old word, so that forward is taken at RD.
+* A merge never reorders two LLRs of one soft value, because a group merges
+  only into bytes that are free in the youngest entry of its word.
+* A fill and the ingress never meet on one word, because ingress beats for a
+  slot in FILL wait at the port.
+* An allocation drains only after every write of its last beat has retired.
+  Each bank counts the entries and pipeline stages ahead of that beat when it
+  leaves the lane register, and the drain waits for all eight counts to reach
+  zero.
+* Drains leave one allocation at a time, in the order in which the
+  allocations' last beats entered the lane register.
+* The scrambling state of a slot is read one cycle before P2 and written back
+  through the macro write mask. A forward covers the previous two beats of the
+  same slot, so every beat starts from the state left by the one before it.
+
+
+Allocations and context
+=======================
+
+Each slot holds 138 bits in the three 32x46 context macros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Fields (bits)
+   * - ``u_ctx0``
+     - x1 state (31), k0 (13), layer count nu (2)
+   * - ``u_ctx1``
+     - x2 state (31), filler length F[7:0] (8), cache base in units of 64 (7)
+   * - ``u_ctx2``
+     - E (16), Ncb - 1 (13), filler start Fs (13), qm (3), new transmission (1)
+
+The filler length is 10 bits. With BG1, K' 2,872 and Zc 144 it is 296, and
+it reaches 703 with BG1. The macros hold F[7:0], and per-slot flops hold
+F[9:8]. The per-slot flops, behind one clock gate per slot, also hold the
+state (3 bits), nu, qm, the arm-time derived values (the row stride
+(E / Qm) mod N', p0 and N') and the progress counters. The derived values
+come from an arm-time divider, so every later address step is an addition and
+one conditional subtraction.
+
+Each macro is read at most once a cycle, in the RG cycle of a beat. A commit
+takes one write cycle of all three macros by holding ``adv`` low for a cycle.
+
+Slot states
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - State
+     - Entered
+     - Meaning
+   * - IDLE
+     - At core reset, or when the last drain beat is taken by both ports
+     - The slot is free. Ingress beats and fill beats for it are dropped.
+   * - ARMING
+     - When the core takes a commit for an IDLE slot, in the same cycle and
+       before the acknowledge
+     - Valid bits of the region are cleared, the context is written and the
+       divider runs. Ingress and fill beats for the slot wait.
+   * - FILL
+     - From ARMING for a retransmission, once the derived values are ready
+     - Fill beats are written. Ingress beats for the slot wait.
+   * - ACTIVE
+     - From ARMING for a new transmission, or from FILL once every word of
+       the fill up to ``fill_tlast`` has entered RD
+     - Ingress beats are combined.
+   * - DRAIN
+     - When the beat that reaches E enters the lane register
+     - The drain waits for the fence, then sends L positions. Ingress and
+       fill beats for the slot are dropped.
+
+ARMING lasts at most 64 core cycles. It was added because beats arriving
+between the commit and the end of arming used to find the slot IDLE and were
+dropped. The core now enters ARMING before it sends the acknowledge, so the
+slot is never IDLE between a completed commit and its first beat.
+
+Commit
+------
+
+The AHB side holds five staging registers (no reset) and a command register.
+A command write sets the pending bit and raises the request. The core
+synchronizes the request, copies the staging words on its rising edge and
+answers in the same cycle. An IDLE slot enters ARMING, and a busy slot drops
+the commit and raises an error. The acknowledge is raised in the following
+cycle in both cases. The pending bit clears once the four-phase handshake has
+returned to idle, and staging or command writes while it is set are dropped
+and flagged. Because the staging registers have no reset and cannot change
+while pending, a fabric reset during a commit cannot hand the core corrupted
+data. No AHB wait state depends on the core clock. Slot busy bits return
+through one synchronizer per bit.
+
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Functional
+     - Shift
+   * - core_clk
+     - ``core_clk``
+     - 0.9042 ns, setup uncertainty 27 ps, hold 8 ps
+     - 10 ns
+   * - fab_clk
+     - ``fab_clk``
+     - 2.0 ns, setup uncertainty 60 ps, hold 8 ps
+     - 10 ns
+
+The clocks are asynchronous. The only crossings are the commit handshake (the
+request with its staging words, and the acknowledge), the slot busy bits, the
+ingress enable bit and the error events. Error events cross as toggles, one
+per flag. A toggle is held for at least eight core cycles (more than three
+fabric cycles) before it may flip again, and events in between are merged, so
+every event sets its flag however close the events come.
+
+``core_rst_n`` and ``fab_rst_n`` are active low and asynchronous at the pins.
+Each passes through a two-flop synchronizer in its own domain, so the internal
+reset (``core_rst``, ``fab_rst``) is asserted and released on that clock. Every
+flop has a synchronous reset or none, since the ASAP7 scan flops have no
+asynchronous reset, and every clock-gate enable includes the reset. From the
+cycle the internal reset asserts, every ready and valid of the ports behind it
+is forced low, so no port accepts a transfer while the logic behind it is in
+reset. The AHB address-phase registers have no reset, so an access in the
+first cycle after the fabric reset is released completes.
+
+A core reset alone clears the slots to IDLE, the queues, the valid bits, the
+pipelines, the drain and the fill. A drain or fill in progress is abandoned.
+The AHB registers and error flags keep their values, and a pending commit
+completes after the release, because the request is still held by the fabric
+side. The error crossing must not report the reset of its core-side toggle
+flops as an event. A core reset alone never sets an error flag.
+
+A fabric reset alone clears the AHB registers, the pending bit and the error
+flags, and restores CTRL.ingress_en to 1. The staging registers keep their
+values. The core keeps running, and its slots, buffer and traffic are not
+disturbed. A commit whose request was raised before the reset is either taken
+by the core or not, and you can tell which from BUSY. The fabric side does not
+raise a new request until the acknowledge of the earlier one has fallen.
+
+The modes are ``func`` and ``shift``. In shift, ``scan_en`` and ``test_mode``
+are 1, the reset synchronizers are bypassed by ``test_mode``, and the clock
+gates are opened by ``scan_en`` through their test pin. In ``func``,
+``scan_in`` and ``scan_out`` are cut by commented false paths.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is sized from the expected routed area, not the synthesized one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Standard cells at synthesis, scan flops included
+     - about 50,000 cells, 7,500 um2
+   * - After spare cells, clock tree, hold and repair
+     - 8,400 to 9,300 um2
+   * - Macros (8 banks of 8.36 x 33.6 um, 3 context macros of 6.08 x 16.8 um)
+     - 2,550 um2
+   * - Core at 48% utilization
+     - 2,550 + 8,400 / 0.48 = 20,050 to 2,550 + 9,300 / 0.48 = 21,925 um2
+   * - Die, 1.6:1, with 1.08 um from die to core
+     - about 182 x 114 um (core 179.8 x 111.8 um, 20,110 um2)
+
+Utilization counts every standard cell except fill and decap, spare cells
+included, over the core less the macros. The 182 x 114 um die (aspect 1.596)
+fits the low end of the routed range. At the high end the same rule gives a
+die of about 190 x 119 um. The first placed and routed design sets the figure
+that is frozen.
+
+Macros and regions
+------------------
+
+The bank macros have all their signal pins on one long edge, on M4. The eight
+banks stand in one row north of a band about 8 um high along the south edge,
+which holds the ``fill_`` and ``spill_`` registers. They are placed as
+mirrored pairs (the west bank of a pair flipped, MY, the east one R0), so that
+the pins of each pair face a shared channel of 18 um. The channel holds both
+banks' RD, CB and WR stages. Neighbouring pairs abut back to back. The row is
+8 x 8.36 + 4 x 18 = 138.9 um long and is centred, leaving about 20 um of
+logic at each end.
+
+The regions above the row follow the data flow from west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - West
+     - ``det_`` registers, ingress skid, layer buffer, regroup, descrambler
+   * - Centre west
+     - Address generator (P1 to P3)
+   * - Centre, just north of the middle of the row
+     - Lane register, skid, write arbiters and queues in one compact cluster
+   * - East
+     - Drain sequencer and ``ldpc_`` registers
+   * - North-west
+     - AHB block, commit and error crossings, the three context macros
+   * - South band
+     - ``fill_`` and ``spill_`` registers
+
+The cluster keeps the grant loop short. Only registered paths run from it to
+the channels, at most about 70 um to the outer channels.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+   * - West
+     - ``det_``
+     - 153
+     - M4, M6
+   * - East
+     - ``ldpc_``
+     - 152
+     - M4, M6
+   * - South
+     - ``fill_``, ``spill_``
+     - 304
+     - M5, M7
+   * - North
+     - ``ahb_``, clocks, resets, ``scan_``, ``test_mode``
+     - 103
+     - M5, M7
+
+The densest edge is the south one, at about 0.6 um a pin, well above the
+track pitch. Signals route on M1 to M7. M8 and M9 carry power only.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails along the cell rows, M5 and M6 straps, sparse M7
+straps and M8 and M9 straps. The block's supply pins are on M9. M5 straps run
+over the macros and reach their M4 supply pins, at half the logic pitch over
+the bank row. IR drop is computed with the supply fed at bump sites over the
+block, not along every M9 strap.
+
+The budget is 2.5% per rail, which is this level's share of the accelerator's
+drop and counts from the bump sites over the block. The loads are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Power
+     - Density
+   * - Banks, 8 x 2.5 mW
+     - 20 mW
+     - about 4.3 mW per 1,000 um2 of the bank row
+   * - Context macros, 3 x 0.4 mW
+     - 1.2 mW
+     -
+   * - Standard cells at full load (estimate)
+     - about 12 mW
+     - about 0.7 mW per 1,000 um2
+
+The bank row draws six times the density of the logic, so the grid is planned
+densest there. The drop is shared out as about 30% for the M8 and M9 mesh
+from the bump sites, 30% for the M5 to M7 straps and their vias, and 40% for
+the M1 and M2 rails. The static IR analysis at sign-off is the measure.
+
+Clock structure
+---------------
+
+The core clock enters at the middle of the north edge and runs on a trunk of
+about 70 um straight south to the middle of the bank row, where it branches
+along the row to the channels and up into the logic. The SRAM clock pins are
+tapped from the trunk end about 40 ps ahead of the registers. The macros'
+50 ps input hold then needs no buffer chains, and the read path gains the
+same 40 ps. The write path from the WR registers to the macro inputs loses
+40 ps, which its short channel wiring can afford.
+
+Every pipeline stage, queue entry, bank pipeline stage and slot sits behind a
+clock gate (``harq_clock_gate``, about 110 in all), so an idle block clocks
+little beyond the trunk and the gates. The fabric clock has its own small tree
+in the north-west.
+
+Spare cells
+-----------
+
+Spare cells are placed in clusters so that no point of the core is more than
+20 um from one. Over the logic the clusters stand on a grid of six columns
+(pitch about 30 um) in three rows above the bank row (pitch about 22 um), which
+keeps every point within about 19 um. A point over a bank is up to 17.4 um
+from the nearest channel, so the bank row takes clusters at three heights in
+each of the four channels and at both ends of the row instead of grid rows.
+That makes 36 clusters, each holding:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Area (um2)
+   * - SDFHx1 (scan flop, in chain-adjacent pairs)
+     - 6
+     - 2.19
+   * - NAND2x1
+     - 12
+     - 1.05
+   * - NOR2x1
+     - 12
+     - 1.05
+   * - XOR2x1
+     - 6
+     - 1.05
+   * - AO22x1 (the mux, with an inverter for its select)
+     - 6
+     - 0.79
+   * - INVx1
+     - 12
+     - 0.52
+   * - TIEHIx1, TIELOx1
+     - 2 + 2
+     - 0.17
+   * - Total
+     - 58
+     - 6.82
+
+The 36 clusters take 2,088 cells and 246 um2, 2.9% of 8,400 um2 and 2.6% of
+9,300 um2, against at least 2%. Inputs are tied off, and the flops are scanned. The
+clusters near the AHB block are clocked by fab_clk, the rest by core_clk, and
+a spare flop joins its nearest clock leaf.
+
+Scan
+----
+
+Chains 0 to 7 run on core_clk and chain 8 on fab_clk. The core chains are
+balanced, at about 1,600 flops each. Chain 8 holds the AHB block, the fabric
+side of the crossings and the fabric spare flops. No chain crosses a clock
+domain, and none ends on a synchronizer's first stage. At the 100 MHz shift
+clock one load of the longest chain takes about 16 us.
+
+
+Sizes and margins
+=================
+
+Queue depth
+-----------
+
+D is the parameter that moves the size most. It is allowed from 3 to 6 and
+planned at 5. With the ready threshold of three free entries, D = 4 leaves
+only one entry of slack and the transaction-level estimate gave about 8 LLRs
+a cycle, against the required 10. D = 5 gave 11 to 12. Every step of D costs
+8 x 79 = 632 flops, about 230 um2. The cycle model and the first synthesis
+decide D.
+
+Flops
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Flops
+   * - Bank queues, 8 x 5 x 79
+     - 3,160
+   * - Valid bits
+     - 1,024
+   * - Layer buffer (two groups of four 128-bit beats) and tags
+     - 1,050
+   * - Front stages RG, P1, P2, P3
+     - 1,300
+   * - Lane register and skid
+     - 1,300
+   * - Per-slot flops, 32 slots
+     - 2,200
+   * - Bank pipelines RD, CB, WR
+     - 1,900
+   * - Port registers (``det_``, ``ldpc_``, ``fill_``, ``spill_``)
+     - 750
+   * - AHB, staging, commit capture, crossings
+     - 450
+   * - Total (spare flops excluded)
+     - about 13,100
+
+At about 0.36 um2 for a scan flop, the flops take about 4,800 um2. The other
+37,000 cells average about 0.08 um2, which brings the block to about
+7,700 um2 at synthesis, close to the 7,500 um2 used for the outline.
+
+Single-cycle loops
+------------------
+
+The core clock gives 904 ps less 27 ps of uncertainty, 877 ps. Figures are
+estimates at SS, 0.63 V, 100 C.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grant loop step
+     - ps
+   * - Clock to output of the registered write groups
+     - 55
+   * - Merge test against the youngest entry of the word (word compare, byte mask)
+     - 130
+   * - Two-of-16 round robin over the leaders of one bank
+     - 230
+   * - Grant back to the lane and accept over its group
+     - 150
+   * - Wire across the cluster
+     - 50
+   * - Setup
+     - 35
+   * - Total, margin 227 ps
+     - 650
+
+.. list-table::
+   :header-rows: 1
+
+   * - Forwarded combine step
+     - ps
+   * - SRAM read, 218 ps typical plus 10% derate (typical-only model)
+     - 240
+   * - Forward select (queue read, CB, WR), zero for an invalid word
+     - 70
+   * - 8-bit saturating add
+     - 180
+   * - Channel wire
+     - 25
+   * - Setup
+     - 35
+   * - Total, margin 327 ps before the 40 ps early SRAM clock
+     - 550
+
+The SRAM read figure rests on a typical-only macro model, so it and the
+margin are estimates.
+
+Latency
+-------
+
+A four-layer group is written 12 cycles after c0 without contention, against
+13. The spare cycle is the allowance for the busiest bank.
+
+Without contention means that, from the handshake of the group's first beat
+to its last write, the group is alone in the block: the layer buffer, the
+front stages, the lane register, the skid and every bank queue and bank
+pipeline hold nothing else, no fill word or drain read uses a bank, and no
+commit takes the context write cycle.
+
+For the bound, let N_k(t) be the number of queue entries that the last t
+beats of the group (in regroup order) open in bank k, counting each write
+group once and taking no credit for merges into entries of earlier beats,
+which can only make it earlier. The last write then happens in cycle
+c(nu + 8 + s), with
+
+    s = max(0, max over k and t of (N_k(t) - t)),
+
+as long as no beat opens more than two entries in one bank. The 13-cycle
+bound therefore holds for four layers when no bank receives more than two
+entries from the last beat, three from the last two beats, four from the last
+three and five from the whole group, and no other traffic uses the banks.
+Beyond that, every extra entry in the busiest bank adds a cycle, and a beat
+that needs more than two new entries in one bank stays an extra cycle in the
+lane register for every further two. In general the bound holds when
+s <= 4 - nu, so groups with fewer layers have more room.
+
+Throughput
+----------
+
+The peak is one full beat a cycle, 16 LLRs a cycle (12 for 64QAM, whose beats
+hold two whole symbols), 17.7 GLLR/s at 1105.92 MHz. The sustained rate on the
+testbench's workload, one OFDM symbol of a fully loaded 16-layer cell with
+mixed allocations, must average at least 10 LLRs a cycle. It is limited by
+the bank load of 256QAM beats, by the drain's priority at the read ports and
+by the ready threshold.
+
+Idle power
+----------
+
+Idle means no slot active, the AHB idle and both clocks running. The target
+is at most 15% of the workload's standard-cell power. With every stage, queue
+entry, bank pipeline and slot gated, idle power is the trunk and the branches
+to the clock gates (about 4% of full load), the few always-clocked flops
+(synchronizers, ``adv``, the ready flops), and leakage (about 5%), about 10%
+in all by estimate. The valid bits are gated per bank by their write and clear
+enables.
+
+
+The respin
+==========
+
+The metal-only respin carries two changes that wait for the next stepping,
+in at most 30 gates and three flops.
+
+The ingress ready threshold falls from three free entries to two. The
+threshold enters the eight queue comparators as one shared 2-bit value driven
+by tie cells that synthesis must keep (``READY_FREE`` as a preserved
+constant, not folded into the comparators). The respin then changes one tie
+connection.
+
+An AHB bit forces overwrite instead of combining for every allocation, for the
+DU software team to recover corrupted HARQ state. It is implemented from spare
+cells in the fabric region:
+
+* The force bit is a spare flop in CTRL with a synchronous reset made of spare
+  gates, written by the existing CTRL write strobe through a spare AO22.
+* Because it is software-written and can change at any time, the core must
+  never sample it directly. A second fabric spare flop, without reset,
+  captures the force bit only when a command is accepted.
+* That flop is ORed into the staged new-transmission bit, so the copied bit is
+  stable for the whole handshake and crosses with the staging words. Each
+  allocation's mode is fixed when it is armed, and no synchronizer is needed.
+
+The capture flop has no reset because every accepted command loads it before
+its value is used. The two flops and about eight gates are used, well inside
+the allowance.
+
+
+Verification
+============
+
+The testbench is written from this specification and the interface
+specification, not from the RTL. Its runs are selected by ``+test=``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - workload
+     - One OFDM symbol of a fully loaded cell, mixed allocations, content and
+       ``FIGURE llr_per_cycle``
+   * - peak
+     - Back-to-back full beats, ``FIGURE peak_llr_per_cycle``
+   * - latency
+     - Contention-free groups over every modulation and layer count,
+       ``FIGURE latency_cycles``
+   * - reset_core, reset_fab
+     - Each reset alone in mid-traffic, with an access in the first cycle
+       after release
+   * - repetition
+     - E > N', two LLRs for one value in one beat, saturation
+   * - short
+     - Short last groups and E not a multiple of a beat
+   * - interleave
+     - Slots A, B, A at one beat a cycle, scrambling checked
+   * - errors
+     - Every error flag and the drop rules
+   * - backpressure
+     - ``ldpc_`` and ``spill_`` ready held low in turn, commits back to back
+   * - k0
+     - New transmissions with k0 > 0, drain length and content
+   * - xcheck
+     - The allocations of ``tests/cases/xcheck.hex`` against the reference
+       model
+
+The slot protocol and the write path (queue, merge, bank pipeline and
+forwarding) are model-checked in Murphi at the smallest size at which requests
+collide: two slots with one commit in flight for the protocol, and one bank
+with two lanes on one word for the write path. The write-path model runs cycle
+by cycle with the stalls and forwards stated here and no others. Each
+counterexample becomes a testbench case.
