@@ -39,7 +39,9 @@ package harq_pkg;
 
   // Row fold applied to the low word bits to pick the bank
   function automatic logic [2:0] row_fold(input logic [6:0] row);
-    row_fold = row[2:0] ^ row[5:3] ^ {row[6], 2'b00};
+    row_fold[0] = row[4] ^ row[5] ^ row[6];
+    row_fold[1] = row[0] ^ row[2] ^ row[4] ^ row[5] ^ row[6];
+    row_fold[2] = row[4] ^ row[6];
   endfunction
 
   // Bank of a soft-buffer word

@@ -1,0 +1,62 @@
+# Murphi models of the slot protocol and the bank write path
+
+MODEL_OUT := build/model
+MURPHI_SRC := model/murphi
+RUMUR_FLAGS := --threads 4
+CHECK_LIMIT := 300
+
+# Planted faults: each variant must end in an error
+MODEL_FAULTS := \
+	slot_protocol:WAIT_ACK_LOW \
+	slot_protocol:QUIET_AFTER_RESET \
+	slot_protocol:ACK_HAS_RESET \
+	write_path:BUG_MERGE_TAKEN \
+	write_path:BUG_SAME_CYCLE_RANK \
+	write_path:BUG_FENCE_QUEUE_ONLY \
+	write_path:BUG_NO_WR_FORWARD
+
+.PHONY: model model-faults
+
+model: $(MODEL_OUT)/slot_protocol.ok $(MODEL_OUT)/write_path.ok $(MODEL_OUT)/write_path_pattern1.ok
+
+$(MODEL_OUT)/write_path_pattern1.m: $(MURPHI_SRC)/write_path.m
+	@mkdir -p $(MODEL_OUT)
+	sed 's/^  PATTERN: 0;/  PATTERN: 1;/' $< > $@
+
+$(MODEL_OUT)/%.m: $(MURPHI_SRC)/%.m
+	@mkdir -p $(MODEL_OUT)
+	@cp $< $@
+
+# The write path stops in a finished state on purpose, so only a state with no rule enabled counts as a deadlock.
+$(MODEL_OUT)/write_path.c $(MODEL_OUT)/write_path_pattern1.c: RUMUR_EXTRA = --deadlock-detection stuck
+
+$(MODEL_OUT)/%.c: $(MODEL_OUT)/%.m
+	rumur $(RUMUR_FLAGS) $(RUMUR_EXTRA) $< --output $@
+
+$(MODEL_OUT)/%.bin: $(MODEL_OUT)/%.c
+	cc -O2 -mcx16 -o $@ $< -lpthread
+
+$(MODEL_OUT)/%.ok: $(MODEL_OUT)/%.bin
+	@echo "checking $*"
+	@rm -f $@
+	@timeout $(CHECK_LIMIT) ./$< > $(MODEL_OUT)/$*.log 2>&1; status=$$?; \
+	  tail -4 $(MODEL_OUT)/$*.log; \
+	  if [ $$status -ne 0 ] || ! grep -q "No error found" $(MODEL_OUT)/$*.log; then \
+	    echo "FAIL $* (see $(MODEL_OUT)/$*.log)"; exit 1; fi
+	@touch $@
+	@echo "PASS $*"
+
+model-faults:
+	@mkdir -p $(MODEL_OUT)/faults
+	@for fault in $(MODEL_FAULTS); do \
+	  name=$${fault%%:*}; flag=$${fault#*:}; out=$(MODEL_OUT)/faults/$$name-$$flag; \
+	  extra=""; [ $$name = write_path ] && extra="--deadlock-detection stuck"; \
+	  sed -e "s/^  $$flag: true;/  $$flag: false;/;t" -e "s/^  $$flag: false;/  $$flag: true;/" \
+	    $(MURPHI_SRC)/$$name.m > $$out.m; \
+	  rumur $(RUMUR_FLAGS) $$extra $$out.m --output $$out.c > /dev/null && \
+	  cc -O2 -mcx16 -o $$out.bin $$out.c -lpthread || exit 1; \
+	  timeout $(CHECK_LIMIT) ./$$out.bin > $$out.log 2>&1; \
+	  message=$$(grep -A2 "error trace for" $$out.log | tail -1 | sed 's/^[[:space:]]*//'); \
+	  if [ -n "$$message" ]; then echo "caught $$name $$flag: $$message"; \
+	  else echo "MISSED $$name $$flag"; exit 1; fi; \
+	done
