@@ -11,7 +11,7 @@ Drain and fill words take two banks' read ports a cycle and have priority over
 the queue. ``det_tready`` is a flop fed by a registered ``queue_low``, so it
 drops two cycles after a queue falls below three free entries. Latency counts
 the cycles from the handshake that completes a symbol group (c0) to the WR
-cycle of its last word, inclusive, with the stage timing of the unit contract
+cycle of its last word, inclusive, with the stage timing of the specification
 (12 cycles for four layers with nothing in the way).
 
 Bank fold
