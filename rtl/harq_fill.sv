@@ -1,0 +1,183 @@
+// HARQ fill port
+module harq_fill
+  import harq_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst,
+
+  // HARQ DMA fill stream
+  input  logic [127:0]              fill_tdata,
+  input  logic [15:0]               fill_tkeep,
+  input  logic [4:0]                fill_tuser,
+  input  logic                      fill_tlast,
+  input  logic                      fill_tvalid,
+  output logic                      fill_tready,
+
+  // Slot table and commits, for the region base of each slot
+  input  logic [SLOTS-1:0][2:0]     slot_state,
+  input  logic                      cm_valid,
+  input  logic [4:0]                cm_slot,
+  input  logic [6:0]                cm_base,
+
+  // Fill words to the banks
+  input  logic [BANKS-1:0]          drain_rd,
+  output logic [BANKS-1:0]          fill_req,
+  output logic [BANKS-1:0]          fill_odd,
+  output logic [ROW_W-1:0]          fill_row,
+  output logic [63:0]               fill_word_even,
+  output logic [63:0]               fill_word_odd,
+
+  output logic                      fill_done,
+  output logic [4:0]                fill_done_slot,
+  output logic                      err_fill_state
+);
+
+  // Input register and skid register
+  logic           head_valid;
+  logic [127:0]   head_data;
+  logic [15:0]    head_keep;
+  logic [4:0]     head_slot;
+  logic           head_last;
+  logic           skid_valid;
+  logic [127:0]   skid_data;
+  logic [15:0]    skid_keep;
+  logic [4:0]     skid_slot;
+  logic           skid_last;
+  logic           ready;
+  logic           accept;
+  logic           head_pop;
+  logic           head_next_valid;
+  logic           skid_next_valid;
+  logic           load_from_skid;
+  logic           load_from_port;
+  logic           skid_from_port;
+
+  assign fill_tready = ready & ~rst;
+  assign accept = fill_tvalid & fill_tready;
+
+  always_comb begin
+    load_from_skid = (~head_valid | head_pop) & skid_valid;
+    load_from_port = (~head_valid | head_pop) & ~skid_valid & accept;
+    skid_from_port = accept & ~load_from_port;
+    head_next_valid = (head_valid & ~head_pop) | load_from_skid | load_from_port;
+    skid_next_valid = (skid_valid & ~load_from_skid) | skid_from_port;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      ready <= 1'b0;
+    end else begin
+      head_valid <= head_next_valid;
+      skid_valid <= skid_next_valid;
+      ready <= ~(head_next_valid & skid_next_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_from_skid) begin
+      head_data <= skid_data;
+      head_keep <= skid_keep;
+      head_slot <= skid_slot;
+      head_last <= skid_last;
+    end else if (load_from_port) begin
+      head_data <= fill_tdata;
+      head_keep <= fill_tkeep;
+      head_slot <= fill_tuser;
+      head_last <= fill_tlast;
+    end
+    if (skid_from_port) begin
+      skid_data <= fill_tdata;
+      skid_keep <= fill_tkeep;
+      skid_slot <= fill_tuser;
+      skid_last <= fill_tlast;
+    end
+  end
+
+  // Check the slot of the head beat
+  // A slot still arming holds the beat, because the DMA may start as soon as the commit is acknowledged.
+  logic [2:0]   head_state;
+  logic         head_drop;
+  logic         head_go;
+  logic         issue_free;
+
+  assign head_state = slot_state[head_slot];
+  assign head_drop = head_valid & (head_state != SLOT_FILL) & (head_state != SLOT_ARMING);
+  assign head_go = head_valid & (head_state == SLOT_FILL) & issue_free;
+  assign head_pop = head_drop | head_go;
+
+  // Next beat address of each slot, set from the region base at commit
+  logic [SLOTS-1:0][8:0] next_beat;
+  logic [8:0]            beat_address;
+  logic [9:0]            even_word_index;
+
+  assign beat_address = next_beat[head_slot];
+  assign even_word_index = {beat_address, 1'b0};
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (cm_valid && cm_slot == 5'(s) && slot_state[s] == SLOT_IDLE) begin
+        next_beat[s] <= {cm_base, 2'b00};
+      end else if (head_go && head_slot == 5'(s)) begin
+        next_beat[s] <= next_beat[s] + 9'd1;
+      end
+    end
+  end
+
+  // Clamp the values, zero the bytes not kept
+  logic [127:0] values;
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      if (!head_keep[i]) begin
+        values[8*i +: 8] = 8'h00;
+      end else if (head_data[8*i +: 8] == 8'h80) begin
+        values[8*i +: 8] = 8'h81;
+      end else begin
+        values[8*i +: 8] = head_data[8*i +: 8];
+      end
+    end
+  end
+
+  // Hold both words until their banks take them
+  logic [BANKS-1:0] take;
+  logic [BANKS-1:0] banks;
+  logic             issue_last;
+  logic [4:0]       issue_slot;
+
+  assign take = fill_req & ~drain_rd;
+  assign issue_free = ~|(fill_req & ~take);
+  assign banks = BANKS'(1 << bank_of(even_word_index)) | BANKS'(1 << (bank_of(even_word_index) ^ 3'd1));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_req <= '0;
+      fill_done <= 1'b0;
+      err_fill_state <= 1'b0;
+    end else begin
+      if (head_go) begin
+        fill_req <= banks;
+      end else begin
+        fill_req <= fill_req & ~take;
+      end
+      fill_done <= issue_last & (|fill_req) & issue_free;
+      err_fill_state <= head_drop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_go) begin
+      fill_row <= beat_address[8:2];
+      fill_word_even <= values[63:0];
+      fill_word_odd <= values[127:64];
+      fill_odd <= BANKS'(1 << (bank_of(even_word_index) ^ 3'd1));
+      issue_last <= head_last;
+      issue_slot <= head_slot;
+    end
+    if (issue_last & (|fill_req) & issue_free) begin
+      fill_done_slot <= issue_slot;
+    end
+  end
+
+endmodule

@@ -1,0 +1,412 @@
+// Layer buffer and codeword regroup
+module harq_regroup
+  import harq_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst,
+  input  logic                        scan_en,
+
+  // Head beat from the ingress
+  input  logic                        hd_valid,
+  input  logic [LANES-1:0][LLR_W-1:0] hd_llr,
+  input  logic [LANES-1:0]            hd_keep,
+  input  logic [4:0]                  hd_slot,
+  input  logic [1:0]                  hd_layer,
+  output logic                        hd_pop,
+  output logic                        hd_may_wait,
+
+  // Slot table
+  input  logic [SLOTS-1:0][2:0]       slot_state,
+  input  logic [SLOTS-1:0][1:0]       slot_nu,
+  input  logic [SLOTS-1:0][2:0]       slot_qm,
+
+  // Front pipeline
+  input  logic                        adv,
+  output logic                        rg_valid,
+  output logic [4:0]                  rg_slot,
+  output logic [LANES-1:0][LLR_W-1:0] rg_llr,
+  output logic [3:0]                  rg_nsym,
+
+  // Error pulses
+  output logic                        err_beat_state,
+  output logic                        err_layer_seq
+);
+
+  logic                                     tag_valid;
+  logic [4:0]                               tag_slot;
+  logic [1:0]                               tag_layer;
+  logic [LANES-1:0]                         tag_keep;
+
+  logic [SLOTS-1:0]                         slot_waits;
+  logic                                     any_wait;
+  logic [2:0]                               tag_state;
+  logic [1:0]                               tag_nu;
+  logic [2:0]                               tag_qm;
+  logic                                     tag_active;
+  logic                                     tag_waits;
+  logic                                     tag_first;
+  logic                                     tag_next;
+  logic                                     tag_hold;
+
+  logic                                     fill_half;
+  logic [1:0]                               fill_row;
+  logic [1:0]                               next_layer;
+  logic                                     group_open;
+  logic                                     fill_half_next;
+  logic [1:0]                               fill_row_next;
+  logic                                     room;
+  logic                                     start;
+  logic                                     extend;
+  logic                                     take;
+  logic                                     restart;
+  logic                                     complete;
+  logic                                     drop_state;
+  logic                                     drop_sequence;
+
+  logic [1:0]                               half_full;
+  logic [1:0][3:0][LANES-1:0][LLR_W-1:0]    half_llr;
+  logic [1:0][LANES-1:0]                    half_keep;
+  logic [1:0][4:0]                          half_slot;
+  logic [1:0][1:0]                          half_nu;
+  logic [1:0][2:0]                          half_qm;
+  logic [1:0][1:0]                          half_base;
+  logic [1:0][3:0]                          row_en;
+  logic [1:0]                               half_set;
+  logic [1:0]                               half_release;
+
+  logic                                     drain_half;
+  logic [1:0]                               beat;
+  logic                                     drain_new;
+  logic                                     drain_full;
+  logic                                     drain_any;
+  logic [3:0][LANES-1:0][LLR_W-1:0]         drain_llr;
+  logic [LANES-1:0]                         drain_keep;
+  logic [4:0]                               drain_slot;
+  logic [1:0]                               drain_nu;
+  logic [2:0]                               drain_qm;
+  logic [1:0]                               drain_base;
+  logic                                     drain_step;
+  logic [LANES-1:0][3:0][LANES-1:0]         lane_sel;
+  logic [LANES-1:0][3:0][LANES-1:0]         row_sel;
+  logic [7:0][LANES-1:0]                    symbol_sel;
+  logic [LANES-1:0]                         next_sel;
+  logic [7:0]                               symbol_present;
+  logic                                     next_present;
+  logic [3:0]                               nsym;
+  logic [LANES-1:0]                         lane_on;
+  logic [LANES-1:0][LLR_W-1:0]              regroup_llr;
+
+  // Look up the slot of the registered head beat
+  // The head beat is checked one cycle after its handshake, from these flops,
+  // to keep the slot table lookup off the path from the detector port.
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_waits[s] = (slot_state[s] == SLOT_ARMING) | (slot_state[s] == SLOT_FILL);
+    end
+  end
+
+  assign any_wait = |slot_waits;
+  assign tag_state = slot_state[tag_slot];
+  assign tag_nu = slot_nu[tag_slot];
+  assign tag_qm = slot_qm[tag_slot];
+  assign tag_active = tag_state == SLOT_ACTIVE;
+  assign tag_waits = (tag_state == SLOT_ARMING) | (tag_state == SLOT_FILL);
+
+  // Check the layer sequence
+  assign group_open = next_layer != 2'd0;
+  assign tag_first = tag_layer == 2'd0;
+  assign tag_next = group_open & (tag_layer == next_layer) & (tag_slot == half_slot[fill_half]);
+
+  // Decide take, drop or wait
+  // A layer 0 beat on an open group abandons that group and starts a new one.
+  assign start = tag_valid & tag_active & tag_first;
+  assign extend = tag_valid & tag_active & tag_next;
+  assign take = start | extend;
+  assign restart = start & group_open;
+  assign complete = (start & (tag_nu == 2'd0)) | (extend & (next_layer == half_nu[fill_half]));
+  assign drop_state = tag_valid & ~tag_active & ~tag_waits;
+  assign drop_sequence = tag_valid & tag_active & ~tag_first & ~tag_next;
+  assign tag_hold = tag_valid & tag_waits;
+
+  // Find the row of the next head beat
+  assign fill_half_next = fill_half ^ complete;
+
+  always_comb begin
+    if (complete) begin
+      fill_row_next = 2'd0;
+    end else if (take) begin
+      fill_row_next = fill_row + 2'd1;
+    end else begin
+      fill_row_next = fill_row;
+    end
+  end
+
+  // Take the head beat when the tag register frees and its row is empty
+  assign room = ~half_full[fill_half_next];
+  assign hd_pop = hd_valid & ~tag_hold & room;
+
+  // The skid needs a copy of a bypassed beat only if the pop can fail
+  assign hd_may_wait = (tag_valid & any_wait) | half_full[0] | half_full[1];
+
+  // Register the head beat tags
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tag_valid <= 1'b0;
+    end else if (!tag_hold) begin
+      tag_valid <= hd_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hd_pop) begin
+      tag_slot <= hd_slot;
+      tag_layer <= hd_layer;
+      tag_keep <= hd_keep;
+    end
+  end
+
+  // Track the filling group
+  // Rows are used in turn from the group's first row, so that a beat dropped
+  // after its data was written lands on a row outside the open group.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_half <= 1'b0;
+      fill_row <= 2'd0;
+      next_layer <= 2'd0;
+    end else begin
+      fill_half <= fill_half_next;
+      fill_row <= fill_row_next;
+      if (complete) begin
+        next_layer <= 2'd0;
+      end else if (start) begin
+        next_layer <= 2'd1;
+      end else if (extend) begin
+        next_layer <= next_layer + 2'd1;
+      end
+    end
+  end
+
+  // Capture the group header with layer 0
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 2; h++) begin
+      if (rst) begin
+        half_keep[h] <= '0;
+        half_slot[h] <= '0;
+        half_nu[h] <= '0;
+        half_qm[h] <= '0;
+        half_base[h] <= '0;
+      end else if (start && fill_half == 1'(h)) begin
+        half_keep[h] <= tag_keep;
+        half_slot[h] <= tag_slot;
+        half_nu[h] <= tag_nu;
+        half_qm[h] <= tag_qm;
+        half_base[h] <= fill_row;
+      end
+    end
+  end
+
+  // Gate each row on its write
+  // The rows are written in reset so that they never hold unknown values.
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      for (int r = 0; r < 4; r++) begin
+        row_en[h][r] = rst | (hd_pop & (fill_half_next == 1'(h)) & (fill_row_next == 2'(r)));
+      end
+    end
+  end
+
+  // Store layer beats
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    for (genvar r = 0; r < 4; r++) begin : g_row
+      logic                        row_clk;
+      logic [LANES-1:0][LLR_W-1:0] row_llr;
+
+      harq_clock_gate u_row_gate (
+        .clk     (clk),
+        .en      (row_en[h][r]),
+        .test_en (scan_en),
+        .gclk    (row_clk)
+      );
+
+      always_ff @(posedge row_clk) begin
+        row_llr <= hd_llr;
+      end
+
+      assign half_llr[h][r] = row_llr;
+    end
+  end
+
+  // Select the draining half
+  // A group completed by the beat under decision drains in the same cycle.
+  // A single-layer group has no header flops yet, so it drains from the tags.
+  assign drain_full = half_full[drain_half] | (complete & (fill_half == drain_half));
+  assign drain_new = ~half_full[drain_half] & tag_first;
+  assign drain_any = half_full[drain_half] | tag_valid;
+  assign drain_llr = half_llr[drain_half];
+  assign drain_keep = drain_new ? tag_keep : half_keep[drain_half];
+  assign drain_slot = drain_new ? tag_slot : half_slot[drain_half];
+  assign drain_nu = drain_new ? 2'd0 : half_nu[drain_half];
+  assign drain_qm = drain_new ? tag_qm : half_qm[drain_half];
+  assign drain_base = drain_new ? fill_row : half_base[drain_half];
+
+  // Decode the lane map of the current beat
+  // Codeword symbol c sits on layer c mod nu as that layer's symbol c div nu.
+  // Every loop bound is a constant, so the divisions fold away and only the
+  // comparisons on nu, Qm and the beat index remain.
+  always_comb begin
+    int per_beat;
+    int symbol;
+    per_beat = 0;
+    symbol = 0;
+    lane_sel = '0;
+    symbol_sel = '0;
+    next_sel = '0;
+    for (int layers = 1; layers <= 4; layers++) begin
+      for (int qm = 1; qm <= 4; qm++) begin
+        per_beat = (qm == 1) ? 8 : (qm == 2) ? 4 : 2;
+        for (int b = 0; b < layers; b++) begin
+          if ((drain_nu == 2'(layers - 1)) && (drain_qm == 3'(qm)) && (beat == 2'(b))) begin
+            for (int j = 0; j < per_beat; j++) begin
+              symbol = b * per_beat + j;
+              for (int i = 0; i < 2 * qm; i++) begin
+                lane_sel[j * 2 * qm + i][symbol % layers][(symbol / layers) * 2 * qm + i] = 1'b1;
+              end
+              symbol_sel[j][(symbol / layers) * 2 * qm + 2 * qm - 1] = 1'b1;
+            end
+            if (b + 1 < layers) begin
+              symbol = (b + 1) * per_beat;
+              next_sel[(symbol / layers) * 2 * qm + 2 * qm - 1] = 1'b1;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // Rotate layers onto the rows of the group
+  always_comb begin
+    row_sel = '0;
+    for (int k = 0; k < LANES; k++) begin
+      for (int l = 0; l < 4; l++) begin
+        for (int r = 0; r < 4; r++) begin
+          if (2'(drain_base + 2'(l)) == 2'(r)) begin
+            row_sel[k][r] = row_sel[k][r] | lane_sel[k][l];
+          end
+        end
+      end
+    end
+  end
+
+  // Count whole symbols of this beat and look for a next one
+  // Every layer carries the keep of layer 0, so a symbol is present when the
+  // last lane of its layer-symbol is kept.
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      symbol_present[j] = |(symbol_sel[j] & drain_keep);
+    end
+    next_present = |(next_sel & drain_keep);
+    nsym = 4'd0;
+    for (int j = 0; j < 8; j++) begin
+      if (symbol_present[j]) begin
+        nsym = 4'(j + 1);
+      end
+    end
+  end
+
+  // Mark lanes below nsym * Qm
+  always_comb begin
+    lane_on = '0;
+    for (int qm = 1; qm <= 4; qm++) begin
+      if (drain_qm == 3'(qm)) begin
+        for (int k = 0; k < LANES; k++) begin
+          lane_on[k] = nsym > 4'(k / (2 * qm));
+        end
+      end
+    end
+  end
+
+  // Gather lanes in codeword order
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      regroup_llr[k] = '0;
+      for (int r = 0; r < 4; r++) begin
+        for (int m = 0; m < LANES; m++) begin
+          regroup_llr[k] = regroup_llr[k] | (drain_llr[r][m] & {LLR_W{row_sel[k][r][m]}});
+        end
+      end
+    end
+  end
+
+  // Release the half after its last beat
+  assign drain_step = adv & drain_full;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drain_half <= 1'b0;
+      beat <= 2'd0;
+    end else if (drain_step) begin
+      if (next_present) begin
+        beat <= beat + 2'd1;
+      end else begin
+        drain_half <= ~drain_half;
+        beat <= 2'd0;
+      end
+    end
+  end
+
+  // Set and clear the full flags
+  // A single-beat group drains in the cycle it completes and is never marked.
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      half_set[h] = complete & (fill_half == 1'(h));
+      half_release[h] = drain_step & ~next_present & (drain_half == 1'(h));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      half_full <= '0;
+    end else begin
+      half_full <= (half_full | half_set) & ~half_release;
+    end
+  end
+
+  // Load the regrouped beat
+  // A group without one whole symbol is released without a beat.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rg_valid <= 1'b0;
+    end else if (adv) begin
+      rg_valid <= drain_full & symbol_present[0];
+    end
+  end
+
+  // Load the data on any possible drain, since the drain itself is decided late
+  always_ff @(posedge clk) begin
+    if (adv && drain_any) begin
+      rg_slot <= drain_slot;
+      rg_nsym <= nsym;
+      for (int k = 0; k < LANES; k++) begin
+        if (!lane_on[k]) begin
+          rg_llr[k] <= '0;
+        end else if (regroup_llr[k] == 8'h80) begin
+          rg_llr[k] <= 8'h81;
+        end else begin
+          rg_llr[k] <= regroup_llr[k];
+        end
+      end
+    end
+  end
+
+  // Flag dropped beats and abandoned groups
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      err_beat_state <= 1'b0;
+      err_layer_seq <= 1'b0;
+    end else begin
+      err_beat_state <= drop_state;
+      err_layer_seq <= drop_sequence | restart;
+    end
+  end
+
+endmodule
