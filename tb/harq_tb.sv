@@ -1,0 +1,1419 @@
+// Cromarty-HARQ top-level testbench
+`timescale 1ns / 1ps
+
+module harq_tb;
+  import harq_tb_pkg::*;
+
+  localparam logic [7:0] REG_STAGE0 = 8'h00;
+  localparam logic [7:0] REG_CMD = 8'h14;
+  localparam logic [7:0] REG_STATUS = 8'h18;
+  localparam logic [7:0] REG_ERR = 8'h1C;
+  localparam logic [7:0] REG_BUSY = 8'h20;
+  localparam logic [7:0] REG_CTRL = 8'h24;
+
+  localparam int ERR_BEAT_STATE = 0;
+  localparam int ERR_BEYOND_E = 1;
+  localparam int ERR_FILL_STATE = 2;
+  localparam int ERR_COMMIT_BUSY = 3;
+  localparam int ERR_STAGE_PENDING = 4;
+  localparam int ERR_LAYER_SEQ = 5;
+
+  localparam int LATENCY_BOUND = 13;
+
+  // Clocks
+  real core_period_ns = 0.9042;
+  logic core_clk = 1'b0;
+  logic fab_clk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #0.377;
+    forever #1.0 fab_clk = ~fab_clk;
+  end
+
+  // Ports
+  logic core_rst_n = 1'b0;
+  logic fab_rst_n = 1'b0;
+
+  logic [127:0] det_tdata = '0;
+  logic [15:0] det_tkeep = '0;
+  logic [6:0] det_tuser = '0;
+  logic det_tvalid = 1'b0;
+  logic det_tready;
+
+  logic [127:0] ldpc_tdata;
+  logic [15:0] ldpc_tkeep;
+  logic [4:0] ldpc_tuser;
+  logic ldpc_tlast;
+  logic ldpc_tvalid;
+  logic ldpc_tready = 1'b0;
+
+  logic [127:0] fill_tdata = '0;
+  logic [15:0] fill_tkeep = '0;
+  logic [4:0] fill_tuser = '0;
+  logic fill_tlast = 1'b0;
+  logic fill_tvalid = 1'b0;
+  logic fill_tready;
+
+  logic [127:0] spill_tdata;
+  logic [15:0] spill_tkeep;
+  logic [4:0] spill_tuser;
+  logic spill_tlast;
+  logic spill_tvalid;
+  logic spill_tready = 1'b0;
+
+  logic ahb_hsel = 1'b0;
+  logic [7:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = '0;
+  logic ahb_hwrite = 1'b0;
+  logic [31:0] ahb_hwdata = '0;
+  logic ahb_hready;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [8:0] scan_in = '0;
+  logic [8:0] scan_out;
+
+  // Single slave, so the bus ready is the slave's own
+  assign ahb_hready = ahb_hreadyout;
+
+  cromarty_harq dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .fab_clk       (fab_clk),
+    .fab_rst_n     (fab_rst_n),
+    .det_tdata     (det_tdata),
+    .det_tkeep     (det_tkeep),
+    .det_tuser     (det_tuser),
+    .det_tvalid    (det_tvalid),
+    .det_tready    (det_tready),
+    .ldpc_tdata    (ldpc_tdata),
+    .ldpc_tkeep    (ldpc_tkeep),
+    .ldpc_tuser    (ldpc_tuser),
+    .ldpc_tlast    (ldpc_tlast),
+    .ldpc_tvalid   (ldpc_tvalid),
+    .ldpc_tready   (ldpc_tready),
+    .fill_tdata    (fill_tdata),
+    .fill_tkeep    (fill_tkeep),
+    .fill_tuser    (fill_tuser),
+    .fill_tlast    (fill_tlast),
+    .fill_tvalid   (fill_tvalid),
+    .fill_tready   (fill_tready),
+    .spill_tdata   (spill_tdata),
+    .spill_tkeep   (spill_tkeep),
+    .spill_tuser   (spill_tuser),
+    .spill_tlast   (spill_tlast),
+    .spill_tvalid  (spill_tvalid),
+    .spill_tready  (spill_tready),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // Run state
+  string test_name = "workload";
+  int errors = 0;
+  bit checking = 1'b0;
+  bit drain_check = 1'b1;
+  int core_cycle = 0;
+  int fab_cycle = 0;
+  int watchdog_cycles = 100000;
+  int compared_beats = 0;
+  int completed = 0;
+  logic [5:0] expected_err = '0;
+
+  harq_alloc allocs[int];
+  int next_id = 1;
+  int free_slots[$];
+  bit block_used[BLOCKS];
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40)
+      $display("[%0t] ERROR %s", $time, message);
+  endfunction
+
+  // Allocation bookkeeping
+  function automatic harq_alloc new_alloc();
+    harq_alloc alloc;
+    alloc = new(next_id);
+    allocs[next_id] = alloc;
+    next_id++;
+    return alloc;
+  endfunction
+
+  function automatic int take_region(int blocks);
+    bit clear;
+    for (int start = 0; start < BLOCKS; start++) begin
+      clear = 1'b1;
+      for (int b = 0; b < blocks; b++)
+        if (block_used[(start + b) % BLOCKS])
+          clear = 1'b0;
+      if (clear) begin
+        for (int b = 0; b < blocks; b++)
+          block_used[(start + b) % BLOCKS] = 1'b1;
+        return start;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void mark_region(int base, int blocks);
+    for (int b = 0; b < blocks; b++) begin
+      if (block_used[(base + b) % BLOCKS])
+        fail($sformatf("bench placed two live regions on block %0d", (base + b) % BLOCKS));
+      block_used[(base + b) % BLOCKS] = 1'b1;
+    end
+  endfunction
+
+  function automatic void release_alloc(harq_alloc alloc);
+    for (int b = 0; b < alloc.blocks(); b++)
+      block_used[(alloc.base + b) % BLOCKS] = 1'b0;
+    free_slots.push_back(alloc.slot);
+  endfunction
+
+  function automatic void take_slot(harq_alloc alloc, int slot);
+    foreach (free_slots[i]) begin
+      if (free_slots[i] == slot) begin
+        free_slots.delete(i);
+        alloc.slot = slot;
+        return;
+      end
+    end
+    fail($sformatf("bench reused live slot %0d", slot));
+  endfunction
+
+  function automatic int live_count();
+    int count;
+    count = 0;
+    foreach (allocs[id])
+      if (allocs[id].armed && !allocs[id].done && !allocs[id].abandoned)
+        count++;
+    return count;
+  endfunction
+
+  // Detector driver
+  int drain_order[$];
+  beat_t det_queue[$];
+  beat_t det_current;
+  bit det_loaded = 1'b0;
+  int det_gap_percent = 0;
+  longint measure_llrs = 0;
+  int measure_first = -1;
+  int measure_last = -1;
+  int det_handshakes = 0;
+
+  function automatic void measure_restart();
+    measure_llrs = 0;
+    measure_first = -1;
+    measure_last = -1;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (det_tvalid && det_tready === 1'b1) begin
+      det_handshakes++;
+      measure_llrs += det_current.llrs;
+      if (measure_first < 0)
+        measure_first = core_cycle;
+      measure_last = core_cycle;
+      if (det_current.last && allocs.exists(det_current.alloc)) begin
+        allocs[det_current.alloc].last_beat_cycle = core_cycle;
+        drain_order.push_back(det_current.alloc);
+      end
+      det_loaded = 1'b0;
+    end
+    if (!det_loaded && det_queue.size() > 0 && $urandom_range(99) >= det_gap_percent) begin
+      det_current = det_queue.pop_front();
+      det_loaded = 1'b1;
+    end
+    det_tvalid <= det_loaded;
+    det_tdata <= det_current.data;
+    det_tkeep <= det_current.keep;
+    det_tuser <= det_current.user;
+  end
+
+  // Fill driver
+  beat_t fill_queue[$];
+  beat_t fill_current;
+  bit fill_loaded = 1'b0;
+  int fill_gap_percent = 0;
+  int fill_handshakes = 0;
+
+  always @(posedge core_clk) begin
+    if (fill_tvalid && fill_tready === 1'b1) begin
+      fill_handshakes++;
+      if (fill_current.last && allocs.exists(fill_current.alloc))
+        allocs[fill_current.alloc].fill_sent = 1'b1;
+      fill_loaded = 1'b0;
+    end
+    if (!fill_loaded && fill_queue.size() > 0 && $urandom_range(99) >= fill_gap_percent) begin
+      fill_current = fill_queue.pop_front();
+      fill_loaded = 1'b1;
+    end
+    fill_tvalid <= fill_loaded;
+    fill_tdata <= fill_current.data;
+    fill_tkeep <= fill_current.keep;
+    fill_tuser <= fill_current.user[4:0];
+    fill_tlast <= fill_current.last;
+  end
+
+  // Drain scoreboard
+  beat_t expect_queue[2][32][$];
+  int ldpc_ready_percent = 100;
+  int spill_ready_percent = 100;
+  logic [1:0] core_pin_history = 2'b00;
+  logic [1:0] fab_pin_history = 2'b00;
+  bit core_forced = 1'b0;
+  bit held[2] = '{1'b0, 1'b0};
+  int draining[2] = '{-1, -1};
+  logic [148:0] held_beat[2];
+  int drain_handshakes = 0;
+
+  function automatic string port_name(int port);
+    return (port == 0) ? "ldpc" : "spill";
+  endfunction
+
+  function automatic void drain_taken(int port, logic [127:0] data, logic [15:0] keep,
+                                      logic [4:0] slot, logic last);
+    beat_t want;
+    harq_alloc alloc;
+    drain_handshakes++;
+    if ($isunknown({slot, keep, last})) begin
+      fail($sformatf("%s beat with unknown control", port_name(port)));
+      return;
+    end
+    if (expect_queue[port][slot].size() == 0) begin
+      fail($sformatf("%s beat for slot %0d not expected", port_name(port), slot));
+      return;
+    end
+    want = expect_queue[port][slot].pop_front();
+    alloc = allocs[want.alloc];
+    compared_beats++;
+
+    // Drains leave whole and in the order of their last detector beats
+    if (draining[port] >= 0 && draining[port] != want.alloc)
+      fail($sformatf("%s beat of alloc %0d inside the drain of alloc %0d", port_name(port), want.alloc,
+                     draining[port]));
+    draining[port] = want.last ? -1 : want.alloc;
+    if (port == 0 && alloc.taken[0] == 0) begin
+      if (drain_order.size() == 0 || drain_order[0] != want.alloc)
+        fail($sformatf("alloc %0d drains out of order", want.alloc));
+      foreach (drain_order[i])
+        if (drain_order[i] == want.alloc) begin
+          drain_order.delete(i);
+          break;
+        end
+    end
+    if (keep !== want.keep || last !== want.last)
+      fail($sformatf("%s alloc %0d position %0d: tkeep %h tlast %b, expected %h %b", port_name(port),
+                     want.alloc, want.llrs, keep, last, want.keep, want.last));
+    for (int lane = 0; lane < 16; lane++) begin
+      if (want.keep[lane] && data[lane*8 +: 8] !== want.data[lane*8 +: 8]) begin
+        fail($sformatf("%s alloc %0d position %0d: %0d, expected %0d (%s)", port_name(port), want.alloc,
+                       want.llrs + lane, $signed(data[lane*8 +: 8]), $signed(want.data[lane*8 +: 8]),
+                       alloc.describe()));
+        break;
+      end
+    end
+    alloc.taken[port]++;
+    if (alloc.taken[0] == alloc.drain_beat_count() && alloc.taken[1] == alloc.drain_beat_count()) begin
+      alloc.done = 1'b1;
+      completed++;
+      release_alloc(alloc);
+    end
+  endfunction
+
+  function automatic void expect_drain(harq_alloc alloc);
+    beat_t beats[$];
+    alloc.drain_beats(beats);
+    foreach (beats[i]) begin
+      expect_queue[0][alloc.slot].push_back(beats[i]);
+      expect_queue[1][alloc.slot].push_back(beats[i]);
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    core_cycle <= core_cycle + 1;
+    if (core_cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog after %0d core cycles", core_cycle));
+      end_run();
+    end
+
+    // Ports stay idle while the core is in reset
+    core_forced = checking && core_pin_history[1] == 1'b0;
+    if (core_forced) begin
+      if (det_tready !== 1'b0)
+        fail("det_tready not low in core reset");
+      if (fill_tready !== 1'b0)
+        fail("fill_tready not low in core reset");
+      if (ldpc_tvalid !== 1'b0)
+        fail("ldpc_tvalid not low in core reset");
+      if (spill_tvalid !== 1'b0)
+        fail("spill_tvalid not low in core reset");
+    end
+    core_pin_history = {core_pin_history[0], core_rst_n};
+
+    if (checking && drain_check && !core_forced) begin
+      // Valid is held with its beat until taken
+      if (held[0] && !(ldpc_tvalid === 1'b1 && held_beat[0] === {ldpc_tdata, ldpc_tkeep, ldpc_tuser}))
+        fail("ldpc beat changed or withdrawn before it was taken");
+      if (held[1] && !(spill_tvalid === 1'b1 && held_beat[1] === {spill_tdata, spill_tkeep, spill_tuser}))
+        fail("spill beat changed or withdrawn before it was taken");
+
+      // Note the first valid of each allocation
+      if (ldpc_tvalid === 1'b1 && !$isunknown(ldpc_tuser) && expect_queue[0][ldpc_tuser].size() > 0)
+        if (allocs[expect_queue[0][ldpc_tuser][0].alloc].first_valid_cycle < 0)
+          allocs[expect_queue[0][ldpc_tuser][0].alloc].first_valid_cycle = core_cycle;
+
+      if (ldpc_tvalid === 1'b1 && ldpc_tready)
+        drain_taken(0, ldpc_tdata, ldpc_tkeep, ldpc_tuser, ldpc_tlast);
+      if (spill_tvalid === 1'b1 && spill_tready)
+        drain_taken(1, spill_tdata, spill_tkeep, spill_tuser, spill_tlast);
+      held[0] = ldpc_tvalid === 1'b1 && !ldpc_tready;
+      held[1] = spill_tvalid === 1'b1 && !spill_tready;
+      held_beat[0] = {ldpc_tdata, ldpc_tkeep, ldpc_tuser};
+      held_beat[1] = {spill_tdata, spill_tkeep, spill_tuser};
+    end else begin
+      held[0] = 1'b0;
+      held[1] = 1'b0;
+    end
+
+    ldpc_tready <= $urandom_range(99) < ldpc_ready_percent;
+    spill_tready <= $urandom_range(99) < spill_ready_percent;
+  end
+
+  // HREADYOUT stays high while the fabric is in reset
+  always @(posedge fab_clk) begin
+    fab_cycle <= fab_cycle + 1;
+    if (checking && fab_pin_history[1] == 1'b0 && ahb_hreadyout !== 1'b1)
+      fail("ahb_hreadyout not high in fabric reset");
+    fab_pin_history = {fab_pin_history[0], fab_rst_n};
+  end
+
+  // AHB master
+  bit ahb_locked = 1'b0;
+
+  // Drive and sample at the falling edge, so the slave sees each phase at the next rising edge
+  task automatic ahb_transfer(input bit write, input logic [7:0] address, input logic [31:0] wdata,
+                              output logic [31:0] rdata);
+    logic ready;
+    logic response;
+    while (ahb_locked)
+      @(posedge fab_clk);
+    ahb_locked = 1'b1;
+
+    // Address phase
+    @(negedge fab_clk);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    ahb_hwrite = write;
+    ready = ahb_hreadyout;
+    while (ready !== 1'b1) begin
+      @(negedge fab_clk);
+      ready = ahb_hreadyout;
+    end
+
+    // Data phase
+    @(negedge fab_clk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = write ? wdata : 32'h0;
+    ready = ahb_hreadyout;
+    while (ready !== 1'b1) begin
+      @(negedge fab_clk);
+      ready = ahb_hreadyout;
+    end
+    rdata = ahb_hrdata;
+    response = ahb_hresp;
+    @(posedge fab_clk);
+    if (response !== 1'b0)
+      fail($sformatf("AHB error response at %h", address));
+    ahb_locked = 1'b0;
+  endtask
+
+  task automatic ahb_write(input logic [7:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    ahb_transfer(1'b1, address, data, unused);
+  endtask
+
+  task automatic ahb_read(input logic [7:0] address, output logic [31:0] data);
+    ahb_transfer(1'b0, address, 32'h0, data);
+  endtask
+
+  task automatic wait_not_pending();
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      ahb_read(REG_STATUS, status);
+      polls++;
+      if (polls > 500) begin
+        fail("commit still pending after 500 polls");
+        return;
+      end
+    end while (status[0] !== 1'b0);
+  endtask
+
+  task automatic write_stage(harq_alloc alloc);
+    for (int i = 0; i < 5; i++)
+      ahb_write(REG_STAGE0 + 8'(4 * i), alloc.stage(i));
+  endtask
+
+  task automatic check_stage(harq_alloc alloc);
+    logic [31:0] value;
+    for (int i = 0; i < 5; i++) begin
+      ahb_read(REG_STAGE0 + 8'(4 * i), value);
+      if (value !== alloc.stage(i))
+        fail($sformatf("STAGE%0d reads %h after writing %h", i, value, alloc.stage(i)));
+    end
+  endtask
+
+  // Commit an allocation and queue its fill and expected drain
+  task automatic arm(harq_alloc alloc, bit read_back = 1'b0);
+    if (!alloc.new_tx && alloc.fill_len > alloc.ncb)
+      fail($sformatf("bench fill of %0d positions for Ncb %0d", alloc.fill_len, alloc.ncb));
+    if (alloc.e_len % (alloc.qm * alloc.layers) != 0)
+      fail($sformatf("bench E %0d is not a multiple of Qm times layers", alloc.e_len));
+    alloc.expect_soft();
+    expect_drain(alloc);
+    alloc.armed = 1'b1;
+    write_stage(alloc);
+    if (read_back)
+      check_stage(alloc);
+    ahb_write(REG_CMD, 32'(alloc.slot));
+    wait_not_pending();
+    if (alloc.new_tx)
+      alloc.fill_sent = 1'b1;
+    else
+      alloc.fill_beats(fill_queue);
+  endtask
+
+  // Place an allocation in a free slot and region
+  task automatic place(harq_alloc alloc, int max_live);
+    int base;
+    forever begin
+      if (live_count() < max_live && free_slots.size() > 0) begin
+        base = take_region(alloc.blocks());
+        if (base >= 0) begin
+          alloc.base = base;
+          alloc.slot = free_slots.pop_front();
+          return;
+        end
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_done(harq_alloc list[$]);
+    foreach (list[i])
+      while (!list[i].done && !list[i].abandoned)
+        @(posedge core_clk);
+  endtask
+
+  task automatic wait_det_empty();
+    while (det_queue.size() > 0 || det_loaded)
+      @(posedge core_clk);
+  endtask
+
+  // Arm in order and send groups round robin over the live allocations
+  task automatic run_allocs(harq_alloc plan[$], int max_live);
+    harq_alloc feeding[$];
+    int next_group[int];
+    int armed_count;
+    int fed;
+    int turn;
+    int pick;
+    harq_alloc alloc;
+    armed_count = 0;
+    fed = 0;
+    turn = 0;
+    fork
+      begin
+        foreach (plan[i]) begin
+          if (plan[i].slot < 0)
+            place(plan[i], max_live);
+          arm(plan[i]);
+          next_group[plan[i].id] = 0;
+          feeding.push_back(plan[i]);
+          armed_count++;
+        end
+      end
+      begin
+        while (fed < plan.size()) begin
+          @(posedge core_clk);
+          if (det_queue.size() < 4 && feeding.size() > 0) begin
+            pick = -1;
+            for (int i = 0; i < feeding.size() && pick < 0; i++)
+              if (feeding[(turn + i) % feeding.size()].fill_sent)
+                pick = (turn + i) % feeding.size();
+            if (pick >= 0) begin
+              alloc = feeding[pick];
+              alloc.group_beats(next_group[alloc.id], det_queue);
+              next_group[alloc.id]++;
+              if (next_group[alloc.id] >= alloc.groups()) begin
+                feeding.delete(pick);
+                fed++;
+              end else begin
+                turn = pick + 1;
+              end
+            end
+          end
+        end
+      end
+    join
+    wait_done(plan);
+  endtask
+
+  // Random NR-like allocation
+  int graph1_zc[$] = '{16, 24, 32, 40, 48, 56, 64, 72, 80, 88, 96, 104, 112, 120};
+  int graph2_zc[$] = '{16, 20, 24, 28, 32, 36, 40, 44, 48, 52, 56, 60, 64, 72, 80, 88, 96, 104, 112, 120, 128, 144, 160};
+
+  function automatic void pick_code(harq_alloc alloc, int max_ncb, int rv);
+    int graph;
+    int zc;
+    int filler;
+    if (max_ncb < 800)
+      max_ncb = 800;
+    do begin
+      graph = 1 + $urandom_range(1);
+      zc = (graph == 1) ? graph1_zc[$urandom_range(graph1_zc.size() - 1)]
+                        : graph2_zc[$urandom_range(graph2_zc.size() - 1)];
+    end while (((graph == 1) ? 66 : 50) * zc > max_ncb);
+    filler = $urandom_range(zc < 255 ? zc : 255);
+    alloc.set_code(graph, zc, rv, filler);
+  endfunction
+
+  function automatic harq_alloc random_alloc(int qm, int layers, int e_len, int max_ncb, bit retx);
+    harq_alloc alloc;
+    alloc = new_alloc();
+    alloc.slot = -1;
+    alloc.qm = qm;
+    alloc.layers = layers;
+    alloc.e_len = e_len;
+    alloc.new_tx = !retx;
+    alloc.x1 = 31'($urandom);
+    alloc.x2 = 31'($urandom);
+    pick_code(alloc, max_ncb, retx ? $urandom_range(3) : 0);
+    alloc.random_data();
+    return alloc;
+  endfunction
+
+  function automatic int random_qm();
+    return 2 * (1 + $urandom_range(3));
+  endfunction
+
+  // End of run
+  task automatic end_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  task automatic check_err(logic [5:0] want, string when);
+    logic [31:0] value;
+    wait_cycles(60);
+    ahb_read(REG_ERR, value);
+    if (value[5:0] !== want)
+      fail($sformatf("ERR %b after %s, expected %b", value[5:0], when, want));
+    if (value[5:0] != 0)
+      ahb_write(REG_ERR, {26'h0, value[5:0]});
+    ahb_read(REG_ERR, value);
+    if (value[5:0] !== 6'h0)
+      fail($sformatf("ERR %b after clearing", value[5:0]));
+  endtask
+
+  task automatic finish_run();
+    logic [31:0] value;
+    int armed_count;
+    $display("phase: final checks");
+    wait_det_empty();
+    wait_cycles(200);
+    armed_count = 0;
+    foreach (allocs[id]) begin
+      if (allocs[id].armed && !allocs[id].abandoned) begin
+        armed_count++;
+        if (!allocs[id].done)
+          fail($sformatf("%s never drained", allocs[id].describe()));
+      end
+    end
+    for (int port = 0; port < 2; port++)
+      for (int slot = 0; slot < 32; slot++)
+        if (expect_queue[port][slot].size() > 0)
+          fail($sformatf("%s: %0d beats of slot %0d missing", port_name(port),
+                         expect_queue[port][slot].size(), slot));
+    check_err(expected_err, "the run");
+    ahb_read(REG_BUSY, value);
+    if (value !== 32'h0)
+      fail($sformatf("BUSY %h at the end", value));
+    if (compared_beats == 0 || armed_count == 0)
+      fail("nothing was compared");
+    $display("compared %0d drain beats of %0d allocations, %0d detector beats", compared_beats,
+             completed, det_handshakes);
+    end_run();
+  endtask
+
+  // Reset both domains at the start
+  task automatic power_on();
+    for (int slot = 0; slot < 32; slot++)
+      free_slots.push_back(slot);
+    core_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    repeat (12) @(posedge fab_clk);
+    @(negedge fab_clk);
+    fab_rst_n = 1'b1;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    wait_cycles(8);
+    checking = 1'b1;
+    $display("phase: reset released");
+  endtask
+
+  // Workload: one OFDM symbol of a loaded 16-layer, 273-PRB cell
+  task automatic test_workload();
+    harq_alloc plan[$];
+    harq_alloc alloc;
+    int layers_left;
+    int layers;
+    int prb_left;
+    int prbs;
+    int qm;
+    int symbols;
+    int blocks;
+    int e_len;
+    int max_ncb;
+    int users;
+    longint total;
+    real rate;
+    users = 0;
+    total = 0;
+    layers_left = 16;
+    while (layers_left > 0) begin
+      layers = 1 + $urandom_range(3);
+      if (layers > layers_left)
+        layers = layers_left;
+      layers_left -= layers;
+      prb_left = 273;
+      while (prb_left > 0) begin
+        prbs = 24 + $urandom_range(249);
+        if (prbs > prb_left || prb_left - prbs < 12)
+          prbs = prb_left;
+        prb_left -= prbs;
+        qm = random_qm();
+        symbols = prbs * 12;
+        blocks = (symbols * layers * qm + 4999) / 5000;
+        users++;
+
+        // Split as NR does, the later blocks one symbol longer
+        for (int r = 0; r < blocks; r++) begin
+          e_len = layers * qm * ((r < blocks - symbols % blocks) ? symbols / blocks : symbols / blocks + 1);
+          max_ncb = e_len + $urandom_range(e_len / 2);
+          if (max_ncb < 800)
+            max_ncb = 800;
+          if (max_ncb > 5000)
+            max_ncb = 5000;
+          alloc = random_alloc(qm, layers, e_len, max_ncb, $urandom_range(3) == 0);
+          total += e_len;
+          plan.push_back(alloc);
+        end
+      end
+    end
+    $display("phase: workload of %0d users, %0d code blocks, %0d LLRs", users, plan.size(), total);
+    watchdog_cycles = 400000;
+    measure_restart();
+    run_allocs(plan, 12);
+    rate = real'(measure_llrs) / real'(measure_last - measure_first + 1);
+    $display("phase: workload took %0d LLRs in %0d cycles", measure_llrs, measure_last - measure_first + 1);
+    $display("FIGURE llr_per_cycle %0.2f", rate);
+    $display("FIGURE cycles %0d", core_cycle);
+    if (measure_llrs != total)
+      fail($sformatf("detector took %0d LLRs of %0d", measure_llrs, total));
+    if (rate < 10.0)
+      fail($sformatf("workload rate %0.2f below 10 LLRs a cycle", rate));
+  endtask
+
+  // Back-to-back full beats of one long allocation at a time
+  task automatic test_peak();
+    harq_alloc alloc;
+    harq_alloc one[$];
+    int qms[3] = '{2, 4, 8};
+    int layer_counts[3] = '{1, 4, 2};
+    int e_lens[3] = '{12800, 9600, 9600};
+    real rate;
+    real qpsk_rate;
+    qpsk_rate = 0.0;
+    for (int i = 0; i < 3; i++) begin
+      alloc = random_alloc(qms[i], layer_counts[i], e_lens[i], 8192, 1'b0);
+      alloc.set_code(2, 160, 0, 0);
+      one = '{alloc};
+      place(alloc, 1);
+      arm(alloc);
+      wait_cycles(20);
+
+      // Queue the whole allocation so the port never waits on the bench
+      for (int g = 0; g < alloc.groups(); g++)
+        alloc.group_beats(g, det_queue);
+      measure_restart();
+      wait_done(one);
+      rate = real'(measure_llrs) / real'(measure_last - measure_first + 1);
+      $display("phase: peak stretch Qm %0d, %0d layers: %0d LLRs in %0d cycles, %0.2f a cycle", qms[i],
+               layer_counts[i], measure_llrs, measure_last - measure_first + 1, rate);
+      if (i == 0)
+        qpsk_rate = rate;
+    end
+
+    // One-layer QPSK puts each beat on few words, so it must run at one beat a cycle
+    $display("FIGURE peak_llr_per_cycle %0.2f", qpsk_rate);
+    if (qpsk_rate < 15.5)
+      fail($sformatf("peak rate %0.2f, expected one full beat a cycle", qpsk_rate));
+  endtask
+
+  // Isolated single-group allocations for every modulation and layer count
+  task automatic test_latency();
+    harq_alloc alloc;
+    harq_alloc one[$];
+    int latency;
+    int worst;
+    worst = 0;
+    for (int qm = 2; qm <= 8; qm += 2) begin
+      for (int layers = 1; layers <= 4; layers++) begin
+        alloc = random_alloc(qm, layers, symbols_per_beat(qm) * qm * layers, 8192, 1'b0);
+        alloc.set_code(2, 40, 0, 16);
+        one = '{alloc};
+        place(alloc, 1);
+        arm(alloc);
+        wait_cycles(40);
+        alloc.group_beats(0, det_queue);
+        wait_done(one);
+        latency = alloc.first_valid_cycle - alloc.last_beat_cycle - 2;
+        $display("phase: latency Qm %0d, %0d layers: %0d cycles", qm, layers, latency);
+        if (latency > worst)
+          worst = latency;
+        if (latency > LATENCY_BOUND || latency < 1)
+          fail($sformatf("latency %0d for Qm %0d, %0d layers", latency, qm, layers));
+        wait_cycles(30);
+      end
+    end
+    $display("FIGURE latency_cycles %0d", worst);
+  endtask
+
+  // Repetition, saturation and ordering within a beat
+  task automatic test_repetition();
+    harq_alloc plan[$];
+    harq_alloc alloc;
+    int n;
+    int k;
+
+    // 256QAM, lanes 0 and 7 (and 8 and 15) of every beat on one soft value
+    for (int layers = 1; layers <= 2; layers++) begin
+      alloc = random_alloc(8, layers, 4112, 8192, 1'b1);
+      alloc.set_code(2, 72, 0, 2);
+      alloc.random_data();
+      alloc.make_scramble();
+      for (int symbol = 0; symbol < 514; symbol++) begin
+        n = symbol * 8;
+        alloc.llr[n] = alloc.scramble[n] ? 100 : -100;
+        alloc.llr[n + 7] = alloc.scramble[n + 7] ? -100 : 100;
+        alloc.fill[alloc.position(n)] = 100;
+        if (alloc.position(n) != alloc.position(n + 7))
+          fail("model puts lanes 0 and 7 apart");
+      end
+      plan.push_back(alloc);
+    end
+
+    // QPSK, E twice the non-filler length from position 4
+    alloc = random_alloc(2, 1, 1584, 8192, 1'b1);
+    alloc.set_code(2, 16, 0, 8);
+    alloc.k0 = 4;
+    alloc.random_data();
+    alloc.make_scramble();
+    for (n = 0; n < alloc.e_len; n += 2) begin
+      alloc.llr[n] = alloc.scramble[n] ? -60 : 60;
+      alloc.llr[n + 1] = alloc.scramble[n + 1] ? 60 : -60;
+      alloc.fill[alloc.position(n)] = byte'(100 + $urandom_range(27));
+    end
+    plan.push_back(alloc);
+
+    // 16QAM, four layers, four LLRs on every value
+    alloc = random_alloc(4, 4, 3072, 8192, 1'b0);
+    alloc.set_code(2, 16, 0, 32);
+    alloc.e_len = 4 * alloc.non_filler() / 16 * 16;
+    alloc.random_data();
+    plan.push_back(alloc);
+    $display("phase: repetition with %0d allocations", plan.size());
+    run_allocs(plan, 4);
+
+    // Check the documented case against the model
+    alloc = plan[0];
+    k = alloc.position(0);
+    if (alloc.combined[k] != 100)
+      fail($sformatf("model gives %0d for old 100, L0 -100, L7 +100", alloc.combined[k]));
+  endtask
+
+  // Short last groups and two back-to-back QPSK blocks
+  task automatic test_short();
+    harq_alloc plan[$];
+    harq_alloc first;
+    harq_alloc second;
+    int cases[4][3] = '{'{2, 2, 404}, '{4, 3, 516}, '{6, 2, 492}, '{8, 4, 992}};
+
+    first = random_alloc(2, 1, 1002, 8192, 1'b0);
+    first.set_code(2, 24, 0, 10);
+    second = random_alloc(2, 1, 1002, 8192, 1'b0);
+    second.set_code(2, 24, 0, 10);
+    place(first, 8);
+    place(second, 8);
+    arm(first);
+    arm(second);
+    $display("phase: two QPSK blocks of E 1002 back to back");
+    for (int g = 0; g < first.groups(); g++)
+      first.group_beats(g, det_queue);
+    for (int g = 0; g < second.groups(); g++)
+      second.group_beats(g, det_queue);
+    plan = '{first, second};
+    wait_done(plan);
+
+    plan = '{};
+    for (int i = 0; i < 4; i++)
+      for (int retx = 0; retx < 2; retx++)
+        plan.push_back(random_alloc(cases[i][0], cases[i][1], cases[i][2], 3000, retx == 1));
+    $display("phase: short last groups for every modulation");
+    run_allocs(plan, 8);
+  endtask
+
+  // Slots interleaved beat by beat and group by group
+  task automatic test_interleave();
+    harq_alloc plan[$];
+    harq_alloc a;
+    harq_alloc b;
+    int groups;
+    a = random_alloc(2, 1, 3200, 4200, 1'b0);
+    b = random_alloc(4, 1, 3200, 4000, 1'b1);
+    place(a, 8);
+    place(b, 8);
+    arm(a);
+    arm(b);
+    while (!b.fill_sent)
+      @(posedge core_clk);
+    wait_cycles(20);
+    $display("phase: single-layer slots %0d and %0d alternating by beat", a.slot, b.slot);
+    groups = (a.groups() > b.groups()) ? a.groups() : b.groups();
+    for (int g = 0; g < groups; g++) begin
+      if (g < a.groups())
+        a.group_beats(g, det_queue);
+      if (g < b.groups())
+        b.group_beats(g, det_queue);
+    end
+    plan = '{a, b};
+    wait_done(plan);
+
+    plan = '{};
+    for (int user = 0; user < 4; user++)
+      plan.push_back(random_alloc(2 * (user + 1), 4, 4 * 48 * (user + 3), 4200, user == 1));
+    $display("phase: four four-layer users alternating by group");
+    run_allocs(plan, 4);
+  endtask
+
+  // ldpc and spill stalled separately
+  task automatic test_backpressure();
+    harq_alloc plan[$];
+    for (int i = 0; i < 8; i++)
+      plan.push_back(random_alloc(random_qm(), 1 + $urandom_range(3), 0, 3000, i % 3 == 1));
+    foreach (plan[i]) begin
+      plan[i].e_len = plan[i].qm * plan[i].layers * (100 + $urandom_range(200));
+      plan[i].random_data();
+    end
+    det_gap_percent = 20;
+    fill_gap_percent = 30;
+    fork
+      run_allocs(plan, 4);
+      begin
+        $display("phase: ldpc stalled, spill ready");
+        ldpc_ready_percent = 0;
+        spill_ready_percent = 100;
+        wait_cycles(1500);
+        $display("phase: spill stalled, ldpc ready");
+        ldpc_ready_percent = 100;
+        spill_ready_percent = 0;
+        wait_cycles(1500);
+        $display("phase: both ready at random");
+        ldpc_ready_percent = 60;
+        spill_ready_percent = 35;
+        wait_cycles(500);
+        $display("phase: ingress disabled through CTRL");
+        ahb_write(REG_CTRL, 32'h0);
+        wait_cycles(6);
+        for (int i = 0; i < 200; i++) begin
+          @(posedge core_clk);
+          if (det_tready !== 1'b0)
+            fail("det_tready high with ingress disabled");
+        end
+        ahb_write(REG_CTRL, 32'h1);
+      end
+    join
+    ldpc_ready_percent = 100;
+    spill_ready_percent = 100;
+    det_gap_percent = 0;
+    fill_gap_percent = 0;
+  endtask
+
+  // New transmissions that start past position 0 and regions that wrap the buffer
+  task automatic test_k0();
+    harq_alloc plan[$];
+    harq_alloc alloc;
+    alloc = random_alloc(2, 2, 6000, 8192, 1'b0);
+    alloc.set_code(2, 160, 2, 40);
+    alloc.base = 0;
+    alloc.slot = 5;
+    mark_region(alloc.base, alloc.blocks());
+    take_slot(alloc, alloc.slot);
+    $display("phase: BG2 Zc 160 rv2 k0 %0d E 6000 new transmission", alloc.k0);
+    plan.push_back(alloc);
+    run_allocs(plan, 1);
+    plan.delete();
+
+    alloc = random_alloc(6, 3, 3006, 8192, 1'b0);
+    alloc.set_code(1, 64, 3, 20);
+    alloc.base = 100;
+    alloc.slot = 9;
+    mark_region(alloc.base, alloc.blocks());
+    take_slot(alloc, alloc.slot);
+    plan.push_back(alloc);
+    alloc = random_alloc(4, 1, 2400, 8192, 1'b0);
+    alloc.set_code(2, 40, 0, 24);
+    plan.push_back(alloc);
+    alloc = random_alloc(8, 2, 1600, 8192, 1'b0);
+    alloc.set_code(2, 24, 0, 0);
+    plan.push_back(alloc);
+    $display("phase: rv3 across the buffer end, wrapped and shortened new transmissions");
+    run_allocs(plan, 4);
+  endtask
+
+  // Error cases, each alone, with live traffic beside it
+  task automatic test_errors();
+    harq_alloc live;
+    harq_alloc other;
+    harq_alloc plan[$];
+    harq_alloc one[$];
+    logic [31:0] value;
+    int idle_slot;
+    beat_t beat;
+
+    live = random_alloc(4, 2, 2400, 3000, 1'b0);
+    place(live, 8);
+    arm(live);
+    $display("phase: commit to a busy slot");
+    other = random_alloc(2, 1, 800, 3000, 1'b0);
+    other.slot = live.slot;
+    other.base = 64;
+    write_stage(other);
+    ahb_write(REG_CMD, 32'(live.slot));
+    wait_not_pending();
+    check_err(6'b001000, "commit to a busy slot");
+    allocs.delete(other.id);
+
+    $display("phase: beats for an idle slot");
+    idle_slot = free_slots[0];
+    for (int g = 0; g < live.groups(); g++) begin
+      live.group_beats(g, det_queue);
+      if (g == 3) begin
+        beat = live.det_beat(0, 0, 1'b0);
+        beat.user = {2'b00, 5'(idle_slot)};
+        beat.llrs = 0;
+        det_queue.push_back(beat);
+      end
+    end
+    one = '{live};
+    wait_done(one);
+    check_err(6'b000001, "beats for an idle slot");
+
+    $display("phase: staging write and command while pending");
+    live = random_alloc(2, 1, 1200, 3000, 1'b0);
+    place(live, 8);
+    live.expect_soft();
+    expect_drain(live);
+    live.armed = 1'b1;
+    live.fill_sent = 1'b1;
+    write_stage(live);
+    ahb_write(REG_CMD, 32'(live.slot));
+    ahb_write(REG_STAGE0, ~live.stage(0));
+    ahb_write(REG_CMD, 32'(free_slots[0]));
+    ahb_read(REG_STAGE0, value);
+    if (value[30:0] !== live.stage(0)[30:0])
+      fail($sformatf("STAGE0 %h changed by a write while pending", value));
+    wait_not_pending();
+    check_err(6'b010000, "writes while pending");
+    ahb_read(REG_BUSY, value);
+    if (value[free_slots[0]] !== 1'b0 || value[live.slot] !== 1'b1)
+      fail($sformatf("BUSY %h after a dropped command", value));
+    ahb_read(REG_CMD, value);
+    if (value[4:0] !== 5'(live.slot))
+      fail($sformatf("CMD reads slot %0d after a dropped command", value[4:0]));
+
+    $display("phase: layer order violation");
+    other = random_alloc(6, 3, 6 * 3 * 40, 3000, 1'b0);
+    place(other, 8);
+    arm(other);
+    beat = other.det_beat(0, 1, 1'b0);
+    beat.llrs = 0;
+    det_queue.push_back(beat);
+    for (int g = 0; g < other.groups(); g++) begin
+      other.group_beats(g, det_queue);
+      if (g == 0)
+        for (int g2 = 0; g2 < live.groups(); g2++)
+          live.group_beats(g2, det_queue);
+    end
+    one = '{live, other};
+    wait_done(one);
+    check_err(6'b100000, "a layer order violation");
+
+    $display("phase: LLRs beyond E");
+    live = random_alloc(4, 2, 4 * 2 * 41, 3000, 1'b0);
+    place(live, 8);
+    arm(live);
+    for (int g = 0; g < live.groups(); g++)
+      for (int layer = 0; layer < live.layers; layer++)
+        det_queue.push_back(live.det_beat(g, layer, g == live.groups() - 1));
+    one = '{live};
+    wait_done(one);
+    check_err(6'b000010, "LLRs beyond E");
+
+    $display("phase: fill for a slot not in FILL");
+    live = random_alloc(8, 1, 1600, 3000, 1'b0);
+    place(live, 8);
+    arm(live);
+    beat.data = {4{32'h7f7f7f7f}};
+    beat.keep = '1;
+    beat.user = 7'(live.slot);
+    beat.last = 1'b1;
+    beat.alloc = 0;
+    beat.llrs = 0;
+    fill_queue.push_back(beat);
+    beat.user = 7'(free_slots[0]);
+    fill_queue.push_back(beat);
+    wait_cycles(40);
+    for (int g = 0; g < live.groups(); g++)
+      live.group_beats(g, det_queue);
+    other = random_alloc(4, 1, 1600, 3000, 1'b1);
+    plan = '{other};
+    run_allocs(plan, 8);
+    one = '{live};
+    wait_done(one);
+    check_err(6'b000100, "fill beats for slots not in FILL");
+  endtask
+
+  // Abandon every live allocation after a core reset
+  function automatic void abandon_live();
+    foreach (allocs[id]) begin
+      if (allocs[id].armed && !allocs[id].done && !allocs[id].abandoned) begin
+        allocs[id].abandoned = 1'b1;
+        release_alloc(allocs[id]);
+      end
+    end
+    for (int port = 0; port < 2; port++)
+      for (int slot = 0; slot < 32; slot++)
+        expect_queue[port][slot].delete();
+    draining = '{-1, -1};
+    det_queue.delete();
+    fill_queue.delete();
+    drain_order.delete();
+  endfunction
+
+  task automatic test_reset_core();
+    harq_alloc filling;
+    harq_alloc big;
+    harq_alloc early;
+    harq_alloc pending;
+    harq_alloc plan[$];
+    logic [31:0] value;
+
+    filling = random_alloc(2, 1, 2000, 4000, 1'b1);
+    big = random_alloc(2, 1, 8000, 3000, 1'b0);
+    early = random_alloc(4, 1, 640, 1600, 1'b0);
+    place(filling, 8);
+    place(big, 8);
+    place(early, 8);
+    arm(early);
+    arm(big);
+    fill_gap_percent = 85;
+    ldpc_ready_percent = 30;
+    arm(filling);
+    for (int g = 0; g < early.groups(); g++)
+      early.group_beats(g, det_queue);
+    for (int g = 0; g < big.groups(); g++)
+      big.group_beats(g, det_queue);
+    $display("phase: traffic before core reset");
+    while (early.taken[0] < 4 || fill_queue.size() == 0 || !fill_loaded)
+      @(posedge core_clk);
+
+    // Hold the in-flight detector and fill beats through the reset
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    drain_check = 1'b0;
+    $display("phase: core reset asserted with beats in flight");
+    wait_cycles(3);
+    abandon_live();
+
+    // Keep one detector beat and one fill beat of cleared slots waiting at the ports
+    fill_gap_percent = 0;
+    if (!det_loaded)
+      det_queue.push_back(big.det_beat(0, 0, 1'b0));
+    if (!fill_loaded)
+      filling.fill_beats(fill_queue);
+    expected_err = 6'b000101;
+
+    pending = random_alloc(4, 2, 1200, 3000, 1'b0);
+    place(pending, 8);
+    pending.expect_soft();
+    expect_drain(pending);
+    pending.armed = 1'b1;
+    pending.fill_sent = 1'b1;
+    write_stage(pending);
+    ahb_write(REG_CMD, 32'(pending.slot));
+    for (int i = 0; i < 4; i++) begin
+      ahb_read(REG_STATUS, value);
+      if (value[0] !== 1'b1)
+        fail("commit not pending while the core is in reset");
+    end
+    ahb_read(REG_BUSY, value);
+    if (value !== 32'h0)
+      fail($sformatf("BUSY %h while the core is in reset", value));
+    wait_cycles(20);
+
+    // Release with the detector beat already valid in the first cycle
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    drain_check = 1'b1;
+    $display("phase: core reset released, commit pending");
+    wait_not_pending();
+    wait_det_empty();
+    for (int g = 0; g < pending.groups(); g++)
+      pending.group_beats(g, det_queue);
+    fill_queue.delete();
+    ldpc_ready_percent = 100;
+    plan = '{pending};
+    wait_done(plan);
+    check_err(6'b000101, "the held beats of cleared slots");
+    expected_err = 6'b0;
+
+    $display("phase: traffic after core reset");
+    plan = '{};
+    for (int i = 0; i < 4; i++)
+      plan.push_back(random_alloc(2 * (i + 1), 4 - i, 2 * (i + 1) * (4 - i) * 40, 3000, i % 2 == 1));
+    run_allocs(plan, 4);
+  endtask
+
+  task automatic test_reset_fab();
+    harq_alloc plan[$];
+    harq_alloc big;
+    harq_alloc drained;
+    logic [31:0] value;
+    beat_t beat;
+    int det_before;
+    int drain_before;
+    int idle_slot;
+
+    // Leave an error flag set for the reset to clear
+    idle_slot = free_slots[$];
+    beat.data = '0;
+    beat.keep = '1;
+    beat.user = 7'(idle_slot);
+    beat.last = 1'b0;
+    beat.alloc = 0;
+    beat.llrs = 0;
+    det_queue.push_back(beat);
+    wait_det_empty();
+    wait_cycles(60);
+    ahb_read(REG_ERR, value);
+    if (value[0] !== 1'b1)
+      fail("beat for an idle slot not flagged");
+
+    big = random_alloc(2, 1, 12000, 8192, 1'b0);
+    big.set_code(2, 80, 0, 0);
+    drained = random_alloc(8, 2, 1600, 8192, 1'b1);
+    drained.set_code(1, 40, 2, 8);
+    place(big, 8);
+    place(drained, 8);
+    arm(big, 1'b1);
+    arm(drained, 1'b1);
+    while (!drained.fill_sent)
+      @(posedge core_clk);
+    ldpc_ready_percent = 40;
+    for (int g = 0; g < drained.groups(); g++)
+      drained.group_beats(g, det_queue);
+    for (int g = 0; g < big.groups(); g++)
+      big.group_beats(g, det_queue);
+    $display("phase: traffic before fabric reset");
+    while (drained.taken[0] < 4)
+      @(posedge core_clk);
+
+    @(negedge fab_clk);
+    fab_rst_n = 1'b0;
+    det_before = det_handshakes;
+    drain_before = drain_handshakes;
+    $display("phase: fabric reset asserted");
+    repeat (4) @(posedge fab_clk);
+    ahb_write(REG_CTRL, 32'h0);
+    repeat (8) @(posedge fab_clk);
+    if (det_handshakes == det_before || drain_handshakes == drain_before)
+      fail("core stopped during the fabric reset");
+
+    // Access in the first cycle after the synchronized release
+    @(negedge fab_clk);
+    fab_rst_n = 1'b1;
+    repeat (2) @(posedge fab_clk);
+    ahb_write(REG_STAGE0, 32'h1234_5678);
+    $display("phase: fabric reset released");
+    ahb_read(REG_STAGE0, value);
+    if (value[30:0] !== 31'h1234_5678)
+      fail($sformatf("STAGE0 %h after a write in the first cycle", value));
+    ahb_read(REG_STATUS, value);
+    if (value[0] !== 1'b0)
+      fail("pending set after fabric reset");
+    ahb_read(REG_CTRL, value);
+    if (value[0] !== 1'b1)
+      fail("CTRL took a write during fabric reset");
+    ahb_read(REG_ERR, value);
+    if (value[5:0] !== 6'h0)
+      fail($sformatf("ERR %b not cleared by fabric reset", value[5:0]));
+    ldpc_ready_percent = 100;
+    plan = '{big, drained};
+    wait_done(plan);
+
+    $display("phase: traffic after fabric reset");
+    plan = '{};
+    for (int i = 0; i < 4; i++)
+      plan.push_back(random_alloc(2 * (4 - i), i + 1, 2 * (4 - i) * (i + 1) * 60, 3000, i % 2 == 0));
+    run_allocs(plan, 4);
+  endtask
+
+  // Replay of the reference model's cases
+  logic [31:0] xcheck_words[0:(1 << 20) - 1];
+
+  task automatic test_xcheck();
+    harq_alloc alloc;
+    harq_alloc one[$];
+    int file;
+    int count;
+    int at;
+    int words;
+    int length;
+    int mismatches;
+    beat_t expected[$];
+    logic [7:0] value;
+
+    file = $fopen("tests/cases/xcheck.hex", "r");
+    if (file == 0) begin
+      fail("tests/cases/xcheck.hex not found");
+      return;
+    end
+    $fclose(file);
+    $readmemh("tests/cases/xcheck.hex", xcheck_words);
+    count = int'(xcheck_words[0]);
+    if (count <= 0 || count > 1000) begin
+      fail($sformatf("xcheck.hex holds %0d allocations", count));
+      return;
+    end
+    $display("phase: replaying %0d reference cases", count);
+    at = 1;
+    for (int c = 0; c < count; c++) begin
+      alloc = new_alloc();
+      alloc.slot = int'(xcheck_words[at][4:0]);
+      alloc.set_stage(xcheck_words[at + 1], xcheck_words[at + 2], xcheck_words[at + 3], xcheck_words[at + 4],
+                      xcheck_words[at + 5]);
+      at += 6;
+      words = int'(xcheck_words[at]);
+      at++;
+      alloc.fill_len = words * 4;
+      if (alloc.fill_len > alloc.ncb)
+        alloc.fill_len = alloc.ncb;
+      alloc.fill = new[words * 4];
+      for (int i = 0; i < words * 4; i++)
+        alloc.fill[i] = byte'(xcheck_words[at + i / 4][8 * (i % 4) +: 8]);
+      at += words;
+      length = int'(xcheck_words[at]);
+      at++;
+      if (length != alloc.e_len)
+        fail($sformatf("case %0d: %0d LLRs for E %0d", c, length, alloc.e_len));
+      alloc.llr = new[alloc.e_len];
+      for (int i = 0; i < alloc.e_len; i++)
+        alloc.llr[i] = byte'(xcheck_words[at + i / 4][8 * (i % 4) +: 8]);
+      at += (length + 3) / 4;
+      length = int'(xcheck_words[at]);
+      at++;
+
+      // Hold the bench model to the reference before the design is run
+      alloc.expect_soft();
+      mismatches = 0;
+      if (length != alloc.drain_len)
+        fail($sformatf("case %0d: reference drains %0d, model %0d", c, length, alloc.drain_len));
+      for (int p = 0; p < length && p < alloc.drain_len; p++) begin
+        value = xcheck_words[at + p / 4][8 * (p % 4) +: 8];
+        if ($signed(value) != alloc.drain_value(p))
+          mismatches++;
+      end
+      if (mismatches > 0)
+        fail($sformatf("case %0d: model differs from the reference at %0d positions", c, mismatches));
+      at += (length + 3) / 4;
+
+      mark_region(alloc.base, alloc.blocks());
+      take_slot(alloc, alloc.slot);
+      one = '{alloc};
+      run_allocs(one, 1);
+      $display("phase: case %0d done (%s)", c, alloc.describe());
+    end
+  endtask
+
+  // Run selection
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    $display("phase: test %s, core period %0.4f ns", test_name, core_period_ns);
+    if (model_selftest() != 0)
+      fail("scoreboard model fails its own hand-worked cases");
+    power_on();
+    case (test_name)
+      "workload": test_workload();
+      "peak": test_peak();
+      "latency": test_latency();
+      "reset_core": test_reset_core();
+      "reset_fab": test_reset_fab();
+      "repetition": test_repetition();
+      "short": test_short();
+      "interleave": test_interleave();
+      "errors": test_errors();
+      "backpressure": test_backpressure();
+      "k0": test_k0();
+      "xcheck": test_xcheck();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
