@@ -85,7 +85,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/harq_func.sdc"
+      "constraints/func.sdc"
     ]
   },
   "goal": {
