@@ -34,6 +34,9 @@ module harq_ingress
   logic [1:0]                                   skid_rd;
   logic [1:0]                                   skid_wr;
   logic                                         skid_empty;
+  logic                                         skid_full;
+  logic [1:0]                                   count_kept;
+  logic [1:0]                                   count_popped;
   logic                                         skid_push;
   logic                                         skid_pop;
   logic                                         skid_load;
@@ -91,10 +94,12 @@ module harq_ingress
   assign skid_push = handshake & ~(skid_empty & hd_pop);
   assign skid_pop = ~skid_empty & hd_pop;
 
-  // The entry is written before the regroup has decided, so that the wide
-  // write enable does not wait for the slot lookup. An entry written for a
-  // beat that the bypass consumes stays outside the count.
-  assign skid_load = handshake & (~skid_empty | hd_may_wait);
+  // Write the entry at skid_wr in every cycle that a pop may fail, with or
+  // without a handshake, to keep the port off the wide write enable. That
+  // entry is free unless the skid is full, and it only counts once a
+  // handshake pushes it.
+  assign skid_full = skid_count == 2'(SKID_DEPTH);
+  assign skid_load = ~skid_full & (~skid_empty | hd_may_wait);
 
   // Write skid entries
   always_ff @(posedge clk) begin
@@ -107,6 +112,10 @@ module harq_ingress
     end
   end
 
+  // Prepare both counts so that the late pop only selects one
+  assign count_kept = skid_count + 2'(handshake);
+  assign count_popped = skid_empty ? 2'd0 : count_kept - 2'd1;
+
   // Advance skid pointers
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -114,7 +123,7 @@ module harq_ingress
       skid_rd <= 2'd0;
       skid_wr <= 2'd0;
     end else begin
-      skid_count <= skid_count + 2'(skid_push) - 2'(skid_pop);
+      skid_count <= hd_pop ? count_popped : count_kept;
       if (skid_push) begin
         skid_wr <= (skid_wr == 2'(SKID_DEPTH - 1)) ? 2'd0 : skid_wr + 2'd1;
       end

@@ -34,23 +34,28 @@ module harq_regroup
 
   logic                                     tag_valid;
   logic [4:0]                               tag_slot;
-  logic [1:0]                               tag_layer;
   logic [LANES-1:0]                         tag_keep;
+  logic [SLOTS-1:0]                         tag_hot;
+  logic                                     tag_first;
+  logic                                     tag_match;
 
+  logic [SLOTS-1:0]                         slot_active;
   logic [SLOTS-1:0]                         slot_waits;
+  logic [SLOTS-1:0]                         slot_single;
   logic                                     any_wait;
-  logic [2:0]                               tag_state;
+  logic                                     tag_single;
   logic [1:0]                               tag_nu;
   logic [2:0]                               tag_qm;
   logic                                     tag_active;
   logic                                     tag_waits;
-  logic                                     tag_first;
   logic                                     tag_next;
   logic                                     tag_hold;
 
   logic                                     fill_half;
   logic [1:0]                               fill_row;
   logic [1:0]                               next_layer;
+  logic [1:0]                               next_layer_next;
+  logic [4:0]                               open_slot_next;
   logic                                     group_open;
   logic                                     fill_half_next;
   logic [1:0]                               fill_row_next;
@@ -71,6 +76,7 @@ module harq_regroup
   logic [1:0][2:0]                          half_qm;
   logic [1:0][1:0]                          half_base;
   logic [1:0][3:0]                          row_en;
+  logic [LANES-1:0][LLR_W-1:0]              hd_llr_held;
   logic [1:0]                               half_set;
   logic [1:0]                               half_release;
 
@@ -96,26 +102,37 @@ module harq_regroup
   logic [LANES-1:0]                         lane_on;
   logic [LANES-1:0][LLR_W-1:0]              regroup_llr;
 
-  // Look up the slot of the registered head beat
-  // The head beat is checked one cycle after its handshake, from these flops,
-  // to keep the slot table lookup off the path from the detector port.
+  // Classify slot states
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
+      slot_active[s] = slot_state[s] == SLOT_ACTIVE;
       slot_waits[s] = (slot_state[s] == SLOT_ARMING) | (slot_state[s] == SLOT_FILL);
+      slot_single[s] = slot_nu[s] == 2'd0;
     end
   end
 
   assign any_wait = |slot_waits;
-  assign tag_state = slot_state[tag_slot];
-  assign tag_nu = slot_nu[tag_slot];
-  assign tag_qm = slot_qm[tag_slot];
-  assign tag_active = tag_state == SLOT_ACTIVE;
-  assign tag_waits = (tag_state == SLOT_ARMING) | (tag_state == SLOT_FILL);
+
+  // Look up the slot of the registered head beat
+  // The head beat is checked one cycle after its handshake, from these flops,
+  // to keep the slot table lookup off the path from the detector port. The
+  // slot is also held one-hot, so that the lookup is a single AND-OR.
+  assign tag_active = |(tag_hot & slot_active);
+  assign tag_waits = |(tag_hot & slot_waits);
+  assign tag_single = |(tag_hot & slot_single);
+
+  always_comb begin
+    tag_nu = '0;
+    tag_qm = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      tag_nu = tag_nu | (slot_nu[s] & {2{tag_hot[s]}});
+      tag_qm = tag_qm | (slot_qm[s] & {3{tag_hot[s]}});
+    end
+  end
 
   // Check the layer sequence
   assign group_open = next_layer != 2'd0;
-  assign tag_first = tag_layer == 2'd0;
-  assign tag_next = group_open & (tag_layer == next_layer) & (tag_slot == half_slot[fill_half]);
+  assign tag_next = group_open & tag_match;
 
   // Decide take, drop or wait
   // A layer 0 beat on an open group abandons that group and starts a new one.
@@ -123,13 +140,26 @@ module harq_regroup
   assign extend = tag_valid & tag_active & tag_next;
   assign take = start | extend;
   assign restart = start & group_open;
-  assign complete = (start & (tag_nu == 2'd0)) | (extend & (next_layer == half_nu[fill_half]));
+  assign complete = (start & tag_single) | (extend & (next_layer == half_nu[fill_half]));
   assign drop_state = tag_valid & ~tag_active & ~tag_waits;
   assign drop_sequence = tag_valid & tag_active & ~tag_first & ~tag_next;
   assign tag_hold = tag_valid & tag_waits;
 
-  // Find the row of the next head beat
+  // Find the group state and the row of the next head beat
   assign fill_half_next = fill_half ^ complete;
+  assign open_slot_next = start ? tag_slot : half_slot[fill_half];
+
+  always_comb begin
+    if (complete) begin
+      next_layer_next = 2'd0;
+    end else if (start) begin
+      next_layer_next = 2'd1;
+    end else if (extend) begin
+      next_layer_next = next_layer + 2'd1;
+    end else begin
+      next_layer_next = next_layer;
+    end
+  end
 
   always_comb begin
     if (complete) begin
@@ -157,11 +187,17 @@ module harq_regroup
     end
   end
 
+  // Load the tags whenever the register frees, to keep them off the late pop.
+  // Tags loaded without a pop stay invalid. The sequence check is made here
+  // against the group state that the current decision leaves, and it stays
+  // valid while the beat waits because a waiting beat changes no state.
   always_ff @(posedge clk) begin
-    if (hd_pop) begin
+    if (!tag_hold) begin
       tag_slot <= hd_slot;
-      tag_layer <= hd_layer;
+      tag_first <= hd_layer == 2'd0;
+      tag_match <= (hd_layer == next_layer_next) & (hd_slot == open_slot_next);
       tag_keep <= hd_keep;
+      tag_hot <= SLOTS'(1) << hd_slot;
     end
   end
 
@@ -176,13 +212,7 @@ module harq_regroup
     end else begin
       fill_half <= fill_half_next;
       fill_row <= fill_row_next;
-      if (complete) begin
-        next_layer <= 2'd0;
-      end else if (start) begin
-        next_layer <= 2'd1;
-      end else if (extend) begin
-        next_layer <= next_layer + 2'd1;
-      end
+      next_layer <= next_layer_next;
     end
   end
 
@@ -215,6 +245,13 @@ module harq_regroup
     end
   end
 
+  // Hold -128 at -127 before the rows
+  always_comb begin
+    for (int m = 0; m < LANES; m++) begin
+      hd_llr_held[m] = (hd_llr[m] == 8'h80) ? 8'h81 : hd_llr[m];
+    end
+  end
+
   // Store layer beats
   for (genvar h = 0; h < 2; h++) begin : g_half
     for (genvar r = 0; r < 4; r++) begin : g_row
@@ -229,7 +266,7 @@ module harq_regroup
       );
 
       always_ff @(posedge row_clk) begin
-        row_llr <= hd_llr;
+        row_llr <= hd_llr_held;
       end
 
       assign half_llr[h][r] = row_llr;
@@ -387,13 +424,7 @@ module harq_regroup
       rg_slot <= drain_slot;
       rg_nsym <= nsym;
       for (int k = 0; k < LANES; k++) begin
-        if (!lane_on[k]) begin
-          rg_llr[k] <= '0;
-        end else if (regroup_llr[k] == 8'h80) begin
-          rg_llr[k] <= 8'h81;
-        end else begin
-          rg_llr[k] <= regroup_llr[k];
-        end
+        rg_llr[k] <= regroup_llr[k] & {LLR_W{lane_on[k]}};
       end
     end
   end
