@@ -1,0 +1,4 @@
+# Cromarty-HARQ stage database to DEF
+
+read_db $::env(STAGE_DB)
+write_def $::env(STAGE_DEF)
