@@ -1,0 +1,45 @@
+#!/usr/bin/env bash
+# Cromarty-HARQ landing checks
+set -u
+cd "$(dirname "$0")/.."
+
+results=build/flow/results/asap7/harq/base
+passed=0
+failed=0
+
+# Run one step and count it
+step() {
+  local name=$1
+  shift
+  echo "== $name: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "== $name: PASS in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    echo "== $name: FAIL in $((SECONDS - start)) s"
+  fi
+}
+
+mkdir -p build/ci
+
+# Specification's limits, design description, bench and mutants
+step lock signoff lock
+step function signoff run signoff/harq.toml --only lock,design,bench,mutants -j 8 --out build/ci/function
+
+# Synthesis and the layout through placement, with its own gate
+step place make place
+step gate make gate
+
+# Placed netlist against the RTL
+step equivalence make equiv
+
+# Constraints and taps on the placed design
+step early signoff run signoff/harq.toml --early $results/3_place.def -j 8 --out build/ci/early
+
+# Floorplan and scan targets
+step floorplan python3 scripts/check_floorplan.py $results/3_place.def
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
