@@ -64,6 +64,41 @@ module harq_addrgen
     add_mod = diff[14] ? sum[12:0] : diff[12:0];
   endfunction
 
+  // Reduce a sum below 3 N' modulo N'
+  // Both differences come from the sum in parallel, so a third operand adds one adder level, not two.
+  function automatic logic [12:0] reduce3(input logic [14:0] sum, input logic [13:0] n);
+    logic [15:0] diff1;
+    logic [15:0] diff2;
+    diff1 = {1'b0, sum} - {2'b00, n};
+    diff2 = {1'b0, sum} - {1'b0, n, 1'b0};
+    if (!diff2[15])
+      reduce3 = diff2[12:0];
+    else if (!diff1[15])
+      reduce3 = diff1[12:0];
+    else
+      reduce3 = sum[12:0];
+  endfunction
+
+  // Reduce a sum below 4 N' modulo N'
+  function automatic logic [12:0] reduce4(input logic [14:0] sum, input logic [13:0] n);
+    logic [15:0] n3;
+    logic [16:0] diff1;
+    logic [16:0] diff2;
+    logic [16:0] diff3;
+    n3 = {1'b0, n, 1'b0} + {2'b00, n};
+    diff1 = {2'b00, sum} - {3'b000, n};
+    diff2 = {2'b00, sum} - {2'b00, n, 1'b0};
+    diff3 = {2'b00, sum} - {1'b0, n3};
+    if (!diff3[16])
+      reduce4 = diff3[12:0];
+    else if (!diff2[16])
+      reduce4 = diff2[12:0];
+    else if (!diff1[16])
+      reduce4 = diff1[12:0];
+    else
+      reduce4 = sum[12:0];
+  endfunction
+
   // Reduce a symbol step of 0 to 8 modulo N'
   // Only an N' under 9 changes the step. NR never gives one, but the addresses stay exact.
   function automatic logic [3:0] step_mod(input logic [3:0] value, input logic [13:0] n);
@@ -71,6 +106,18 @@ module harq_addrgen
     for (int d = 1; d < 9; d++) begin
       if (n == 14'(d))
         step_mod = 4'(value % 4'(d));
+    end
+  endfunction
+
+  // Add a symbol step of 0 to 8 modulo N'
+  // The reduction for an N' under 9 runs beside the wide add, to keep the N' compares off the adder.
+  function automatic logic [12:0] add_step(input logic [12:0] a, input logic [3:0] value, input logic [13:0] n);
+    logic [4:0] sum;
+    add_step = add_mod(a, {9'd0, value}, n);
+    sum = {1'b0, a[3:0]} + {1'b0, value};
+    for (int d = 1; d < 9; d++) begin
+      if (n == 14'(d))
+        add_step = 13'(sum % 5'(d));
     end
   endfunction
 
@@ -88,62 +135,67 @@ module harq_addrgen
 
   logic                           gate1_en;
   logic                           gate2_en;
-  logic                           gate3_en;
-  logic                           gate4_en;
   logic                           gate5_en;
   logic                           gclk1;
   logic                           gclk2;
-  logic                           gclk3;
-  logic                           gclk4;
   logic                           gclk5;
 
-  logic                           rg_after_p1;
-  logic                           rg_after_p2;
+  logic                           rg_follows_p2;
+  logic                           rg_follows_p3;
   logic [15:0]                    rg_left;
-  logic [12:0]                    rg_offset;
+  logic                           rg_write;
+  logic [7:0][3:0]                symbol_step;
   logic [4:0]                     rg_llr_count;
+  logic [15:0]                    lookup_next_left;
+  logic [12:0]                    lookup_next_offset;
+  logic [15:0]                    follow_next_left;
+  logic [12:0]                    follow_next_offset;
+  logic [15:0]                    next_left;
+  logic [12:0]                    next_offset;
+  logic [3:0][12:0]               lookup_row;
+  logic [12:0]                    lookup_stride4;
+  logic [3:0][12:0]               follow_row;
+  logic [3:0][12:0]               rg_row;
+  logic [12:0]                    rg_stride4;
+  logic [7:0]                     symbol_ok;
 
   logic                           s1_valid;
   logic [4:0]                     s1_slot;
-  logic [3:0]                     s1_nsym;
   logic [4:0]                     s1_llr_count;
   logic [LANES-1:0][LLR_W-1:0]    s1_llr;
   logic [2:0]                     s1_qm;
   logic [13:0]                    s1_nprime;
-  logic [12:0]                    s1_stride;
-  logic [15:0]                    s1_left;
-  logic [12:0]                    s1_offset;
+  logic [3:0][12:0]               s1_row;
+  logic [12:0]                    s1_stride4;
+  logic [7:0]                     s1_symbol_ok;
+  logic                           s1_beyond;
+  logic                           s1_last;
+  logic                           s1_write;
   logic [13:0]                    s1_drain_len;
   logic [1:0]                     s1_f_high;
-  logic                           s1_from_p2;
+  logic [15:0]                    s1_next_left;
+  logic [12:0]                    s1_next_offset;
+  logic [3:0]                     s1_nsym;
+  logic [7:0][3:0]                s1_symbol_step;
+  logic                           s1_from_p3;
   logic                           s1_from_written;
 
-  logic                           s1_write;
-  logic [3:0]                     s1_step;
   logic [30:0]                    x1_now;
   logic [30:0]                    x2_now;
   logic [15:0]                    chips;
   logic [30:0]                    x1_next;
   logic [30:0]                    x2_next;
-  logic [12:0]                    stride2;
-  logic [12:0]                    stride4;
-  logic [12:0]                    row1;
-  logic [12:0]                    row2;
-  logic [12:0]                    row3;
-  logic [7:0]                     symbol_ok;
+  logic [LANES-1:0][12:0]         lane_pos;
+  logic [LANES-1:0]               lane_ok;
+  logic [LANES-1:0][LLR_W-1:0]    lane_llr;
 
   logic                           s2_valid;
   logic [4:0]                     s2_slot;
-  logic [2:0]                     s2_qm;
-  logic [13:0]                    s2_nprime;
-  logic [3:0][12:0]               s2_row;
-  logic [12:0]                    s2_stride4;
-  logic [7:0]                     s2_symbol_ok;
-  logic                           s2_beyond;
+  logic [LANES-1:0][12:0]         s2_pos;
+  logic [LANES-1:0]               s2_lane_valid;
+  logic [LANES-1:0][LLR_W-1:0]    s2_llr;
   logic                           s2_last;
   logic                           s2_write;
-  logic [LANES-1:0][LLR_W-1:0]    s2_llr;
-  logic [15:0]                    s2_chips;
   logic [30:0]                    s2_x1_next;
   logic [30:0]                    s2_x2_next;
   logic [13:0]                    s2_drain_len;
@@ -153,38 +205,28 @@ module harq_addrgen
   logic [30:0]                    written_x1;
   logic [30:0]                    written_x2;
 
-  logic [7:0][12:0]               row;
-  logic [7:0][3:0]                symbol_step;
-  logic [LANES-1:0][12:0]         lane_pos;
-  logic [LANES-1:0]               lane_ok;
-  logic [LANES-1:0][LLR_W-1:0]    lane_llr;
+  logic [LANES-1:0][12:0]         position;
 
-  logic                           s3_valid;
-  logic [4:0]                     s3_slot;
-  logic [LANES-1:0][12:0]         s3_pos;
-  logic [LANES-1:0]               s3_lane_valid;
-  logic [LANES-1:0][LLR_W-1:0]    s3_llr;
-  logic                           s3_last;
-  logic [13:0]                    s3_drain_len;
-  logic [12:0]                    s3_fs;
-  logic [9:0]                     s3_f;
-  logic [6:0]                     s3_base;
-
-  logic [LANES-1:0][ADDR_W-1:0]   addr;
-  logic [LANES-1:0][2:0]          bank;
-  logic [LANES-1:0][LANES-1:0]    same_word;
-  logic [LANES-1:0][LANES-1:0]    same_val;
-
-  // RG: read the context of the beat entering P1
+  // P1: read the context of the beat and look up its slot
+  // The macro data arrives in P2, where the Gold generator uses it.
   assign ctx_read_en = rg_valid & adv;
   assign ctx_read_slot = rg_slot;
   assign lookup_slot = rg_slot;
 
-  // Take the progress of an earlier beat of the slot still in P1
-  assign rg_after_p1 = s1_valid & s1_write & (s1_slot == rg_slot);
-  assign rg_after_p2 = s2_valid & s2_write & (s2_slot == rg_slot);
-  assign rg_left = rg_after_p1 ? progress_left : lookup_left;
-  assign rg_offset = rg_after_p1 ? progress_offset : lookup_offset;
+  // Take the progress of the previous beat of the slot, still in P2
+  assign rg_follows_p2 = s1_valid & s1_write & (s1_slot == rg_slot);
+  assign rg_follows_p3 = s2_valid & s2_write & (s2_slot == rg_slot);
+  assign rg_left = rg_follows_p2 ? s1_next_left : lookup_left;
+
+  // Count progress
+  // A beat wholly past E leaves the counters and the scrambling state alone.
+  assign rg_write = rg_left != 16'd0;
+  assign lookup_next_left = (lookup_left > {12'd0, rg_nsym}) ? lookup_left - {12'd0, rg_nsym} : 16'd0;
+  assign lookup_next_offset = add_step(lookup_offset, rg_nsym, lookup_nprime);
+  assign follow_next_left = (s1_next_left > {12'd0, rg_nsym}) ? s1_next_left - {12'd0, rg_nsym} : 16'd0;
+  assign follow_next_offset = add_step(s1_next_offset, rg_nsym, s1_nprime);
+  assign next_left = rg_follows_p2 ? follow_next_left : lookup_next_left;
+  assign next_offset = rg_follows_p2 ? follow_next_offset : lookup_next_offset;
 
   // Count the LLRs of the beat
   always_comb begin
@@ -196,7 +238,38 @@ module harq_addrgen
     endcase
   end
 
-  // Register the beat into P1
+  // Step the first four interleaver rows and the stride to the last four
+  assign lookup_row[0] = lookup_offset;
+  assign lookup_row[1] = add_mod(lookup_offset, lookup_stride, lookup_nprime);
+  assign lookup_row[2] = reduce3({2'b00, lookup_offset} + {1'b0, lookup_stride, 1'b0}, lookup_nprime);
+  assign lookup_row[3] = reduce4({2'b00, lookup_offset} + {2'b00, lookup_stride} + {1'b0, lookup_stride, 1'b0}, lookup_nprime);
+  assign lookup_stride4 = reduce4({lookup_stride, 2'b00}, lookup_nprime);
+
+  // Advance the rows of the previous beat of the slot instead
+  // The rows are selected last, to keep the slot compare off the adders.
+  assign follow_row[0] = s1_next_offset;
+
+  always_comb begin
+    for (int i = 1; i < 4; i++)
+      follow_row[i] = add_step(s1_row[i], s1_nsym, s1_nprime);
+  end
+
+  assign rg_row = rg_follows_p2 ? follow_row : lookup_row;
+  assign rg_stride4 = rg_follows_p2 ? s1_stride4 : lookup_stride4;
+
+  // Reduce each symbol offset below N'
+  always_comb begin
+    for (int m = 0; m < 8; m++)
+      symbol_step[m] = step_mod(4'(m), lookup_nprime);
+  end
+
+  // Mark the symbols present and within E
+  always_comb begin
+    for (int m = 0; m < 8; m++)
+      symbol_ok[m] = (4'(m) < rg_nsym) && (16'(m) < rg_left);
+  end
+
+  // Register into P2
   assign gate1_en = core_rst | (adv & rg_valid);
 
   harq_clock_gate u_gate1 (
@@ -215,34 +288,37 @@ module harq_addrgen
 
   always_ff @(posedge gclk1) begin
     s1_slot <= rg_slot;
-    s1_nsym <= rg_nsym;
     s1_llr_count <= rg_llr_count;
     s1_llr <= rg_llr;
     s1_qm <= lookup_qm;
     s1_nprime <= lookup_nprime;
-    s1_stride <= lookup_stride;
-    s1_left <= rg_left;
-    s1_offset <= rg_offset;
+    s1_row <= rg_row;
+    s1_stride4 <= rg_stride4;
+    s1_symbol_ok <= symbol_ok;
+    s1_beyond <= {12'd0, rg_nsym} > rg_left;
+    s1_last <= rg_write & ({12'd0, rg_nsym} >= rg_left);
+    s1_write <= rg_write;
+    s1_next_left <= next_left;
+    s1_next_offset <= next_offset;
+    s1_nsym <= rg_nsym;
+    s1_symbol_step <= symbol_step;
     s1_drain_len <= lookup_drain_len;
     s1_f_high <= lookup_f_high;
-    s1_from_p2 <= rg_after_p1;
-    s1_from_written <= rg_after_p2;
+    s1_from_p3 <= rg_follows_p2;
+    s1_from_written <= rg_follows_p3;
   end
 
-  // P1: count progress
-  // A beat wholly past E leaves the counters and the scrambling state alone.
-  assign s1_write = s1_left != 16'd0;
-  assign s1_step = step_mod(s1_nsym, s1_nprime);
+  // P2: write the progress back
   assign progress_en = s1_valid & s1_write & adv;
   assign progress_slot = s1_slot;
-  assign progress_left = (s1_left > {12'd0, s1_nsym}) ? s1_left - {12'd0, s1_nsym} : 16'd0;
-  assign progress_offset = add_mod(s1_offset, {9'd0, s1_step}, s1_nprime);
+  assign progress_left = s1_next_left;
+  assign progress_offset = s1_next_offset;
 
   // Forward the scrambling state of the two previous beats of the slot
-  // The beat in P2 has not been written back yet, and the one written on the edge that read
+  // The beat in P3 has not been written back yet, and the one written on the edge that read
   // this beat's context was not seen by that read.
   always_comb begin
-    if (s1_from_p2) begin
+    if (s1_from_p3) begin
       x1_now = s2_x1_next;
       x2_now = s2_x2_next;
     end else if (s1_from_written) begin
@@ -263,20 +339,27 @@ module harq_addrgen
     .x2_next (x2_next)
   );
 
-  // Step the first interleaver rows
-  assign stride2 = add_mod(s1_stride, s1_stride, s1_nprime);
-  assign row1 = add_mod(s1_offset, s1_stride, s1_nprime);
-  assign stride4 = add_mod(stride2, stride2, s1_nprime);
-  assign row2 = add_mod(s1_offset, stride2, s1_nprime);
-  assign row3 = add_mod(row1, stride2, s1_nprime);
+  // Place each lane and descramble it
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic [5:0]  place;
+    logic [2:0]  lane_row;
+    logic [2:0]  lane_symbol;
+    logic        lane_exists;
+    logic [12:0] lane_high;
+    logic [14:0] lane_sum;
 
-  // Mark the symbols present and within E
-  always_comb begin
-    for (int m = 0; m < 8; m++)
-      symbol_ok[m] = (4'(m) < s1_nsym) && (16'(m) < s1_left);
+    assign place = lane_place(lane, s1_qm);
+    assign lane_row = place[5:3];
+    assign lane_symbol = place[2:0];
+    assign lane_exists = (s1_qm != QM_64QAM) || (lane < 12);
+    assign lane_high = lane_row[2] ? s1_stride4 : 13'd0;
+    assign lane_sum = {2'b00, s1_row[lane_row[1:0]]} + {2'b00, lane_high} + {11'd0, s1_symbol_step[lane_symbol]};
+    assign lane_pos[lane] = reduce3(lane_sum, s1_nprime);
+    assign lane_ok[lane] = lane_exists & s1_symbol_ok[lane_symbol];
+    assign lane_llr[lane] = chips[lane] ? 8'(-s1_llr[lane]) : s1_llr[lane];
   end
 
-  // Register into P2
+  // Register into P3
   assign gate2_en = core_rst | (adv & s1_valid);
 
   harq_clock_gate u_gate2 (
@@ -287,24 +370,23 @@ module harq_addrgen
   );
 
   always_ff @(posedge core_clk) begin
-    if (core_rst)
+    if (core_rst) begin
       s2_valid <= 1'b0;
-    else if (adv)
-      s2_valid <= s1_valid;
+      err_beyond_e <= 1'b0;
+    end else begin
+      if (adv)
+        s2_valid <= s1_valid;
+      err_beyond_e <= adv & s1_valid & s1_beyond;
+    end
   end
 
   always_ff @(posedge gclk2) begin
     s2_slot <= s1_slot;
-    s2_qm <= s1_qm;
-    s2_nprime <= s1_nprime;
-    s2_row <= {row3, row2, row1, s1_offset};
-    s2_stride4 <= stride4;
-    s2_symbol_ok <= symbol_ok;
-    s2_beyond <= {12'd0, s1_nsym} > s1_left;
-    s2_last <= s1_write & ({12'd0, s1_nsym} >= s1_left);
+    s2_pos <= lane_pos;
+    s2_lane_valid <= lane_ok;
+    s2_llr <= lane_llr;
+    s2_last <= s1_last;
     s2_write <= s1_write;
-    s2_llr <= s1_llr;
-    s2_chips <= chips;
     s2_x1_next <= x1_next;
     s2_x2_next <= x2_next;
     s2_drain_len <= s1_drain_len;
@@ -313,7 +395,7 @@ module harq_addrgen
     s2_base <= ctx_read_data1[45:39];
   end
 
-  // Write the scrambling state back as the beat leaves P2
+  // Write the scrambling state back as the beat leaves P3
   assign scram_write_en = s2_valid & s2_write & adv;
   assign scram_write_slot = s2_slot;
   assign scram_write_x1 = s2_x1_next;
@@ -333,125 +415,41 @@ module harq_addrgen
     written_x2 <= s2_x2_next;
   end
 
-  // P2: step the last four interleaver rows
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      row[i] = s2_row[i];
-      row[i + 4] = add_mod(s2_row[i], s2_stride4, s2_nprime);
-    end
-  end
-
-  // Reduce each symbol offset below N'
-  always_comb begin
-    for (int m = 0; m < 8; m++)
-      symbol_step[m] = step_mod(4'(m), s2_nprime);
-  end
-
-  // Place each lane and descramble it
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic [5:0] place;
-    logic [2:0] lane_row;
-    logic [2:0] lane_symbol;
-    logic       lane_exists;
-
-    assign place = lane_place(lane, s2_qm);
-    assign lane_row = place[5:3];
-    assign lane_symbol = place[2:0];
-    assign lane_exists = (s2_qm != QM_64QAM) || (lane < 12);
-    assign lane_pos[lane] = add_mod(row[lane_row], {9'd0, symbol_step[lane_symbol]}, s2_nprime);
-    assign lane_ok[lane] = lane_exists & s2_symbol_ok[lane_symbol];
-    assign lane_llr[lane] = s2_chips[lane] ? 8'(-s2_llr[lane]) : s2_llr[lane];
-  end
-
-  // Register into P3
-  assign gate3_en = core_rst | (adv & s2_valid);
-
-  harq_clock_gate u_gate3 (
-    .clk     (core_clk),
-    .en      (gate3_en),
-    .test_en (scan_en),
-    .gclk    (gclk3)
-  );
-
-  always_ff @(posedge core_clk) begin
-    if (core_rst) begin
-      s3_valid <= 1'b0;
-      err_beyond_e <= 1'b0;
-    end else begin
-      if (adv)
-        s3_valid <= s2_valid;
-      err_beyond_e <= adv & s2_valid & s2_beyond;
-    end
-  end
-
-  always_ff @(posedge gclk3) begin
-    s3_slot <= s2_slot;
-    s3_pos <= lane_pos;
-    s3_lane_valid <= lane_ok;
-    s3_llr <= lane_llr;
-    s3_last <= s2_last;
-    s3_drain_len <= s2_drain_len;
-    s3_fs <= s2_fs;
-    s3_f <= s2_f;
-    s3_base <= s2_base;
-  end
-
   // P3: skip the filler and add the cache base
+  // The lane register takes this stage's result on the edge that ends P3.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_addr
-    logic [12:0] position;
-    logic [6:0]  block;
+    logic [6:0] block;
 
-    assign position = (s3_pos[lane] < s3_fs) ? s3_pos[lane] : s3_pos[lane] + {3'd0, s3_f};
-    assign block = position[12:6] + s3_base;
-    assign addr[lane] = {block, position[5:0]};
-    assign bank[lane] = bank_of(addr[lane][12:3]);
+    assign position[lane] = (s2_pos[lane] < s2_fs) ? s2_pos[lane] : s2_pos[lane] + {3'd0, s2_f};
+    assign block = position[lane][12:6] + s2_base;
+    assign p3_addr[lane] = {block, position[lane][5:0]};
+    assign p3_bank[lane] = bank_of(p3_addr[lane][12:3]);
   end
 
   // Match lanes against the lower lanes of the beat
+  // Adding the base moves every word alike, so words are compared before it to keep the add off the path.
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
       for (int j = 0; j < LANES; j++) begin
         if (j < i) begin
-          same_word[i][j] = s3_lane_valid[i] & s3_lane_valid[j] & (addr[i][12:3] == addr[j][12:3]);
-          same_val[i][j] = s3_lane_valid[i] & s3_lane_valid[j] & (s3_pos[i] == s3_pos[j]);
+          p3_same_word[i][j] = s2_lane_valid[i] & s2_lane_valid[j] & (position[i][12:3] == position[j][12:3]);
+          p3_same_val[i][j] = s2_lane_valid[i] & s2_lane_valid[j] & (s2_pos[i] == s2_pos[j]);
         end else begin
-          same_word[i][j] = 1'b0;
-          same_val[i][j] = 1'b0;
+          p3_same_word[i][j] = 1'b0;
+          p3_same_val[i][j] = 1'b0;
         end
       end
     end
   end
 
-  // Register the lane register input
-  assign gate4_en = core_rst | (adv & s3_valid);
-
-  harq_clock_gate u_gate4 (
-    .clk     (core_clk),
-    .en      (gate4_en),
-    .test_en (scan_en),
-    .gclk    (gclk4)
-  );
-
-  always_ff @(posedge core_clk) begin
-    if (core_rst)
-      p3_valid <= 1'b0;
-    else if (adv)
-      p3_valid <= s3_valid;
-  end
-
-  always_ff @(posedge gclk4) begin
-    p3_slot <= s3_slot;
-    p3_lane_valid <= s3_lane_valid;
-    p3_addr <= addr;
-    p3_bank <= bank;
-    p3_llr <= s3_llr;
-    p3_same_word <= same_word;
-    p3_same_val <= same_val;
-    p3_last <= s3_last;
-    p3_drain_base <= s3_base;
-    p3_drain_len <= s3_drain_len;
-    p3_fs <= s3_fs;
-    p3_f <= s3_f;
-  end
+  assign p3_valid = s2_valid;
+  assign p3_slot = s2_slot;
+  assign p3_lane_valid = s2_lane_valid;
+  assign p3_llr = s2_llr;
+  assign p3_last = s2_last;
+  assign p3_drain_base = s2_base;
+  assign p3_drain_len = s2_drain_len;
+  assign p3_fs = s2_fs;
+  assign p3_f = s2_f;
 
 endmodule
