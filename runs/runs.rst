@@ -1,0 +1,26 @@
+Runs
+====
+
+One row per run that reached a stage worth recording. Setup figures are at
+the slow corner (SS, 0.63 V, 100 C) with derates and uncertainty, in the
+functional mode. Placement figures use ideal clocks. The record of each run
+that decided something is in this folder under the name in the last column.
+
+====  =================================  =========  ========  ========  ========  ========  =====  ==========  =====================
+Run   RTL and change                     Stage      WNS (ps)  TNS (ns)  Hold (ps) Overflow  DRC    Cell area   Record
+                                                                                                   (um2)
+====  =================================  =========  ========  ========  ========  ========  =====  ==========  =====================
+base  first full RTL, medium effort,     placement  -271.2    -739.6    n/a       n/a       n/a    16,841      trial_placement.rst
+      253 x 158 um die
+try2  + setup repair after placement     placement  -123.0    -425.3    n/a       n/a       n/a    n/a         trial_placement.rst
+try3  + area price, xp cells barred      placement  -69.9     -234.9    n/a       n/a       n/a    17,413      trial_placement.rst
+try4  + fence on the grant loop          placement  -186.5    -704.3    n/a       n/a       n/a    n/a         trial_placement.rst
+try5  newer RTL, high effort             placement  -64.8     -202.4    n/a       n/a       n/a    18,706      trial_placement.rst
+try6  try5 with Vt kept                  placement  -104.3    -352.6    n/a       n/a       n/a    18,441      trial_placement.rst
+try7  high effort, 269 x 168 um die      placement  -46.3     -76.0     +15.7     28 edges  n/a    17,632      trial_placement.rst
+try8  newer RTL, Vt kept                 placement  -81.4     -180.0    n/a       n/a       n/a    17,713      trial_placement.rst
+try9  four-port arbiter trial            placement  -187.6    -512.3    n/a       n/a       n/a    25,008      trial_placement.rst
+====  =================================  =========  ========  ========  ========  ========  =====  ==========  =====================
+
+Overflow for try7 is from a trial global route of the placed design (28
+gcell edges over capacity, 28 tracks in all).
