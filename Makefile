@@ -23,3 +23,11 @@ ci test:
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/bench $(BUILD)/signoff
+
+# Placement gate: constraints that match nothing, unconstrained endpoints,
+# illegal macros and supply pins off their nets
+gate:
+	mkdir -p $(BUILD)/flow/gate
+	STAGE_DB=$(HARQ_RESULTS)/3_place.odb HARQ_SDC=$(ROOT)/constraints/func.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+		$(OPENROAD_EXE) -exit -no_init -threads 4 flow/gate.tcl > $(BUILD)/flow/gate/gate.log 2>&1
+	python3 scripts/gate.py $(BUILD)/flow/gate/gate.log
