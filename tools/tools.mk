@@ -7,9 +7,15 @@ export OPENROAD_EXE = /usr/local/bin/laypnr
 # kept in the database for the later steps
 export HARQ_PNR_SETTINGS = $(HARQ_ROOT)/tools/pnr_settings.tcl
 
+# Clock tree: bound the skew of the register tree to 30 ps, which keeps
+# every register on a port path within 30 ps of the mean arrival. Without a
+# bound the tree builder spends skew on timing.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
+
 # Synthesis: NETLIST SDC RTL_FILES..
 HARQ_SYNTH = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 gatesyn $(HARQ_ROOT)/tools/synth.tcl
 
 # Simulation and equivalence
 HARQ_SIMULATE = poppy
 HARQ_EQUIVALENCE = eqcheck
+HARQ_EQUIVALENCE_SCRIPT = $(HARQ_ROOT)/tools/equiv.sh
