@@ -31,3 +31,7 @@ gate:
 	STAGE_DB=$(HARQ_RESULTS)/3_place.odb HARQ_SDC=$(ROOT)/constraints/func.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 		$(OPENROAD_EXE) -exit -no_init -threads 4 flow/gate.tcl > $(BUILD)/flow/gate/gate.log 2>&1
 	python3 scripts/gate.py $(BUILD)/flow/gate/gate.log
+
+# Placed netlist against the RTL
+equiv:
+	$(HARQ_EQUIVALENCE_SCRIPT) $(HARQ_RESULTS)/3_place.odb
