@@ -300,8 +300,12 @@ dropped with an error flag. The ingress decides at the head of its skid:
 
 #. While a group is open (its layer 0 beat accepted, its last layer not yet
    seen), the next beat must carry the group's slot and the next layer. It is
-   accepted whatever the slot state. Any other beat is dropped and sets
-   ERR[5], and the group stays open.
+   accepted whatever the slot state. A layer 0 beat of an ACTIVE slot
+   (of any slot, the open group's own included) discards the open group,
+   sets ERR[5] and opens a new group, so a detector that abandons a group
+   part-way loses only that group. A layer 0 beat of a slot in another state
+   is handled as in rule 3 and the open group stays open. Any other beat is
+   dropped and sets ERR[5], and the group stays open.
 #. With no group open, a beat whose layer is not 0 is dropped and sets ERR[5].
 #. A layer 0 beat with no group open is checked against its slot's state.
    IDLE or DRAIN: dropped, ERR[0]. ARMING or FILL: held at the head until the
@@ -634,7 +638,8 @@ Where requests meet
    * - Ingress beat, fill beat and commit against the slot state
      - As given in the sections Detector ingress, Fill and Error flags.
    * - Beat out of layer order or of another group
-     - Dropped, ERR[5]. The open group stays open.
+     - Dropped, ERR[5]. The open group stays open, except that a layer 0
+       beat of an ACTIVE slot discards it and opens a new group (ERR[5]).
    * - Two allocations ready to drain
      - In the order in which their last beats reached the bank side.
    * - ``ldpc_`` and ``spill_`` taking a beat in different cycles

@@ -122,8 +122,9 @@ index n_cw counts LLRs from the start of the code block in this order.
 
 The detector must send the beats of one group back to back, in layer order
 0 to nu, with no beat of another group between them. A beat that breaks this
-rule is dropped and sets ERR[5] (see the interface specification, section
-Detector ingress). The layer buffer therefore holds at most one open group
+rule is dropped and sets ERR[5], except that a new layer 0 beat of an
+ACTIVE slot discards the open group and starts a new one (see the interface
+specification, section Detector ingress). The layer buffer therefore holds at most one open group
 besides the one that is leaving, and it never waits for a group that cannot
 complete. Without the rule a detector that interleaved beats of several
 groups (A0, B0, C0, A1) would fill the double buffer with two open groups
