@@ -810,6 +810,16 @@ mixed allocations, must average at least 10 LLRs a cycle. It is limited by
 the bank load of 256QAM beats, by the drain's priority at the read ports and
 by the ready threshold.
 
+The soft buffer also bounds it. An allocation holds its region from arming
+until its drain ends, and the drain sends Ncb positions at 16 a cycle. Where
+the next allocation cannot fit beside the one that is draining, ingress waits
+for the drain, so an allocation of E LLRs costs at least (E + Ncb) / 16 cycles
+and arming. Code blocks that fill the whole buffer (Ncb of 8,192, which
+limited-buffer rate matching gives every BG1 code block with a lifting size
+above 120) are held below 16 E / (E + 8,192) LLRs a cycle, 9.6 for E of 1.5
+Ncb. The workload's figure therefore depends on its mix of code-block sizes,
+which the testbench states and prints.
+
 Idle power
 ----------
 
