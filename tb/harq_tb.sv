@@ -219,20 +219,37 @@ module harq_tb;
   int measure_first = -1;
   int measure_last = -1;
   int det_handshakes = 0;
+  int idle_cycles = 0;
+  int idle_at_last = 0;
+  int starved_cycles = 0;
+  int starved_at_last = 0;
+  bit feed_starved = 1'b0;
 
   function automatic void measure_restart();
     measure_llrs = 0;
     measure_first = -1;
     measure_last = -1;
+    idle_cycles = 0;
+    idle_at_last = 0;
+    starved_cycles = 0;
+    starved_at_last = 0;
   endfunction
 
   always @(posedge core_clk) begin
+    // Count window cycles without an offered beat, and those with nothing armed left to send
+    if (measure_first >= 0 && det_tvalid !== 1'b1) begin
+      idle_cycles++;
+      if (feed_starved)
+        starved_cycles++;
+    end
     if (det_tvalid && det_tready === 1'b1) begin
       det_handshakes++;
       measure_llrs += det_current.llrs;
       if (measure_first < 0)
         measure_first = core_cycle;
       measure_last = core_cycle;
+      idle_at_last = idle_cycles;
+      starved_at_last = starved_cycles;
       if (det_current.last && allocs.exists(det_current.alloc)) begin
         allocs[det_current.alloc].last_beat_cycle = core_cycle;
         drain_order.push_back(det_current.alloc);
@@ -527,6 +544,36 @@ module harq_tb;
     repeat (count) @(posedge core_clk);
   endtask
 
+  // Give an allocation a chosen slot and the first free region
+  function automatic void claim(harq_alloc alloc, int slot);
+    take_slot(alloc, slot);
+    alloc.base = take_region(alloc.blocks());
+    if (alloc.base < 0)
+      fail($sformatf("bench found no region for %s", alloc.describe()));
+  endfunction
+
+  // Expect the drain of an allocation committed by hand
+  function automatic void expect_armed(harq_alloc alloc);
+    alloc.expect_soft();
+    expect_drain(alloc);
+    alloc.armed = 1'b1;
+    if (alloc.new_tx)
+      alloc.fill_sent = 1'b1;
+    else
+      alloc.fill_beats(fill_queue);
+  endfunction
+
+  // Forget an allocation whose commit was lost to a reset
+  function automatic void drop_alloc(harq_alloc alloc);
+    alloc.abandoned = 1'b1;
+    release_alloc(alloc);
+  endfunction
+
+  function automatic void send_all(harq_alloc alloc);
+    for (int g = 0; g < alloc.groups(); g++)
+      alloc.group_beats(g, det_queue);
+  endfunction
+
   task automatic wait_done(harq_alloc list[$]);
     foreach (list[i])
       while (!list[i].done && !list[i].abandoned)
@@ -695,7 +742,81 @@ module harq_tb;
     $display("phase: reset released");
   endtask
 
-  // Workload: one OFDM symbol of a loaded 16-layer, 273-PRB cell
+  // Workload feed as a DU drives the block. Commits run ahead over AHB while traffic flows, each
+  // taking the first free slot and the first region that fits once one drains. Beats go out in
+  // arming order, preferring allocations whose fill is complete.
+  task automatic run_stream(harq_alloc plan[$]);
+    harq_alloc armed_list[$];
+    harq_alloc current;
+    int next_group;
+    int queued;
+    int pick;
+    current = null;
+    next_group = 0;
+    queued = 0;
+    fork
+      begin
+        foreach (plan[i]) begin
+          place(plan[i], 32);
+          arm(plan[i]);
+          armed_list.push_back(plan[i]);
+        end
+      end
+      begin
+        while (queued < plan.size()) begin
+          @(posedge core_clk);
+          while (det_queue.size() < 8 && (current != null || armed_list.size() > 0)) begin
+            if (current == null) begin
+              pick = 0;
+              foreach (armed_list[i])
+                if (armed_list[i].fill_sent) begin
+                  pick = i;
+                  break;
+                end
+              current = armed_list[pick];
+              armed_list.delete(pick);
+              next_group = 0;
+            end
+            current.group_beats(next_group, det_queue);
+            next_group++;
+            if (next_group >= current.groups()) begin
+              current = null;
+              queued++;
+            end
+          end
+          feed_starved = current == null && armed_list.size() == 0;
+        end
+        feed_starved = 1'b0;
+      end
+    join
+    wait_done(plan);
+  endtask
+
+  // Lifting sizes of TS 38.212 table 5.3.2-1, ascending
+  int lifting_sizes[$] = '{2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 18, 20, 22, 24, 26, 28, 30, 32, 36,
+                           40, 44, 48, 52, 56, 60, 64, 72, 80, 88, 96, 104, 112, 120, 128, 144, 160, 176, 192, 208,
+                           224, 240, 256, 288, 320, 352, 384};
+
+  // Code rate range of each modulation in the 256QAM MCS table
+  function automatic real random_rate(int qm);
+    real low;
+    real high;
+    case (qm)
+      2: begin low = 0.12; high = 0.59; end
+      4: begin low = 0.37; high = 0.64; end
+      6: begin low = 0.45; high = 0.85; end
+      default: begin low = 0.67; high = 0.93; end
+    endcase
+    return low + (high - low) * real'($urandom_range(1000)) / 1000.0;
+  endfunction
+
+  // Workload: one OFDM symbol of a loaded 16-layer, 273-PRB cell.
+  // Users of one to four layers share the 16 layers and split the 273 PRBs of their layers, with a
+  // modulation drawn evenly from QPSK to 256QAM and a code rate from that modulation's MCS range.
+  // Each transport block spans a slot of 12 data symbols and is segmented as in TS 38.212 (base
+  // graph choice, CRC, lifting size, filler). Buffers above 8,192 (BG1 Zc > 120, BG2 Zc > 160) are
+  // limited to 8,192. The symbol carries the blocks that end in it, on average G/E of them for G
+  // coded bits in the symbol, and every tenth block is a retransmission with rv2.
   task automatic test_workload();
     harq_alloc plan[$];
     harq_alloc alloc;
@@ -704,15 +825,29 @@ module harq_tb;
     int prb_left;
     int prbs;
     int qm;
-    int symbols;
-    int blocks;
-    int e_len;
-    int max_ncb;
-    int users;
-    longint total;
     real rate;
+    int symbol_bits;
+    int slot_symbols;
+    int tbs;
+    int graph;
+    int segment_bits;
+    int code_blocks;
+    int info_bits;
+    int block_bits;
+    int rows;
+    int zc;
+    int blocks_here;
+    int e_len;
+    int users;
+    int ncb_bins[5];
+    int retx_count;
+    longint total;
+    longint window;
+    real figure;
     users = 0;
     total = 0;
+    retx_count = 0;
+    ncb_bins = '{0, 0, 0, 0, 0};
     layers_left = 16;
     while (layers_left > 0) begin
       layers = 1 + $urandom_range(3);
@@ -726,36 +861,82 @@ module harq_tb;
           prbs = prb_left;
         prb_left -= prbs;
         qm = random_qm();
-        symbols = prbs * 12;
-        blocks = (symbols * layers * qm + 4999) / 5000;
+        rate = random_rate(qm);
+        symbol_bits = 12 * prbs * layers * qm;
+        slot_symbols = 12 * 12 * prbs;
+        tbs = int'(real'(12 * symbol_bits) * rate) / 8 * 8;
         users++;
 
-        // Split as NR does, the later blocks one symbol longer
-        for (int r = 0; r < blocks; r++) begin
-          e_len = layers * qm * ((r < blocks - symbols % blocks) ? symbols / blocks : symbols / blocks + 1);
-          max_ncb = e_len + $urandom_range(e_len / 2);
-          if (max_ncb < 800)
-            max_ncb = 800;
-          if (max_ncb > 5000)
-            max_ncb = 5000;
-          alloc = random_alloc(qm, layers, e_len, max_ncb, $urandom_range(3) == 0);
+        // Segment the transport block
+        graph = (tbs <= 292 || (tbs <= 3824 && rate <= 0.67) || rate <= 0.25) ? 2 : 1;
+        segment_bits = tbs + ((tbs > 3824) ? 24 : 16);
+        code_blocks = 1;
+        info_bits = segment_bits;
+        if (segment_bits > ((graph == 1) ? 8448 : 3840)) begin
+          code_blocks = (segment_bits + ((graph == 1) ? 8423 : 3815)) / ((graph == 1) ? 8424 : 3816);
+          info_bits = segment_bits + 24 * code_blocks;
+        end
+        block_bits = (info_bits + code_blocks - 1) / code_blocks;
+        if (graph == 1)
+          rows = 22;
+        else if (segment_bits > 640)
+          rows = 10;
+        else if (segment_bits > 560)
+          rows = 9;
+        else if (segment_bits > 192)
+          rows = 8;
+        else
+          rows = 6;
+        zc = 384;
+        foreach (lifting_sizes[i])
+          if (rows * lifting_sizes[i] >= block_bits) begin
+            zc = lifting_sizes[i];
+            break;
+          end
+
+        // Keep the blocks that end in this symbol, later blocks of the slot one symbol longer
+        blocks_here = (code_blocks + $urandom_range(11)) / 12;
+        for (int r = code_blocks - blocks_here; r < code_blocks; r++) begin
+          e_len = layers * qm * ((r < code_blocks - slot_symbols % code_blocks) ? slot_symbols / code_blocks
+                                                                                 : slot_symbols / code_blocks + 1);
+          alloc = new_alloc();
+          alloc.slot = -1;
+          alloc.qm = qm;
+          alloc.layers = layers;
+          alloc.e_len = e_len;
+          alloc.new_tx = plan.size() % 10 != 9;
+          alloc.x1 = 31'($urandom);
+          alloc.x2 = 31'($urandom);
+          alloc.set_code(graph, zc, alloc.new_tx ? 0 : 2, ((graph == 1) ? 22 : 10) * zc - block_bits, 8192);
+          alloc.random_data();
+          if (!alloc.new_tx)
+            retx_count++;
+          ncb_bins[(alloc.ncb - 1) / 2048 + ((alloc.ncb == 8192) ? 1 : 0)]++;
           total += e_len;
           plan.push_back(alloc);
         end
       end
     end
-    $display("phase: workload of %0d users, %0d code blocks, %0d LLRs", users, plan.size(), total);
+    $display("phase: workload of %0d users, %0d code blocks (%0d retransmissions), %0d LLRs", users, plan.size(),
+             retx_count, total);
+    $display("phase: Ncb 1-2048: %0d, 2049-4096: %0d, 4097-6144: %0d, 6145-8191: %0d, 8192: %0d", ncb_bins[0],
+             ncb_bins[1], ncb_bins[2], ncb_bins[3], ncb_bins[4]);
     watchdog_cycles = 400000;
     measure_restart();
-    run_allocs(plan, 12);
-    rate = real'(measure_llrs) / real'(measure_last - measure_first + 1);
-    $display("phase: workload took %0d LLRs in %0d cycles", measure_llrs, measure_last - measure_first + 1);
-    $display("FIGURE llr_per_cycle %0.2f", rate);
+    run_stream(plan);
+    window = measure_last - measure_first + 1;
+    figure = real'(measure_llrs) / real'(window);
+    $display("phase: workload took %0d LLRs in %0d cycles", measure_llrs, window);
+    $display("phase: no beat offered in %0.1f%% of the window, %0.1f%% with every armed allocation fed",
+             100.0 * real'(idle_at_last) / real'(window), 100.0 * real'(starved_at_last) / real'(window));
+    $display("phase: %0.2f LLRs a cycle while a beat was offered",
+             real'(measure_llrs) / real'(window - idle_at_last));
+    $display("FIGURE llr_per_cycle %0.2f", figure);
     $display("FIGURE cycles %0d", core_cycle);
     if (measure_llrs != total)
       fail($sformatf("detector took %0d LLRs of %0d", measure_llrs, total));
-    if (rate < 10.0)
-      fail($sformatf("workload rate %0.2f below 10 LLRs a cycle", rate));
+    if (figure < 10.0)
+      fail($sformatf("workload rate %0.2f below 10 LLRs a cycle", figure));
   endtask
 
   // Back-to-back full beats of one long allocation at a time
@@ -829,6 +1010,23 @@ module harq_tb;
     harq_alloc alloc;
     int n;
     int k;
+
+    // First beat waits at the port and hits the first filled word as the slot turns active
+    $display("phase: first beat on the first filled word as the fill ends");
+    alloc = random_alloc(2, 1, 400, 8192, 1'b1);
+    alloc.set_code(2, 16, 0, 0);
+    alloc.fill_len = 16;
+    foreach (alloc.fill[p])
+      alloc.fill[p] = byte'(1 + $urandom_range(99));
+    foreach (alloc.llr[i])
+      if (alloc.llr[i] == 0)
+        alloc.llr[i] = 1;
+    plan = '{alloc};
+    place(alloc, 1);
+    arm(alloc);
+    send_all(alloc);
+    wait_done(plan);
+    plan = '{};
 
     // 256QAM, lanes 0 and 7 (and 8 and 15) of every beat on one soft value
     for (int layers = 1; layers <= 2; layers++) begin
@@ -943,6 +1141,37 @@ module harq_tb;
   // ldpc and spill stalled separately
   task automatic test_backpressure();
     harq_alloc plan[$];
+    harq_alloc alloc;
+    harq_alloc retx;
+
+    // Last beat shares a word with the beat before it, drained at once
+    $display("phase: last QPSK beat adds to a word of the beat before it");
+    alloc = random_alloc(2, 1, 1000, 8192, 1'b0);
+    alloc.set_code(2, 24, 0, 0);
+    alloc.make_scramble();
+    for (int n = alloc.e_len - 32; n < alloc.e_len; n++)
+      alloc.llr[n] = alloc.scramble[n] ? -40 : 40;
+    if (alloc.position(alloc.e_len - 9) / 8 != alloc.position(alloc.e_len - 1) / 8)
+      fail("bench case: last two beats do not share a word");
+    plan = '{alloc};
+    place(alloc, 1);
+    arm(alloc);
+    send_all(alloc);
+    wait_done(plan);
+
+    // Detector beats and fill offered as soon as pending clears, while the slots arm
+    $display("phase: beats and fill sent while the slots arm");
+    alloc = random_alloc(4, 2, 4 * 2 * 100, 3000, 1'b0);
+    retx = random_alloc(8, 1, 8 * 300, 3000, 1'b1);
+    place(alloc, 8);
+    place(retx, 8);
+    arm(alloc);
+    send_all(alloc);
+    arm(retx);
+    send_all(retx);
+    plan = '{alloc, retx};
+    wait_done(plan);
+    plan = '{};
     for (int i = 0; i < 8; i++)
       plan.push_back(random_alloc(random_qm(), 1 + $urandom_range(3), 0, 3000, i % 3 == 1));
     foreach (plan[i]) begin
@@ -1013,6 +1242,20 @@ module harq_tb;
     plan.push_back(alloc);
     $display("phase: rv3 across the buffer end, wrapped and shortened new transmissions");
     run_allocs(plan, 4);
+
+    // BG1, K' 2872, Zc 144 gives 296 filler bits, with the buffer limited to 6336
+    plan = '{};
+    alloc = random_alloc(4, 2, 4000, 8192, 1'b0);
+    alloc.set_code(1, 144, 2, 296, 6336);
+    plan.push_back(alloc);
+    alloc = random_alloc(6, 1, 3000, 8192, 1'b0);
+    alloc.set_code(1, 144, 0, 296, 6336);
+    plan.push_back(alloc);
+    alloc = random_alloc(2, 2, 8000, 8192, 1'b1);
+    alloc.set_code(1, 144, 3, 296, 6336);
+    plan.push_back(alloc);
+    $display("phase: filler of 296 at %0d, rv2, shortened rv0 and rv3 retransmission", plan[0].filler_start);
+    run_allocs(plan, 1);
   endtask
 
   // Error cases, each alone, with live traffic beside it
@@ -1126,6 +1369,31 @@ module harq_tb;
     one = '{live};
     wait_done(one);
     check_err(6'b000100, "fill beats for slots not in FILL");
+
+    // A0 B0 C0 A1 B1 C1: only the group of A completes, the other five beats are dropped
+    $display("phase: groups of three allocations interleaved by layer");
+    plan = '{};
+    for (int i = 0; i < 3; i++) begin
+      other = random_alloc(4, 2, 4 * 2 * 4 * 3, 3000, 1'b0);
+      place(other, 8);
+      arm(other);
+      plan.push_back(other);
+      $display("phase: %s", other.describe());
+    end
+    for (int layer = 0; layer < 2; layer++)
+      foreach (plan[i]) begin
+        beat = plan[i].det_beat(0, layer, 1'b0);
+        if (i > 0)
+          beat.llrs = 0;
+        det_queue.push_back(beat);
+      end
+    plan[1].group_beats(0, det_queue);
+    plan[2].group_beats(0, det_queue);
+    for (int g = 1; g < 3; g++)
+      foreach (plan[i])
+        plan[i].group_beats(g, det_queue);
+    wait_done(plan);
+    check_err(6'b100000, "interleaved groups");
   endtask
 
   // Abandon every live allocation after a core reset
@@ -1152,6 +1420,7 @@ module harq_tb;
     harq_alloc pending;
     harq_alloc plan[$];
     logic [31:0] value;
+    int polls;
 
     filling = random_alloc(2, 1, 2000, 4000, 1'b1);
     big = random_alloc(2, 1, 8000, 3000, 1'b0);
@@ -1227,6 +1496,81 @@ module harq_tb;
     for (int i = 0; i < 4; i++)
       plan.push_back(random_alloc(2 * (i + 1), 4 - i, 2 * (i + 1) * (4 - i) * 40, 3000, i % 2 == 1));
     run_allocs(plan, 4);
+
+    // Core reset in the first cycle after slot 5 shows busy, then slot 6 committed at once
+    $display("phase: core reset as slot 5 turns busy, slot 6 committed after it");
+    early = random_alloc(2, 1, 600, 3000, 1'b0);
+    pending = random_alloc(4, 2, 4 * 2 * 40, 3000, 1'b0);
+    claim(early, 5);
+    claim(pending, 6);
+    write_stage(early);
+    ahb_write(REG_CMD, 32'd5);
+    polls = 0;
+    do begin
+      ahb_read(REG_BUSY, value);
+      polls++;
+    end while (value[5] !== 1'b1 && polls < 100);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    drain_check = 1'b0;
+    wait_cycles(4);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    drain_check = 1'b1;
+    drop_alloc(early);
+    wait_not_pending();
+    arm(pending);
+    repeat (10) @(posedge fab_clk);
+    ahb_read(REG_BUSY, value);
+    if (value[5] !== 1'b0 || value[6] !== 1'b1)
+      fail($sformatf("BUSY %h after the core reset and the commit of slot 6", value));
+    send_all(pending);
+    plan = '{pending};
+    wait_done(plan);
+    check_err(6'b000000, "a commit across a core reset");
+
+    // Fabric reset in the cycle after a command while the core is held in reset
+    $display("phase: fabric reset after the command for slot 7 with the core in reset");
+    early = random_alloc(4, 1, 800, 3000, 1'b0);
+    pending = random_alloc(8, 2, 8 * 2 * 50, 3000, 1'b0);
+    claim(early, 7);
+    claim(pending, 8);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    drain_check = 1'b0;
+    wait_cycles(4);
+    write_stage(early);
+    ahb_write(REG_CMD, 32'd7);
+    @(negedge fab_clk);
+    fab_rst_n = 1'b0;
+    repeat (2) @(posedge fab_clk);
+    @(negedge fab_clk);
+    fab_rst_n = 1'b1;
+    @(posedge core_clk);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    drain_check = 1'b1;
+    repeat (2) @(posedge fab_clk);
+    write_stage(pending);
+    ahb_write(REG_CMD, 32'd8);
+    wait_not_pending();
+    repeat (10) @(posedge fab_clk);
+    ahb_read(REG_BUSY, value);
+    if (value[8] !== 1'b1)
+      fail($sformatf("BUSY %h, slot 8 not armed by its commit", value));
+    expect_armed(pending);
+    send_all(pending);
+    plan = '{pending};
+    if (value[7] === 1'b1) begin
+      $display("phase: slot 7 was taken too, checking it against its own values");
+      expect_armed(early);
+      send_all(early);
+      plan.push_back(early);
+    end else begin
+      drop_alloc(early);
+    end
+    wait_done(plan);
+    check_err(6'b000000, "commits around both resets");
   endtask
 
   task automatic test_reset_fab();
@@ -1311,6 +1655,43 @@ module harq_tb;
     for (int i = 0; i < 4; i++)
       plan.push_back(random_alloc(2 * (4 - i), i + 1, 2 * (4 - i) * (i + 1) * 60, 3000, i % 2 == 0));
     run_allocs(plan, 4);
+
+    // Commit slot 3, reset the fabric 2 ns after the command, commit slot 4 in the first cycle after release
+    $display("phase: fabric reset 2 ns after the command for slot 3, slot 4 committed at once");
+    big = random_alloc(4, 2, 4 * 2 * 60, 3000, 1'b0);
+    drained = random_alloc(2, 1, 1000, 3000, 1'b0);
+    claim(big, 3);
+    claim(drained, 4);
+    write_stage(big);
+    ahb_write(REG_CMD, 32'd3);
+
+    // Keep the pin edge clear of the clock edge
+    #2.1;
+    fab_rst_n = 1'b0;
+    repeat (2) @(posedge fab_clk);
+    @(negedge fab_clk);
+    fab_rst_n = 1'b1;
+    repeat (2) @(posedge fab_clk);
+    write_stage(drained);
+    ahb_write(REG_CMD, 32'd4);
+    wait_not_pending();
+    repeat (10) @(posedge fab_clk);
+    ahb_read(REG_BUSY, value);
+    if (value[4] !== 1'b1)
+      fail($sformatf("BUSY %h, slot 4 not armed once pending cleared", value));
+    expect_armed(drained);
+    send_all(drained);
+    plan = '{drained};
+    if (value[3] === 1'b1) begin
+      $display("phase: slot 3 was taken before the reset, checking it too");
+      expect_armed(big);
+      send_all(big);
+      plan.push_back(big);
+    end else begin
+      drop_alloc(big);
+    end
+    wait_done(plan);
+    check_err(6'b000000, "commits around a fabric reset");
   endtask
 
   // Replay of the reference model's cases

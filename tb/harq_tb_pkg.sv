@@ -88,14 +88,16 @@ package harq_tb_pkg;
       abandoned = 0;
     endfunction
 
-    // Set the code from base graph, lifting size and redundancy version
-    function void set_code(int graph, int zc, int rv, int filler);
+    // Set the code from base graph, lifting size and redundancy version, limiting the buffer to limit if given
+    function void set_code(int graph, int zc, int rv, int filler, int limit = 0);
       int columns;
       int info;
       int numerator;
       columns = (graph == 1) ? 66 : 50;
       info = (graph == 1) ? 22 * zc : 10 * zc;
       ncb = columns * zc;
+      if (limit > 0 && limit < ncb)
+        ncb = limit;
       filler_len = filler;
       filler_start = info - 2 * zc - filler;
       case (rv)
