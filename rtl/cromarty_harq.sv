@@ -377,6 +377,7 @@ module cromarty_harq
   harq_lane_reg u_lane_reg (
     .clk             (core_clk),
     .rst             (core_rst),
+    .scan_en         (scan_en),
     .p3_valid        (p3_valid),
     .p3_slot         (p3_slot),
     .p3_lane_valid   (p3_lane_valid),
@@ -411,6 +412,7 @@ module cromarty_harq
   harq_write_arb u_write_arb (
     .clk          (core_clk),
     .rst          (core_rst),
+    .scan_en      (scan_en),
     .group_req    (group_req),
     .group_mask   (group_mask),
     .lane_leader  (lane_leader),

@@ -1,28 +1,43 @@
 // Bank write queue
 module harq_bank_queue
   import harq_pkg::*;
+#(
+  parameter int MERGES = 2
+)
 (
-  input  logic                      clk,
-  input  logic                      rst,
+  input  logic                          clk,
+  input  logic                          rst,
+  input  logic                          scan_en,
 
   // Read port taken by the drain or a fill word this cycle
-  input  logic                      drain_rd,
-  input  logic                      fill_req,
+  input  logic                          drain_rd,
+  input  logic                          fill_req,
 
-  // Two groups from the arbiter, port 0 picked first
-  input  logic [1:0]                port_valid,
-  input  logic [1:0][ROW_W-1:0]     port_row,
-  input  logic [1:0][7:0]           port_mask,
-  input  logic [1:0][63:0]          port_data,
-  input  logic                      port_swap,
-  output logic [1:0]                port_accept,
+  // Groups of this bank and their merge test
+  input  logic                          active,
+  input  logic [LANES-1:0][ROW_W-1:0]   group_row,
+  input  logic [LANES-1:0][7:0]         group_mask,
+  output logic [LANES-1:0]              merge_free,
+
+  // Merge ports, each into the youngest entry of its word
+  input  logic [MERGES-1:0][LANES-1:0]  merge_pick,
+  input  logic [MERGES-1:0][7:0]        merge_mask,
+  input  logic [MERGES-1:0][63:0]       merge_data,
+
+  // Two new entries, port 0 picked first
+  input  logic [1:0][LANES-1:0]         open_pick,
+  input  logic [1:0][ROW_W-1:0]         open_row,
+  input  logic [1:0][7:0]               open_mask,
+  input  logic [1:0][63:0]              open_data,
+  input  logic                          open_swap,
+  output logic [1:0]                    open_accept,
 
   // Oldest entry to the bank
-  output logic                      head_valid,
-  output logic [ROW_W-1:0]          head_row,
-  output logic [63:0]               head_data,
-  output logic [7:0]                head_mask,
-  output logic [2:0]                count
+  output logic                          head_valid,
+  output logic [ROW_W-1:0]              head_row,
+  output logic [63:0]                   head_data,
+  output logic [7:0]                    head_mask,
+  output logic [2:0]                    count
 );
 
   localparam int DEPTH = QDEPTH;
@@ -42,50 +57,96 @@ module harq_bank_queue
   // Present the head and release it when the read port is free
   logic             pop;
   logic [DEPTH-1:0] leaving;
+  logic [DEPTH-1:0] at_head;
 
-  assign head_valid = entry_valid[head];
-  assign head_row = entry_row[head];
-  assign head_data = entry_data[head];
-  assign head_mask = entry_mask[head];
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      at_head[e] = head == IW'(e);
+    end
+    head_valid = 1'b0;
+    head_row = '0;
+    head_data = '0;
+    head_mask = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      if (at_head[e]) begin
+        head_valid = head_valid | entry_valid[e];
+        head_row = head_row | entry_row[e];
+        head_data = head_data | entry_data[e];
+        head_mask = head_mask | entry_mask[e];
+      end
+    end
+  end
+
   assign pop = head_valid & ~drain_rd & ~fill_req;
 
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
-      leaving[e] = pop & (head == IW'(e));
+      leaving[e] = pop & at_head[e];
     end
   end
 
-  // Find the youngest entry of each port's word and test its bytes
-  // An entry that leaves in this cycle is not merged into, because its read has started.
-  logic [1:0][DEPTH-1:0] hit;
-  logic [1:0]            merge;
-  logic [1:0]            open;
-  logic                  room1;
-  logic                  room2;
+  // Test every group against the youngest entry of its word
+  // Each word has at most one young entry, and an entry that leaves in this cycle is not
+  // merged into, because its read has started.
+  logic [LANES-1:0][DEPTH-1:0] hit;
+  logic [DEPTH-1:0]            live;
 
   always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      merge[p] = 1'b0;
+    for (int e = 0; e < DEPTH; e++) begin
+      live[e] = entry_valid[e] & entry_young[e] & ~leaving[e];
+    end
+    for (int i = 0; i < LANES; i++) begin
+      merge_free[i] = 1'b0;
       for (int e = 0; e < DEPTH; e++) begin
-        hit[p][e] = entry_valid[e] & entry_young[e] & ~leaving[e] & (entry_row[e] == port_row[p]);
-        if (hit[p][e] && (entry_mask[e] & port_mask[p]) == 8'h00) begin
-          merge[p] = 1'b1;
+        hit[i][e] = live[e] & (entry_row[e] == group_row[i]);
+        if (hit[i][e] && (entry_mask[e] & group_mask[i]) == 8'h00) begin
+          merge_free[i] = 1'b1;
         end
       end
     end
+  end
 
+  // Route the merge ports to their entries
+  logic [MERGES-1:0][DEPTH-1:0] merge_to;
+  logic [1:0][DEPTH-1:0]        open_hit;
+
+  always_comb begin
+    merge_to = '0;
+    open_hit = '0;
+    for (int i = 0; i < LANES; i++) begin
+      for (int m = 0; m < MERGES; m++) begin
+        if (merge_pick[m][i]) begin
+          merge_to[m] = merge_to[m] | hit[i];
+        end
+      end
+      for (int p = 0; p < 2; p++) begin
+        if (open_pick[p][i]) begin
+          open_hit[p] = open_hit[p] | hit[i];
+        end
+      end
+    end
+  end
+
+  // Grant new entries while there is room
+  logic [1:0] open_valid;
+  logic [1:0] open;
+  logic       room1;
+  logic       room2;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      open_valid[p] = |open_pick[p];
+    end
     room1 = (int'(count) < DEPTH) | pop;
     room2 = (int'(count) < DEPTH - 1) | (pop & (int'(count) < DEPTH));
-
-    port_accept[0] = port_valid[0] & (merge[0] | room1);
-    open[0] = port_accept[0] & ~merge[0];
-    port_accept[1] = port_valid[1] & (merge[1] | (open[0] ? room2 : room1));
-    open[1] = port_accept[1] & ~merge[1];
+    open_accept[0] = open_valid[0] & room1;
+    open_accept[1] = open_valid[1] & room2;
+    open = open_accept;
   end
 
   // Place new entries at the tail in lane order
-  logic [IW-1:0]    tail0;
-  logic [IW-1:0]    tail1;
+  logic [IW-1:0]      tail0;
+  logic [IW-1:0]      tail1;
   logic [1:0][IW-1:0] slot;
 
   always_comb begin
@@ -96,11 +157,21 @@ module harq_bank_queue
       end
     end
     tail1 = step(tail0);
-    slot[0] = (open[1] & port_swap) ? tail1 : tail0;
-    slot[1] = (open[0] & ~port_swap) ? tail1 : tail0;
+    slot[0] = (open[1] & open_swap) ? tail1 : tail0;
+    slot[1] = (open[0] & ~open_swap) ? tail1 : tail0;
   end
 
-  // Update entries
+  // Update entry flags, head and count
+  logic [1:0][DEPTH-1:0] open_to;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      for (int e = 0; e < DEPTH; e++) begin
+        open_to[p][e] = open[p] & (slot[p] == IW'(e));
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       entry_valid <= '0;
@@ -112,14 +183,12 @@ module harq_bank_queue
         if (leaving[e]) begin
           entry_valid[e] <= 1'b0;
         end
-        for (int p = 0; p < 2; p++) begin
-          if (open[p] & hit[p][e]) begin
-            entry_young[e] <= 1'b0;
-          end
-          if (open[p] && slot[p] == IW'(e)) begin
-            entry_valid[e] <= 1'b1;
-            entry_young[e] <= 1'b1;
-          end
+        if ((open[0] & open_hit[0][e]) | (open[1] & open_hit[1][e])) begin
+          entry_young[e] <= 1'b0;
+        end
+        if (open_to[0][e] | open_to[1][e]) begin
+          entry_valid[e] <= 1'b1;
+          entry_young[e] <= 1'b1;
         end
       end
       if (pop) begin
@@ -130,36 +199,61 @@ module harq_bank_queue
   end
 
   // Write a new entry whole, or OR merged bytes into it
-  // Merged bytes are free in the entry and zero outside the port mask. An entry reused in the
-  // cycle it leaves keeps none of its old contents.
-  logic [DEPTH-1:0][1:0] write;
-  logic [DEPTH-1:0]      keep;
+  // Bytes outside a port's mask are zero, and merged bytes are free in the entry, so an OR
+  // combines them. Each entry takes at most one port a cycle, and an entry that takes none
+  // keeps its contents.
+  logic [DEPTH-1:0]             fresh;
+  logic [DEPTH-1:0][63:0]       data_next;
+  logic [DEPTH-1:0][7:0]        mask_next;
+  logic [DEPTH-1:0][ROW_W-1:0]  row_next;
 
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
-      keep[e] = entry_valid[e] & ~leaving[e];
+      fresh[e] = open_to[0][e] | open_to[1][e];
+      data_next[e] = fresh[e] ? 64'd0 : entry_data[e];
+      mask_next[e] = fresh[e] ? 8'd0 : entry_mask[e];
+      row_next[e] = open_to[1][e] ? open_row[1] : (open_to[0][e] ? open_row[0] : entry_row[e]);
       for (int p = 0; p < 2; p++) begin
-        write[e][p] = (open[p] && slot[p] == IW'(e)) || (port_accept[p] && merge[p] && hit[p][e]);
+        if (open_to[p][e]) begin
+          data_next[e] = data_next[e] | open_data[p];
+          mask_next[e] = mask_next[e] | open_mask[p];
+        end
+      end
+      for (int m = 0; m < MERGES; m++) begin
+        if (merge_to[m][e]) begin
+          data_next[e] = data_next[e] | merge_data[m];
+          mask_next[e] = mask_next[e] | merge_mask[m];
+        end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < DEPTH; e++) begin
-      if (write[e] != 2'b00) begin
-        entry_data[e] <= (keep[e] ? entry_data[e] : 64'd0)
-                       | (write[e][0] ? port_data[0] : 64'd0)
-                       | (write[e][1] ? port_data[1] : 64'd0);
-        entry_mask[e] <= (keep[e] ? entry_mask[e] : 8'd0)
-                       | (write[e][0] ? port_mask[0] : 8'd0)
-                       | (write[e][1] ? port_mask[1] : 8'd0);
-      end
-      if (open[0] && slot[0] == IW'(e)) begin
-        entry_row[e] <= port_row[0];
-      end else if (open[1] && slot[1] == IW'(e)) begin
-        entry_row[e] <= port_row[1];
-      end
+  // Clock the entries only while the bank has groups to take
+  // The gate enable is taken before the grants, because a gate needs its enable well ahead
+  // of the clock edge. The entries hold their contents when clocked without a write.
+  logic entry_clk;
+
+  harq_clock_gate u_gate (
+    .clk     (clk),
+    .en      (active | rst),
+    .test_en (scan_en),
+    .gclk    (entry_clk)
+  );
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic [63:0]       data_q;
+    logic [7:0]        mask_q;
+    logic [ROW_W-1:0]  row_q;
+
+    always_ff @(posedge entry_clk) begin
+      data_q <= data_next[e];
+      mask_q <= mask_next[e];
+      row_q <= row_next[e];
     end
+
+    assign entry_data[e] = data_q;
+    assign entry_mask[e] = mask_q;
+    assign entry_row[e] = row_q;
   end
 
 endmodule

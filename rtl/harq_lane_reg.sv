@@ -4,6 +4,7 @@ module harq_lane_reg
 (
   input  logic                            clk,
   input  logic                            rst,
+  input  logic                            scan_en,
 
   // Beat from the address pipeline
   input  logic                            p3_valid,
@@ -209,16 +210,27 @@ module harq_lane_reg
     end
   end
 
+  // Take the held beat from the skid whenever the skid is full
+  // The data select is then a flop, and only the load enable waits for the grants. The lane
+  // register is not clock gated, because a gate would need its enable about 150 ps earlier.
   always_ff @(posedge clk) begin
-    if (load_from_skid) begin
-      held <= skid;
-    end else if (load_from_input) begin
-      held <= incoming;
+    if (load_from_skid | load_from_input) begin
+      held <= skid_valid ? skid : incoming;
     end
-    // Capture every arriving beat, so the skid enable stays off the grant loop
-    if (adv & p3_valid) begin
-      skid <= incoming;
-    end
+  end
+
+  // Clock the skid only when a beat arrives
+  logic skid_clk;
+
+  harq_clock_gate u_skid_gate (
+    .clk     (clk),
+    .en      ((adv & p3_valid) | rst),
+    .test_en (scan_en),
+    .gclk    (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid <= incoming;
   end
 
   // Announce the allocation end once its last beat has left

@@ -10,7 +10,7 @@ package harq_pkg;
   localparam int ROWS = 128;
 
   // Write queue depth per bank, 3 to 6
-  localparam int QDEPTH = 5;
+  localparam int QDEPTH = 6;
 
   // Ingress ready drops when a bank queue has fewer free entries than this
   localparam int READY_FREE = 3;

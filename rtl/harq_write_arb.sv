@@ -4,6 +4,7 @@ module harq_write_arb
 (
   input  logic                            clk,
   input  logic                            rst,
+  input  logic                            scan_en,
 
   // Groups from the lane register
   input  logic [LANES-1:0]                group_req,
@@ -30,17 +31,10 @@ module harq_write_arb
   output logic                            queue_low
 );
 
-  localparam int DEPTH = QDEPTH;
+  localparam int MERGES = 2;
+  localparam int PORTS = MERGES + 2;
 
-  logic [BANKS-1:0][LANES-1:0]  pick0;
-  logic [BANKS-1:0][LANES-1:0]  pick1;
-  logic [BANKS-1:0][1:0]        accept;
-  logic [LANES-1:0]             picked0;
-  logic [LANES-1:0]             picked1;
-  logic [LANES-1:0]             member0;
-  logic [LANES-1:0]             member1;
-
-  // Pick the highest-priority request at or above the pointer
+  // Pick the first request at or above the pointer, wrapping
   function automatic logic [LANES-1:0] round_robin(input logic [LANES-1:0] request,
                                                    input logic [LANES-1:0] from);
     logic [LANES-1:0] upper;
@@ -53,93 +47,159 @@ module harq_write_arb
     end
   endfunction
 
-  // Place each lane on the port that took its group
+  // Place each lane's byte in a word once
+  logic [LANES-1:0][63:0] lane_word;
+
   always_comb begin
-    picked0 = '0;
-    picked1 = '0;
-    for (int k = 0; k < BANKS; k++) begin
-      picked0 = picked0 | pick0[k];
-      picked1 = picked1 | pick1[k];
-    end
     for (int j = 0; j < LANES; j++) begin
-      member0[j] = picked0[lane_leader[j]];
-      member1[j] = picked1[lane_leader[j]];
+      for (int b = 0; b < 8; b++) begin
+        lane_word[j][8*b +: 8] = (lane_byte[j] == 3'(b)) ? lane_llr[j] : 8'd0;
+      end
+    end
+  end
+
+  // Leaders taken on each port, over all banks
+  logic [BANKS-1:0][PORTS-1:0][LANES-1:0] pick;
+  logic [BANKS-1:0][PORTS-1:0]            taken;
+  logic [PORTS-1:0][LANES-1:0]            picked;
+  logic [PORTS-1:0][LANES-1:0]            member;
+
+  always_comb begin
+    picked = '0;
+    for (int k = 0; k < BANKS; k++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        picked[p] = picked[p] | pick[k][p];
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      for (int j = 0; j < LANES; j++) begin
+        member[p][j] = picked[p][lane_leader[j]];
+      end
     end
   end
 
   for (genvar k = 0; k < BANKS; k++) begin : g_bank
-    logic [LANES-1:0]           request;
-    logic [LANES-1:0]           from;
-    logic [1:0]                 port_valid;
-    logic [1:0][ROW_W-1:0]      port_row;
-    logic [1:0][7:0]            port_mask;
-    logic [1:0][63:0]           port_data;
-    logic                       port_swap;
+    logic [LANES-1:0]                 request;
+    logic [LANES-1:0]                 merge_free;
+    logic [LANES-1:0]                 merge_want;
+    logic [LANES-1:0]                 open_want;
+    logic [LANES-1:0]                 merge_from;
+    logic [LANES-1:0]                 open_from;
+    logic [PORTS-1:0][7:0]            port_mask;
+    logic [PORTS-1:0][63:0]           port_data;
+    logic [1:0][ROW_W-1:0]            open_row;
+    logic                             open_swap;
+    logic [1:0]                       open_accept;
 
-    // Choose up to two groups by round robin
+    // Split the requests into merges and new entries
     always_comb begin
       for (int i = 0; i < LANES; i++) begin
         request[i] = group_req[i] & lane_bank[i][k];
       end
-      pick0[k] = round_robin(request, from);
-      pick1[k] = round_robin(request & ~pick0[k], from);
-      port_valid[0] = |pick0[k];
-      port_valid[1] = |pick1[k];
-      port_swap = |(pick0[k] & from) & |(pick1[k] & ~from);
+      merge_want = request & merge_free;
+      open_want = request & ~merge_free;
+    end
+
+    // Choose the merges and two new entries by round robin
+    logic [LANES-1:0] merge_left;
+
+    always_comb begin
+      merge_left = merge_want;
+      for (int m = 0; m < MERGES; m++) begin
+        pick[k][m] = round_robin(merge_left, merge_from);
+        merge_left = merge_left & ~pick[k][m];
+      end
+      pick[k][MERGES] = round_robin(open_want, open_from);
+      pick[k][MERGES + 1] = round_robin(open_want & ~pick[k][MERGES], open_from);
+      open_swap = |(pick[k][MERGES] & open_from) & |(pick[k][MERGES + 1] & ~open_from);
+    end
+
+    always_comb begin
+      for (int m = 0; m < MERGES; m++) begin
+        taken[k][m] = |pick[k][m];
+      end
+      taken[k][MERGES] = open_accept[0];
+      taken[k][MERGES + 1] = open_accept[1];
     end
 
     // Gather row, mask and data of the chosen groups
     always_comb begin
-      port_row = '0;
       port_mask = '0;
       port_data = '0;
-      for (int i = 0; i < LANES; i++) begin
-        if (pick0[k][i]) begin
-          port_row[0] = port_row[0] | lane_row[i];
-          port_mask[0] = port_mask[0] | group_mask[i];
+      open_row = '0;
+      for (int p = 0; p < PORTS; p++) begin
+        for (int i = 0; i < LANES; i++) begin
+          if (pick[k][p][i]) begin
+            port_mask[p] = port_mask[p] | group_mask[i];
+          end
         end
-        if (pick1[k][i]) begin
-          port_row[1] = port_row[1] | lane_row[i];
-          port_mask[1] = port_mask[1] | group_mask[i];
+        for (int j = 0; j < LANES; j++) begin
+          if (member[p][j] && lane_bank[j][k]) begin
+            port_data[p] = port_data[p] | lane_word[j];
+          end
         end
       end
-      for (int j = 0; j < LANES; j++) begin
-        for (int b = 0; b < 8; b++) begin
-          if (member0[j] && lane_bank[j][k] && lane_byte[j] == 3'(b)) begin
-            port_data[0][8*b +: 8] = port_data[0][8*b +: 8] | lane_llr[j];
-          end
-          if (member1[j] && lane_bank[j][k] && lane_byte[j] == 3'(b)) begin
-            port_data[1][8*b +: 8] = port_data[1][8*b +: 8] | lane_llr[j];
+      for (int p = 0; p < 2; p++) begin
+        for (int i = 0; i < LANES; i++) begin
+          if (pick[k][p + MERGES][i]) begin
+            open_row[p] = open_row[p] | lane_row[i];
           end
         end
       end
     end
 
-    // Move the pointer past the last group taken
-    // A first pick that found no room keeps the pointer, so it is tried first again.
+    // Move the pointers past the last group taken
+    // A new entry that found no room keeps its pointer, so it is tried first again.
+    logic [LANES-1:0] merge_last;
+
+    always_comb begin
+      merge_last = '0;
+      for (int m = 0; m < MERGES; m++) begin
+        if (taken[k][m]) begin
+          merge_last = pick[k][m];
+        end
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (rst) begin
-        from <= '1;
-      end else if (port_valid[0] & ~accept[k][0]) begin
-        from <= ~(pick0[k] - LANES'(1));
-      end else if (accept[k][1]) begin
-        from <= ~((pick1[k] << 1) - LANES'(1));
-      end else if (accept[k][0]) begin
-        from <= ~((pick0[k] << 1) - LANES'(1));
+        merge_from <= '1;
+        open_from <= '1;
+      end else begin
+        if (|merge_last) begin
+          merge_from <= ~((merge_last << 1) - LANES'(1));
+        end
+        if (|pick[k][MERGES] & ~open_accept[0]) begin
+          open_from <= ~(pick[k][MERGES] - LANES'(1));
+        end else if (open_accept[1]) begin
+          open_from <= ~((pick[k][MERGES + 1] << 1) - LANES'(1));
+        end else if (open_accept[0]) begin
+          open_from <= ~((pick[k][MERGES] << 1) - LANES'(1));
+        end
       end
     end
 
-    harq_bank_queue u_queue (
+    harq_bank_queue #(
+      .MERGES (MERGES)
+    ) u_queue (
       .clk         (clk),
       .rst         (rst),
+      .scan_en     (scan_en),
       .drain_rd    (drain_rd[k]),
+      .active      (|request),
       .fill_req    (fill_req[k]),
-      .port_valid  (port_valid),
-      .port_row    (port_row),
-      .port_mask   (port_mask),
-      .port_data   (port_data),
-      .port_swap   (port_swap),
-      .port_accept (accept[k]),
+      .group_row   (lane_row),
+      .group_mask  (group_mask),
+      .merge_free  (merge_free),
+      .merge_pick  (pick[k][MERGES-1:0]),
+      .merge_mask  (port_mask[MERGES-1:0]),
+      .merge_data  (port_data[MERGES-1:0]),
+      .open_pick   (pick[k][PORTS-1:MERGES]),
+      .open_row    (open_row),
+      .open_mask   (port_mask[PORTS-1:MERGES]),
+      .open_data   (port_data[PORTS-1:MERGES]),
+      .open_swap   (open_swap),
+      .open_accept (open_accept),
       .head_valid  (head_valid[k]),
       .head_row    (head_row[k]),
       .head_data   (head_data[k]),
@@ -152,11 +212,10 @@ module harq_write_arb
   always_comb begin
     group_accept = '0;
     for (int k = 0; k < BANKS; k++) begin
-      if (accept[k][0]) begin
-        group_accept = group_accept | pick0[k];
-      end
-      if (accept[k][1]) begin
-        group_accept = group_accept | pick1[k];
+      for (int p = 0; p < PORTS; p++) begin
+        if (taken[k][p]) begin
+          group_accept = group_accept | pick[k][p];
+        end
       end
     end
   end
@@ -167,7 +226,7 @@ module harq_write_arb
   always_comb begin
     low_any = 1'b0;
     for (int k = 0; k < BANKS; k++) begin
-      if (int'(queue_count[k]) > DEPTH - READY_FREE) begin
+      if (int'(queue_count[k]) > QDEPTH - READY_FREE) begin
         low_any = 1'b1;
       end
     end
