@@ -810,23 +810,12 @@ module harq_tb;
     return low + (high - low) * real'($urandom_range(1000)) / 1000.0;
   endfunction
 
-  // Workload: one OFDM symbol of a loaded 16-layer, 273-PRB cell.
-  // Users of one to four layers share the 16 layers and split the 273 PRBs of their layers, with a
-  // modulation drawn evenly from QPSK to 256QAM and a code rate from that modulation's MCS range.
-  // Each transport block spans a slot of 12 data symbols and is segmented as in TS 38.212 (base
-  // graph choice, CRC, lifting size, filler). Buffers above 8,192 (BG1 Zc > 120, BG2 Zc > 160) are
-  // limited to 8,192. The symbol carries the blocks that end in it, on average G/E of them for G
-  // coded bits in the symbol, and every tenth block is a retransmission with rv2.
-  task automatic test_workload();
-    harq_alloc plan[$];
+  // Segment one user's transport block as in TS 38.212 and queue the code blocks that end in this symbol.
+  // A slot has 12 data symbols, so the symbol carries on average C/12 of the user's C code blocks.
+  function automatic void add_user(ref harq_alloc plan[$], input int layers, input int prbs);
     harq_alloc alloc;
-    int layers_left;
-    int layers;
-    int prb_left;
-    int prbs;
     int qm;
     real rate;
-    int symbol_bits;
     int slot_symbols;
     int tbs;
     int graph;
@@ -838,105 +827,191 @@ module harq_tb;
     int zc;
     int blocks_here;
     int e_len;
+    qm = random_qm();
+    rate = random_rate(qm);
+    slot_symbols = 12 * 12 * prbs;
+    tbs = int'(real'(slot_symbols * layers * qm) * rate) / 8 * 8;
+
+    // Choose the base graph and split into code blocks
+    graph = (tbs <= 292 || (tbs <= 3824 && rate <= 0.67) || rate <= 0.25) ? 2 : 1;
+    segment_bits = tbs + ((tbs > 3824) ? 24 : 16);
+    code_blocks = 1;
+    info_bits = segment_bits;
+    if (segment_bits > ((graph == 1) ? 8448 : 3840)) begin
+      code_blocks = (segment_bits + ((graph == 1) ? 8423 : 3815)) / ((graph == 1) ? 8424 : 3816);
+      info_bits = segment_bits + 24 * code_blocks;
+    end
+    block_bits = (info_bits + code_blocks - 1) / code_blocks;
+
+    // Find the smallest lifting size that holds a block
+    if (graph == 1)
+      rows = 22;
+    else if (segment_bits > 640)
+      rows = 10;
+    else if (segment_bits > 560)
+      rows = 9;
+    else if (segment_bits > 192)
+      rows = 8;
+    else
+      rows = 6;
+    zc = 384;
+    foreach (lifting_sizes[i])
+      if (rows * lifting_sizes[i] >= block_bits) begin
+        zc = lifting_sizes[i];
+        break;
+      end
+
+    blocks_here = (code_blocks + $urandom_range(11)) / 12;
+    for (int r = code_blocks - blocks_here; r < code_blocks; r++) begin
+      e_len = layers * qm * ((r < code_blocks - slot_symbols % code_blocks) ? slot_symbols / code_blocks
+                                                                             : slot_symbols / code_blocks + 1);
+      alloc = new_alloc();
+      alloc.slot = -1;
+      alloc.qm = qm;
+      alloc.layers = layers;
+      alloc.e_len = e_len;
+      alloc.new_tx = plan.size() % 10 != 9;
+      alloc.x1 = 31'($urandom);
+      alloc.x2 = 31'($urandom);
+      alloc.set_code(graph, zc, alloc.new_tx ? 0 : 2, ((graph == 1) ? 22 : 10) * zc - block_bits, 8192);
+      alloc.random_data();
+      plan.push_back(alloc);
+    end
+  endfunction
+
+  // Copy the code of an allocation into a new one with fresh data
+  function automatic harq_alloc copy_alloc(harq_alloc from);
+    harq_alloc alloc;
+    alloc = new_alloc();
+    alloc.slot = -1;
+    alloc.qm = from.qm;
+    alloc.layers = from.layers;
+    alloc.e_len = from.e_len;
+    alloc.new_tx = from.new_tx;
+    alloc.ncb = from.ncb;
+    alloc.k0 = from.k0;
+    alloc.filler_start = from.filler_start;
+    alloc.filler_len = from.filler_len;
+    alloc.x1 = 31'($urandom);
+    alloc.x2 = 31'($urandom);
+    alloc.random_data();
+    return alloc;
+  endfunction
+
+  // Time one stream of allocations from its first beat to its last
+  task automatic measure_stream(harq_alloc plan[$], output longint llrs, output int window);
+    longint total;
+    total = 0;
+    foreach (plan[i])
+      total += plan[i].e_len;
+    measure_restart();
+    run_stream(plan);
+    llrs = measure_llrs;
+    window = measure_last - measure_first + 1;
+    if (llrs != total)
+      fail($sformatf("detector took %0d LLRs of %0d", llrs, total));
+  endtask
+
+  // Workload: one OFDM symbol of a loaded 16-layer, 273-PRB cell with mixed allocations.
+  // Users of one to four layers share the 16 layers. In every layer group a third of the 273 PRBs (91)
+  // goes to many small users of 2 to 16 PRBs each, and the other 182 to a few large users of 24 PRBs or
+  // more. Each user draws a modulation evenly from QPSK to 256QAM and a code rate from that modulation's
+  // MCS range. Buffers above 8,192 (BG1 Zc > 120, BG2 Zc > 160) are limited to 8,192, and every tenth
+  // block is a retransmission with rv2.
+  // The full-size blocks of the mix are then run again alone. The soft buffer holds them below
+  // 16 E / (E + 8192) LLRs a cycle, and their rate is printed for information.
+  task automatic test_workload();
+    harq_alloc plan[$];
+    harq_alloc full_blocks[$];
+    int layers_left;
+    int layers;
+    int prb_left;
+    int prbs;
     int users;
-    int ncb_bins[5];
+    int small_count;
+    int ncb_bins[9];
+    longint bin_llrs[9];
+    int bin;
     int retx_count;
     longint total;
-    longint window;
+    longint llrs;
+    int window;
     real figure;
     users = 0;
-    total = 0;
-    retx_count = 0;
-    ncb_bins = '{0, 0, 0, 0, 0};
+    small_count = 0;
     layers_left = 16;
     while (layers_left > 0) begin
       layers = 1 + $urandom_range(3);
       if (layers > layers_left)
         layers = layers_left;
       layers_left -= layers;
-      prb_left = 273;
+
+      // Small users
+      prb_left = 91;
       while (prb_left > 0) begin
-        prbs = 24 + $urandom_range(249);
-        if (prbs > prb_left || prb_left - prbs < 12)
+        prbs = 2 + $urandom_range(14);
+        if (prbs > prb_left)
           prbs = prb_left;
         prb_left -= prbs;
-        qm = random_qm();
-        rate = random_rate(qm);
-        symbol_bits = 12 * prbs * layers * qm;
-        slot_symbols = 12 * 12 * prbs;
-        tbs = int'(real'(12 * symbol_bits) * rate) / 8 * 8;
+        add_user(plan, layers, prbs);
         users++;
+        small_count++;
+      end
 
-        // Segment the transport block
-        graph = (tbs <= 292 || (tbs <= 3824 && rate <= 0.67) || rate <= 0.25) ? 2 : 1;
-        segment_bits = tbs + ((tbs > 3824) ? 24 : 16);
-        code_blocks = 1;
-        info_bits = segment_bits;
-        if (segment_bits > ((graph == 1) ? 8448 : 3840)) begin
-          code_blocks = (segment_bits + ((graph == 1) ? 8423 : 3815)) / ((graph == 1) ? 8424 : 3816);
-          info_bits = segment_bits + 24 * code_blocks;
-        end
-        block_bits = (info_bits + code_blocks - 1) / code_blocks;
-        if (graph == 1)
-          rows = 22;
-        else if (segment_bits > 640)
-          rows = 10;
-        else if (segment_bits > 560)
-          rows = 9;
-        else if (segment_bits > 192)
-          rows = 8;
-        else
-          rows = 6;
-        zc = 384;
-        foreach (lifting_sizes[i])
-          if (rows * lifting_sizes[i] >= block_bits) begin
-            zc = lifting_sizes[i];
-            break;
-          end
-
-        // Keep the blocks that end in this symbol, later blocks of the slot one symbol longer
-        blocks_here = (code_blocks + $urandom_range(11)) / 12;
-        for (int r = code_blocks - blocks_here; r < code_blocks; r++) begin
-          e_len = layers * qm * ((r < code_blocks - slot_symbols % code_blocks) ? slot_symbols / code_blocks
-                                                                                 : slot_symbols / code_blocks + 1);
-          alloc = new_alloc();
-          alloc.slot = -1;
-          alloc.qm = qm;
-          alloc.layers = layers;
-          alloc.e_len = e_len;
-          alloc.new_tx = plan.size() % 10 != 9;
-          alloc.x1 = 31'($urandom);
-          alloc.x2 = 31'($urandom);
-          alloc.set_code(graph, zc, alloc.new_tx ? 0 : 2, ((graph == 1) ? 22 : 10) * zc - block_bits, 8192);
-          alloc.random_data();
-          if (!alloc.new_tx)
-            retx_count++;
-          ncb_bins[(alloc.ncb - 1) / 2048 + ((alloc.ncb == 8192) ? 1 : 0)]++;
-          total += e_len;
-          plan.push_back(alloc);
-        end
+      // Large users
+      prb_left = 182;
+      while (prb_left > 0) begin
+        prbs = 24 + $urandom_range(158);
+        if (prbs > prb_left || prb_left - prbs < 24)
+          prbs = prb_left;
+        prb_left -= prbs;
+        add_user(plan, layers, prbs);
+        users++;
       end
     end
-    $display("phase: workload of %0d users, %0d code blocks (%0d retransmissions), %0d LLRs", users, plan.size(),
-             retx_count, total);
-    $display("phase: Ncb 1-2048: %0d, 2049-4096: %0d, 4097-6144: %0d, 6145-8191: %0d, 8192: %0d", ncb_bins[0],
-             ncb_bins[1], ncb_bins[2], ncb_bins[3], ncb_bins[4]);
+
+    // Report the mix of code-block sizes
+    total = 0;
+    retx_count = 0;
+    ncb_bins = '{default: 0};
+    bin_llrs = '{default: 0};
+    foreach (plan[i]) begin
+      bin = (plan[i].ncb == 8192) ? 8 : (plan[i].ncb - 1) / 1024;
+      ncb_bins[bin]++;
+      bin_llrs[bin] += plan[i].e_len;
+      total += plan[i].e_len;
+      if (!plan[i].new_tx)
+        retx_count++;
+      if (plan[i].ncb == 8192 && full_blocks.size() < 6)
+        full_blocks.push_back(copy_alloc(plan[i]));
+    end
+    $display("phase: workload of %0d users (%0d small), %0d code blocks (%0d retransmissions), %0d LLRs", users,
+             small_count, plan.size(), retx_count, total);
+    for (int b = 0; b < 9; b++)
+      $display("phase: Ncb %s: %0d blocks, %0.1f%% of the LLRs",
+               (b == 8) ? "8192" : $sformatf("%0d-%0d", 1024 * b + 1, 1024 * (b + 1) - ((b == 7) ? 1 : 0)),
+               ncb_bins[b], 100.0 * real'(bin_llrs[b]) / real'(total));
+
     watchdog_cycles = 400000;
-    measure_restart();
-    run_stream(plan);
-    window = measure_last - measure_first + 1;
-    figure = real'(measure_llrs) / real'(window);
-    $display("phase: workload took %0d LLRs in %0d cycles", measure_llrs, window);
+    measure_stream(plan, llrs, window);
+    figure = real'(llrs) / real'(window);
+    $display("phase: workload took %0d LLRs in %0d cycles", llrs, window);
     $display("phase: no beat offered in %0.1f%% of the window, %0.1f%% with every armed allocation fed",
              100.0 * real'(idle_at_last) / real'(window), 100.0 * real'(starved_at_last) / real'(window));
-    $display("phase: %0.2f LLRs a cycle while a beat was offered",
-             real'(measure_llrs) / real'(window - idle_at_last));
+    $display("phase: %0.2f LLRs a cycle while a beat was offered", real'(llrs) / real'(window - idle_at_last));
     $display("FIGURE llr_per_cycle %0.2f", figure);
     $display("FIGURE cycles %0d", core_cycle);
-    if (measure_llrs != total)
-      fail($sformatf("detector took %0d LLRs of %0d", measure_llrs, total));
     if (figure < 10.0)
       fail($sformatf("workload rate %0.2f below 10 LLRs a cycle", figure));
+
+    if (full_blocks.size() == 0) begin
+      $display("phase: no full-size code block in the mix");
+      return;
+    end
+    $display("phase: %0d full-size code blocks alone", full_blocks.size());
+    measure_stream(full_blocks, llrs, window);
+    $display("large-block rate %0.2f", real'(llrs) / real'(window));
+    $display("phase: %0d LLRs in %0d cycles", llrs, window);
   endtask
 
   // Back-to-back full beats of one long allocation at a time
@@ -1370,7 +1445,7 @@ module harq_tb;
     wait_done(one);
     check_err(6'b000100, "fill beats for slots not in FILL");
 
-    // A0 B0 C0 A1 B1 C1: only the group of A completes, the other five beats are dropped
+    // A0 B0 C0 A1 B1 C1: B0 and C0 each discard the open group, A1 and B1 are dropped, C1 completes C
     $display("phase: groups of three allocations interleaved by layer");
     plan = '{};
     for (int i = 0; i < 3; i++) begin
@@ -1380,15 +1455,20 @@ module harq_tb;
       plan.push_back(other);
       $display("phase: %s", other.describe());
     end
+
+    // Let every slot reach ACTIVE, so no layer 0 beat is held
+    wait_cycles(70);
     for (int layer = 0; layer < 2; layer++)
       foreach (plan[i]) begin
         beat = plan[i].det_beat(0, layer, 1'b0);
-        if (i > 0)
+        if (i < 2)
           beat.llrs = 0;
         det_queue.push_back(beat);
       end
+
+    // Resend the two lost groups. A discarded group leaves its slot as it was, so each descrambles from the start.
+    plan[0].group_beats(0, det_queue);
     plan[1].group_beats(0, det_queue);
-    plan[2].group_beats(0, det_queue);
     for (int g = 1; g < 3; g++)
       foreach (plan[i])
         plan[i].group_beats(g, det_queue);
