@@ -52,7 +52,9 @@ gatesyn ref --top cromarty_harq "${lib_args[@]}" --remove-port scan_out --findin
 # Write the job
 lib_list=$(printf "'%s', " "${libs[@]}")
 cat > "$work/job.yaml" <<YAML
-input_paths: [['in/ref.v', 'in/ref.v.boxes'], ['in/net.v', 'in/ref.v.boxes']]
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
 verilog_design1_top: 'cromarty_harq'
 verilog_design2_top: 'cromarty_harq'
 liberty_files: [${lib_list%, }]
