@@ -22,15 +22,17 @@ module harq_bank_queue
   // Merge ports, each into the youngest entry of its word
   input  logic [MERGES-1:0][LANES-1:0]  merge_pick,
   input  logic [MERGES-1:0][7:0]        merge_mask,
-  input  logic [MERGES-1:0][63:0]       merge_data,
 
   // Two new entries, port 0 picked first
   input  logic [1:0][LANES-1:0]         open_pick,
   input  logic [1:0][ROW_W-1:0]         open_row,
   input  logic [1:0][7:0]               open_mask,
-  input  logic [1:0][63:0]              open_data,
   input  logic                          open_swap,
   output logic [1:0]                    open_accept,
+
+  // Data of the ports, one cycle after their grants
+  input  logic [MERGES-1:0][63:0]       merge_data,
+  input  logic [1:0][63:0]              open_data,
 
   // Oldest entry to the bank
   output logic                          head_valid,
@@ -55,9 +57,11 @@ module harq_bank_queue
   endfunction
 
   // Present the head and release it when the read port is free
+  // An entry granted in the last cycle is read with the data that it takes on this edge.
   logic             pop;
   logic [DEPTH-1:0] leaving;
   logic [DEPTH-1:0] at_head;
+  logic [DEPTH-1:0][63:0] data_next;
 
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
@@ -71,7 +75,7 @@ module harq_bank_queue
       if (at_head[e]) begin
         head_valid = head_valid | entry_valid[e];
         head_row = head_row | entry_row[e];
-        head_data = head_data | entry_data[e];
+        head_data = head_data | data_next[e];
         head_mask = head_mask | entry_mask[e];
       end
     end
@@ -198,37 +202,28 @@ module harq_bank_queue
     end
   end
 
-  // Write a new entry whole, or OR merged bytes into it
-  // Bytes outside a port's mask are zero, and merged bytes are free in the entry, so an OR
-  // combines them. Each entry takes at most one port a cycle, and an entry that takes none
-  // keeps its contents.
-  logic [DEPTH-1:0]             fresh;
-  logic [DEPTH-1:0][63:0]       data_next;
+  // Write row and mask of a new entry whole, or OR merged bytes into the mask
   logic [DEPTH-1:0][7:0]        mask_next;
   logic [DEPTH-1:0][ROW_W-1:0]  row_next;
 
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
-      fresh[e] = open_to[0][e] | open_to[1][e];
-      data_next[e] = fresh[e] ? 64'd0 : entry_data[e];
-      mask_next[e] = fresh[e] ? 8'd0 : entry_mask[e];
+      mask_next[e] = (open_to[0][e] | open_to[1][e]) ? 8'd0 : entry_mask[e];
       row_next[e] = open_to[1][e] ? open_row[1] : (open_to[0][e] ? open_row[0] : entry_row[e]);
       for (int p = 0; p < 2; p++) begin
         if (open_to[p][e]) begin
-          data_next[e] = data_next[e] | open_data[p];
           mask_next[e] = mask_next[e] | open_mask[p];
         end
       end
       for (int m = 0; m < MERGES; m++) begin
         if (merge_to[m][e]) begin
-          data_next[e] = data_next[e] | merge_data[m];
           mask_next[e] = mask_next[e] | merge_mask[m];
         end
       end
     end
   end
 
-  // Clock the entries only while the bank has groups to take
+  // Clock row and mask only while the bank has groups to take
   // The gate enable is taken before the grants, because a gate needs its enable well ahead
   // of the clock edge. The entries hold their contents when clocked without a write.
   logic entry_clk;
@@ -241,19 +236,67 @@ module harq_bank_queue
   );
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
-    logic [63:0]       data_q;
     logic [7:0]        mask_q;
     logic [ROW_W-1:0]  row_q;
 
     always_ff @(posedge entry_clk) begin
-      data_q <= data_next[e];
       mask_q <= mask_next[e];
       row_q <= row_next[e];
     end
 
-    assign entry_data[e] = data_q;
     assign entry_mask[e] = mask_q;
     assign entry_row[e] = row_q;
+  end
+
+  // Note where the data of this cycle's grants goes
+  logic [1:0][DEPTH-1:0]        open_late;
+  logic [MERGES-1:0][DEPTH-1:0] merge_late;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      open_late <= '0;
+      merge_late <= '0;
+    end else begin
+      open_late <= open_to;
+      merge_late <= merge_to;
+    end
+  end
+
+  // Write the data a cycle after the grant
+  // A new entry takes its port's word whole. Merged bytes are free in the entry and zero
+  // outside the port's group, so an OR combines them.
+  logic [DEPTH-1:0] data_write;
+
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      data_write[e] = open_late[0][e] | open_late[1][e];
+      data_next[e] = open_late[1][e] ? open_data[1] : (open_late[0][e] ? open_data[0] : entry_data[e]);
+      for (int m = 0; m < MERGES; m++) begin
+        data_write[e] = data_write[e] | merge_late[m][e];
+        if (merge_late[m][e]) begin
+          data_next[e] = data_next[e] | merge_data[m];
+        end
+      end
+    end
+  end
+
+  // Clock each entry's data only in the cycle that it is written
+  for (genvar e = 0; e < DEPTH; e++) begin : g_data
+    logic        data_clk;
+    logic [63:0] data_q;
+
+    harq_clock_gate u_gate (
+      .clk     (clk),
+      .en      (data_write[e] | rst),
+      .test_en (scan_en),
+      .gclk    (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      data_q <= data_next[e];
+    end
+
+    assign entry_data[e] = data_q;
   end
 
 endmodule

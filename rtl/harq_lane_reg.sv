@@ -52,7 +52,8 @@ module harq_lane_reg
     logic [12:0]                     fs;
     logic [9:0]                      f;
     logic [LANES-1:0]                leader;
-    logic [LANES-1:0][LANES-1:0]     prev;
+    logic [LANES-1:0]                has_prev;
+    logic [LANES-1:0][3:0]           prev;
     logic [LANES-1:0][7:0]           mask;
     logic [LANES-1:0][3:0]           lead;
     logic [LANES-1:0][BANKS-1:0]     bank;
@@ -62,8 +63,10 @@ module harq_lane_reg
   } beat_t;
 
   beat_t                         incoming;
+  beat_t                         buffer [2];
   beat_t                         held;
-  beat_t                         skid;
+  logic                          active;
+  logic [LANES-1:0]              active_lane;
   logic                          held_valid;
   logic                          skid_valid;
   logic [LANES-1:0]              pending;
@@ -72,7 +75,7 @@ module harq_lane_reg
   logic [LANES-1:0][3:0]         occurrence;
   logic [LANES-1:0][LANES-1:0]   same_word;
   logic [LANES-1:0][LANES-1:0]   mate;
-  logic [LANES-1:0][LANES-1:0]   earlier;
+  logic [LANES-1:0][LANES-1:0]   follows;
 
   // Count lower lanes holding the same soft value
   function automatic logic [3:0] count_lower(input logic [LANES-1:0] bits);
@@ -111,7 +114,7 @@ module harq_lane_reg
           same_word[i][j] = lane_on[i];
         end
         mate[i][j] = same_word[i][j] & (occurrence[i] == occurrence[j]);
-        earlier[i][j] = same_word[i][j] & (occurrence[j] < occurrence[i]);
+        follows[i][j] = same_word[i][j] & ({1'b0, occurrence[j]} + 5'd1 == {1'b0, occurrence[i]});
       end
     end
 
@@ -141,30 +144,51 @@ module harq_lane_reg
       end
     end
 
-    // Byte mask and predecessor groups of each leader
+    // Find the byte mask of each leader and the leader of the group before it in its word
     for (int i = 0; i < LANES; i++) begin
       for (int j = 0; j < LANES; j++) begin
         if (j >= i && mate[i][j] && incoming.leader[i]) begin
           incoming.mask[i] = incoming.mask[i] | 8'(1 << p3_addr[j][2:0]);
         end
+        if (follows[i][j] && incoming.leader[j]) begin
+          incoming.prev[i] = incoming.prev[i] | 4'(j);
+        end
       end
-      incoming.prev[i] = earlier[i] & incoming.leader;
+      incoming.has_prev[i] = |(follows[i] & incoming.leader);
     end
   end
 
-  // Offer eligible groups
-  // A later group of a word waits until every earlier group of that word has been queued,
-  // because two groups of one word merged in one cycle would lose values.
+  // Offer the groups of the active buffer
+  // A later group of a word waits until the group before it has been queued, because two
+  // groups of one word merged in one cycle would lose values. Groups leave in order, so the
+  // group just before stands for all earlier ones.
   logic hold_last;
   logic leave;
   logic held_next_valid;
   logic skid_next_valid;
 
+  // Select the lanes of the active buffer with a copy of the pointer for each lane
+  // The copies split a select that would otherwise fan out to about 900 multiplexers at the
+  // start of the grant loop.
+  always_comb begin
+    held = active ? buffer[1] : buffer[0];
+    for (int i = 0; i < LANES; i++) begin
+      held.has_prev[i] = active_lane[i] ? buffer[1].has_prev[i] : buffer[0].has_prev[i];
+      held.prev[i] = active_lane[i] ? buffer[1].prev[i] : buffer[0].prev[i];
+      held.mask[i] = active_lane[i] ? buffer[1].mask[i] : buffer[0].mask[i];
+      held.lead[i] = active_lane[i] ? buffer[1].lead[i] : buffer[0].lead[i];
+      held.bank[i] = active_lane[i] ? buffer[1].bank[i] : buffer[0].bank[i];
+      held.row[i] = active_lane[i] ? buffer[1].row[i] : buffer[0].row[i];
+      held.byte_index[i] = active_lane[i] ? buffer[1].byte_index[i] : buffer[0].byte_index[i];
+      held.llr[i] = active_lane[i] ? buffer[1].llr[i] : buffer[0].llr[i];
+    end
+  end
+
   assign hold_last = held.last & drain_full;
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      group_req[i] = held_valid & pending[i] & ~|(pending & held.prev[i]);
+      group_req[i] = held_valid & pending[i] & ~(held.has_prev[i] & pending[held.prev[i]]);
     end
   end
 
@@ -177,7 +201,10 @@ module harq_lane_reg
 
   assign leave = held_valid & ~|(pending & ~group_accept) & ~hold_last;
 
-  // Move beats through the skid and lane registers
+  // Swap the two buffers when the held beat is done
+  // A beat arrives only while the skid is empty, so it is always written into the buffer that
+  // is not active, and a swap moves only the pointer. The grants then reach a few flops and
+  // no wide load enable.
   logic load_from_skid;
   logic load_from_input;
   logic skid_from_input;
@@ -192,16 +219,20 @@ module harq_lane_reg
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      active <= 1'b0;
+      active_lane <= '0;
       held_valid <= 1'b0;
       skid_valid <= 1'b0;
       pending <= '0;
       adv <= 1'b0;
     end else begin
+      active <= active ^ (load_from_skid | load_from_input);
+      active_lane <= {LANES{active ^ (load_from_skid | load_from_input)}};
       held_valid <= held_next_valid;
       skid_valid <= skid_next_valid;
       adv <= ~(held_next_valid & skid_next_valid) & ~ctx_stall_req;
       if (load_from_skid) begin
-        pending <= skid.leader;
+        pending <= active ? buffer[0].leader : buffer[1].leader;
       end else if (load_from_input) begin
         pending <= incoming.leader;
       end else begin
@@ -210,27 +241,23 @@ module harq_lane_reg
     end
   end
 
-  // Take the held beat from the skid whenever the skid is full
-  // The data select is then a flop, and only the load enable waits for the grants. The lane
-  // register is not clock gated, because a gate would need its enable about 150 ps earlier.
-  always_ff @(posedge clk) begin
-    if (load_from_skid | load_from_input) begin
-      held <= skid_valid ? skid : incoming;
+  // Write an arriving beat into the idle buffer
+  for (genvar b = 0; b < 2; b++) begin : g_buffer
+    logic  buffer_clk;
+    beat_t beat_q;
+
+    harq_clock_gate u_gate (
+      .clk     (clk),
+      .en      ((adv & p3_valid & (active != 1'(b))) | rst),
+      .test_en (scan_en),
+      .gclk    (buffer_clk)
+    );
+
+    always_ff @(posedge buffer_clk) begin
+      beat_q <= incoming;
     end
-  end
 
-  // Clock the skid only when a beat arrives
-  logic skid_clk;
-
-  harq_clock_gate u_skid_gate (
-    .clk     (clk),
-    .en      ((adv & p3_valid) | rst),
-    .test_en (scan_en),
-    .gclk    (skid_clk)
-  );
-
-  always_ff @(posedge skid_clk) begin
-    skid <= incoming;
+    assign buffer[b] = beat_q;
   end
 
   // Announce the allocation end once its last beat has left

@@ -35,34 +35,35 @@ module harq_write_arb
   localparam int PORTS = MERGES + 2;
 
   // Pick the first request at or above the pointer, wrapping
-  function automatic logic [LANES-1:0] round_robin(input logic [LANES-1:0] request,
-                                                   input logic [LANES-1:0] from);
+  function automatic logic [LANES-1:0] first_from(input logic [LANES-1:0] request,
+                                                  input logic [LANES-1:0] from);
     logic [LANES-1:0] upper;
     logic [LANES-1:0] lower;
     upper = request & from;
     lower = request & ~from;
     for (int i = 0; i < LANES; i++) begin
-      round_robin[i] = (upper[i] & ~|(upper & LANES'((1 << i) - 1)))
-                     | (lower[i] & ~|upper & ~|(lower & LANES'((1 << i) - 1)));
+      first_from[i] = (upper[i] & ~|(upper & LANES'((1 << i) - 1)))
+                    | (lower[i] & ~|upper & ~|(lower & LANES'((1 << i) - 1)));
     end
   endfunction
 
-  // Place each lane's byte in a word once
-  logic [LANES-1:0][63:0] lane_word;
-
-  always_comb begin
-    for (int j = 0; j < LANES; j++) begin
-      for (int b = 0; b < 8; b++) begin
-        lane_word[j][8*b +: 8] = (lane_byte[j] == 3'(b)) ? lane_llr[j] : 8'd0;
-      end
+  // Pick the last request in the same order, the highest below the pointer first
+  function automatic logic [LANES-1:0] last_from(input logic [LANES-1:0] request,
+                                                 input logic [LANES-1:0] from);
+    logic [LANES-1:0] upper;
+    logic [LANES-1:0] lower;
+    upper = request & from;
+    lower = request & ~from;
+    for (int i = 0; i < LANES; i++) begin
+      last_from[i] = (lower[i] & ~|(lower & ~LANES'((2 << i) - 1)))
+                   | (upper[i] & ~|lower & ~|(upper & ~LANES'((2 << i) - 1)));
     end
-  end
+  endfunction
 
   // Leaders taken on each port, over all banks
   logic [BANKS-1:0][PORTS-1:0][LANES-1:0] pick;
   logic [BANKS-1:0][PORTS-1:0]            taken;
   logic [PORTS-1:0][LANES-1:0]            picked;
-  logic [PORTS-1:0][LANES-1:0]            member;
 
   always_comb begin
     picked = '0;
@@ -71,9 +72,52 @@ module harq_write_arb
         picked[p] = picked[p] | pick[k][p];
       end
     end
+  end
+
+  // Keep this cycle's picks and lanes for the data gather in the next cycle
+  // The queues take the data one cycle after the grant, so the grant loop carries only the
+  // decision. The copy is clocked whenever a group is offered.
+  logic                          lanes_clk;
+  logic [PORTS-1:0][LANES-1:0]   picked_q;
+  logic [LANES-1:0][3:0]         leader_q;
+  logic [LANES-1:0][LLR_W-1:0]   llr_q;
+  logic [LANES-1:0][2:0]         byte_q;
+  logic [LANES-1:0][2:0]         bank_q;
+  logic [LANES-1:0][2:0]         bank_index;
+
+  always_comb begin
+    for (int j = 0; j < LANES; j++) begin
+      bank_index[j] = '0;
+      for (int k = 0; k < BANKS; k++) begin
+        if (lane_bank[j][k]) begin
+          bank_index[j] = bank_index[j] | 3'(k);
+        end
+      end
+    end
+  end
+
+  harq_clock_gate u_lanes_gate (
+    .clk     (clk),
+    .en      ((|group_req) | rst),
+    .test_en (scan_en),
+    .gclk    (lanes_clk)
+  );
+
+  always_ff @(posedge lanes_clk) begin
+    picked_q <= picked;
+    leader_q <= lane_leader;
+    llr_q <= lane_llr;
+    byte_q <= lane_byte;
+    bank_q <= bank_index;
+  end
+
+  // Find the lanes of the groups picked in the last cycle
+  logic [PORTS-1:0][LANES-1:0] member;
+
+  always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       for (int j = 0; j < LANES; j++) begin
-        member[p][j] = picked[p][lane_leader[j]];
+        member[p][j] = picked_q[p][leader_q[j]];
       end
     end
   end
@@ -100,17 +144,23 @@ module harq_write_arb
       open_want = request & ~merge_free;
     end
 
-    // Choose the merges and two new entries by round robin
-    logic [LANES-1:0] merge_left;
+    // Choose two merges and two new entries from both ends of the round-robin order
+    // Both picks of a pair are made side by side, and the second is empty when it is the
+    // same group as the first.
+    logic [LANES-1:0] merge_first;
+    logic [LANES-1:0] merge_last;
+    logic [LANES-1:0] open_first;
+    logic [LANES-1:0] open_last;
 
     always_comb begin
-      merge_left = merge_want;
-      for (int m = 0; m < MERGES; m++) begin
-        pick[k][m] = round_robin(merge_left, merge_from);
-        merge_left = merge_left & ~pick[k][m];
-      end
-      pick[k][MERGES] = round_robin(open_want, open_from);
-      pick[k][MERGES + 1] = round_robin(open_want & ~pick[k][MERGES], open_from);
+      merge_first = first_from(merge_want, merge_from);
+      merge_last = last_from(merge_want, merge_from);
+      open_first = first_from(open_want, open_from);
+      open_last = last_from(open_want, open_from);
+      pick[k][0] = merge_first;
+      pick[k][1] = merge_last & ~merge_first;
+      pick[k][MERGES] = open_first;
+      pick[k][MERGES + 1] = open_last & ~open_first;
       open_swap = |(pick[k][MERGES] & open_from) & |(pick[k][MERGES + 1] & ~open_from);
     end
 
@@ -122,20 +172,14 @@ module harq_write_arb
       taken[k][MERGES + 1] = open_accept[1];
     end
 
-    // Gather row, mask and data of the chosen groups
+    // Gather row and mask of the chosen groups
     always_comb begin
       port_mask = '0;
-      port_data = '0;
       open_row = '0;
       for (int p = 0; p < PORTS; p++) begin
         for (int i = 0; i < LANES; i++) begin
           if (pick[k][p][i]) begin
             port_mask[p] = port_mask[p] | group_mask[i];
-          end
-        end
-        for (int j = 0; j < LANES; j++) begin
-          if (member[p][j] && lane_bank[j][k]) begin
-            port_data[p] = port_data[p] | lane_word[j];
           end
         end
       end
@@ -148,33 +192,34 @@ module harq_write_arb
       end
     end
 
-    // Move the pointers past the last group taken
-    // A new entry that found no room keeps its pointer, so it is tried first again.
-    logic [LANES-1:0] merge_last;
-
+    // Gather the data of last cycle's groups
     always_comb begin
-      merge_last = '0;
-      for (int m = 0; m < MERGES; m++) begin
-        if (taken[k][m]) begin
-          merge_last = pick[k][m];
+      port_data = '0;
+      for (int p = 0; p < PORTS; p++) begin
+        for (int j = 0; j < LANES; j++) begin
+          for (int b = 0; b < 8; b++) begin
+            if (member[p][j] && bank_q[j] == 3'(k) && byte_q[j] == 3'(b)) begin
+              port_data[p][8*b +: 8] = port_data[p][8*b +: 8] | llr_q[j];
+            end
+          end
         end
       end
     end
 
+    // Move the pointers past the first group taken
+    // A new entry that found no room keeps its pointer, so it is tried first again.
     always_ff @(posedge clk) begin
       if (rst) begin
         merge_from <= '1;
         open_from <= '1;
       end else begin
-        if (|merge_last) begin
-          merge_from <= ~((merge_last << 1) - LANES'(1));
+        if (|merge_first) begin
+          merge_from <= ~((merge_first << 1) - LANES'(1));
         end
-        if (|pick[k][MERGES] & ~open_accept[0]) begin
-          open_from <= ~(pick[k][MERGES] - LANES'(1));
-        end else if (open_accept[1]) begin
-          open_from <= ~((pick[k][MERGES + 1] << 1) - LANES'(1));
-        end else if (open_accept[0]) begin
-          open_from <= ~((pick[k][MERGES] << 1) - LANES'(1));
+        if (open_accept[0]) begin
+          open_from <= ~((open_first << 1) - LANES'(1));
+        end else if (|open_first) begin
+          open_from <= ~(open_first - LANES'(1));
         end
       end
     end
