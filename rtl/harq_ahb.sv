@@ -47,6 +47,11 @@ module harq_ahb
   localparam logic [5:0] ADDR_BUSY = 6'h08;
   localparam logic [5:0] ADDR_CTRL = 6'h09;
 
+  // Fabric cycles after a fabric reset before a request may rise. They cover the core
+  // seeing the cut request fall, a late acknowledge pulse and its return through the
+  // acknowledge synchronizer.
+  localparam logic [2:0] QUIET_CYCLES = 3'd6;
+
   logic        access_q;
   logic        write_q;
   logic [5:0]  addr_q;
@@ -67,6 +72,10 @@ module harq_ahb
   logic [20:0] word4_q;
   logic [4:0]  slot_q;
   logic        req_q;
+  logic        wait_q;
+  logic        done_q;
+  logic        launch;
+  logic [2:0]  quiet_q;
   logic [ERR_BITS-1:0] err_q;
   logic [ERR_BITS-1:0] err_set;
   logic [ERR_BITS-1:0] err_clear;
@@ -90,10 +99,10 @@ module harq_ahb
   assign read = access_q & ~write_q;
 
   // Decode data-phase writes
-  assign pending = req_q | commit_ack;
+  assign pending = wait_q | req_q | (done_q & commit_ack);
   assign stage_access = write & (addr_q <= ADDR_CMD);
   assign cmd_write = write & (addr_q == ADDR_CMD);
-  assign commit_start = cmd_write & ~pending;
+  assign commit_start = cmd_write & ~pending & ~fab_rst;
   assign pending_drop = stage_access & pending;
 
   for (genvar i = 0; i < 5; i++) begin : g_stage
@@ -143,11 +152,31 @@ module harq_ahb
   assign stage4 = {11'd0, word4_q};
   assign stage_slot = slot_q;
 
-  // Request until the acknowledge arrives. Pending also covers the acknowledge
-  // returning to zero, so after a fabric reset alone a new command waits for the
-  // core to finish the cut handshake.
+  // Count the quiet time after a fabric reset
   always_ff @(posedge fab_clk) begin
-    req_q <= commit_start | (req_q & ~commit_ack & ~fab_rst);
+    if (fab_rst) begin
+      quiet_q <= QUIET_CYCLES;
+    end else if (quiet_q != 3'd0) begin
+      quiet_q <= quiet_q - 3'd1;
+    end
+  end
+
+  // Step the four-phase handshake
+  // A fabric reset clears pending but can leave the acknowledge of a cut handshake high
+  // or still on its way. A command taken then waits, pending, for the quiet time and a
+  // low acknowledge before it raises its request, so that acknowledge cannot complete it.
+  assign launch = (commit_start | wait_q) & ~commit_ack & (quiet_q == 3'd0);
+
+  always_ff @(posedge fab_clk) begin
+    if (fab_rst) begin
+      wait_q <= 1'b0;
+      req_q <= 1'b0;
+      done_q <= 1'b0;
+    end else begin
+      wait_q <= (commit_start | wait_q) & ~launch;
+      req_q <= launch | (req_q & ~commit_ack);
+      done_q <= (req_q | done_q) & commit_ack;
+    end
   end
 
   assign commit_req = req_q;

@@ -75,16 +75,20 @@ module harq_commit_cdc
   end
 
   // Acknowledge one cycle after the commit, so the slot has left IDLE before the
-  // fabric side sees it. A core reset drops both, and a request still present
-  // after release is committed again.
+  // fabric side sees it
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       valid_q <= 1'b0;
-      ack_q <= 1'b0;
     end else begin
       valid_q <= capture;
-      ack_q <= valid_q | (ack_q & req_sync);
     end
+  end
+
+  // Keep the acknowledge through a core reset. A commit already acknowledged must not be
+  // captured again from a request the core has not yet seen fall, and a commit lost to
+  // the reset is not acknowledged, so its request is captured again after release.
+  always_ff @(posedge core_clk) begin
+    ack_q <= (valid_q & ~core_rst) | (ack_q & req_sync);
   end
 
   assign cm_valid = valid_q;
