@@ -285,12 +285,13 @@ module harq_drain
   assign ldpc_tdata = out_data[0];
   assign ldpc_tkeep = out_keep[0];
   assign ldpc_tuser = out_slot[0];
-  assign ldpc_tlast = out_last[0];
+  // Qualify tlast with the port's valid, since the queue data has no reset
+  assign ldpc_tlast = out_last[0] & ldpc_pending;
   assign ldpc_tvalid = ldpc_pending & ~rst;
   assign spill_tdata = out_data[0];
   assign spill_tkeep = out_keep[0];
   assign spill_tuser = out_slot[0];
-  assign spill_tlast = out_last[0];
+  assign spill_tlast = out_last[0] & spill_pending;
   assign spill_tvalid = spill_pending & ~rst;
 
 endmodule
