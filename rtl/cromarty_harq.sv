@@ -84,6 +84,7 @@ module cromarty_harq
   logic                        ctx_stall_req;
   logic                        rg_valid;
   logic [4:0]                  rg_slot;
+  logic [SLOTS-1:0]            rg_slot_hot;
   logic [LANES-1:0][LLR_W-1:0] rg_llr;
   logic [3:0]                  rg_nsym;
 
@@ -97,14 +98,11 @@ module cromarty_harq
   logic [4:0]                  scram_write_slot;
   logic [30:0]                 scram_write_x1;
   logic [30:0]                 scram_write_x2;
-  logic [4:0]                  lookup_slot;
   logic [2:0]                  lookup_qm;
   logic [13:0]                 lookup_nprime;
   logic [12:0]                 lookup_stride;
   logic [15:0]                 lookup_left;
   logic [12:0]                 lookup_offset;
-  logic [13:0]                 lookup_drain_len;
-  logic [1:0]                  lookup_f_high;
   logic                        progress_en;
   logic [4:0]                  progress_slot;
   logic [15:0]                 progress_left;
@@ -263,6 +261,7 @@ module cromarty_harq
     .adv            (adv),
     .rg_valid       (rg_valid),
     .rg_slot        (rg_slot),
+    .rg_slot_hot    (rg_slot_hot),
     .rg_llr         (rg_llr),
     .rg_nsym        (rg_nsym),
     .err_beat_state (err_beat_state),
@@ -312,14 +311,12 @@ module cromarty_harq
     .scram_write_slot (scram_write_slot),
     .scram_write_x1   (scram_write_x1),
     .scram_write_x2   (scram_write_x2),
-    .lookup_slot      (lookup_slot),
+    .lookup_slot_hot  (rg_slot_hot),
     .lookup_qm        (lookup_qm),
     .lookup_nprime    (lookup_nprime),
     .lookup_stride    (lookup_stride),
     .lookup_left      (lookup_left),
     .lookup_offset    (lookup_offset),
-    .lookup_drain_len (lookup_drain_len),
-    .lookup_f_high    (lookup_f_high),
     .progress_en      (progress_en),
     .progress_slot    (progress_slot),
     .progress_left    (progress_left),
@@ -345,14 +342,11 @@ module cromarty_harq
     .scram_write_slot (scram_write_slot),
     .scram_write_x1   (scram_write_x1),
     .scram_write_x2   (scram_write_x2),
-    .lookup_slot      (lookup_slot),
     .lookup_qm        (lookup_qm),
     .lookup_nprime    (lookup_nprime),
     .lookup_stride    (lookup_stride),
     .lookup_left      (lookup_left),
     .lookup_offset    (lookup_offset),
-    .lookup_drain_len (lookup_drain_len),
-    .lookup_f_high    (lookup_f_high),
     .progress_en      (progress_en),
     .progress_slot    (progress_slot),
     .progress_left    (progress_left),

@@ -25,14 +25,11 @@ module harq_addrgen
   output logic [30:0]                    scram_write_x2,
 
   // Per-slot values and progress
-  output logic [4:0]                     lookup_slot,
   input  logic [2:0]                     lookup_qm,
   input  logic [13:0]                    lookup_nprime,
   input  logic [12:0]                    lookup_stride,
   input  logic [15:0]                    lookup_left,
   input  logic [12:0]                    lookup_offset,
-  input  logic [13:0]                    lookup_drain_len,
-  input  logic [1:0]                     lookup_f_high,
   output logic                           progress_en,
   output logic [4:0]                     progress_slot,
   output logic [15:0]                    progress_left,
@@ -55,82 +52,70 @@ module harq_addrgen
   output logic                           err_beyond_e
 );
 
-  // Add modulo N', with both operands below N'
-  function automatic logic [12:0] add_mod(input logic [12:0] a, input logic [12:0] b, input logic [13:0] n);
-    logic [13:0] sum;
-    logic [14:0] diff;
-    sum = {1'b0, a} + {1'b0, b};
-    diff = {1'b0, sum} - {1'b0, n};
-    add_mod = diff[14] ? sum[12:0] : diff[12:0];
+  // Remainders of 0 to 31 by 1 to 8, for an N' under 9, padded to 16 divisors
+  // NR never gives such an N', but the addresses stay exact.
+  function automatic logic [15:0][31:0][2:0] small_mod_table();
+    for (int d = 0; d < 16; d++) begin
+      for (int v = 0; v < 32; v++)
+        small_mod_table[d][v] = (d == 0 || d > 8) ? 3'd0 : 3'(v % d);
+    end
   endfunction
 
-  // Reduce a sum below 3 N' modulo N'
-  // Both differences come from the sum in parallel, so a third operand adds one adder level, not two.
-  function automatic logic [12:0] reduce3(input logic [14:0] sum, input logic [13:0] n);
-    logic [15:0] diff1;
-    logic [15:0] diff2;
-    diff1 = {1'b0, sum} - {2'b00, n};
-    diff2 = {1'b0, sum} - {1'b0, n, 1'b0};
-    if (!diff2[15])
-      reduce3 = diff2[12:0];
-    else if (!diff1[15])
-      reduce3 = diff1[12:0];
-    else
-      reduce3 = sum[12:0];
+  localparam logic [15:0][31:0][2:0] SMALL_MOD = small_mod_table();
+
+  // Tell an N' of 1 to 8
+  function automatic logic is_small(input logic [13:0] n);
+    is_small = (n[13:4] == 10'd0) && (n[3:0] != 4'd0) && (n[3:0] <= 4'd8);
   endfunction
 
-  // Reduce a sum below 4 N' modulo N'
-  function automatic logic [12:0] reduce4(input logic [14:0] sum, input logic [13:0] n);
-    logic [15:0] n3;
+  // Reduce the sum of three terms modulo N', with the sum below (most + 1) N'
+  // Each difference is formed from the terms, beside the sum, so the reduction is one adder deep.
+  function automatic logic [12:0] mod_terms(input logic [14:0] x, input logic [14:0] y, input logic [14:0] z,
+                                            input logic [13:0] n, input int most);
+    logic [16:0] sum;
     logic [16:0] diff1;
     logic [16:0] diff2;
     logic [16:0] diff3;
-    n3 = {1'b0, n, 1'b0} + {2'b00, n};
-    diff1 = {2'b00, sum} - {3'b000, n};
-    diff2 = {2'b00, sum} - {2'b00, n, 1'b0};
-    diff3 = {2'b00, sum} - {1'b0, n3};
-    if (!diff3[16])
-      reduce4 = diff3[12:0];
-    else if (!diff2[16])
-      reduce4 = diff2[12:0];
+    sum = {2'd0, x} + {2'd0, y} + {2'd0, z};
+    diff1 = {2'd0, x} + {2'd0, y} + {2'd0, z} - {3'd0, n};
+    diff2 = {2'd0, x} + {2'd0, y} + {2'd0, z} - {2'd0, n, 1'b0};
+    diff3 = {2'd0, x} + {2'd0, y} + {2'd0, z} - {2'd0, n, 1'b0} - {3'd0, n};
+    if (most >= 3 && !diff3[16])
+      mod_terms = diff3[12:0];
+    else if (most >= 2 && !diff2[16])
+      mod_terms = diff2[12:0];
     else if (!diff1[16])
-      reduce4 = diff1[12:0];
+      mod_terms = diff1[12:0];
     else
-      reduce4 = sum[12:0];
-  endfunction
-
-  // Reduce a symbol step of 0 to 8 modulo N'
-  // Only an N' under 9 changes the step. NR never gives one, but the addresses stay exact.
-  function automatic logic [3:0] step_mod(input logic [3:0] value, input logic [13:0] n);
-    step_mod = value;
-    for (int d = 1; d < 9; d++) begin
-      if (n == 14'(d))
-        step_mod = 4'(value % 4'(d));
-    end
+      mod_terms = sum[12:0];
   endfunction
 
   // Add a symbol step of 0 to 8 modulo N'
-  // The reduction for an N' under 9 runs beside the wide add, to keep the N' compares off the adder.
   function automatic logic [12:0] add_step(input logic [12:0] a, input logic [3:0] value, input logic [13:0] n);
-    logic [4:0] sum;
-    add_step = add_mod(a, {9'd0, value}, n);
-    sum = {1'b0, a[3:0]} + {1'b0, value};
-    for (int d = 1; d < 9; d++) begin
-      if (n == 14'(d))
-        add_step = 13'(sum % 5'(d));
-    end
+    logic [4:0] low;
+    low = {1'b0, a[3:0]} + {1'b0, value};
+    if (is_small(n))
+      add_step = {10'd0, SMALL_MOD[n[3:0]][low]};
+    else
+      add_step = mod_terms({2'd0, a}, {11'd0, value}, 15'd0, n, 1);
   endfunction
 
-  // Find the row and symbol of a lane
+  // Reduce a symbol offset of 0 to 7 modulo N'
+  function automatic logic [2:0] step_mod(input logic [2:0] value, input logic [13:0] n);
+    if (is_small(n))
+      step_mod = SMALL_MOD[n[3:0]][{2'b00, value}];
+    else
+      step_mod = value;
+  endfunction
+
+  // Find the interleaver row and the symbol of a lane
   function automatic logic [5:0] lane_place(input int lane, input logic [2:0] qm);
-    int bits;
     case (qm)
-      QM_QPSK: bits = 2;
-      QM_16QAM: bits = 4;
-      QM_64QAM: bits = 6;
-      default: bits = 8;
+      QM_QPSK: lane_place = {3'(lane % 2), 3'(lane / 2)};
+      QM_16QAM: lane_place = {3'(lane % 4), 3'(lane / 4)};
+      QM_64QAM: lane_place = {3'(lane % 6), 3'(lane / 6)};
+      default: lane_place = {3'(lane % 8), 3'(lane / 8)};
     endcase
-    lane_place = {3'(lane % bits), 3'(lane / bits)};
   endfunction
 
   logic                           gate1_en;
@@ -144,8 +129,9 @@ module harq_addrgen
   logic                           rg_follows_p3;
   logic [15:0]                    rg_left;
   logic                           rg_write;
-  logic [7:0][3:0]                symbol_step;
-  logic [4:0]                     rg_llr_count;
+  logic [7:0][2:0]                symbol_step;
+  logic [3:0]                     rg_llr_pairs;
+  logic [3:0]                     qm_hot;
   logic [15:0]                    lookup_next_left;
   logic [12:0]                    lookup_next_offset;
   logic [15:0]                    follow_next_left;
@@ -161,9 +147,9 @@ module harq_addrgen
 
   logic                           s1_valid;
   logic [4:0]                     s1_slot;
-  logic [4:0]                     s1_llr_count;
+  logic [3:0]                     s1_llr_pairs;
   logic [LANES-1:0][LLR_W-1:0]    s1_llr;
-  logic [2:0]                     s1_qm;
+  logic [3:0]                     s1_qm_hot;
   logic [13:0]                    s1_nprime;
   logic [3:0][12:0]               s1_row;
   logic [12:0]                    s1_stride4;
@@ -171,12 +157,10 @@ module harq_addrgen
   logic                           s1_beyond;
   logic                           s1_last;
   logic                           s1_write;
-  logic [13:0]                    s1_drain_len;
-  logic [1:0]                     s1_f_high;
   logic [15:0]                    s1_next_left;
   logic [12:0]                    s1_next_offset;
   logic [3:0]                     s1_nsym;
-  logic [7:0][3:0]                s1_symbol_step;
+  logic [7:0][2:0]                s1_symbol_step;
   logic                           s1_from_p3;
   logic                           s1_from_written;
 
@@ -207,11 +191,10 @@ module harq_addrgen
 
   logic [LANES-1:0][12:0]         position;
 
-  // P1: read the context of the beat and look up its slot
+  // P1: read the context of the beat and step its rows
   // The macro data arrives in P2, where the Gold generator uses it.
   assign ctx_read_en = rg_valid & adv;
   assign ctx_read_slot = rg_slot;
-  assign lookup_slot = rg_slot;
 
   // Take the progress of the previous beat of the slot, still in P2
   assign rg_follows_p2 = s1_valid & s1_write & (s1_slot == rg_slot);
@@ -228,22 +211,35 @@ module harq_addrgen
   assign next_left = rg_follows_p2 ? follow_next_left : lookup_next_left;
   assign next_offset = rg_follows_p2 ? follow_next_offset : lookup_next_offset;
 
-  // Count the LLRs of the beat
+  // Count the LLR pairs of the beat and decode the modulation
   always_comb begin
     case (lookup_qm)
-      QM_QPSK: rg_llr_count = {rg_nsym, 1'b0};
-      QM_16QAM: rg_llr_count = {rg_nsym[2:0], 2'b00};
-      QM_64QAM: rg_llr_count = 5'({rg_nsym, 2'b00} + {1'b0, rg_nsym, 1'b0});
-      default: rg_llr_count = {rg_nsym[1:0], 3'b000};
+      QM_QPSK: begin
+        rg_llr_pairs = rg_nsym;
+        qm_hot = 4'b0001;
+      end
+      QM_16QAM: begin
+        rg_llr_pairs = {rg_nsym[2:0], 1'b0};
+        qm_hot = 4'b0010;
+      end
+      QM_64QAM: begin
+        rg_llr_pairs = 4'({rg_nsym[2:0], 1'b0} + rg_nsym);
+        qm_hot = 4'b0100;
+      end
+      default: begin
+        rg_llr_pairs = {rg_nsym[1:0], 2'b00};
+        qm_hot = 4'b1000;
+      end
     endcase
   end
 
   // Step the first four interleaver rows and the stride to the last four
   assign lookup_row[0] = lookup_offset;
-  assign lookup_row[1] = add_mod(lookup_offset, lookup_stride, lookup_nprime);
-  assign lookup_row[2] = reduce3({2'b00, lookup_offset} + {1'b0, lookup_stride, 1'b0}, lookup_nprime);
-  assign lookup_row[3] = reduce4({2'b00, lookup_offset} + {2'b00, lookup_stride} + {1'b0, lookup_stride, 1'b0}, lookup_nprime);
-  assign lookup_stride4 = reduce4({lookup_stride, 2'b00}, lookup_nprime);
+  assign lookup_row[1] = mod_terms({2'd0, lookup_offset}, {2'd0, lookup_stride}, 15'd0, lookup_nprime, 1);
+  assign lookup_row[2] = mod_terms({2'd0, lookup_offset}, {1'd0, lookup_stride, 1'b0}, 15'd0, lookup_nprime, 2);
+  assign lookup_row[3] = mod_terms({2'd0, lookup_offset}, {2'd0, lookup_stride}, {1'd0, lookup_stride, 1'b0},
+                                   lookup_nprime, 3);
+  assign lookup_stride4 = mod_terms({lookup_stride, 2'b00}, 15'd0, 15'd0, lookup_nprime, 3);
 
   // Advance the rows of the previous beat of the slot instead
   // The rows are selected last, to keep the slot compare off the adders.
@@ -260,7 +256,7 @@ module harq_addrgen
   // Reduce each symbol offset below N'
   always_comb begin
     for (int m = 0; m < 8; m++)
-      symbol_step[m] = step_mod(4'(m), lookup_nprime);
+      symbol_step[m] = step_mod(3'(m), lookup_nprime);
   end
 
   // Mark the symbols present and within E
@@ -288,9 +284,9 @@ module harq_addrgen
 
   always_ff @(posedge gclk1) begin
     s1_slot <= rg_slot;
-    s1_llr_count <= rg_llr_count;
+    s1_llr_pairs <= rg_llr_pairs;
     s1_llr <= rg_llr;
-    s1_qm <= lookup_qm;
+    s1_qm_hot <= qm_hot;
     s1_nprime <= lookup_nprime;
     s1_row <= rg_row;
     s1_stride4 <= rg_stride4;
@@ -302,8 +298,6 @@ module harq_addrgen
     s1_next_offset <= next_offset;
     s1_nsym <= rg_nsym;
     s1_symbol_step <= symbol_step;
-    s1_drain_len <= lookup_drain_len;
-    s1_f_high <= lookup_f_high;
     s1_from_p3 <= rg_follows_p2;
     s1_from_written <= rg_follows_p3;
   end
@@ -333,29 +327,60 @@ module harq_addrgen
   harq_gold u_gold (
     .x1      (x1_now),
     .x2      (x2_now),
-    .steps   (s1_llr_count),
+    .pairs   (s1_llr_pairs),
     .chips   (chips),
     .x1_next (x1_next),
     .x2_next (x2_next)
   );
 
   // Place each lane and descramble it
+  // Every modulation puts a lane at a fixed row and symbol, so the choice is one 4-way select.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic [5:0]  place;
-    logic [2:0]  lane_row;
-    logic [2:0]  lane_symbol;
-    logic        lane_exists;
-    logic [12:0] lane_high;
-    logic [14:0] lane_sum;
+    localparam logic [5:0] PLACE_QPSK = lane_place(lane, QM_QPSK);
+    localparam logic [5:0] PLACE_16QAM = lane_place(lane, QM_16QAM);
+    localparam logic [5:0] PLACE_64QAM = lane_place(lane, QM_64QAM);
+    localparam logic [5:0] PLACE_256QAM = lane_place(lane, QM_256QAM);
 
-    assign place = lane_place(lane, s1_qm);
-    assign lane_row = place[5:3];
-    assign lane_symbol = place[2:0];
-    assign lane_exists = (s1_qm != QM_64QAM) || (lane < 12);
-    assign lane_high = lane_row[2] ? s1_stride4 : 13'd0;
-    assign lane_sum = {2'b00, s1_row[lane_row[1:0]]} + {2'b00, lane_high} + {11'd0, s1_symbol_step[lane_symbol]};
-    assign lane_pos[lane] = reduce3(lane_sum, s1_nprime);
-    assign lane_ok[lane] = lane_exists & s1_symbol_ok[lane_symbol];
+    logic [12:0] lane_row;
+    logic [12:0] lane_high;
+    logic [2:0]  lane_step;
+    logic        lane_exists;
+    logic        lane_in_e;
+
+    always_comb begin
+      lane_row = '0;
+      lane_high = '0;
+      lane_step = '0;
+      lane_in_e = 1'b0;
+      if (s1_qm_hot[0]) begin
+        lane_row = lane_row | s1_row[PLACE_QPSK[4:3]];
+        lane_step = lane_step | s1_symbol_step[PLACE_QPSK[2:0]];
+        lane_in_e = lane_in_e | s1_symbol_ok[PLACE_QPSK[2:0]];
+      end
+      if (s1_qm_hot[1]) begin
+        lane_row = lane_row | s1_row[PLACE_16QAM[4:3]];
+        lane_step = lane_step | s1_symbol_step[PLACE_16QAM[2:0]];
+        lane_in_e = lane_in_e | s1_symbol_ok[PLACE_16QAM[2:0]];
+      end
+      if (s1_qm_hot[2]) begin
+        lane_row = lane_row | s1_row[PLACE_64QAM[4:3]];
+        lane_step = lane_step | s1_symbol_step[PLACE_64QAM[2:0]];
+        lane_in_e = lane_in_e | s1_symbol_ok[PLACE_64QAM[2:0]];
+        if (PLACE_64QAM[5])
+          lane_high = lane_high | s1_stride4;
+      end
+      if (s1_qm_hot[3]) begin
+        lane_row = lane_row | s1_row[PLACE_256QAM[4:3]];
+        lane_step = lane_step | s1_symbol_step[PLACE_256QAM[2:0]];
+        lane_in_e = lane_in_e | s1_symbol_ok[PLACE_256QAM[2:0]];
+        if (PLACE_256QAM[5])
+          lane_high = lane_high | s1_stride4;
+      end
+    end
+
+    assign lane_exists = ~s1_qm_hot[2] || (lane < 12);
+    assign lane_pos[lane] = mod_terms({2'd0, lane_row}, {2'd0, lane_high}, {12'd0, lane_step}, s1_nprime, 2);
+    assign lane_ok[lane] = lane_exists & lane_in_e;
     assign lane_llr[lane] = chips[lane] ? 8'(-s1_llr[lane]) : s1_llr[lane];
   end
 
@@ -389,10 +414,10 @@ module harq_addrgen
     s2_write <= s1_write;
     s2_x1_next <= x1_next;
     s2_x2_next <= x2_next;
-    s2_drain_len <= s1_drain_len;
-    s2_fs <= ctx_read_data2[41:29];
-    s2_f <= {s1_f_high, ctx_read_data1[38:31]};
-    s2_base <= ctx_read_data1[45:39];
+    s2_drain_len <= ctx_read_data0[44:31];
+    s2_base <= ctx_read_data1[37:31];
+    s2_fs <= ctx_read_data2[12:0];
+    s2_f <= ctx_read_data2[22:13];
   end
 
   // Write the scrambling state back as the beat leaves P3

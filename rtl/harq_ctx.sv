@@ -55,14 +55,12 @@ module harq_ctx
   input  logic [30:0]           scram_write_x2,
 
   // Per-slot values and progress
-  input  logic [4:0]            lookup_slot,
+  input  logic [SLOTS-1:0]      lookup_slot_hot,
   output logic [2:0]            lookup_qm,
   output logic [13:0]           lookup_nprime,
   output logic [12:0]           lookup_stride,
   output logic [15:0]           lookup_left,
   output logic [12:0]           lookup_offset,
-  output logic [13:0]           lookup_drain_len,
-  output logic [1:0]            lookup_f_high,
   input  logic                  progress_en,
   input  logic [4:0]            progress_slot,
   input  logic [15:0]           progress_left,
@@ -72,6 +70,7 @@ module harq_ctx
   logic                         accept;
   logic                         arm_busy;
   logic                         arm_write;
+  logic                         arm_written;
   logic                         div_seen;
   logic                         finish;
   logic                         commit_write;
@@ -82,7 +81,6 @@ module harq_ctx
   logic [30:0]                  arm_x2;
   logic [15:0]                  arm_e;
   logic [12:0]                  arm_k0;
-  logic [1:0]                   arm_nu;
   logic [12:0]                  arm_ncb_m1;
   logic [12:0]                  arm_fs;
   logic [9:0]                   arm_f;
@@ -90,6 +88,7 @@ module harq_ctx
   logic [2:0]                   arm_qm;
   logic                         arm_newtx;
   logic                         div_done;
+  logic                         div_drain_ready;
   logic [13:0]                  div_nprime;
   logic [15:0]                  div_symbols;
   logic [12:0]                  div_stride;
@@ -104,8 +103,6 @@ module harq_ctx
   logic [SLOTS-1:0][12:0]       stride_all;
   logic [SLOTS-1:0][15:0]       left_all;
   logic [SLOTS-1:0][12:0]       offset_all;
-  logic [SLOTS-1:0][13:0]       drain_len_all;
-  logic [SLOTS-1:0][1:0]        f_high_all;
 
   // Accept a commit for an idle slot
   // A commit that meets an arming still in progress is dropped like one for a busy slot.
@@ -135,7 +132,6 @@ module harq_ctx
     arm_x2 <= cm_x2;
     arm_e <= cm_e;
     arm_k0 <= cm_k0;
-    arm_nu <= cm_nu;
     arm_ncb_m1 <= cm_ncb_m1;
     arm_fs <= cm_fs;
     arm_f <= cm_f;
@@ -148,20 +144,22 @@ module harq_ctx
   assign clr_row_first = arm_base;
 
   // Sequence the arming
-  // The macros are written in a cycle without advance, which the stall request forces,
-  // so the write never meets a read or a scrambling write-back.
+  // The macros are written once the drain length is known, in a cycle without advance, which
+  // the stall request forces, so the write never meets a read or a scrambling write-back.
   assign commit_write = arm_write & ~adv;
-  assign finish = arm_busy & ~arm_write & (div_done | div_seen);
+  assign finish = arm_busy & arm_written & (div_done | div_seen);
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       arm_busy <= 1'b0;
       arm_write <= 1'b0;
+      arm_written <= 1'b0;
       clr_valid <= 1'b0;
       div_seen <= 1'b0;
     end else begin
       arm_busy <= accept | (arm_busy & ~finish);
-      arm_write <= accept | (arm_write & adv);
+      arm_write <= div_drain_ready | (arm_write & adv);
+      arm_written <= ~accept & (arm_written | commit_write);
       clr_valid <= accept;
       div_seen <= ~accept & ~finish & (div_seen | div_done);
     end
@@ -171,30 +169,31 @@ module harq_ctx
 
   // Derive the slot values
   harq_divider u_divider (
-    .clk       (core_clk),
-    .rst       (core_rst),
-    .scan_en   (scan_en),
-    .start     (clr_valid),
-    .e         (arm_e),
-    .qm        (arm_qm),
-    .ncb_m1    (arm_ncb_m1),
-    .fs        (arm_fs),
-    .f         (arm_f),
-    .k0        (arm_k0),
-    .newtx     (arm_newtx),
-    .done      (div_done),
-    .nprime    (div_nprime),
-    .symbols   (div_symbols),
-    .stride    (div_stride),
-    .offset    (div_offset),
-    .drain_len (div_drain_len)
+    .clk         (core_clk),
+    .rst         (core_rst),
+    .scan_en     (scan_en),
+    .start       (clr_valid),
+    .e           (arm_e),
+    .qm          (arm_qm),
+    .ncb_m1      (arm_ncb_m1),
+    .fs          (arm_fs),
+    .f           (arm_f),
+    .k0          (arm_k0),
+    .newtx       (arm_newtx),
+    .done        (div_done),
+    .drain_ready (div_drain_ready),
+    .nprime      (div_nprime),
+    .symbols     (div_symbols),
+    .stride      (div_stride),
+    .offset      (div_offset),
+    .drain_len   (div_drain_len)
   );
 
   // Write the commit or the scrambling state
   assign waddr = commit_write ? arm_slot : scram_write_slot;
-  assign wdata0 = {arm_nu, arm_k0, commit_write ? arm_x1 : scram_write_x1};
-  assign wdata1 = {arm_base, arm_f[7:0], commit_write ? arm_x2 : scram_write_x2};
-  assign wdata2 = {arm_newtx, arm_qm, arm_fs, arm_ncb_m1, arm_e};
+  assign wdata0 = {1'b0, div_drain_len, commit_write ? arm_x1 : scram_write_x1};
+  assign wdata1 = {8'd0, arm_base, commit_write ? arm_x2 : scram_write_x2};
+  assign wdata2 = {23'd0, arm_f, arm_fs};
   assign wmask_scram = {{15{commit_write}}, {31{1'b1}}};
 
   harq_regfile_32x46 u_ctx0 (
@@ -245,12 +244,10 @@ module harq_ctx
     logic [2:0] state;
     logic [1:0] nu;
     logic [2:0] qm;
-    logic [1:0] f_high;
     logic [13:0] nprime;
     logic [12:0] stride;
     logic [15:0] left;
     logic [12:0] offset;
-    logic [13:0] drain_len;
 
     assign accept_hit = accept & (cm_slot == s);
     assign finish_hit = finish & (arm_slot == s);
@@ -296,11 +293,6 @@ module harq_ctx
       end
     end
 
-    always_ff @(posedge slot_clk) begin
-      if (accept_hit)
-        f_high <= cm_f[9:8];
-    end
-
     // Load the derived values and count progress
     // The counter holds the symbols still to come rather than those taken, and the offset is the
     // non-filler position of the next symbol in interleaver row 0, (p0 + j) mod N'.
@@ -308,7 +300,6 @@ module harq_ctx
       if (finish_hit) begin
         nprime <= div_nprime;
         stride <= div_stride;
-        drain_len <= div_drain_len;
         left <= div_symbols;
         offset <= div_offset;
       end else begin
@@ -325,17 +316,23 @@ module harq_ctx
     assign stride_all[s] = stride;
     assign left_all[s] = left;
     assign offset_all[s] = offset;
-    assign drain_len_all[s] = drain_len;
-    assign f_high_all[s] = f_high;
   end
 
   // Look up the slot of the regrouped beat
-  assign lookup_qm = slot_qm[lookup_slot];
-  assign lookup_nprime = nprime_all[lookup_slot];
-  assign lookup_stride = stride_all[lookup_slot];
-  assign lookup_left = left_all[lookup_slot];
-  assign lookup_offset = offset_all[lookup_slot];
-  assign lookup_drain_len = drain_len_all[lookup_slot];
-  assign lookup_f_high = f_high_all[lookup_slot];
+  // The slot arrives one-hot from the regroup, so the lookup is one AND-OR level per bit.
+  always_comb begin
+    lookup_qm = '0;
+    lookup_nprime = '0;
+    lookup_stride = '0;
+    lookup_left = '0;
+    lookup_offset = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      lookup_qm = lookup_qm | (slot_qm[s] & {3{lookup_slot_hot[s]}});
+      lookup_nprime = lookup_nprime | (nprime_all[s] & {14{lookup_slot_hot[s]}});
+      lookup_stride = lookup_stride | (stride_all[s] & {13{lookup_slot_hot[s]}});
+      lookup_left = lookup_left | (left_all[s] & {16{lookup_slot_hot[s]}});
+      lookup_offset = lookup_offset | (offset_all[s] & {13{lookup_slot_hot[s]}});
+    end
+  end
 
 endmodule

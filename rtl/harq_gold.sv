@@ -2,7 +2,7 @@
 module harq_gold (
   input  logic [30:0] x1,
   input  logic [30:0] x2,
-  input  logic [4:0]  steps,
+  input  logic [3:0]  pairs,
   output logic [15:0] chips,
   output logic [30:0] x1_next,
   output logic [30:0] x2_next
@@ -29,9 +29,9 @@ module harq_gold (
   // Take the chips of the current beat
   assign chips = x1[15:0] ^ x2[15:0];
 
-  // Advance by the LLR count of the beat
-  assign x1_shift = x1_seq >> steps;
-  assign x2_shift = x2_seq >> steps;
+  // Advance by the LLR count of the beat, which is always even
+  assign x1_shift = x1_seq >> {pairs, 1'b0};
+  assign x2_shift = x2_seq >> {pairs, 1'b0};
   assign x1_next = x1_shift[30:0];
   assign x2_next = x2_shift[30:0];
 

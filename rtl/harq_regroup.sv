@@ -24,6 +24,7 @@ module harq_regroup
   input  logic                        adv,
   output logic                        rg_valid,
   output logic [4:0]                  rg_slot,
+  output logic [SLOTS-1:0]            rg_slot_hot,
   output logic [LANES-1:0][LLR_W-1:0] rg_llr,
   output logic [3:0]                  rg_nsym,
 
@@ -422,6 +423,7 @@ module harq_regroup
   always_ff @(posedge clk) begin
     if (adv && drain_any) begin
       rg_slot <= drain_slot;
+      rg_slot_hot <= SLOTS'(1) << drain_slot;
       rg_nsym <= nsym;
       for (int k = 0; k < LANES; k++) begin
         rg_llr[k] <= regroup_llr[k] & {LLR_W{lane_on[k]}};
