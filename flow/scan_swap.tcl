@@ -46,6 +46,23 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 
+# Open every clock gate in scan shift. Synthesis ties the test pin of the
+# gates it infers low, which would stop the shift clock behind them.
+set opened 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set test_pin [$inst findITerm SE]
+    if {[$test_pin getNet] eq $scan_enable} {
+        continue
+    }
+    $test_pin disconnect
+    $test_pin connect $scan_enable
+    incr opened
+}
+puts "Scan swap: $opened clock gates opened by scan_en"
+
 set left 0
 foreach inst [$block getInsts] {
     if {[string match DFF* [[$inst getMaster] getName]]} {
