@@ -66,11 +66,16 @@ export POST_GLOBAL_PLACE_TCL = $(HARQ_ROOT)/flow/post_place.tcl
 export POST_DETAIL_PLACE_TCL = $(HARQ_ROOT)/flow/post_detail_place.tcl
 export TNS_END_PERCENT = 100
 
-# Clock tree: repair after the constraints are read again with the tree
+# Clock tree: the SRAM clock pins are taken off before the tree and tapped
+# from it after, and timing is repaired once the constraints are read again
+export PRE_CTS_TCL = $(HARQ_ROOT)/flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HARQ_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
+
+# Routing: M5 is kept off the macro pin edges for detailed routing
+export PRE_DETAIL_ROUTE_TCL = $(HARQ_ROOT)/flow/pre_detail_route.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(HARQ_ROOT)/flow/final_rc.tcl

@@ -28,7 +28,7 @@ define harq_write_def
 		$(OPENROAD_EXE) -exit -no_init -threads 4 $(HARQ_ROOT)/flow/write_def.tcl
 endef
 
-.PHONY: synth floorplan place cts route final
+.PHONY: synth floorplan place cts route final clock_report
 
 $(HARQ_NETLIST): $(HARQ_RTL) $(HARQ_ROOT)/constraints/func.sdc $(HARQ_ROOT)/tools/synth.tcl
 	mkdir -p $(dir $@)
@@ -58,14 +58,31 @@ place: $(HARQ_RESULTS)/1_2_yosys.v
 		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_init -threads 4 $(HARQ_ROOT)/flow/save_image.tcl > /dev/null
 
+# Report the clock tree of a stage: latency, spread, macro taps and skew
+HARQ_CLOCK_STAGE ?= 4_cts
+HARQ_PARASITICS ?= placement
+
+clock_report:
+	STAGE_DB=$(HARQ_RESULTS)/$(HARQ_CLOCK_STAGE).odb HARQ_SDC=$(HARQ_ROOT)/constraints/func.sdc \
+		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PARASITICS=$(HARQ_PARASITICS) \
+		$(OPENROAD_EXE) -exit -no_init -threads 4 $(HARQ_ROOT)/scripts/clock_report.tcl \
+		> $(HARQ_REPORTS)/$(HARQ_CLOCK_STAGE)_clock.rpt
+	sed -n '/^Register clock pins/,/^Clock /p' $(HARQ_REPORTS)/$(HARQ_CLOCK_STAGE)_clock.rpt
+
 cts: $(HARQ_RESULTS)/1_2_yosys.v
 	$(HARQ_FLOW) $(HARQ_KEEP_SYNTH) cts
 	$(call harq_write_def,4_cts)
+	$(MAKE) --no-print-directory clock_report HARQ_CLOCK_STAGE=4_cts
 
+# Global route on 4 threads; detailed route, the longest step, on 8
 route: $(HARQ_RESULTS)/1_2_yosys.v
-	$(HARQ_FLOW) $(HARQ_KEEP_SYNTH) route
+	$(HARQ_FLOW) $(HARQ_KEEP_SYNTH) grt
+	$(HARQ_FLOW) NUM_CORES=8 $(HARQ_KEEP_SYNTH) route
 	$(call harq_write_def,5_route)
 
+# The final report writes 6_final.def itself, which the GDS is streamed from
 final: $(HARQ_RESULTS)/1_2_yosys.v
 	$(HARQ_FLOW) $(HARQ_KEEP_SYNTH) finish
-	$(call harq_write_def,6_final)
+	IMAGE_DEF=$(HARQ_RESULTS)/6_final.def IMAGE_PNG=$(HARQ_REPORTS)/6_final.png \
+		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_init -threads 4 $(HARQ_ROOT)/flow/save_image.tcl > /dev/null

@@ -21,3 +21,7 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 save_image -width 1600 $::env(IMAGE_PNG)
+
+# Draw the estimated routing congestion over the cells
+save_image -width 1600 -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} \
+    [file rootname $::env(IMAGE_PNG)]_congestion.png
