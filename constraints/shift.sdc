@@ -59,6 +59,13 @@ set_input_delay {*}$fab -min 0 $fab_inputs
 set_output_delay {*}$fab -max 4000 $fab_outputs
 set_output_delay {*}$fab -min 0 $fab_outputs
 
+# Resets
+# Both resets stay asynchronous in shift. They reach only the first stage of
+# their synchronizer and, through the test_mode bypass, the synchronous
+# resets, and the tester holds them still while it shifts. Their setup stays
+# timed against the shift budget above, and their hold is not checked.
+set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}]
+
 # Crossings between core_clk and fab_clk
 # The clocks are asynchronous and no chain crosses between them, so the
 # functional crossings are bounded to one period instead of timed
