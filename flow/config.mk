@@ -35,16 +35,15 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(HARQ_MACRO_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
-# The placement of the medium-effort netlist holds 18,700 um2 of cells:
-# 14,780 from synthesis, 1,230 more for scan flops, spares of 2.2% and
-# timing repair. The clock tree and hold repair add about 7%, so the routed
-# cell area is expected at 20,000 um2. At 48% of the core less the 2,550
-# um2 of macros, the core is 44,220 um2. A die of 269.136 by 168.21 um
-# (1.600:1) with a margin of 1.08 um gives a core of 266.976 by 166.05 um
-# (44,331 um2), 4,944 sites by 615 rows. The high-effort netlist places at
-# 17,630 um2, and the first routed design sets the figure that is frozen.
-export DIE_AREA = 0 0 269.136 168.21
-export CORE_AREA = 1.08 1.08 268.056 167.13
+# The first routed design (runs/route1.rst) held 18,907 um2 of standard
+# cells at 48% of the core less the 2,550 um2 of macros, from a netlist of
+# 16,780 um2. The netlist with the four-port write arbiter and the inferred
+# clock gates is 19,450 um2 at synthesis, 16% more, so its routed cell area
+# is expected at 21,900 um2 and the core at 21,900 / 0.48 + 2,550 = 48,175
+# um2. A die of 280.8 by 175.5 um (1.600:1) with a margin of 1.08 um gives a
+# core of 278.64 by 173.34 um (48,300 um2), 5,160 sites by 642 rows.
+export DIE_AREA = 0 0 280.8 175.5
+export CORE_AREA = 1.08 1.08 279.72 174.42
 export PRE_FLOORPLAN_TCL = $(HARQ_ROOT)/flow/pre_floorplan.tcl
 export FOOTPRINT_TCL = $(HARQ_ROOT)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(HARQ_ROOT)/flow/scan_swap.tcl

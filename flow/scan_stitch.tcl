@@ -126,9 +126,18 @@ proc stitch {block flops index} {
         $input disconnect
         $input connect $net
     } else {
+        # Give the port a buffer of its own, as every other port has
         set tie_net $port_net
         $scan_out disconnect
-        $scan_out connect $net
+        set last [lindex $flops end]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$index"]
+        lassign [$last getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        set out_net [odb::dbNet_create $block "scan_out_port_$index"]
+        [$buffer findITerm Y] connect $out_net
+        $scan_out connect $out_net
     }
     if {$tie_net ne "NULL" && $tie_net ne $net && [llength [$tie_net getBTerms]] == 0} {
         set loads 0
@@ -155,3 +164,6 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
     lappend lengths [stitch $block [lindex $chains $index] $index]
 }
 puts "Scan chains: [llength $chains], lengths $lengths"
+
+# Tie the new port buffers to the supplies
+global_connect
