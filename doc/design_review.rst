@@ -6,9 +6,12 @@ The specification was reviewed before any design work by readers who had no
 part in it and were given only the requirements and the specification. They
 worked concrete cases through it, recomputed its budgets and reported the
 faults they could show. A second reading of the fixed specification found
-R14 to R18. Every finding below is fixed in the specification, and the last
-column names the testbench run (``+test=``), model or flow run that covers
-it.
+R14 to R18. R19 to R23 were found later on the RTL and the layout, by the
+testbench, the four-state reset simulation, the idle power check and
+sign-off timing. Each fix is in the specification and, where it is built, in
+the design. Open rows say so. The last column names the testbench run
+(``+test=``), the model (the cycle model, or the Murphi models run by
+``make model``) or the flow run that covers the row.
 
 .. list-table::
    :header-rows: 1
@@ -70,23 +73,26 @@ it.
        follows P3 (12 cycles for four layers). The fold is chosen by a sweep
        over every valid (E, Qm, nu). The specification defines contention and
        bounds the latency by the busiest bank's load.
-     - ``latency``, cycle model
+     - ``latency`` (measures 12), cycle model
    * - R6
      - A queue depth of 4 misses 10 LLRs a cycle under the ready threshold of
        three free entries. The estimate was 8.
      - high
-     - D = 5, with cells, area and the cluster sized for it. The cycle model
-       and the first synthesis decide D within 3 to 6.
+     - Two merges and two new entries a bank a cycle, and D = 6. With the
+       port fed the cycle model and the testbench give 12.8 LLRs a cycle,
+       against 8.2 with two groups a bank a cycle and D = 5, and 10.85 with
+       four ports and D = 5.
      - ``workload``, cycle model
    * - R7
      - The outline was sized from the synthesized area and the ratio taken
        from the core. With spares and hold buffers the 171 x 107 um core read
        53.6%, and a 1.08 um margin gave a die ratio of 1.586.
      - high
-     - The outline comes from the expected routed area (core 20,000 to
-       22,000 um2), and the core from a 1.6:1 die. Utilization counts
-       standard cells less fill and decap over the core less the macros.
-     - Utilization script
+     - The outline comes from the expected routed area, now a core of
+       48,300 um2 for the present netlist, and the core from a 1.6:1 die.
+       Utilization counts standard cells less fill and decap over the core
+       less the macros.
+     - Floorplan check, first routed layout (route1)
    * - R8
      - A 5 um gap between banks cannot hold RD, CB and WR and the pin escape,
        and the SRAMs' 50 ps input hold would take about five buffers on each
@@ -94,7 +100,8 @@ it.
      - medium
      - Banks in mirrored pairs facing an 18 um channel, pairs back to back
        (row 139 um). SRAM clock pins tapped about 40 ps early.
-     - First placement, hold report at FF
+     - First routed layout (route1): SRAM clock lead 44 to 51 ps at SS,
+       hold met at FF, by 13.8 ps at the SRAM inputs
    * - R9
      - A core reset just before an edge let ``det_tready``, a synchronously
        reset flop, take a beat that the ingress flops then lost. The first AHB
@@ -105,7 +112,7 @@ it.
        forced low from the cycle the internal reset asserts. AHB
        address-phase registers without reset. Every clock-gate enable
        includes the reset.
-     - ``reset_core``, ``reset_fab``
+     - ``reset_core``, ``reset_fab``, four-state reset simulation
    * - R10
      - Staging words could change under a pending commit. Arming slots 3 and
        4 back to back, the first staging write for slot 4 landed 2 ns after
@@ -130,21 +137,25 @@ it.
      - medium
      - A synchronous reset made of spare gates. The bit reaches the core only
        through the staged new-transmission bit (see R15).
-     - ``reset_fab`` in the respin's testbench
+     - ``reset_fab`` in the respin's testbench (the respin is not built yet)
    * - R13
      - The cell limit of 100,000 lets synthesis reach 150,000, three times
        the estimate.
      - medium
      - None. The limit is twice the estimate because synthesis settings alone
-       move the count by half. The size is held near 50,000 by the queue
-       depth and the project's own count.
-     - First placement (cell count)
+       move the count by half. The estimate was missed. Synthesis gives about
+       126,000 cells, mostly the 16-lane to eight-bank crossbar with four
+       ports a bank and the per-slot state (see the specification, Sizes and
+       margins).
+     - Synthesis cell count, sign-off size check (open until the routed
+       netlist)
    * - R14
      - A detector that interleaved beats of three groups (A0, B0, C0, A1)
        filled the double layer buffer with two open groups, and ingress hung.
      - high
      - The beats of a group arrive back to back in layer order. Any other
        beat is dropped and sets ERR[5], so the buffer holds one open group.
+       A new layer 0 beat of an ACTIVE slot discards the open group.
      - ``errors``, ``interleave``
    * - R15
      - The respin's force bit sits in CTRL, has a reset and is not frozen by
@@ -154,8 +165,8 @@ it.
      - A second fabric spare flop without reset captures the force bit when
        a command is accepted, and is ORed into the staged new-transmission
        bit, which is stable for the whole handshake.
-     - ``backpressure`` in the respin's testbench (CTRL written during
-       commits)
+     - ``backpressure`` in the respin's testbench, CTRL written during
+       commits (the respin is not built yet)
    * - R16
      - Beats sent just after a commit found the slot still IDLE while it
        armed, and were dropped.
@@ -169,15 +180,58 @@ it.
      - high
      - A later group of a word may neither merge nor open an entry until the
        cycle after the previous group of that word was queued, for any number
-       of groups.
+       of groups. A 4-bit pointer to the previous group holds it back.
      - Murphi write path, ``repetition``
    * - R18
      - An 8-bit filler length is too small. BG1, K' 2,872, Zc 144 gives
        F = 296, and BG1 reaches 703.
      - high
-     - F is 10 bits, STAGE4[9:0]. The context macro keeps F[7:0] and per-slot
-       flops keep F[9:8].
+     - F is 10 bits, STAGE4[9:0], kept whole in the third context macro.
      - ``xcheck`` (F = 296 and 703), ``k0``
+   * - R19
+     - A fabric reset 2 ns after the command for slot 3 left the acknowledge
+       of the cut handshake high, and STATUS[0] read it as pending. The
+       staging writes for slot 4 after release were dropped, and slot 4
+       armed with slot 3's scrambling state.
+     - high
+     - STATUS[0] is waiting, requesting, or done with the acknowledge still
+       high. A command raises its request only once the acknowledge reads
+       low and six fabric cycles have passed since the fabric reset. A CMD
+       whose data phase is in reset is ignored. The core's acknowledge keeps
+       its value through a core reset.
+     - ``reset_fab``, ``reset_core``
+   * - R20
+     - ``ldpc_tlast`` and ``spill_tlast`` were unknown after reset, because
+       they came from drain data that has no reset.
+     - medium
+     - Each ``tlast`` is qualified by its port's valid.
+     - Four-state reset simulation
+   * - R21
+     - The soft buffer bounds the sustained rate. A full-size code block
+       holds its region until its drain ends, so the next waits, and such
+       blocks take at most 16 E / (E + Ncb) LLRs a cycle. The workload
+       measures about 7.8 LLRs a cycle, and 12.1 while the port is fed,
+       against 10.
+     - high
+     - Open. The bound is stated in the specification (Throughput).
+     - ``workload``
+   * - R22
+     - The placed netlist drew 51% of the workload's power when idle, against
+       15%, mostly in the clock pins of flops without a clock gate.
+     - high
+     - Synthesis infers clock gates (ICGx2) for registers that share an
+       enable, from four bits up. The layout ties every gate's test pin to
+       ``scan_en``. Open until measured on the routed netlist.
+     - Idle power check
+   * - R23
+     - In shift mode the first stage of the ``core_rst_n`` synchronizer
+       missed hold by 28.4 ps at SS, and that of ``fab_rst_n`` by 2.0 ps at
+       FF. The shift constraints checked hold from the asynchronous reset
+       pins, and the flow repairs hold against the functional ones alone.
+     - medium
+     - No hold check from the asynchronous resets in shift, as in func. The
+       pins are held still while the tester shifts.
+     - Sign-off slack in shift mode (found on route1, not yet timed again)
 
 Lesser points were also taken into the specification: ``det_tready`` falls
 when the ingress skid is short of room, LLRs beyond E are dropped and

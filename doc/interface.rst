@@ -142,7 +142,8 @@ LDPC port
      - out
      - 1
      - core
-     - Last beat of the allocation
+     - Last beat of the allocation. It is 0 while the port presents no beat,
+       so it is never unknown after reset.
    * - ``ldpc_tvalid``
      - out
      - 1
@@ -296,7 +297,9 @@ Acceptance
 ----------
 
 Every beat that is handshaken is either processed, held inside the block, or
-dropped with an error flag. The ingress decides at the head of its skid:
+dropped with an error flag. The ingress decides in the cycle after a beat
+reaches the head of its skid, from the beat's registered slot and layer, and
+an error flag's event follows one cycle after the decision:
 
 #. While a group is open (its layer 0 beat accepted, its last layer not yet
    seen), the next beat must carry the group's slot and the next layer. It is
@@ -416,7 +419,7 @@ address returns 0, and a write to it or to a read-only register has no effect.
      - Write: [4:0] slot, commits the staging words to it. Read: [4:0] slot
        of the last accepted command.
      - RW
-     - 0
+     - none
    * - 0x18
      - STATUS
      - [0] commit pending
@@ -463,6 +466,12 @@ Commit
    shows the slot busy, unless the commit was dropped for a busy slot
    (ERR[3]).
 #. For a retransmission, start the fill. Then send the detector beats.
+
+STATUS[0] is 1 while the command waits to raise its request, while the
+request is raised, and while the core's acknowledge has not yet fallen. After
+a fabric reset the command waits until the acknowledge of any handshake that
+the reset cut reads 0 and six ``fab_clk`` cycles have passed since the
+release, so a stale acknowledge cannot complete it. Step 4 covers this wait.
 
 The DMA and the detector must not send beats for the slot before step 4 is
 complete, because a beat for an IDLE slot is dropped. Beats sent after it
@@ -543,24 +552,30 @@ behind it is 0.
      - Not affected
    * - AHB
      - Not affected. HREADYOUT stays 1 and accesses complete.
-     - HREADYOUT is 1 and HRESP OKAY. Writes in reset have no effect and
-       reads return 0. An access whose address phase is in the first cycle
-       after release completes normally.
+     - HREADYOUT is 1 and HRESP OKAY. A CMD whose data phase is in reset
+       is ignored. A write to CTRL or a staging register whose data phase is
+       in reset still takes effect, and reads return the register's value,
+       so do not access the block while its fabric reset is asserted. An
+       access whose address phase is in the first cycle after release
+       completes normally.
    * - Registers
      - Keep their values. BUSY shows 0 within three ``fab_clk`` cycles after
        the core reset asserts.
-     - CMD, STATUS, ERR cleared, CTRL = 0x1. Staging registers keep their
-       values.
+     - STATUS and ERR cleared, CTRL = 0x1. CMD and the staging registers
+       keep their values (a CMD read returns the last slot written).
    * - Error flags
      - Neither set nor cleared by the reset. Core events in the last few
        cycles before it may be lost.
      - Cleared. Core events during the reset are lost.
    * - Commit in flight
-     - Completes after release with the staged values (all slots are IDLE,
-       so it arms the slot).
+     - Completes. If the core had not acknowledged it before the reset, it
+       arms the slot after release with the staged values. If it had, the
+       slot is IDLE after the reset. Read BUSY to find out.
      - Taken by the core or not, depending on how far the handshake got. Read
-       BUSY to find out. A CMD written just after release waits, with
-       STATUS[0] = 1, until the earlier acknowledge has fallen.
+       BUSY to find out. A CMD whose data phase falls in the reset is
+       ignored. A CMD written after release waits, with STATUS[0] = 1, until
+       the earlier acknowledge has fallen and six ``fab_clk`` cycles have
+       passed since the release.
 
 In shift mode (``test_mode`` = 1) the synchronizers are bypassed and the pins
 reset the logic directly.

@@ -10,10 +10,10 @@ SRAM banks. Finished code blocks leave for the LDPC decoder and, as the same
 beats, for HARQ memory. The accelerator carries four instances, one for each
 100 MHz, 16-layer cell.
 
-The block is implemented flat in ASAP7 as one level, ``harq``, with top
-module ``cromarty_harq``. It runs at 1105.92 MHz (9 x 122.88 MHz) and holds
-about 50,000 standard cells and 11 SRAM macros. The metal-only respin is a
-second level, ``harq_eco``, built from the routed ``harq`` database.
+The block is implemented flat in ASAP7 as one level, ``harq``, with top module
+``cromarty_harq``. It runs at 1105.92 MHz (9 x 122.88 MHz) and holds about
+126,000 standard cells at synthesis and 11 SRAM macros. The metal-only respin
+is a second level, ``harq_eco``, built from the routed ``harq`` database.
 
 The ports, the registers and every outcome that you can observe at them are
 given in the Cromarty-HARQ interface specification. This document gives the
@@ -33,10 +33,11 @@ with limited-buffer rate matching.
 
 Software arms an allocation over AHB-Lite on the fabric clock. It writes five
 staging words and then the slot number to the command register. The commit
-crosses to the core clock by a four-phase handshake, and the core writes the
-context into its three context macros and per-slot flops. A retransmission is
-then filled from HARQ memory through the ``fill_`` port. A new transmission
-starts from a region that reads zero.
+crosses to the core clock by a four-phase handshake. The core derives the
+values that the address pipeline needs and writes them, with the part of the
+context that is read back per beat, into its three context macros and per-slot
+flops. A retransmission is then filled from HARQ memory through the ``fill_``
+port. A new transmission starts from a region that reads zero.
 
 The detector sends one beat per layer for every group of modulation symbols.
 The data then flows through these units, all on the core clock:
@@ -220,28 +221,34 @@ the cycle of the handshake of the beat that completes the group.
      - Work
    * - IS
      - c0
-     - Ingress handshake. The beat is written into the layer buffer.
+     - Ingress handshake. The beat is written into the layer buffer, and its
+       slot, layer and keep are registered as tags.
    * - RG
      - c1 to c4
-     - One codeword-ordered beat a cycle leaves the buffer (``rg_*``). The
-       context macros are addressed for the beat's slot in the same cycle.
+     - Take, drop or wait is decided from the tags. One codeword-ordered beat
+       a cycle leaves the buffer (``rg_*``), with its slot also one-hot
+       (``rg_slot_hot``).
    * - P1
      - c2 to c5
-     - Context read data, Gold generator (16 or 12 steps), address of the
-       first lane from the slot's counters.
+     - Slot lookup in the per-slot flops through the one-hot slot, context
+       read address, progress counters and the first four interleaver rows.
    * - P2
      - c3 to c6
-     - Descramble (negation where c = 1). Rate-matched lane indices.
+     - Context read data, Gold generator (16 or 12 steps), descrambling
+       (negation where c = 1) and every lane's position modulo N'. Lanes past
+       E are masked off.
    * - P3
      - c4 to c7
-     - Soft-buffer address, bank and word of every lane. Same-word and
-       same-value matrices. LLRs past E are dropped here.
+     - Filler skip, cache base, bank and word of every lane, same-word and
+       same-value matrices. P3 drives the lane register inputs directly.
    * - XA
      - c5 to c8
-     - Lane register, write arbiter, queue write.
+     - Lane register, write groups, arbiter grant. The row and byte mask of
+       each granted entry are written.
    * - RD
      - c6 to c9
-     - Each bank reads its queue head, or takes a fill word.
+     - The granted entries' data is gathered. Each bank reads its queue
+       head, or takes a fill word.
    * - CB
      - c7 to c10
      - Stored or forwarded word plus the new bytes, saturating.
@@ -252,18 +259,24 @@ the cycle of the handshake of the beat that completes the group.
 The last write of a group of nu + 1 layers happens in cycle c(nu + 8), so the
 latency counted from c0 to the cycle of the last write inclusive is nu + 9
 cycles: 9, 10, 11 and 12 cycles for one to four layers, against the
-specification's bound of 13. A lane's address depends only on the slot's
-counters, so it is computed beside the data and the arbiter directly follows
-P3.
+specification's bound of 13. The latency run of the testbench measures 12 for
+four layers. A lane's address depends only on the slot's counters, so it is
+computed beside the data and the arbiter directly follows P3.
+
+The ingress decides take, drop or wait in the cycle after the handshake, from
+the registered tags, so no deep logic hangs on the detector port. The error
+pulse of a dropped beat or an abandoned group follows one cycle after the
+decision.
 
 The front stages (RG, P1, P2, P3) move on one advance enable ``adv``. It is a
-flop owned by the lane register. When ``adv`` is 1 every front stage moves one
-step, and the P3 output is taken by the lane register, or by the single skid
-register when the lane register still holds a beat. When ``adv`` is 0 every
-front stage holds, and the context read data of the beat held in P1 is kept.
-The lane register keeps a beat until every lane is accepted. ``adv`` falls
-when the lane register will still hold a beat after the next edge and the
-skid is full, or when a commit takes the context write ports for one cycle.
+flop owned by the lane register. The lane register has two buffers. One is
+active and offers its beat to the arbiter until every lane is accepted, and
+an arriving beat is always written into the idle one, so a swap moves only a
+pointer. When ``adv`` is 1 every front stage moves one step, and the P3 output
+is written into the idle buffer. When ``adv`` is 0 every front stage holds,
+and the context macros are not read, so the read data of the beat in P2 is
+kept. ``adv`` falls when both buffers will hold a beat after the next edge,
+or when a commit takes the context write ports for one cycle.
 
 ``det_tready`` is a flop. It falls when the ingress skid cannot take two more
 beats, when any bank queue has fewer than three free entries (``READY_FREE``),
@@ -283,13 +296,14 @@ fewest words of one group in one bank. Each 64-value block is then one row in
 all eight banks, and two aligned consecutive words always sit in different
 banks, so the drain reads two banks a cycle.
 
-Each bank has a write queue of D = 5 entries (``QDEPTH``), each holding a row
-(7 bits), 64 data bits and an 8-bit byte mask, 79 bits in all.
+Each bank has a write queue of D = 6 entries (``QDEPTH``), each holding a row
+(7 bits), 64 data bits and an 8-bit byte mask, 79 bits in all, besides its
+valid and youngest bits. Sizes and margins gives the reason for D.
 
-P3 registers two matrices for every lane i: bit j < i of ``p3_same_word[i]``
-is set when lane j of the beat has the same word, and bit j < i of
-``p3_same_val[i]`` when lane j has the same soft value. From them the lanes of
-one word form write groups:
+P3 forms two matrices for every lane i: bit j < i of ``p3_same_word[i]`` is
+set when lane j of the beat has the same word, and bit j < i of
+``p3_same_val[i]`` when lane j has the same soft value. From them the lane
+register forms write groups as the beat enters:
 
 * The first write group of a word holds every lane of that word whose soft
   value does not appear in a lower lane of the word, and is led by the lowest.
@@ -297,13 +311,21 @@ one word form write groups:
   write group of that word, and so on. A repeated value in one beat only
   happens with repetition (E > N').
 
+The lane register keeps, for every leader, the byte mask of its group and a
+4-bit pointer to the leader of the previous group of its word. Groups of one
+word leave in order, so the previous group stands for all earlier ones.
+
 Each cycle, in every bank:
 
-#. A group merges into the youngest queued entry of its word if none of its
-   bytes is taken there.
-#. Otherwise it needs a new entry. The bank opens at most two new entries a
-   cycle, chosen by a 16-way round robin over the leaders that want one.
-   Entries opened in one cycle are queued in lane order.
+#. A group whose bytes are all free in the youngest queued entry of its word
+   asks to merge into it. An entry that leaves for the bank in this cycle is
+   not merged into. Every other group asks for a new entry.
+#. The bank grants up to two merges and, separately, up to two new entries,
+   each pair by its own 16-way round robin over the leaders. The pair is the
+   first and the last request in round-robin order, picked side by side. New
+   entries are granted while the queue has room, and entries opened in one
+   cycle are queued in lane order. A new entry that found no room keeps the
+   pointer, so it is tried first in the next cycle.
 #. A later write group of a word may neither merge nor open an entry until
    the cycle after the previous group of that word has been queued, for any
    number of groups. Without this rule, two groups of one word could merge
@@ -311,6 +333,13 @@ Each cycle, in every bank:
    was lost.
 #. A group that gets neither waits in the lane register.
 #. The queue head goes to the bank, one word a cycle.
+
+The grant loop carries only the decision. The row and mask of a granted entry
+are written at the grant, because the next cycle's merge test needs them. The
+entry's data is gathered one cycle later from a copy of the lanes and written
+behind a clock gate of its own for each entry. When the bank reads that entry
+in the same cycle, the queue head forwards the incoming data, so the later
+write costs no cycle.
 
 A fill word enters the bank pipeline at RD in place of a queue entry, so it
 owns the write port two cycles later. The drain reads at RD and has priority
@@ -337,15 +366,18 @@ Ordering rules
   zero.
 * Drains leave one allocation at a time, in the order in which the
   allocations' last beats entered the lane register.
-* The scrambling state of a slot is read one cycle before P2 and written back
-  through the macro write mask. A forward covers the previous two beats of the
-  same slot, so every beat starts from the state left by the one before it.
+* The scrambling state of a slot is addressed in P1, used in P2 and written
+  back through the macro write mask as the beat leaves P3. A forward covers
+  the previous two beats of the same slot, so every beat starts from the state
+  left by the one before it. The progress counters are forwarded in the same
+  way from the beat in P2.
 
 
 Allocations and context
 =======================
 
-Each slot holds 138 bits in the three 32x46 context macros:
+The context macros hold only what the pipeline reads back for every beat and
+for the drain. Each slot uses 106 of the 138 bits of the three 32x46 macros:
 
 .. list-table::
    :header-rows: 1
@@ -353,22 +385,50 @@ Each slot holds 138 bits in the three 32x46 context macros:
    * - Macro
      - Fields (bits)
    * - ``u_ctx0``
-     - x1 state (31), k0 (13), layer count nu (2)
+     - x1 state (31), drain length L (14)
    * - ``u_ctx1``
-     - x2 state (31), filler length F[7:0] (8), cache base in units of 64 (7)
+     - x2 state (31), cache base in units of 64 (7)
    * - ``u_ctx2``
-     - E (16), Ncb - 1 (13), filler start Fs (13), qm (3), new transmission (1)
+     - filler start Fs (13), filler length F (10)
 
 The filler length is 10 bits. With BG1, K' 2,872 and Zc 144 it is 296, and
-it reaches 703 with BG1. The macros hold F[7:0], and per-slot flops hold
-F[9:8]. The per-slot flops, behind one clock gate per slot, also hold the
-state (3 bits), nu, qm, the arm-time derived values (the row stride
-(E / Qm) mod N', p0 and N') and the progress counters. The derived values
-come from an arm-time divider, so every later address step is an addition and
-one conditional subtraction.
+it reaches 703 with BG1.
 
-Each macro is read at most once a cycle, in the RG cycle of a beat. A commit
-takes one write cycle of all three macros by holding ``adv`` low for a cycle.
+E, k0, Ncb - 1, qm, nu and the new-transmission bit are used at arming and are
+not stored in the macros. The per-slot flops, behind clock gates of their own
+for each slot, hold the state (3 bits), nu, qm and the values that the
+arm-time divider derives for the address pipeline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Per-slot value
+     - Bits
+     - Meaning
+   * - N'
+     - 14
+     - Ncb - F
+   * - Row stride
+     - 13
+     - (E / Qm) mod N'
+   * - Symbols left
+     - 16
+     - Symbols of the code block still to come, from E / Qm at arming
+   * - Offset
+     - 13
+     - (p0 + j) mod N' of the next symbol j in interleaver row 0, from p0 at
+       arming
+
+The divider forms E / Qm by a shift and, for 64QAM, a division by 3 two bits a
+step. It reduces the quotient modulo N' one step behind, and finds p0 and the
+drain length L from k0, Fs, F and the new-transmission bit. Every step is one
+adder deep. Every later address step is an addition and one conditional
+subtraction.
+
+Each macro is read at most once a cycle, in the P1 cycle of a beat. The
+context is written once the drain length is known, a few cycles into the
+arming. A commit takes that write cycle of all three macros by holding
+``adv`` low for a cycle.
 
 Slot states
 -----------
@@ -386,8 +446,8 @@ Slot states
    * - ARMING
      - When the core takes a commit for an IDLE slot, in the same cycle and
        before the acknowledge
-     - Valid bits of the region are cleared, the context is written and the
-       divider runs. Ingress and fill beats for the slot wait.
+     - Valid bits of the region are cleared, the divider runs and the
+       context is written. Ingress and fill beats for the slot wait.
    * - FILL
      - From ARMING for a retransmission, once the derived values are ready
      - Fill beats are written. Ingress beats for the slot wait.
@@ -409,16 +469,40 @@ Commit
 ------
 
 The AHB side holds five staging registers (no reset) and a command register.
-A command write sets the pending bit and raises the request. The core
-synchronizes the request, copies the staging words on its rising edge and
-answers in the same cycle. An IDLE slot enters ARMING, and a busy slot drops
-the commit and raises an error. The acknowledge is raised in the following
-cycle in both cases. The pending bit clears once the four-phase handshake has
-returned to idle, and staging or command writes while it is set are dropped
-and flagged. Because the staging registers have no reset and cannot change
-while pending, a fabric reset during a commit cannot hand the core corrupted
-data. No AHB wait state depends on the core clock. Slot busy bits return
-through one synchronizer per bit.
+A command write is taken when no commit is pending. It first waits, and
+raises the request once the acknowledge synchronized from the core reads low
+and the quiet time after a fabric reset has passed. The core synchronizes the
+request, copies the staging words on its rising edge and answers in the same
+cycle. An IDLE slot enters ARMING, and a busy slot drops the commit and
+raises an error. A commit that meets an arming still in progress is dropped
+in the same way, which the handshake's spacing of commits never allows. The
+acknowledge is raised in the following cycle in both cases, and the request
+falls when it arrives.
+
+STATUS[0], the pending bit, is the OR of three flops and the acknowledge:
+
+    pending = waiting | requesting | (done & acknowledge)
+
+so it clears once the four-phase handshake has returned to idle. Staging or
+command writes while it is set are dropped and flagged. Because the staging
+registers have no reset and cannot change while pending, a fabric reset
+during a commit cannot hand the core corrupted data. No AHB wait state
+depends on the core clock. Slot busy bits return through one synchronizer
+per bit.
+
+A fabric reset clears the three flops, but the acknowledge of a handshake
+that it cut can still be high, or still on its way through the crossing. A
+command taken after the reset therefore waits, pending, until the
+acknowledge reads low and six fabric cycles have passed since the fabric
+reset released. Six cycles cover the core seeing the cut request fall, a late
+acknowledge and its return through the synchronizer. Without the wait, the
+stale acknowledge completed the new command at once. A CMD write whose data
+phase falls in the fabric reset is ignored.
+
+The core's acknowledge flop has no reset and keeps its value through a core
+reset. A commit that the core had acknowledged is then not copied again from
+a request that the core has not yet seen fall. A commit that the reset cut
+before its acknowledge is copied again after the release.
 
 
 Clocks, resets and modes
@@ -459,22 +543,28 @@ first cycle after the fabric reset is released completes.
 
 A core reset alone clears the slots to IDLE, the queues, the valid bits, the
 pipelines, the drain and the fill. A drain or fill in progress is abandoned.
-The AHB registers and error flags keep their values, and a pending commit
-completes after the release, because the request is still held by the fabric
-side. The error crossing must not report the reset of its core-side toggle
-flops as an event. A core reset alone never sets an error flag.
+The AHB registers and error flags keep their values. A pending commit that the
+core had not acknowledged completes after the release, because the request is
+still held by the fabric side. One that it had acknowledged completes at the
+fabric side, and its slot is IDLE after the reset. The error crossing must not
+report the reset of its core-side toggle flops as an event. A core reset alone
+never sets an error flag.
 
 A fabric reset alone clears the AHB registers, the pending bit and the error
 flags, and restores CTRL.ingress_en to 1. The staging registers keep their
 values. The core keeps running, and its slots, buffer and traffic are not
 disturbed. A commit whose request was raised before the reset is either taken
 by the core or not, and you can tell which from BUSY. The fabric side does not
-raise a new request until the acknowledge of the earlier one has fallen.
+raise a new request until the acknowledge of the earlier one has fallen and
+the quiet time of six fabric cycles has passed.
 
 The modes are ``func`` and ``shift``. In shift, ``scan_en`` and ``test_mode``
 are 1, the reset synchronizers are bypassed by ``test_mode``, and the clock
-gates are opened by ``scan_en`` through their test pin. In ``func``,
-``scan_in`` and ``scan_out`` are cut by commented false paths.
+gates are opened by ``scan_en`` through their test pin. Synthesis ties the
+test pin of the gates that it infers low, so the layout connects the test pin
+of every gate to ``scan_en``. Neither mode checks hold from the asynchronous
+reset pins, because the pins are held still while the tester shifts. In
+``func``, ``scan_in`` and ``scan_out`` are cut by commented false paths.
 
 
 Floorplan
@@ -484,6 +574,10 @@ Outline
 -------
 
 The outline is sized from the expected routed area, not the synthesized one.
+The first routed layout held 18,907 um2 of standard cells at 48%, from a
+netlist of 16,780 um2. The netlist with the four-port write arbiter and the
+inferred clock gates is 16% larger at synthesis, and the outline is scaled
+from that layout by the same ratio.
 
 .. list-table::
    :header-rows: 1
@@ -491,21 +585,19 @@ The outline is sized from the expected routed area, not the synthesized one.
    * - Item
      - Value
    * - Standard cells at synthesis, scan flops included
-     - about 50,000 cells, 7,500 um2
+     - about 126,000 cells, 19,450 um2
    * - After spare cells, clock tree, hold and repair
-     - 8,400 to 9,300 um2
+     - about 21,900 um2
    * - Macros (8 banks of 8.36 x 33.6 um, 3 context macros of 6.08 x 16.8 um)
      - 2,550 um2
    * - Core at 48% utilization
-     - 2,550 + 8,400 / 0.48 = 20,050 to 2,550 + 9,300 / 0.48 = 21,925 um2
+     - 21,900 / 0.48 + 2,550 = 48,175 um2
    * - Die, 1.6:1, with 1.08 um from die to core
-     - about 182 x 114 um (core 179.8 x 111.8 um, 20,110 um2)
+     - 280.8 x 175.5 um (core 278.64 x 173.34 um, 48,300 um2)
 
 Utilization counts every standard cell except fill and decap, spare cells
-included, over the core less the macros. The 182 x 114 um die (aspect 1.596)
-fits the low end of the routed range. At the high end the same rule gives a
-die of about 190 x 119 um. The first placed and routed design sets the figure
-that is frozen.
+included, over the core less the macros. The first placed and routed design
+of this netlist sets the figure that is frozen.
 
 Macros and regions
 ------------------
@@ -516,7 +608,7 @@ which holds the ``fill_`` and ``spill_`` registers. They are placed as
 mirrored pairs (the west bank of a pair flipped, MY, the east one R0), so that
 the pins of each pair face a shared channel of 18 um. The channel holds both
 banks' RD, CB and WR stages. Neighbouring pairs abut back to back. The row is
-8 x 8.36 + 4 x 18 = 138.9 um long and is centred, leaving about 20 um of
+8 x 8.36 + 4 x 18 = 138.9 um long and is centred, leaving about 70 um of
 logic at each end.
 
 The regions above the row follow the data flow from west to east:
@@ -616,10 +708,13 @@ tapped from the trunk end about 40 ps ahead of the registers. The macros'
 same 40 ps. The write path from the WR registers to the macro inputs loses
 40 ps, which its short channel wiring can afford.
 
-Every pipeline stage, queue entry, bank pipeline stage and slot sits behind a
-clock gate (``harq_clock_gate``, about 110 in all), so an idle block clocks
-little beyond the trunk and the gates. The fabric clock has its own small tree
-in the north-west.
+The RTL places its own clock gates (``harq_clock_gate``, about 140 in all) on
+the front stages, the layer buffer rows, the lane register buffers, the data
+and the row and mask of every queue entry, each slot, the divider and the
+staging registers. Synthesis adds a clock gate (ICGx2) for every other group
+of at least four registers that share an enable. An idle block then clocks
+little beyond the trunk and the gates. The fabric clock has its own small
+tree in the north-west.
 
 Spare cells
 -----------
@@ -684,15 +779,42 @@ Sizes and margins
 Queue depth
 -----------
 
-D is the parameter that moves the size most. It is allowed from 3 to 6 and
-planned at 5. With the ready threshold of three free entries, D = 4 leaves
-only one entry of slack and the transaction-level estimate gave about 8 LLRs
-a cycle, against the required 10. D = 5 gave 11 to 12. Every step of D costs
-8 x 79 = 632 flops, about 230 um2. The cycle model and the first synthesis
-decide D.
+D is allowed from 3 to 6 and is 6. With the ready threshold of three free
+entries, D = 4 leaves only one entry of slack, and the transaction-level
+estimate gave about 8 LLRs a cycle against the required 10. D was planned at
+5 with two groups a bank a cycle, merges and new entries together. The
+cycle model and the testbench then put the sustained rate with the port fed
+at 8.2 LLRs a cycle. With four ports a bank (two merges and two new entries)
+and D = 6 it rose to 12.8, and D = 5 with four ports gave 10.85, too close to
+10, so D is 6. Every step of D costs 8 x 79 = 632 flops, about 230 um2.
 
-Flops
------
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Estimate
+     - At synthesis
+   * - Standard cells
+     - about 50,000
+     - about 126,000
+   * - Flops
+     - about 13,100 (D = 5)
+     - about 17,100
+   * - Standard-cell area
+     - 7,500 um2
+     - 19,450 um2
+
+The cell estimate was missed by a factor of about 2.5. Most of the excess is
+the crossbar from 16 lanes to eight banks with four ports per bank, where
+every port selects its group's mask, row and data from all 16 lanes, and the
+per-slot state of 32 slots, which is selected by slot at ingress and in P1.
+The first synthesis of the four-port arbiter gave 149,000 cells. Taking the
+queue data out of the grant loop brought it to 126,000.
+
+The estimate of the flops was:
 
 .. list-table::
    :header-rows: 1
@@ -720,9 +842,10 @@ Flops
    * - Total (spare flops excluded)
      - about 13,100
 
-At about 0.36 um2 for a scan flop, the flops take about 4,800 um2. The other
-37,000 cells average about 0.08 um2, which brings the block to about
-7,700 um2 at synthesis, close to the 7,500 um2 used for the outline.
+D = 6 adds 632 flops to the queues. The lane register grew further, because
+each of its two buffers holds 754 bits (the lanes with their rows, banks,
+bytes and LLRs, and each leader's mask and pointer), and the arbiter keeps a
+copy of the lanes for the data gather.
 
 Single-cycle loops
 ------------------
@@ -739,7 +862,7 @@ estimates at SS, 0.63 V, 100 C.
      - 55
    * - Merge test against the youngest entry of the word (word compare, byte mask)
      - 130
-   * - Two-of-16 round robin over the leaders of one bank
+   * - First and last of 16 in round-robin order, side by side, for one bank
      - 230
    * - Grant back to the lane and accept over its group
      - 150
@@ -769,7 +892,9 @@ estimates at SS, 0.63 V, 100 C.
      - 550
 
 The SRAM read figure rests on a typical-only macro model, so it and the
-margin are estimates.
+margin are estimates. The grant loop gathers no data, because the queue entry
+takes its data a cycle after the grant. Synthesis of the RTL with the later
+data write met the clock by 2 ps.
 
 Latency
 -------
@@ -829,7 +954,9 @@ entry, bank pipeline and slot gated, idle power is the trunk and the branches
 to the clock gates (about 4% of full load), the few always-clocked flops
 (synchronizers, ``adv``, the ready flops), and leakage (about 5%), about 10%
 in all by estimate. The valid bits are gated per bank by their write and clear
-enables.
+enables. Registers outside the RTL's own gates rely on the gates that
+synthesis infers, and the idle power check on the routed netlist is the
+measure.
 
 
 The respin
@@ -883,7 +1010,8 @@ specification, not from the RTL. Its runs are selected by ``+test=``:
        ``FIGURE latency_cycles``
    * - reset_core, reset_fab
      - Each reset alone in mid-traffic, with an access in the first cycle
-       after release
+       after release, and commits cut by either reset followed at once by
+       another
    * - repetition
      - E > N', two LLRs for one value in one beat, saturation
    * - short
@@ -906,3 +1034,9 @@ collide: two slots with one commit in flight for the protocol, and one bank
 with two lanes on one word for the write path. The write-path model runs cycle
 by cycle with the stalls and forwards stated here and no others. Each
 counterexample becomes a testbench case.
+
+Three further checks run beside the testbench. A four-state simulation takes
+the block through both resets with unknown data inputs and requires every
+control output to be known afterwards. A scan simulation shifts through
+every chain of the layout's netlist. The idle power check compares the
+netlist's power with no slot active against its power on the workload.
