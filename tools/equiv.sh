@@ -1,14 +1,24 @@
 #!/usr/bin/env bash
-# Equivalence of a layout netlist to the RTL
+# Equivalence of a netlist to the RTL
 #
-# Usage: tools/equiv.sh STAGE_ODB
-# The scan outputs are taken off both designs and scan_en and test_mode are
-# held at 0, since chains exist only in the layout.
+# Usage: tools/equiv.sh DESIGN STAGES
+# DESIGN is a stage database (.odb) or a netlist (.v) of the flow, and STAGES
+# the folder that synthesis wrote beside the netlist it came from.
+#
+# To see the check fail, give it a copy of the synthesized netlist with one
+# gate changed. The NAND2 that drives ahb_hrdata[6], turned into a NOR2, ended
+# with exit 1 (NOT-EQUIVALENT) and a trace of 17 frames, after 735 s.
 set -eu
 cd "$(dirname "$0")/.."
-stage_db=$1
+design=$(readlink -f "$1")
+stages=$(readlink -f "$2")
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 lib_dir=$platform/lib/NLDM
+
+if [ ! -f "$stages/ladder.txt" ]; then
+  echo "equiv: no synthesis stages in $stages"
+  exit 1
+fi
 
 # The checker refuses paths through links and inputs in its own folder
 work=$(readlink -f build)/flow/equiv
@@ -25,19 +35,111 @@ for vt in LVT SLVT; do
 done
 libs+=("$lib_dir/fakeregfile_128x64.lib" "$lib_dir/fakeregfile_32x46.lib")
 
-# Write the netlist without the scan outputs
-echo "equiv: netlist from $stage_db"
+# Read the design
+echo "equiv: netlist from $design"
+case $design in
+  *.odb)
+    read_design="read_db $design"
+    ;;
+  *.v)
+    read_design="read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $platform/lef/fakeregfile_128x64.lef
+read_lef $platform/lef/fakeregfile_32x46.lef
+$(printf 'read_liberty %s\n' "${libs[@]}")
+read_verilog $design
+link_design cromarty_harq"
+    ;;
+  *)
+    echo "equiv: $design is neither a database nor a netlist"
+    exit 1
+    ;;
+esac
+
+# Write it without the scan outputs and the unused spare cells. A spare is
+# unused when its outputs reach only scan inputs and other spares, straight or
+# through repair buffers. Its scan output is passed on to the next flop, so
+# the chains stay whole.
 cat > "$work/write.tcl" <<TCL
-read_db $stage_db
+$read_design
 set block [ord::get_db_block]
 foreach bterm [\$block getBTerms] {
     if {[string match {scan_out*} [\$bterm getName]]} {
         odb::dbBTerm_destroy \$bterm
     }
 }
+
+proc reaches_function {net depth} {
+    if {\$net eq "NULL"} {
+        return 0
+    }
+    if {[llength [\$net getBTerms]] > 0 || \$depth > 8} {
+        return 1
+    }
+    foreach load [\$net getITerms] {
+        set load_inst [\$load getInst]
+        if {[\$load isOutputSignal] || [string match spare_* [\$load_inst getName]]
+            || [[\$load getMTerm] getName] eq "SI"} {
+            continue
+        }
+        if {![regexp {^(BUF|INV|HB)} [[\$load_inst getMaster] getName]]} {
+            return 1
+        }
+        foreach output [\$load_inst getITerms] {
+            if {[\$output isOutputSignal] && [reaches_function [\$output getNet] [expr {\$depth + 1}]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# Find the spares that the function reads
+set spares {}
+set used {}
+foreach inst [\$block getInsts] {
+    if {![string match spare_* [\$inst getName]]} {
+        continue
+    }
+    lappend spares \$inst
+    foreach iterm [\$inst getITerms] {
+        if {[\$iterm isOutputSignal] && [reaches_function [\$iterm getNet] 0]} {
+            lappend used \$inst
+            break
+        }
+    }
+}
+
+# Remove the others but the ties, joining the chain across each spare flop
+set removed 0
+foreach inst \$spares {
+    if {\$inst in \$used || [string match TIE* [[\$inst getMaster] getName]]} {
+        continue
+    }
+    set scan_input [\$inst findITerm SI]
+    set output [\$inst findITerm QN]
+    if {\$scan_input ne "NULL" && [\$output getNet] ne "NULL"} {
+        set input_net [\$scan_input getNet]
+        foreach load [[\$output getNet] getITerms] {
+            if {[\$load getInst] ne \$inst} {
+                \$load disconnect
+                if {\$input_net ne "NULL"} {
+                    \$load connect \$input_net
+                }
+            }
+        }
+    }
+    \$inst setDoNotTouch 0
+    odb::dbInst_destroy \$inst
+    incr removed
+}
+puts "Spares: \$removed removed, [llength \$used] kept as they drive logic"
+
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $work/in/net.v
 TCL
 laypnr -exit -no_init -threads 4 "$work/write.tcl" > "$work/write.log" 2>&1 || { tail -20 "$work/write.log"; exit 1; }
+grep "^Spares:" "$work/write.log"
 
 # Write the reference from the RTL without the scan outputs
 echo "equiv: reference from the RTL"
@@ -49,7 +151,27 @@ done
 gatesyn ref --top cromarty_harq "${lib_args[@]}" --remove-port scan_out --findings "$work/in/findings.txt" \
   -o "$work/in/ref.v" "${rtl[@]}" > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; exit 1; }
 
-# Write the job
+# Copy the stages below the working folder
+cp -r "$stages" "$work/in/stages"
+
+# Write the job. The keys marked * in the checker's help, and why each holds:
+#   mode replace: the netlist has to act as the RTL in every run, not the
+#     reverse, and its registers are free, because synthesis drops the 68
+#     register bits that nothing reads (the even keep bits of the ingress skid
+#     and the regroup, 16 bits of u_lane_reg.held, 4 of the divider's
+#     last_pos), as ladder.txt in the stages records.
+#   coarse_cells: the reference is written in word-level cells.
+#   control_rule off: the two clocks are asynchronous, so the guard does not
+#     apply. Glitches and crossings go unchecked here. The crossings are
+#     two-flop synchronizers and are covered by the constraints.
+#   constants: scan_en and test_mode are held low, the functional mode. The
+#     chains exist only in the layout.
+#   reset, reset_cycles: both resets are held low for 8 ticks, which covers
+#     the two synchronizer flops and the reset pipeline behind them. The count
+#     of registers that the reset sets stops growing at 8 (1964 in the RTL).
+#   unset_registers chosen_after_reset: the datapath registers have no reset,
+#     and the RTL leaves their value after the reset open (x in simulation),
+#     so the check may pick it.
 lib_list=$(printf "'%s', " "${libs[@]}")
 cat > "$work/job.yaml" <<YAML
 input_paths:
@@ -64,18 +186,24 @@ coarse_cells: true
 clock: ['core_clk', 'fab_clk']
 control_rule: off
 constants: {scan_en: 0, test_mode: 0}
+reset: {core_rst_n: 0, fab_rst_n: 0}
+reset_cycles: 8
+unset_registers: chosen_after_reset
+hints: ['in/stages']
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 threads: 8
-budget_wall_s: 1800
+budget_wall_s: 900
 YAML
 
 # Prove; only exit 0 passes
 echo "equiv: proving"
 cd "$work"
 status=0
+SECONDS=0
 eqcheck --config job.yaml > run.log 2>&1 || status=$?
 tail -5 run.log
+echo "equiv: $SECONDS s"
 if [ $status -ne 0 ]; then
   echo "equiv: FAIL (exit $status)"
   exit 1

@@ -43,7 +43,12 @@ if {[info exists ::env(HARQ_SYNTH_EFFORT)] && $::env(HARQ_SYNTH_EFFORT) ne ""} {
 # cells, under the 32% limit with room for repair, and timing held
 set_layout_estimate -figures {leak_price 0.15}
 
-synthesize -effort $effort
+# Gate the clocks of registers that share an enable, with the gate of the
+# RTL's own wrapper, so that an idle block clocks little beyond the trunk
+set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits 4
+
+# Stages and register fates go beside the netlist as hints for the equivalence check
+synthesize -effort $effort -stages [file join [file dirname $netlist] stages]
 
 report_results
 report_cell_usage

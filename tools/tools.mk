@@ -19,3 +19,6 @@ HARQ_SYNTH = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 gatesyn $(HARQ_ROOT)/tool
 HARQ_SIMULATE = poppy
 HARQ_EQUIVALENCE = eqcheck
 HARQ_EQUIVALENCE_SCRIPT = $(HARQ_ROOT)/tools/equiv.sh
+
+# Stages that synthesis writes beside the netlist, read by the check as hints
+HARQ_EQUIVALENCE_STAGES = $(dir $(HARQ_NETLIST))stages
