@@ -35,4 +35,4 @@ gate:
 
 # Placed netlist against the RTL
 equiv:
-	$(HARQ_EQUIVALENCE_SCRIPT) $(HARQ_RESULTS)/3_place.odb
+	$(HARQ_EQUIVALENCE_SCRIPT) $(HARQ_RESULTS)/3_place.odb $(HARQ_EQUIVALENCE_STAGES)
