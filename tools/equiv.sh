@@ -3,15 +3,23 @@
 #
 # Usage: tools/equiv.sh DESIGN STAGES
 # DESIGN is a stage database (.odb) or a netlist (.v) of the flow, and STAGES
-# the folder that synthesis wrote beside the netlist it came from.
+# the folder that synthesis wrote beside the netlist it came from. The check
+# works in build/flow/equiv, or in HARQ_EQUIV_WORK if that is set.
 #
 # To see the check fail, give it a copy of the synthesized netlist with one
 # gate changed. The NAND2 that drives ahb_hrdata[6], turned into a NOR2, ended
-# with exit 1 (NOT-EQUIVALENT) and a trace of 17 frames, after 735 s.
+# with exit 1 (NOT-EQUIVALENT) and a trace of 17 frames.
 set -eu
-cd "$(dirname "$0")/.."
+for input in "$1" "$2"; do
+  if [ ! -e "$input" ]; then
+    echo "equiv: $input not found"
+    exit 1
+  fi
+done
 design=$(readlink -f "$1")
 stages=$(readlink -f "$2")
+work=$(readlink -m "${HARQ_EQUIV_WORK:-$(dirname "$0")/../build/flow/equiv}")
+cd "$(dirname "$0")/.."
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 lib_dir=$platform/lib/NLDM
 
@@ -21,7 +29,6 @@ if [ ! -f "$stages/ladder.txt" ]; then
 fi
 
 # The checker refuses paths through links and inputs in its own folder
-work=$(readlink -f build)/flow/equiv
 rm -rf "$work"
 mkdir -p "$work/in"
 
@@ -156,10 +163,10 @@ cp -r "$stages" "$work/in/stages"
 
 # Write the job. The keys marked * in the checker's help, and why each holds:
 #   mode replace: the netlist has to act as the RTL in every run, not the
-#     reverse, and its registers are free, because synthesis drops the 68
+#     reverse, and its registers are free, because synthesis drops the 60
 #     register bits that nothing reads (the even keep bits of the ingress skid
-#     and the regroup, 16 bits of u_lane_reg.held, 4 of the divider's
-#     last_pos), as ladder.txt in the stages records.
+#     and the regroup, and 12 bits of the divider's e_last, last_pos and
+#     filler positions), as ladder.txt in the stages records.
 #   coarse_cells: the reference is written in word-level cells.
 #   control_rule off: the two clocks are asynchronous, so the guard does not
 #     apply. Glitches and crossings go unchecked here. The crossings are
@@ -167,11 +174,17 @@ cp -r "$stages" "$work/in/stages"
 #   constants: scan_en and test_mode are held low, the functional mode. The
 #     chains exist only in the layout.
 #   reset, reset_cycles: both resets are held low for 8 ticks, which covers
-#     the two synchronizer flops and the reset pipeline behind them. The count
-#     of registers that the reset sets stops growing at 8 (1964 in the RTL).
+#     the two synchronizer flops and the reset pipeline behind them. The
+#     reset sets 3384 registers of the RTL in 8 ticks. A ninth tick adds only
+#     u_commit_cdc.u_ack_sync.stage2_q, whose source keeps its value through a
+#     core reset, so it is left to unset_registers.
 #   unset_registers chosen_after_reset: the datapath registers have no reset,
 #     and the RTL leaves their value after the reset open (x in simulation),
 #     so the check may pick it.
+# The inferred clock gates are proved as cells, so clock_gates as_enables,
+# which synthesis's write_hints asks for, is not set. The x of the reference
+# (arms that no input reaches, reads past the end of a table) needs no
+# golden_x dont_care either.
 lib_list=$(printf "'%s', " "${libs[@]}")
 cat > "$work/job.yaml" <<YAML
 input_paths:
