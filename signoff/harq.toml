@@ -3,9 +3,9 @@ include = "signoff/harq.limits.toml"
 design = "designs/harq.json"
 
 [files]
-synth = "build/flow/results/asap7/harq/route1/1_2_yosys.v"
-def = "build/flow/results/asap7/harq/route1/6_final.def"
-gds = "build/flow/results/asap7/harq/route1/6_final.gds"
+synth = "build/flow/results/asap7/harq/base/1_2_yosys.v"
+def = "build/flow/results/asap7/harq/base/6_final.def"
+gds = "build/flow/results/asap7/harq/base/6_final.gds"
 
 [[mode]]
 name = "func"
