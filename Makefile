@@ -36,3 +36,11 @@ gate:
 # Placed netlist against the RTL
 equiv:
 	$(HARQ_EQUIVALENCE_SCRIPT) $(HARQ_RESULTS)/3_place.odb $(HARQ_EQUIVALENCE_STAGES)
+
+# Small layout picture for the README, drawn from the final DEF
+picture:
+	mkdir -p $(BUILD)/picture
+	IMAGE_DEF=$(HARQ_RESULTS)/6_final.def IMAGE_PNG=$(BUILD)/picture/layout.png IMAGE_WIDTH=640 \
+		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_init -threads 4 flow/save_image.tcl > $(BUILD)/picture/image.log 2>&1
+	cp $(BUILD)/picture/layout.png doc/images/layout.png

@@ -9,8 +9,14 @@ read_lef $platform/lef/fakeregfile_128x64.lef
 read_lef $platform/lef/fakeregfile_32x46.lef
 read_def $::env(IMAGE_DEF)
 
+# Picture width in pixels
+set width 1600
+if {[info exists ::env(IMAGE_WIDTH)]} {
+    set width $::env(IMAGE_WIDTH)
+}
+
 # Draw the power grid first
-save_image -width 1600 [file rootname $::env(IMAGE_PNG)]_grid.png
+save_image -width $width [file rootname $::env(IMAGE_PNG)]_grid.png
 
 # Take the grid out of this session to show the cells under it
 foreach net [[ord::get_db_block] getNets] {
@@ -20,8 +26,8 @@ foreach net [[ord::get_db_block] getNets] {
         }
     }
 }
-save_image -width 1600 $::env(IMAGE_PNG)
+save_image -width $width $::env(IMAGE_PNG)
 
 # Draw the estimated routing congestion over the cells
-save_image -width 1600 -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} \
+save_image -width $width -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} \
     [file rootname $::env(IMAGE_PNG)]_congestion.png
