@@ -506,6 +506,7 @@ module harq_tb;
 
   // Commit an allocation and queue its fill and expected drain
   task automatic arm(harq_alloc alloc, bit read_back = 1'b0);
+    logic [31:0] busy;
     if (!alloc.new_tx && alloc.fill_len > alloc.ncb)
       fail($sformatf("bench fill of %0d positions for Ncb %0d", alloc.fill_len, alloc.ncb));
     if (alloc.e_len % (alloc.qm * alloc.layers) != 0)
@@ -518,6 +519,9 @@ module harq_tb;
       check_stage(alloc);
     ahb_write(REG_CMD, 32'(alloc.slot));
     wait_not_pending();
+    ahb_read(REG_BUSY, busy);
+    if (busy[alloc.slot] !== 1'b1)
+      fail($sformatf("BUSY %h once the commit of slot %0d is taken", busy, alloc.slot));
     if (alloc.new_tx)
       alloc.fill_sent = 1'b1;
     else
@@ -550,6 +554,26 @@ module harq_tb;
     alloc.base = take_region(alloc.blocks());
     if (alloc.base < 0)
       fail($sformatf("bench found no region for %s", alloc.describe()));
+  endfunction
+
+  // Give an allocation the next free slot and a free region at a random base
+  function automatic void claim_random(harq_alloc alloc);
+    int base;
+    bit clear;
+    for (int tries = 0; tries < 20; tries++) begin
+      base = $urandom_range(BLOCKS - 1);
+      clear = 1'b1;
+      for (int b = 0; b < alloc.blocks(); b++)
+        if (block_used[(base + b) % BLOCKS])
+          clear = 1'b0;
+      if (clear) begin
+        alloc.base = base;
+        mark_region(base, alloc.blocks());
+        take_slot(alloc, free_slots[0]);
+        return;
+      end
+    end
+    claim(alloc, free_slots[0]);
   endfunction
 
   // Expect the drain of an allocation committed by hand
@@ -664,6 +688,22 @@ module harq_tb;
     alloc.x1 = 31'($urandom);
     alloc.x2 = 31'($urandom);
     pick_code(alloc, max_ncb, retx ? $urandom_range(3) : 0);
+    alloc.random_data();
+    return alloc;
+  endfunction
+
+  // Allocation on a small buffer, E rounded up to whole groups of symbols
+  function automatic harq_alloc small_alloc(int qm, int layers, int size, int filler, int symbols, bit retx);
+    harq_alloc alloc;
+    alloc = new_alloc();
+    alloc.slot = -1;
+    alloc.qm = qm;
+    alloc.layers = layers;
+    alloc.e_len = qm * layers * ((symbols + layers - 1) / layers);
+    alloc.new_tx = !retx;
+    alloc.x1 = 31'($urandom);
+    alloc.x2 = 31'($urandom);
+    alloc.set_small(size, filler);
     alloc.random_data();
     return alloc;
   endfunction
@@ -1049,6 +1089,49 @@ module harq_tb;
     $display("FIGURE peak_llr_per_cycle %0.2f", qpsk_rate);
     if (qpsk_rate < 15.5)
       fail($sformatf("peak rate %0.2f, expected one full beat a cycle", qpsk_rate));
+    peak_with_commits();
+  endtask
+
+  // Commit other slots during a one-beat-a-cycle stream. Each commit holds the front stages for
+  // one write cycle, so the stream may lose only a few cycles to each.
+  task automatic peak_with_commits();
+    harq_alloc alloc;
+    harq_alloc one[$];
+    harq_alloc armed[$];
+    harq_alloc committed;
+    int beats;
+    int window;
+    int extra;
+    alloc = random_alloc(2, 1, 12800, 8192, 1'b0);
+    alloc.set_code(2, 80, 0, 0);
+    one = '{alloc};
+    place(alloc, 1);
+    arm(alloc);
+    wait_cycles(20);
+    for (int g = 0; g < alloc.groups(); g++)
+      alloc.group_beats(g, det_queue);
+    beats = det_queue.size();
+    measure_restart();
+    fork
+      wait_done(one);
+      while (det_queue.size() > 100) begin
+        committed = small_alloc(2, 1, 16 + $urandom_range(48), 0, 8, 1'b0);
+        place(committed, 32);
+        arm(committed);
+        armed.push_back(committed);
+      end
+    join
+    window = measure_last - measure_first + 1;
+    extra = window - beats;
+    $display("phase: %0d commits during a stream of %0d beats, %0d cycles lost", armed.size(), beats, extra);
+    if (armed.size() < 4)
+      fail("too few commits during the stream");
+    if (extra > 3 * armed.size() + 8)
+      fail($sformatf("%0d commits cost %0d cycles of a one-beat-a-cycle stream", armed.size(), extra));
+
+    foreach (armed[i])
+      send_all(armed[i]);
+    wait_done(armed);
   endtask
 
   // Isolated single-group allocations for every modulation and layer count
@@ -1057,6 +1140,9 @@ module harq_tb;
     harq_alloc one[$];
     int latency;
     int worst;
+    int layers;
+    int qm;
+    int size;
     worst = 0;
     for (int qm = 2; qm <= 8; qm += 2) begin
       for (int layers = 1; layers <= 4; layers++) begin
@@ -1074,11 +1160,51 @@ module harq_tb;
           worst = latency;
         if (latency > LATENCY_BOUND || latency < 1)
           fail($sformatf("latency %0d for Qm %0d, %0d layers", latency, qm, layers));
+        check_group_latency(alloc, latency);
         wait_cycles(30);
       end
     end
     $display("FIGURE latency_cycles %0d", worst);
+
+    // Single groups on small buffers at random bases
+    $display("phase: single groups against the bound from their bank load");
+    for (int i = 0; i < 48; i++) begin
+      layers = 1 + $urandom_range(3);
+      qm = random_qm();
+      size = 16 + $urandom_range(300);
+      alloc = small_alloc(qm, layers, size, $urandom_range(size / 8), symbols_per_beat(qm) * layers, 1'b0);
+      alloc.base = $urandom_range(BLOCKS - alloc.blocks());
+      mark_region(alloc.base, alloc.blocks());
+      take_slot(alloc, free_slots[0]);
+      one = '{alloc};
+      arm(alloc);
+      wait_cycles(40);
+      alloc.group_beats(0, det_queue);
+      wait_done(one);
+      latency = alloc.first_valid_cycle - alloc.last_beat_cycle - 2;
+      $display("phase: Qm %0d, %0d layers, Ncb %0d at %0d: latency %0d, bank slack %0d", qm, layers, size,
+               alloc.base, latency, alloc.bank_slack(0));
+      check_group_latency(alloc, latency);
+      wait_cycles(30);
+    end
   endtask
+
+  // Hold a lone group to nu + 9 cycles plus the slack of its busiest bank
+  function automatic void check_group_latency(harq_alloc alloc, int latency);
+    int slack;
+    slack = alloc.bank_slack(0);
+    if (slack >= 0 && latency > alloc.layers + 8 + slack)
+      fail($sformatf("latency %0d, bound %0d + %0d for the bank load (%s)", latency, alloc.layers + 8, slack,
+                     alloc.describe()));
+  endfunction
+
+  // Rows whose fold puts word 1, 1, 2, 2, 3 and 3 of the region in bank 4
+  int lane9_bases[6] = '{5, 12, 6, 15, 7, 14};
+
+  // N', symbols and base row of the 256QAM merge cases
+  int merge_cases[12][3] = '{'{347, 1012, 43}, '{396, 1076, 113}, '{392, 1007, 103}, '{370, 1081, 9},
+                             '{393, 1012, 120}, '{381, 1035, 24}, '{304, 853, 29}, '{342, 795, 54},
+                             '{327, 945, 0}, '{385, 1120, 100}, '{346, 965, 36}, '{379, 908, 69}};
 
   // Repetition, saturation and ordering within a beat
   task automatic test_repetition();
@@ -1148,6 +1274,68 @@ module harq_tb;
     k = alloc.position(0);
     if (alloc.combined[k] != 100)
       fail($sformatf("model gives %0d for old 100, L0 -100, L7 +100", alloc.combined[k]));
+
+    // 16QAM on 16 to 56 values, where lane 9 alone forms a later write group of its word at byte 7,
+    // with that word in bank 4. Beats of the six alternate, so bank 4 has a queue to merge into.
+    for (int round = 0; round < 3; round++) begin
+      plan = '{};
+      for (int i = 0; i < 6; i++) begin
+        alloc = small_alloc(4, 1, 16 + 8 * i, 0, 89 + 44 * i, 1'b0);
+        alloc.small_values(20, 0);
+        alloc.base = lane9_bases[i];
+        mark_region(alloc.base, 1);
+        take_slot(alloc, free_slots[0]);
+        plan.push_back(alloc);
+      end
+      $display("phase: lane 9 alone in a later write group, round %0d", round);
+      run_allocs(plan, 6);
+    end
+
+    // 256QAM where three or more rows of a beat meet words of one bank that the beat before also wrote,
+    // so several groups want to merge into one bank in a cycle
+    for (int set = 0; set < 2; set++) begin
+      plan = '{};
+      for (int i = 6 * set; i < 6 * set + 6; i++) begin
+        alloc = small_alloc(8, 1, merge_cases[i][0], 0, merge_cases[i][1], 1'b0);
+        alloc.small_values(3, 0);
+        alloc.base = merge_cases[i][2];
+        mark_region(alloc.base, alloc.blocks());
+        take_slot(alloc, free_slots[0]);
+        plan.push_back(alloc);
+      end
+      $display("phase: several merges into one bank in a cycle, set %0d", set);
+      foreach (plan[i])
+        arm(plan[i]);
+      foreach (plan[i])
+        send_all(plan[i]);
+      wait_done(plan);
+    end
+
+    // Tiny buffers put one value on many lanes of a beat, and N' from 128 to 255 many times over
+    // gives strides that the divider reduces in every step
+    for (int round = 0; round < 3; round++) begin
+      plan = '{};
+      for (int i = 0; i < 24; i++) begin
+        if (i % 3 == 0) begin
+          n = 4 + $urandom_range(40);
+          alloc = small_alloc(random_qm(), 1 + $urandom_range(3), n, $urandom_range(n / 4),
+                              n * (1 + $urandom_range(5)), i % 2 == 1);
+        end else begin
+          n = 128 + $urandom_range(119);
+          alloc = small_alloc((i % 3 == 1) ? 8 : random_qm(), 1 + $urandom_range(3), n + 8, $urandom_range(8),
+                              n * (1 + $urandom_range(3)), i % 2 == 1);
+        end
+        alloc.small_values(3, 40);
+        claim_random(alloc);
+        plan.push_back(alloc);
+      end
+      $display("phase: %0d allocations on small buffers, many LLRs on every value", plan.size());
+      foreach (plan[i])
+        arm(plan[i]);
+      foreach (plan[i])
+        send_all(plan[i]);
+      wait_done(plan);
+    end
   endtask
 
   // Short last groups and two back-to-back QPSK blocks
@@ -1212,6 +1400,101 @@ module harq_tb;
       plan.push_back(random_alloc(2 * (user + 1), 4, 4 * 48 * (user + 3), 4200, user == 1));
     $display("phase: four four-layer users alternating by group");
     run_allocs(plan, 4);
+
+    run_every_slot(1'b0);
+    run_every_slot(1'b1);
+    refill_every_slot();
+  endtask
+
+  // Fill every slot twice in a row, so that each second fill follows one of its own slot
+  task automatic refill_every_slot();
+    harq_alloc alloc;
+    harq_alloc one[$];
+    $display("phase: two fills in a row for every slot");
+    for (int slot = 0; slot < 32; slot++) begin
+      for (int turn = 0; turn < 2; turn++) begin
+        alloc = small_alloc(random_qm(), 1, 64 + $urandom_range(60), $urandom_range(8), 20 + $urandom_range(20), 1'b1);
+        claim(alloc, slot);
+        one = '{alloc};
+        arm(alloc);
+        send_all(alloc);
+        wait_done(one);
+      end
+    end
+  endtask
+
+  // Arm all 32 slots, fills one slot after another, then groups round robin over every slot
+  task automatic run_every_slot(bit descending);
+    harq_alloc plan[$];
+    harq_alloc alloc;
+    logic [31:0] value;
+    int groups;
+    int slot;
+    if (descending)
+      $display("phase: every slot busy, armed from slot 31 down");
+    else
+      $display("phase: every slot busy, armed from slot 0 up");
+    for (int i = 0; i < 32; i++) begin
+      slot = descending ? 31 - i : i;
+      alloc = small_alloc(random_qm(), 1 + $urandom_range(3), 80 + $urandom_range(100),
+                          $urandom_range(12), 40 + $urandom_range(60), i % 4 != 1);
+      claim(alloc, slot);
+      plan.push_back(alloc);
+    end
+
+    // Hold the fills until every slot is armed, so each fill runs with later slots waiting for theirs
+    fill_gap_percent = 100;
+    foreach (plan[i])
+      arm(plan[i]);
+
+    // Read BUSY with every slot armed and none yet fed
+    ahb_read(REG_BUSY, value);
+    if (value !== 32'hffff_ffff)
+      fail($sformatf("BUSY %h with every slot armed", value));
+    fill_gap_percent = 0;
+
+    groups = 0;
+    foreach (plan[i])
+      if (plan[i].groups() > groups)
+        groups = plan[i].groups();
+    for (int g = 0; g < groups; g++)
+      foreach (plan[i])
+        if (g < plan[i].groups())
+          plan[i].group_beats(g, det_queue);
+    wait_done(plan);
+  endtask
+
+  // Start a fill as a long drain starts, so that fill words wait behind drain reads
+  task automatic fill_beside_drain(int delay, int gap);
+    harq_alloc drained;
+    harq_alloc filled;
+    harq_alloc plan[$];
+    int stalled;
+    drained = random_alloc(2, 1, 4800, 8192, 1'b0);
+    drained.set_code(2, 80, 2, 0);
+    filled = random_alloc(4, 1, 400, 8192, 1'b1);
+    filled.set_code(2, 80, 0, 0);
+    place(drained, 8);
+    place(filled, 8);
+    arm(drained);
+    send_all(drained);
+    fill_gap_percent = 100;
+    arm(filled);
+    while (drained.first_valid_cycle < 0)
+      @(posedge core_clk);
+    wait_cycles(delay);
+    fill_gap_percent = gap;
+    send_all(filled);
+    plan = '{drained, filled};
+    stalled = 0;
+    while (!filled.fill_sent) begin
+      @(posedge core_clk);
+      if (fill_tvalid && fill_tready !== 1'b1)
+        stalled++;
+    end
+    $display("phase: fill %0d cycles after the drain start, %0d%% gaps, %0d cycles not ready", delay, gap, stalled);
+    fill_gap_percent = 0;
+    wait_done(plan);
   endtask
 
   // ldpc and spill stalled separately
@@ -1219,6 +1502,12 @@ module harq_tb;
     harq_alloc plan[$];
     harq_alloc alloc;
     harq_alloc retx;
+
+    $display("phase: fill beside a full-length drain");
+    for (int delay = 0; delay < 4; delay++)
+      fill_beside_drain(delay, 0);
+    for (int round = 0; round < 4; round++)
+      fill_beside_drain(round, 30);
 
     // Last beat shares a word with the beat before it, drained at once
     $display("phase: last QPSK beat adds to a word of the beat before it");

@@ -113,6 +113,29 @@ package harq_tb_pkg;
         random_data();
     endfunction
 
+    // Set a small buffer with the filler anywhere in it, starting a retransmission past the filler
+    function void set_small(int size, int filler);
+      ncb = size;
+      filler_len = filler;
+      filler_start = $urandom_range(size - filler);
+      k0 = 0;
+      if (!new_tx) begin
+        k0 = $urandom_range(size - 1);
+        if (k0 >= filler_start && k0 < filler_start + filler_len)
+          k0 = (filler_start + filler_len) % size;
+      end
+      if (llr.size() > 0)
+        random_data();
+    endfunction
+
+    // Keep LLRs and old values small, so that many additions to one value stay clear of saturation
+    function void small_values(int llr_limit, int fill_limit);
+      foreach (llr[n])
+        llr[n] = byte'($urandom_range(2 * llr_limit) - llr_limit);
+      foreach (fill[p])
+        fill[p] = byte'($urandom_range(2 * fill_limit) - fill_limit);
+    endfunction
+
     function int non_filler();
       return ncb - filler_len;
     endfunction
@@ -321,6 +344,71 @@ package harq_tb_pkg;
         beat.llrs = p;
         beats.push_back(beat);
       end
+    endfunction
+
+    // Cycles that the busiest bank adds to the last write of group g, counting every write group
+    // of its regrouped beats as a new entry. Gives -1 when a beat needs more than two entries in
+    // one bank, where the lane register adds cycles of its own.
+    function int bank_slack(int g);
+      int per_beat;
+      int count;
+      int first;
+      int n;
+      int address;
+      int word;
+      int row;
+      int bank;
+      int slack;
+      int load[][8];
+      int hits[int][int];
+      int deepest[int];
+      per_beat = symbols_per_beat(qm);
+      count = layer_symbols() - g * per_beat;
+      if (count > per_beat)
+        count = per_beat;
+      first = g * per_beat * layers * qm;
+      load = new[layers];
+      for (int b = 0; b < layers; b++) begin
+        load[b] = '{default: 0};
+        hits.delete();
+        deepest.delete();
+
+        // Count the lanes on each value of each word
+        for (int lane = 0; lane < count * qm; lane++) begin
+          n = first + b * count * qm + lane;
+          if (n >= e_len)
+            continue;
+          address = (64 * base + position(n)) % POSITIONS;
+          word = address / 8;
+          if (!hits.exists(word) || !hits[word].exists(address))
+            hits[word][address] = 0;
+          hits[word][address]++;
+          if (!deepest.exists(word) || hits[word][address] > deepest[word])
+            deepest[word] = hits[word][address];
+        end
+
+        // Each word opens as many write groups as its most repeated value has lanes
+        foreach (deepest[w]) begin
+          row = w / 8;
+          bank = (w % 8) ^ ((row % 8) ^ ((row / 8) % 8) ^ ((row / 64) * 4));
+          load[b][bank] += deepest[w];
+        end
+        for (int k = 0; k < 8; k++)
+          if (load[b][k] > 2)
+            return -1;
+      end
+
+      // Take the worst bank over the last t beats
+      slack = 0;
+      for (int k = 0; k < 8; k++) begin
+        n = 0;
+        for (int t = 1; t <= layers; t++) begin
+          n += load[layers - t][k];
+          if (n - t > slack)
+            slack = n - t;
+        end
+      end
+      return slack;
     endfunction
 
     function string describe();
