@@ -42,7 +42,7 @@ mkdir -p build/ci
 
 # Specification's limits, design description, bench and mutants
 step lock signoff lock
-step function signoff run signoff/harq.toml --only lock,design,bench,mutants -j 8 --out build/ci/function
+step function signoff run signoff/harq.toml --only lock,design,bench,mutants,coverage -j 8 --out build/ci/function
 
 # Synthesis and the layout through placement, with its own gate
 step place make place
