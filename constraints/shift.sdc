@@ -62,8 +62,11 @@ set_output_delay {*}$fab -min 0 $fab_outputs
 # Resets
 # Both resets stay asynchronous in shift. They reach only the first stage of
 # their synchronizer and, through the test_mode bypass, the synchronous
-# resets, and the tester holds them still while it shifts. Their setup stays
-# timed against the shift budget above, and their hold is not checked.
+# resets, and the tester holds them still while it shifts. Their paths are
+# bounded to one shift period and their hold is not checked.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}]
+
+# No hold check on the asynchronous resets; the bound above stays
 set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}]
 
 # Crossings between core_clk and fab_clk

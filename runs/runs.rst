@@ -7,7 +7,7 @@ functional mode. Placement figures use ideal clocks. The record of each run
 that decided something is in this folder under the name in the last column.
 
 ====  =================================  =========  ========  ========  ========  ========  =====  ==========  =====================
-Run   RTL and change                     Stage      WNS (ps)  TNS (ns)  Hold (ps) Overflow  DRC    Cell area   Record
+Run   RTL and change                     Stage      WNS (ps)  TNS (ns)  Hold ps   Overflow  DRC    Cell area   Record
                                                                                                    (um2)
 ====  =================================  =========  ========  ========  ========  ========  =====  ==========  =====================
 base  first full RTL, medium effort,     placement  -271.2    -739.6    n/a       n/a       n/a    16,841      trial_placement.rst
@@ -20,6 +20,8 @@ try6  try5 with Vt kept                  placement  -104.3    -352.6    n/a     
 try7  high effort, 269 x 168 um die      placement  -46.3     -76.0     +15.7     28 edges  n/a    17,632      trial_placement.rst
 try8  newer RTL, Vt kept                 placement  -81.4     -180.0    n/a       n/a       n/a    17,713      trial_placement.rst
 try9  four-port arbiter trial            placement  -187.6    -512.3    n/a       n/a       n/a    25,008      trial_placement.rst
+rt1   103,333-cell netlist, first route  final      -18.5     -4.70     +9.5      81 edges  0      18,907      route1.rst
+base  cf306c5, clock gates, 280.8 um     final      +8.5      0         +9.4      n/a       0      22,128      base1.rst
 ====  =================================  =========  ========  ========  ========  ========  =====  ==========  =====================
 
 Overflow for try7 is from a trial global route of the placed design (28
