@@ -60,5 +60,8 @@ The shift constraints of this run still cut hold from the reset pins without
 a bound, which the sign-off command's constrained check rejects; the
 constraints now bound them to one shift period, and this is judged again on
 the next run. The crossing schemes and the unread and constant ports were
-listed after this run and are not judged again yet. Idle power, IR drop and
-the gate-level simulation were not run on this layout.
+listed after this run and are not judged again yet. The static drop was
+3.24% on VDD and 3.11% on VSS against 2.5%, fed over the M9 pins, since the
+bump sites are not set yet. Idle power on this netlist was 32.6% of the
+workload's standard-cell power against 15% (``make check-idle-power``).
+The gate-level simulation was not run on this layout.
