@@ -668,10 +668,26 @@ Power grid
 ----------
 
 The grid has M1 and M2 rails along the cell rows, M5 and M6 straps, sparse M7
-straps and M8 and M9 straps. The block's supply pins are on M9. M5 straps run
+straps and M8 and M9 straps. M8 and M9 carry nothing else, so their straps are
+1.8 um wide in VDD and VSS pairs on a 6 um pitch, 60% of each layer, within
+the 2 um width limit. The block's supply pins are on M9. M5 straps run
 over the macros and reach their M4 supply pins, at half the logic pitch over
 the bank row. IR drop is computed with the supply fed at bump sites over the
 block, not along every M9 strap.
+
+The block needs the accelerator's core supply on a micro-bump array over it,
+at a 40 um pitch in both directions, with VDD and VSS alternating in a
+checkerboard and 20 um pads. The first bump is 20.4 um from the west edge and
+27.75 um from the south edge, which centres seven columns of four bumps over
+the block, 14 for each rail. The block draws about 55 mW at full load over
+0.049 mm2, about 1.1 W/mm2, so each bump of a rail feeds about 3,500 um2 and
+4 mW. At the pitch of C4 bumps (about 150 um), only one or two bumps of each
+rail would lie over the block, and the M9 mesh, at 0.4 ohm a square, would
+carry the whole block's current sideways. If chip integration moves the array, the
+analysis must be run again with the new points. The static IR analysis takes
+as feed points the M9 straps of each rail under each of its pads, three points
+8 um apart along each strap (``scripts/bump_sources.py`` writes them from the
+DEF into the sign-off configuration).
 
 The budget is 2.5% per rail, which is this level's share of the accelerator's
 drop and counts from the bump sites over the block. The loads are:
@@ -712,9 +728,11 @@ The RTL places its own clock gates (``harq_clock_gate``, about 140 in all) on
 the front stages, the layer buffer rows, the lane register buffers, the data
 and the row and mask of every queue entry, each slot, the divider and the
 staging registers. Synthesis adds a clock gate (ICGx2) for every other group
-of at least four registers that share an enable. An idle block then clocks
-little beyond the trunk and the gates. The fabric clock has its own small
-tree in the north-west.
+of at least four registers that share an enable. A second level of RTL gates
+stops whole units while they have no work: each bank's pipeline and valid
+bits, each bank queue with the gates of its entries, each bank's round-robin
+pointers and the drain's fence counts. An idle block then clocks little
+beyond the trunk and about 880 gates and flops on the free clock. The fabric clock has its own small tree in the north-west.
 
 Spare cells
 -----------
@@ -953,8 +971,12 @@ is at most 15% of the workload's standard-cell power. With every stage, queue
 entry, bank pipeline and slot gated, idle power is the trunk and the branches
 to the clock gates (about 4% of full load), the few always-clocked flops
 (synchronizers, ``adv``, the ready flops), and leakage (about 5%), about 10%
-in all by estimate. The valid bits are gated per bank by their write and clear
-enables. Registers outside the RTL's own gates rely on the gates that
+in all by estimate. The valid bits are gated per bank with the bank's pipeline.
+A bank's gate opens for a queue head, a drain or fill read, a word in CB or
+WR, and a valid-bit clear. The fill port's head and skid registers (about
+290 flops) stay on the free clock, because they take a beat in the cycle
+that ``fill_tvalid`` rises and a gate there cost 33 ps at placement.
+Registers outside the RTL's own gates rely on the gates that
 synthesis infers, and the idle power check on the routed netlist is the
 measure.
 

@@ -429,6 +429,7 @@ module cromarty_harq
   harq_bank u_bank0 (
     .clk            (core_clk),
     .rst            (core_rst),
+    .scan_en        (scan_en),
     .head_valid     (head_valid[0]),
     .head_row       (head_row[0]),
     .head_data      (head_data[0]),
@@ -452,6 +453,7 @@ module cromarty_harq
   harq_bank u_bank1 (
     .clk            (core_clk),
     .rst            (core_rst),
+    .scan_en        (scan_en),
     .head_valid     (head_valid[1]),
     .head_row       (head_row[1]),
     .head_data      (head_data[1]),
@@ -475,6 +477,7 @@ module cromarty_harq
   harq_bank u_bank2 (
     .clk            (core_clk),
     .rst            (core_rst),
+    .scan_en        (scan_en),
     .head_valid     (head_valid[2]),
     .head_row       (head_row[2]),
     .head_data      (head_data[2]),
@@ -498,6 +501,7 @@ module cromarty_harq
   harq_bank u_bank3 (
     .clk            (core_clk),
     .rst            (core_rst),
+    .scan_en        (scan_en),
     .head_valid     (head_valid[3]),
     .head_row       (head_row[3]),
     .head_data      (head_data[3]),
@@ -521,6 +525,7 @@ module cromarty_harq
   harq_bank u_bank4 (
     .clk            (core_clk),
     .rst            (core_rst),
+    .scan_en        (scan_en),
     .head_valid     (head_valid[4]),
     .head_row       (head_row[4]),
     .head_data      (head_data[4]),
@@ -544,6 +549,7 @@ module cromarty_harq
   harq_bank u_bank5 (
     .clk            (core_clk),
     .rst            (core_rst),
+    .scan_en        (scan_en),
     .head_valid     (head_valid[5]),
     .head_row       (head_row[5]),
     .head_data      (head_data[5]),
@@ -567,6 +573,7 @@ module cromarty_harq
   harq_bank u_bank6 (
     .clk            (core_clk),
     .rst            (core_rst),
+    .scan_en        (scan_en),
     .head_valid     (head_valid[6]),
     .head_row       (head_row[6]),
     .head_data      (head_data[6]),
@@ -590,6 +597,7 @@ module cromarty_harq
   harq_bank u_bank7 (
     .clk            (core_clk),
     .rst            (core_rst),
+    .scan_en        (scan_en),
     .head_valid     (head_valid[7]),
     .head_row       (head_row[7]),
     .head_data      (head_data[7]),
@@ -614,6 +622,7 @@ module cromarty_harq
   harq_drain u_drain (
     .clk             (core_clk),
     .rst             (core_rst),
+    .scan_en         (scan_en),
     .alloc_last      (alloc_last),
     .alloc_last_slot (alloc_last_slot),
     .desc_base       (desc_base),

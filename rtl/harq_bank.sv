@@ -4,6 +4,7 @@ module harq_bank
 (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
 
   // Queue head
   input  logic                  head_valid,
@@ -77,9 +78,20 @@ module harq_bank
 
   assign rd_valid_bit = row_valid[rd_row];
 
+  // Clock the pipeline and the valid bits only while the bank has work
+  // The macro keeps the free clock, since its clock pin is tapped ahead of the registers.
+  logic pipe_clk;
+
+  harq_clock_gate u_gate (
+    .clk     (clk),
+    .en      (rd_drain | rd_fill | head_valid | cb_write | wr_write | clr_valid | rst),
+    .test_en (scan_en),
+    .gclk    (pipe_clk)
+  );
+
   // Register the word into CB with its forwarding sources
   // The word in WR is written on this edge while the macro returns the old value, so its data is kept here.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (rst) begin
       cb_write <= 1'b0;
       cb_queue <= 1'b0;
@@ -89,7 +101,7 @@ module harq_bank
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (rd_drain | rd_fill | rd_queue) begin
       cb_fill <= rd_fill;
       cb_row <= rd_row;
@@ -143,7 +155,7 @@ module harq_bank
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (rst) begin
       wr_write <= 1'b0;
       wr_queue <= 1'b0;
@@ -153,7 +165,7 @@ module harq_bank
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (cb_write) begin
       wr_row <= cb_row;
       wr_data <= combined;
@@ -201,7 +213,7 @@ module harq_bank
   assign clr_rows = clr_end[7] ? (from_first | ~from_end) : (from_first & ~from_end);
 
   // Update valid bits, the clear winning over a write on the same edge
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (rst) begin
       row_valid <= '0;
     end else begin

@@ -56,6 +56,18 @@ module harq_bank_queue
     step = (int'(index) == DEPTH - 1) ? '0 : index + IW'(1);
   endfunction
 
+  // Clock the queue only while groups arrive or entries wait
+  logic [1:0][DEPTH-1:0]        open_late;
+  logic [MERGES-1:0][DEPTH-1:0] merge_late;
+  logic                         queue_clk;
+
+  harq_clock_gate u_queue_gate (
+    .clk     (clk),
+    .en      (active | (|entry_valid) | (|open_late) | (|merge_late) | rst),
+    .test_en (scan_en),
+    .gclk    (queue_clk)
+  );
+
   // Present the head and release it when the read port is free
   // An entry granted in the last cycle is read with the data that it takes on this edge.
   logic             pop;
@@ -176,7 +188,7 @@ module harq_bank_queue
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
     if (rst) begin
       entry_valid <= '0;
       entry_young <= '0;
@@ -229,7 +241,7 @@ module harq_bank_queue
   logic entry_clk;
 
   harq_clock_gate u_gate (
-    .clk     (clk),
+    .clk     (queue_clk),
     .en      (active | rst),
     .test_en (scan_en),
     .gclk    (entry_clk)
@@ -249,10 +261,7 @@ module harq_bank_queue
   end
 
   // Note where the data of this cycle's grants goes
-  logic [1:0][DEPTH-1:0]        open_late;
-  logic [MERGES-1:0][DEPTH-1:0] merge_late;
-
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
     if (rst) begin
       open_late <= '0;
       merge_late <= '0;
@@ -286,7 +295,7 @@ module harq_bank_queue
     logic [63:0] data_q;
 
     harq_clock_gate u_gate (
-      .clk     (clk),
+      .clk     (queue_clk),
       .en      (data_write[e] | rst),
       .test_en (scan_en),
       .gclk    (data_clk)

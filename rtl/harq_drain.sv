@@ -4,6 +4,7 @@ module harq_drain
 (
   input  logic                          clk,
   input  logic                          rst,
+  input  logic                          scan_en,
 
   // Allocation end and its descriptor
   input  logic                          alloc_last,
@@ -81,18 +82,8 @@ module harq_drain
       desc_count <= '0;
       drain_full <= 1'b0;
     end else begin
-      for (int d = 0; d < DESCS; d++) begin
-        for (int k = 0; k < BANKS; k++) begin
-          if (fence[d][k] != 4'd0 && fence_retire[k]) begin
-            fence[d][k] <= fence[d][k] - 4'd1;
-          end
-        end
-      end
       if (alloc_last) begin
         desc_valid[desc_tail] <= 1'b1;
-        for (int k = 0; k < BANKS; k++) begin
-          fence[desc_tail][k] <= fence_ahead[k] - 4'(fence_retire[k]);
-        end
         desc_tail <= desc_tail + 2'd1;
       end
       if (issue & issue_last) begin
@@ -101,6 +92,33 @@ module harq_drain
       end
       desc_count <= desc_next_count;
       drain_full <= int'(desc_next_count) >= DESCS - 1;
+    end
+  end
+
+  // Count the fences down only while banks retire words or a descriptor arrives
+  logic fence_clk;
+
+  harq_clock_gate u_fence_gate (
+    .clk     (clk),
+    .en      (alloc_last | (|fence_retire) | rst),
+    .test_en (scan_en),
+    .gclk    (fence_clk)
+  );
+
+  always_ff @(posedge fence_clk) begin
+    if (!rst) begin
+      for (int d = 0; d < DESCS; d++) begin
+        for (int k = 0; k < BANKS; k++) begin
+          if (fence[d][k] != 4'd0 && fence_retire[k]) begin
+            fence[d][k] <= fence[d][k] - 4'd1;
+          end
+        end
+      end
+      if (alloc_last) begin
+        for (int k = 0; k < BANKS; k++) begin
+          fence[desc_tail][k] <= fence_ahead[k] - 4'(fence_retire[k]);
+        end
+      end
     end
   end
 

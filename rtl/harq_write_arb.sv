@@ -208,7 +208,16 @@ module harq_write_arb
 
     // Move the pointers past the first group taken
     // A new entry that found no room keeps its pointer, so it is tried first again.
-    always_ff @(posedge clk) begin
+    logic pointer_clk;
+
+    harq_clock_gate u_pointer_gate (
+      .clk     (clk),
+      .en      ((|request) | rst),
+      .test_en (scan_en),
+      .gclk    (pointer_clk)
+    );
+
+    always_ff @(posedge pointer_clk) begin
       if (rst) begin
         merge_from <= '1;
         open_from <= '1;
