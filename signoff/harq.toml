@@ -2,6 +2,9 @@
 include = "signoff/harq.limits.toml"
 design = "designs/harq.json"
 
+# The block is large for the default tool time-outs
+patience = 2
+
 [files]
 synth = "build/flow/results/asap7/harq/base/1_2_yosys.v"
 def = "build/flow/results/asap7/harq/base/6_final.def"
@@ -85,3 +88,10 @@ reason = "det_tkeep covers whole symbols of at least two LLRs from lane 0, so it
 what = "constant_output"
 names = ["ahb_hreadyout", "ahb_hresp"]
 reason = "the slave inserts no wait state and never answers with an error"
+
+# Supply fed at the power bumps over the block, 40 um array in a checkerboard of
+# VDD and VSS with 20 um pads (see the specification, Power grid). Feed points
+# written by scripts/bump_sources.py from the final DEF.
+[power]
+sources.VDD = [["M9", 24.08, 19.75], ["M9", 24.08, 27.75], ["M9", 24.08, 35.75], ["M9", 18.08, 19.75], ["M9", 18.08, 27.75], ["M9", 18.08, 35.75], ["M9", 12.08, 19.75], ["M9", 12.08, 27.75], ["M9", 12.08, 35.75], ["M9", 24.08, 99.75], ["M9", 24.08, 107.75], ["M9", 24.08, 115.75], ["M9", 18.08, 99.75], ["M9", 18.08, 107.75], ["M9", 18.08, 115.75], ["M9", 12.08, 99.75], ["M9", 12.08, 107.75], ["M9", 12.08, 115.75], ["M9", 66.08, 59.75], ["M9", 66.08, 67.75], ["M9", 66.08, 75.75], ["M9", 60.08, 59.75], ["M9", 60.08, 67.75], ["M9", 60.08, 75.75], ["M9", 54.08, 59.75], ["M9", 54.08, 67.75], ["M9", 54.08, 75.75], ["M9", 66.08, 139.75], ["M9", 66.08, 147.75], ["M9", 66.08, 155.75], ["M9", 60.08, 139.75], ["M9", 60.08, 147.75], ["M9", 60.08, 155.75], ["M9", 54.08, 139.75], ["M9", 54.08, 147.75], ["M9", 54.08, 155.75], ["M9", 108.08, 19.75], ["M9", 108.08, 27.75], ["M9", 108.08, 35.75], ["M9", 102.08, 19.75], ["M9", 102.08, 27.75], ["M9", 102.08, 35.75], ["M9", 96.08, 19.75], ["M9", 96.08, 27.75], ["M9", 96.08, 35.75], ["M9", 108.08, 99.75], ["M9", 108.08, 107.75], ["M9", 108.08, 115.75], ["M9", 102.08, 99.75], ["M9", 102.08, 107.75], ["M9", 102.08, 115.75], ["M9", 96.08, 99.75], ["M9", 96.08, 107.75], ["M9", 96.08, 115.75], ["M9", 144.08, 59.75], ["M9", 144.08, 67.75], ["M9", 144.08, 75.75], ["M9", 138.08, 59.75], ["M9", 138.08, 67.75], ["M9", 138.08, 75.75], ["M9", 132.08, 59.75], ["M9", 132.08, 67.75], ["M9", 132.08, 75.75], ["M9", 144.08, 139.75], ["M9", 144.08, 147.75], ["M9", 144.08, 155.75], ["M9", 138.08, 139.75], ["M9", 138.08, 147.75], ["M9", 138.08, 155.75], ["M9", 132.08, 139.75], ["M9", 132.08, 147.75], ["M9", 132.08, 155.75], ["M9", 186.08, 19.75], ["M9", 186.08, 27.75], ["M9", 186.08, 35.75], ["M9", 180.08, 19.75], ["M9", 180.08, 27.75], ["M9", 180.08, 35.75], ["M9", 174.08, 19.75], ["M9", 174.08, 27.75], ["M9", 174.08, 35.75], ["M9", 186.08, 99.75], ["M9", 186.08, 107.75], ["M9", 186.08, 115.75], ["M9", 180.08, 99.75], ["M9", 180.08, 107.75], ["M9", 180.08, 115.75], ["M9", 174.08, 99.75], ["M9", 174.08, 107.75], ["M9", 174.08, 115.75], ["M9", 228.08, 59.75], ["M9", 228.08, 67.75], ["M9", 228.08, 75.75], ["M9", 222.08, 59.75], ["M9", 222.08, 67.75], ["M9", 222.08, 75.75], ["M9", 216.08, 59.75], ["M9", 216.08, 67.75], ["M9", 216.08, 75.75], ["M9", 228.08, 139.75], ["M9", 228.08, 147.75], ["M9", 228.08, 155.75], ["M9", 222.08, 139.75], ["M9", 222.08, 147.75], ["M9", 222.08, 155.75], ["M9", 216.08, 139.75], ["M9", 216.08, 147.75], ["M9", 216.08, 155.75], ["M9", 264.08, 19.75], ["M9", 264.08, 27.75], ["M9", 264.08, 35.75], ["M9", 258.08, 19.75], ["M9", 258.08, 27.75], ["M9", 258.08, 35.75], ["M9", 252.08, 19.75], ["M9", 252.08, 27.75], ["M9", 252.08, 35.75], ["M9", 264.08, 99.75], ["M9", 264.08, 107.75], ["M9", 264.08, 115.75], ["M9", 258.08, 99.75], ["M9", 258.08, 107.75], ["M9", 258.08, 115.75], ["M9", 252.08, 99.75], ["M9", 252.08, 107.75], ["M9", 252.08, 115.75]]
+sources.VSS = [["M9", 27.08, 59.75], ["M9", 27.08, 67.75], ["M9", 27.08, 75.75], ["M9", 21.08, 59.75], ["M9", 21.08, 67.75], ["M9", 21.08, 75.75], ["M9", 15.08, 59.75], ["M9", 15.08, 67.75], ["M9", 15.08, 75.75], ["M9", 27.08, 139.75], ["M9", 27.08, 147.75], ["M9", 27.08, 155.75], ["M9", 21.08, 139.75], ["M9", 21.08, 147.75], ["M9", 21.08, 155.75], ["M9", 15.08, 139.75], ["M9", 15.08, 147.75], ["M9", 15.08, 155.75], ["M9", 69.08, 19.75], ["M9", 69.08, 27.75], ["M9", 69.08, 35.75], ["M9", 63.08, 19.75], ["M9", 63.08, 27.75], ["M9", 63.08, 35.75], ["M9", 57.08, 19.75], ["M9", 57.08, 27.75], ["M9", 57.08, 35.75], ["M9", 69.08, 99.75], ["M9", 69.08, 107.75], ["M9", 69.08, 115.75], ["M9", 63.08, 99.75], ["M9", 63.08, 107.75], ["M9", 63.08, 115.75], ["M9", 57.08, 99.75], ["M9", 57.08, 107.75], ["M9", 57.08, 115.75], ["M9", 105.08, 59.75], ["M9", 105.08, 67.75], ["M9", 105.08, 75.75], ["M9", 99.08, 59.75], ["M9", 99.08, 67.75], ["M9", 99.08, 75.75], ["M9", 93.08, 59.75], ["M9", 93.08, 67.75], ["M9", 93.08, 75.75], ["M9", 105.08, 139.75], ["M9", 105.08, 147.75], ["M9", 105.08, 155.75], ["M9", 99.08, 139.75], ["M9", 99.08, 147.75], ["M9", 99.08, 155.75], ["M9", 93.08, 139.75], ["M9", 93.08, 147.75], ["M9", 93.08, 155.75], ["M9", 147.08, 19.75], ["M9", 147.08, 27.75], ["M9", 147.08, 35.75], ["M9", 141.08, 19.75], ["M9", 141.08, 27.75], ["M9", 141.08, 35.75], ["M9", 135.08, 19.75], ["M9", 135.08, 27.75], ["M9", 135.08, 35.75], ["M9", 147.08, 99.75], ["M9", 147.08, 107.75], ["M9", 147.08, 115.75], ["M9", 141.08, 99.75], ["M9", 141.08, 107.75], ["M9", 141.08, 115.75], ["M9", 135.08, 99.75], ["M9", 135.08, 107.75], ["M9", 135.08, 115.75], ["M9", 189.08, 59.75], ["M9", 189.08, 67.75], ["M9", 189.08, 75.75], ["M9", 183.08, 59.75], ["M9", 183.08, 67.75], ["M9", 183.08, 75.75], ["M9", 177.08, 59.75], ["M9", 177.08, 67.75], ["M9", 177.08, 75.75], ["M9", 189.08, 139.75], ["M9", 189.08, 147.75], ["M9", 189.08, 155.75], ["M9", 183.08, 139.75], ["M9", 183.08, 147.75], ["M9", 183.08, 155.75], ["M9", 177.08, 139.75], ["M9", 177.08, 147.75], ["M9", 177.08, 155.75], ["M9", 225.08, 19.75], ["M9", 225.08, 27.75], ["M9", 225.08, 35.75], ["M9", 219.08, 19.75], ["M9", 219.08, 27.75], ["M9", 219.08, 35.75], ["M9", 213.08, 19.75], ["M9", 213.08, 27.75], ["M9", 213.08, 35.75], ["M9", 225.08, 99.75], ["M9", 225.08, 107.75], ["M9", 225.08, 115.75], ["M9", 219.08, 99.75], ["M9", 219.08, 107.75], ["M9", 219.08, 115.75], ["M9", 213.08, 99.75], ["M9", 213.08, 107.75], ["M9", 213.08, 115.75], ["M9", 267.08, 59.75], ["M9", 267.08, 67.75], ["M9", 267.08, 75.75], ["M9", 261.08, 59.75], ["M9", 261.08, 67.75], ["M9", 261.08, 75.75], ["M9", 255.08, 59.75], ["M9", 255.08, 67.75], ["M9", 255.08, 75.75], ["M9", 267.08, 139.75], ["M9", 267.08, 147.75], ["M9", 267.08, 155.75], ["M9", 261.08, 139.75], ["M9", 261.08, 147.75], ["M9", 261.08, 155.75], ["M9", 255.08, 139.75], ["M9", 255.08, 147.75], ["M9", 255.08, 155.75]]
