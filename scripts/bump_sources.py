@@ -6,6 +6,9 @@ Usage: scripts/bump_sources.py DEF [--check TOML]
 Prints the [power] sources of the sign-off configuration: for each power
 bump over the block, points on the M9 straps of its rail that lie under the
 bump's pad. With --check, the lines in TOML must equal the printed ones.
+
+Seen to fail on a copy of the sign-off configuration with one VDD point moved
+off its strap: "does not hold the feed points of sources.VDD", exit 1.
 """
 import re
 import sys
