@@ -57,6 +57,9 @@ step early signoff run signoff/harq.toml --early $results/3_place.def -j 8 --out
 # Floorplan and scan targets
 step floorplan python3 scripts/check_floorplan.py $results/3_place.def
 
+# Bump feed points of the IR analysis against the grid's M9 straps
+step bump_sources python3 scripts/bump_sources.py $results/3_place.def --check signoff/harq.toml
+
 echo "open and listed in signoff/pending: $listed"
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
