@@ -289,10 +289,15 @@ Bank mapping and write arbiter
 ==============================
 
 A soft-buffer address a[12:0] splits into the word W = a[12:3], the byte
-a[2:0] and the row W[9:3]. The bank is W[2:0] xor fold(W[9:3]), with
-fold(r) = r[2:0] xor r[5:3] xor (r[6] << 2), as ``harq_pkg::bank_of``. The
-fold was chosen by sweeping every valid (E, Qm, nu) in the cycle model for the
-fewest words of one group in one bank. Each 64-value block is then one row in
+a[2:0] and the row W[9:3]. The bank is W[2:0] xor fold(W[9:3]), as
+``harq_pkg::bank_of``, where the fold is linear over GF(2):
+
+- fold[0] = r[4] xor r[5] xor r[6]
+- fold[1] = r[0] xor r[2] xor r[4] xor r[5] xor r[6]
+- fold[2] = r[4] xor r[6]
+
+The fold was chosen by sweeping every valid (E, Qm, nu) in the cycle model for
+the fewest words of one group in one bank. Each 64-value block is then one row in
 all eight banks, and two aligned consecutive words always sit in different
 banks, so the drain reads two banks a cycle.
 
