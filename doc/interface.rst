@@ -259,7 +259,7 @@ AHB-Lite port
      - out
      - 32
      - fab
-     - Read data, in the data phase
+     - Read data in the data phase of a read, 0 in every other cycle
    * - ``ahb_hreadyout``
      - out
      - 1
