@@ -1199,12 +1199,16 @@ module harq_tb;
   endfunction
 
   // Rows whose fold puts word 1, 1, 2, 2, 3 and 3 of the region in bank 4
-  int lane9_bases[6] = '{5, 12, 6, 15, 7, 14};
+  // The fold is that of harq_pkg::bank_of (row bits 4 to 6 and 0 and 2), not r[2:0] ^ r[5:3].
+  int lane9_bases[6] = '{17, 19, 49, 51, 16, 18};
 
   // N', symbols and base row of the 256QAM merge cases
   int merge_cases[12][3] = '{'{347, 1012, 43}, '{396, 1076, 113}, '{392, 1007, 103}, '{370, 1081, 9},
                              '{393, 1012, 120}, '{381, 1035, 24}, '{304, 853, 29}, '{342, 795, 54},
                              '{327, 945, 0}, '{385, 1120, 100}, '{346, 965, 36}, '{379, 908, 69}};
+
+  // N' and base row of the 256QAM cases whose rows sit a block apart
+  int block_rows[6][2] = '{'{512, 17}, '{536, 65}, '{560, 17}, '{576, 49}, '{584, 33}, '{600, 65}};
 
   // Repetition, saturation and ordering within a beat
   task automatic test_repetition();
@@ -1276,7 +1280,8 @@ module harq_tb;
       fail($sformatf("model gives %0d for old 100, L0 -100, L7 +100", alloc.combined[k]));
 
     // 16QAM on 16 to 56 values, where lane 9 alone forms a later write group of its word at byte 7,
-    // with that word in bank 4. Beats of the six alternate, so bank 4 has a queue to merge into.
+    // with that word in bank 4. Two 256QAM blocks alternate with them and open four entries a beat in
+    // one bank, so bank 4 still holds the entry of the group before lane 9 when lane 9 asks.
     for (int round = 0; round < 3; round++) begin
       plan = '{};
       for (int i = 0; i < 6; i++) begin
@@ -1287,8 +1292,15 @@ module harq_tb;
         take_slot(alloc, free_slots[0]);
         plan.push_back(alloc);
       end
-      $display("phase: lane 9 alone in a later write group, round %0d", round);
-      run_allocs(plan, 6);
+      for (int i = 0; i < 2; i++) begin
+        n = 512 + $urandom_range(388);
+        alloc = small_alloc(8, 1, n, 0, n + 64, 1'b0);
+        alloc.small_values(3, 0);
+        claim(alloc, free_slots[0]);
+        plan.push_back(alloc);
+      end
+      $display("phase: lane 9 alone in a later write group beside 256QAM rows a block apart, round %0d", round);
+      run_allocs(plan, 8);
     end
 
     // 256QAM where three or more rows of a beat meet words of one bank that the beat before also wrote,
@@ -1309,6 +1321,20 @@ module harq_tb;
       foreach (plan[i])
         send_all(plan[i]);
       wait_done(plan);
+    end
+
+    // 256QAM with E / Qm = N' + 64 puts the eight interleaver rows of a beat one block apart on one
+    // word offset, so four rows meet one bank and the next three beats merge into their entries
+    $display("phase: 256QAM rows a block apart, four merges into one bank");
+    foreach (block_rows[i]) begin
+      n = block_rows[i][0];
+      alloc = small_alloc(8, 1, n, 0, n + 64, 1'b0);
+      alloc.small_values(3, 0);
+      alloc.base = block_rows[i][1];
+      mark_region(alloc.base, alloc.blocks());
+      take_slot(alloc, free_slots[0]);
+      plan = '{alloc};
+      run_allocs(plan, 1);
     end
 
     // Tiny buffers put one value on many lanes of a beat, and N' from 128 to 255 many times over
