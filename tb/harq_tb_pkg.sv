@@ -30,6 +30,17 @@ package harq_tb_pkg;
     endcase
   endfunction
 
+  // Bank fold of a row as harq_pkg::bank_of forms it
+  function automatic int row_fold(int row);
+    int parity0;
+    int parity1;
+    int parity2;
+    parity0 = ((row >> 4) ^ (row >> 5) ^ (row >> 6)) & 1;
+    parity1 = (row ^ (row >> 2) ^ (row >> 4) ^ (row >> 5) ^ (row >> 6)) & 1;
+    parity2 = ((row >> 4) ^ (row >> 6)) & 1;
+    return parity0 | (parity1 << 1) | (parity2 << 2);
+  endfunction
+
   function automatic int ceil16(int value);
     return (value + 15) / 16 * 16;
   endfunction
@@ -390,7 +401,7 @@ package harq_tb_pkg;
         // Each word opens as many write groups as its most repeated value has lanes
         foreach (deepest[w]) begin
           row = w / 8;
-          bank = (w % 8) ^ ((row % 8) ^ ((row / 8) % 8) ^ ((row / 64) * 4));
+          bank = (w % 8) ^ row_fold(row);
           load[b][bank] += deepest[w];
         end
         for (int k = 0; k < 8; k++)
