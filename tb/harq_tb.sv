@@ -424,6 +424,19 @@ module harq_tb;
     fab_pin_history = {fab_pin_history[0], fab_rst_n};
   end
 
+  // Read data is zero outside the data phase of a read
+  bit ahb_read_phase = 1'b0;
+
+  always @(posedge fab_clk) begin
+    if (ahb_hready === 1'b1)
+      ahb_read_phase <= ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1 && ahb_hwrite === 1'b0;
+  end
+
+  always @(negedge fab_clk) begin
+    if (checking && !ahb_read_phase && ahb_hrdata !== 32'h0)
+      fail($sformatf("ahb_hrdata %h outside the data phase of a read", ahb_hrdata));
+  end
+
   // AHB master
   bit ahb_locked = 1'b0;
 
