@@ -22,6 +22,7 @@
     "rtl/harq_ahb.sv",
     "rtl/harq_commit_cdc.sv",
     "rtl/harq_err_cdc.sv",
+    "rtl/harq_core_wake.sv",
     "rtl/cromarty_harq.sv"
   ],
   "inc": [],

@@ -327,6 +327,12 @@ core reset. A write of 0 to CTRL.ingress_en drops ``det_tready`` within four
 core cycles after the end of the write's data phase. Beats taken before that
 are processed.
 
+When every slot is IDLE and no beat, commit or error event has been seen for
+24 cycles, the core clock of the block stops, and ``det_tready`` and
+``fill_tready`` are 0 while it is stopped. A ``det_tvalid`` or ``fill_tvalid``
+starts it again, so the first beat after an idle stretch is taken one cycle
+later than it would be otherwise. A commit starts it too.
+
 
 Fill
 ====

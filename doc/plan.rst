@@ -736,8 +736,13 @@ staging registers. Synthesis adds a clock gate (ICGx2) for every other group
 of at least four registers that share an enable. A second level of RTL gates
 stops whole units while they have no work: each bank's pipeline and valid
 bits, each bank queue with the gates of its entries, each bank's round-robin
-pointers and the drain's fence counts. An idle block then clocks little
-beyond the trunk and about 880 gates and flops on the free clock. The fabric clock has its own small tree in the north-west.
+pointers and the drain's fence counts. A third gate at the root of the core
+tree (``harq_core_wake``) stops the whole core domain, the macros included,
+when every slot is IDLE and no beat, commit or error event has been seen for
+24 cycles. The reset synchronizers, the commit and error crossings and the
+ingress ready flop stay on the free clock, about 100 flops, so that the
+requests that start the clock are seen while it is stopped. The ready
+outputs of both input streams are held low while the clock is stopped. The fabric clock has its own small tree in the north-west.
 
 Spare cells
 -----------

@@ -225,8 +225,31 @@ module cromarty_harq
     .q   (ingress_en)
   );
 
-  harq_ingress u_ingress (
+  // Stop the core clock of an idle block
+  // The reset synchronizers, the commit and error crossings and the ingress
+  // ready flop stay on the free clock, so that the requests that wake the
+  // block are seen while it sleeps.
+  logic core_gclk;
+  logic core_awake;
+  logic commit_busy;
+
+  harq_core_wake u_core_wake (
     .clk         (core_clk),
+    .rst         (core_rst),
+    .scan_en     (scan_en),
+    .det_tvalid  (det_tvalid),
+    .fill_tvalid (fill_tvalid),
+    .commit_busy (commit_busy),
+    .slot_busy   (|slot_busy_q),
+    .err_event   (err_beat_state | err_layer_seq | err_beyond_e | err_fill_state | err_commit_busy),
+    .awake       (core_awake),
+    .gclk        (core_gclk)
+  );
+
+  harq_ingress u_ingress (
+    .clk         (core_gclk),
+    .free_clk    (core_clk),
+    .awake       (core_awake),
     .rst         (core_rst),
     .det_tdata   (det_tdata),
     .det_tkeep   (det_tkeep),
@@ -245,7 +268,7 @@ module cromarty_harq
   );
 
   harq_regroup u_regroup (
-    .clk            (core_clk),
+    .clk            (core_gclk),
     .rst            (core_rst),
     .scan_en        (scan_en),
     .hd_valid       (hd_valid),
@@ -270,7 +293,7 @@ module cromarty_harq
 
   // Slot table and context
   harq_ctx u_ctx (
-    .core_clk         (core_clk),
+    .core_clk         (core_gclk),
     .core_rst         (core_rst),
     .scan_en          (scan_en),
     .adv              (adv),
@@ -325,7 +348,7 @@ module cromarty_harq
 
   // Descramble and address pipeline
   harq_addrgen u_addrgen (
-    .core_clk         (core_clk),
+    .core_clk         (core_gclk),
     .core_rst         (core_rst),
     .scan_en          (scan_en),
     .adv              (adv),
@@ -369,7 +392,7 @@ module cromarty_harq
 
   // Lane register and write arbiter
   harq_lane_reg u_lane_reg (
-    .clk             (core_clk),
+    .clk             (core_gclk),
     .rst             (core_rst),
     .scan_en         (scan_en),
     .p3_valid        (p3_valid),
@@ -404,7 +427,7 @@ module cromarty_harq
   );
 
   harq_write_arb u_write_arb (
-    .clk          (core_clk),
+    .clk          (core_gclk),
     .rst          (core_rst),
     .scan_en      (scan_en),
     .group_req    (group_req),
@@ -427,7 +450,7 @@ module cromarty_harq
 
   // Soft-value banks
   harq_bank u_bank0 (
-    .clk            (core_clk),
+    .clk            (core_gclk),
     .rst            (core_rst),
     .scan_en        (scan_en),
     .head_valid     (head_valid[0]),
@@ -451,7 +474,7 @@ module cromarty_harq
   );
 
   harq_bank u_bank1 (
-    .clk            (core_clk),
+    .clk            (core_gclk),
     .rst            (core_rst),
     .scan_en        (scan_en),
     .head_valid     (head_valid[1]),
@@ -475,7 +498,7 @@ module cromarty_harq
   );
 
   harq_bank u_bank2 (
-    .clk            (core_clk),
+    .clk            (core_gclk),
     .rst            (core_rst),
     .scan_en        (scan_en),
     .head_valid     (head_valid[2]),
@@ -499,7 +522,7 @@ module cromarty_harq
   );
 
   harq_bank u_bank3 (
-    .clk            (core_clk),
+    .clk            (core_gclk),
     .rst            (core_rst),
     .scan_en        (scan_en),
     .head_valid     (head_valid[3]),
@@ -523,7 +546,7 @@ module cromarty_harq
   );
 
   harq_bank u_bank4 (
-    .clk            (core_clk),
+    .clk            (core_gclk),
     .rst            (core_rst),
     .scan_en        (scan_en),
     .head_valid     (head_valid[4]),
@@ -547,7 +570,7 @@ module cromarty_harq
   );
 
   harq_bank u_bank5 (
-    .clk            (core_clk),
+    .clk            (core_gclk),
     .rst            (core_rst),
     .scan_en        (scan_en),
     .head_valid     (head_valid[5]),
@@ -571,7 +594,7 @@ module cromarty_harq
   );
 
   harq_bank u_bank6 (
-    .clk            (core_clk),
+    .clk            (core_gclk),
     .rst            (core_rst),
     .scan_en        (scan_en),
     .head_valid     (head_valid[6]),
@@ -595,7 +618,7 @@ module cromarty_harq
   );
 
   harq_bank u_bank7 (
-    .clk            (core_clk),
+    .clk            (core_gclk),
     .rst            (core_rst),
     .scan_en        (scan_en),
     .head_valid     (head_valid[7]),
@@ -620,7 +643,7 @@ module cromarty_harq
 
   // Drain to the decoder and the spill port
   harq_drain u_drain (
-    .clk             (core_clk),
+    .clk             (core_gclk),
     .rst             (core_rst),
     .scan_en         (scan_en),
     .alloc_last      (alloc_last),
@@ -653,7 +676,8 @@ module cromarty_harq
 
   // Fill from the HARQ DMA
   harq_fill u_fill (
-    .clk            (core_clk),
+    .clk            (core_gclk),
+    .awake          (core_awake),
     .rst            (core_rst),
     .fill_tdata     (fill_tdata),
     .fill_tkeep     (fill_tkeep),
@@ -718,6 +742,7 @@ module cromarty_harq
     .scan_en     (scan_en),
     .slot_busy   (slot_busy),
     .slot_busy_q (slot_busy_q),
+    .busy        (commit_busy),
     .cm_valid    (cm_valid),
     .cm_slot     (cm_slot),
     .cm_x1       (cm_x1),

@@ -19,6 +19,7 @@ module harq_commit_cdc
   input  logic              scan_en,
   input  logic [SLOTS-1:0]  slot_busy,
   output logic [SLOTS-1:0]  slot_busy_q,
+  output logic              busy,
 
   // Commit to the slot table
   output logic              cm_valid,
@@ -92,6 +93,9 @@ module harq_commit_cdc
   end
 
   assign cm_valid = valid_q;
+
+  // Wake the core clock from the request until the commit is taken
+  assign busy = req_sync | valid_q;
 
   harq_sync2 u_ack_sync (
     .clk (fab_clk),

@@ -3,6 +3,7 @@ module harq_fill
   import harq_pkg::*;
 (
   input  logic                      clk,
+  input  logic                      awake,
   input  logic                      rst,
 
   // HARQ DMA fill stream
@@ -52,7 +53,7 @@ module harq_fill
   logic           load_from_port;
   logic           skid_from_port;
 
-  assign fill_tready = ready & ~rst;
+  assign fill_tready = ready & ~rst & awake;
   assign accept = fill_tvalid & fill_tready;
 
   always_comb begin

@@ -3,6 +3,8 @@ module harq_ingress
   import harq_pkg::*;
 (
   input  logic                        clk,
+  input  logic                        free_clk,
+  input  logic                        awake,
   input  logic                        rst,
 
   // Detector stream
@@ -47,8 +49,8 @@ module harq_ingress
   logic [LANES-1:0]                             skid_head_keep;
   logic [6:0]                                   skid_head_user;
 
-  // Force ready low in every reset cycle
-  assign det_tready = ready_q & ~rst;
+  // Force ready low in every reset cycle, and while the core clock is stopped
+  assign det_tready = ready_q & ~rst & awake;
   assign handshake = det_tvalid & det_tready;
   assign skid_empty = skid_count == 2'd0;
 
@@ -136,7 +138,8 @@ module harq_ingress
   // Keep room for two more beats
   // The flop has no reset of its own: it loads from the cleared state while
   // the reset is held, so the first cycle after release can take a beat.
-  always_ff @(posedge clk) begin
+  // It runs on the free clock, so that it follows ingress_en while the core clock is stopped.
+  always_ff @(posedge free_clk) begin
     ready_q <= ingress_en & ~queue_low & (rst | (skid_count <= 2'(SKID_DEPTH - 2)));
   end
 

@@ -19,6 +19,7 @@ rtl/harq_fill.sv
 rtl/harq_ahb.sv
 rtl/harq_commit_cdc.sv
 rtl/harq_err_cdc.sv
+rtl/harq_core_wake.sv
 rtl/cromarty_harq.sv
 models/fakeregfile_128x64.v
 models/fakeregfile_32x46.v
