@@ -1776,9 +1776,10 @@ module harq_tb;
 
     // A0 B0 C0 A1 B1 C1: B0 and C0 each discard the open group, A1 and B1 are dropped, C1 completes C
     $display("phase: groups of three allocations interleaved by layer");
+    // Three buffers of up to 41 blocks fit in the 128 blocks together, since none is released before the end
     plan = '{};
     for (int i = 0; i < 3; i++) begin
-      other = random_alloc(4, 2, 4 * 2 * 4 * 3, 3000, 1'b0);
+      other = random_alloc(4, 2, 4 * 2 * 4 * 3, 2600, 1'b0);
       place(other, 8);
       arm(other);
       plan.push_back(other);
