@@ -1202,12 +1202,12 @@ module harq_tb;
     end
   endtask
 
-  // Hold a lone group to nu + 9 cycles plus the slack of its busiest bank
+  // Hold a lone group to nu + 9 cycles plus the slack of its bank load and lane register holds
   function automatic void check_group_latency(harq_alloc alloc, int latency);
     int slack;
     slack = alloc.bank_slack(0);
-    if (slack >= 0 && latency > alloc.layers + 8 + slack)
-      fail($sformatf("latency %0d, bound %0d + %0d for the bank load (%s)", latency, alloc.layers + 8, slack,
+    if (latency > alloc.layers + 8 + slack)
+      fail($sformatf("latency %0d, bound %0d + %0d for the bank load and holds (%s)", latency, alloc.layers + 8, slack,
                      alloc.describe()));
   endfunction
 

@@ -357,9 +357,8 @@ package harq_tb_pkg;
       end
     endfunction
 
-    // Cycles that the busiest bank adds to the last write of group g, counting every write group
-    // of its regrouped beats as a new entry. Gives -1 when a beat needs more than two entries in
-    // one bank, where the lane register adds cycles of its own.
+    // Cycles that the busiest bank and the lane register add to the last write of group g,
+    // counting every write group of its regrouped beats as a new entry
     function int bank_slack(int g);
       int per_beat;
       int count;
@@ -370,7 +369,10 @@ package harq_tb_pkg;
       int row;
       int bank;
       int slack;
+      int delay;
       int load[][8];
+      int chain[][8];
+      int hold[];
       int hits[int][int];
       int deepest[int];
       per_beat = symbols_per_beat(qm);
@@ -379,8 +381,11 @@ package harq_tb_pkg;
         count = per_beat;
       first = g * per_beat * layers * qm;
       load = new[layers];
+      chain = new[layers];
+      hold = new[layers];
       for (int b = 0; b < layers; b++) begin
         load[b] = '{default: 0};
+        chain[b] = '{default: 0};
         hits.delete();
         deepest.delete();
 
@@ -403,20 +408,28 @@ package harq_tb_pkg;
           row = w / 8;
           bank = (w % 8) ^ row_fold(row);
           load[b][bank] += deepest[w];
+          if (deepest[w] > chain[b][bank])
+            chain[b][bank] = deepest[w];
         end
+
+        // Hold the beat for its slowest bank, at most (n + g) / 2 cycles
+        hold[b] = 1;
         for (int k = 0; k < 8; k++)
-          if (load[b][k] > 2)
-            return -1;
+          if ((load[b][k] + chain[b][k]) / 2 > hold[b])
+            hold[b] = (load[b][k] + chain[b][k]) / 2;
       end
 
-      // Take the worst bank over the last t beats
+      // Take the worst bank over the last t beats, delayed by the holds of the beats before them
       slack = 0;
       for (int k = 0; k < 8; k++) begin
         n = 0;
         for (int t = 1; t <= layers; t++) begin
           n += load[layers - t][k];
-          if (n - t > slack)
-            slack = n - t;
+          delay = 0;
+          for (int b = 0; b < layers - t; b++)
+            delay += hold[b] - 1;
+          if (n - t + delay > slack)
+            slack = n - t + delay;
         end
       end
       return slack;
