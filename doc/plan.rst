@@ -939,18 +939,33 @@ commit takes the context write cycle.
 For the bound, let N_k(t) be the number of queue entries that the last t
 beats of the group (in regroup order) open in bank k, counting each write
 group once and taking no credit for merges into entries of earlier beats,
-which can only make it earlier. The last write then happens in cycle
-c(nu + 8 + s), with
+which can only make it earlier.
 
-    s = max(0, max over k and t of (N_k(t) - t)),
+A beat stays in the lane register until every one of its write groups is
+queued, and the beats behind it wait there too. A bank that takes n groups of
+the beat, g of them from the word with the most groups, is done with it
+within floor((n + g) / 2) cycles, because in every cycle it either takes two
+groups or the next group of every word that still waits. The beat holds the
+lane register for h cycles, the largest of these over the banks and at least
+one. Let H(t) be the sum of h - 1 over the beats ahead of the last t. The
+last write then happens in cycle c(nu + 8 + s), with
 
-as long as no beat opens more than two entries in one bank. The 13-cycle
-bound therefore holds for four layers when no bank receives more than two
-entries from the last beat, three from the last two beats, four from the last
-three and five from the whole group, and no other traffic uses the banks.
-Beyond that, every extra entry in the busiest bank adds a cycle, and a beat
-that needs more than two new entries in one bank stays an extra cycle in the
-lane register for every further two. In general the bound holds when
+    s = max(0, max over k and t of (N_k(t) - t + H(t))).
+
+For example, a value that appears twice in a beat makes a word of two
+groups. Alone in its bank it gives h = 2, so every later beat of the group
+is granted one cycle later. With one group per word, h is half the entries
+of the busiest bank rounded up, so a beat that needs more than two new
+entries in one bank stays an extra cycle for every further two. The formula
+assumes that no bank queue runs full, which needs six entries waiting in one
+bank and so happens only in a group that misses 13 cycles anyway.
+
+The 13-cycle bound is for groups without repeated values in a beat and with
+at most two entries from any beat in any bank, so every h is 1. It holds for
+four layers when no bank receives more than two entries from the last beat,
+three from the last two beats, four from the last three and five from the
+whole group, and no other traffic uses the banks. Beyond that, every extra
+entry in the busiest bank adds a cycle. In general the bound holds when
 s <= 4 - nu, so groups with fewer layers have more room.
 
 Throughput
