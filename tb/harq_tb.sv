@@ -736,6 +736,14 @@ module harq_tb;
     $finish;
   endtask
 
+  // An idle block stops its core clock and holds both input readies low
+  task automatic check_clock_stopped(string when);
+    wait_cycles(40);
+    if (det_tready !== 1'b0 || fill_tready !== 1'b0)
+      fail($sformatf("det_tready %b, fill_tready %b 40 idle cycles %s, expected 0 with the core clock stopped",
+                     det_tready, fill_tready, when));
+  endtask
+
   task automatic check_err(logic [5:0] want, string when);
     logic [31:0] value;
     wait_cycles(60);
@@ -1078,7 +1086,10 @@ module harq_tb;
     real rate;
     real qpsk_rate;
     qpsk_rate = 0.0;
+    check_clock_stopped("after reset");
     for (int i = 0; i < 3; i++) begin
+      if (i > 0)
+        check_clock_stopped("after a drain");
       alloc = random_alloc(qms[i], layer_counts[i], e_lens[i], 8192, 1'b0);
       alloc.set_code(2, 160, 0, 0);
       one = '{alloc};
