@@ -232,6 +232,36 @@ the design. Open rows say so. The last column names the testbench run
      - No hold check from the asynchronous resets in shift, as in func. The
        pins are held still while the tester shifts.
      - Sign-off slack in shift mode (found on route1, not yet timed again)
+   * - R24
+     - R22's fix left idle power at 32.6% on the routed netlist: 2,244 flops
+       and about 500 clock gates stayed on the free clock, the 1,024 valid
+       bits among them. With unit gates it was still 19.98%, since the tree
+       to the 877 gates and flops left on the free clock stayed live.
+     - high
+     - Unit gates on each bank, bank queue, round-robin pointer set and the
+       fence counts, and a gate at the root of the core tree that stops the
+       core domain 24 cycles after the last beat, commit, busy slot or error
+       event. Both input readies are low while it is stopped.
+     - Idle power check (11.1% on the first layout with the root gate); peak
+       run checks both readies low after 40 idle cycles
+   * - R25
+     - A review of the root gate found no failing case at a port. It found
+       the plan's idle power text, a bank comment and ``det_tready``'s
+       description out of date, and the 24-cycle rule counted from an
+       internal event rather than from a port.
+     - low
+     - Texts corrected. The interface now counts the stop from the last
+       cycle with a valid at an input and from the last drain handshake.
+     - Peak run (readies low 40 cycles after reset and after each drain)
+   * - R26
+     - The specification's latency bound left out the cycles that a beat
+       with repeated values holds the lane register. Lone groups with E
+       above N' broke it on other seeds (16 cycles against 12 + 2).
+     - medium
+     - The bound counts floor((n + g) / 2) cycles in a beat's slowest bank
+       and delays the beats behind it by them. The 13-cycle figure is for
+       groups without repeats.
+     - Latency run, seeds 1 to 12 with random starts
 
 Lesser points were also taken into the specification: ``det_tready`` falls
 when the ingress skid is short of room, LLRs beyond E are dropped and

@@ -108,7 +108,7 @@ Detector port
      - out
      - 1
      - core
-     - Beat taken. Driven by a flop.
+     - Beat taken. A flop, gated by the core clock's running state.
 
 LDPC port
 ---------
@@ -327,11 +327,14 @@ core reset. A write of 0 to CTRL.ingress_en drops ``det_tready`` within four
 core cycles after the end of the write's data phase. Beats taken before that
 are processed.
 
-When every slot is IDLE and no beat, commit or error event has been seen for
-24 cycles, the core clock of the block stops, and ``det_tready`` and
-``fill_tready`` are 0 while it is stopped. A ``det_tvalid`` or ``fill_tvalid``
-starts it again, so the first beat after an idle stretch is taken one cycle
-later than it would be otherwise. A commit starts it too.
+When the block is idle, its core clock stops, and ``det_tready`` and
+``fill_tready`` are 0 while it is stopped. With no commit pending and every
+slot IDLE, the readies fall between the 25th and the 40th cycle after the
+later of the last cycle in which ``det_tvalid`` or ``fill_tvalid`` was high
+and the last drain handshake. A beat dropped with an error keeps the clock
+running until its error flag is set. A ``det_tvalid`` or ``fill_tvalid``
+starts the clock again, so the first beat after an idle stretch is taken one
+cycle later than it would be otherwise. A commit starts it too.
 
 
 Fill

@@ -992,18 +992,14 @@ Idle power
 ----------
 
 Idle means no slot active, the AHB idle and both clocks running. The target
-is at most 15% of the workload's standard-cell power. With every stage, queue
-entry, bank pipeline and slot gated, idle power is the trunk and the branches
-to the clock gates (about 4% of full load), the few always-clocked flops
-(synchronizers, ``adv``, the ready flops), and leakage (about 5%), about 10%
-in all by estimate. The valid bits are gated per bank with the bank's pipeline.
-A bank's gate opens for a queue head, a drain or fill read, a word in CB or
-WR, and a valid-bit clear. The fill port's head and skid registers (about
-290 flops) stay on the free clock, because they take a beat in the cycle
-that ``fill_tvalid`` rises and a gate there cost 33 ps at placement.
-Registers outside the RTL's own gates rely on the gates that
-synthesis infers, and the idle power check on the routed netlist is the
-measure.
+is at most 15% of the workload's standard-cell power. The gate at the root of
+the core tree stops every core register and both kinds of macro 24 cycles
+after the last request, so idle power is the free trunk to that gate, about
+100 flops on the free clock (the reset synchronizers, the commit and error
+crossings, the gate's own counter and the ingress ready flop), the fabric
+domain, and leakage. Within a running block the unit gates and the gates that
+synthesis infers stop what has no work. The idle power check on the routed
+netlist is the measure.
 
 
 The respin
