@@ -57,5 +57,25 @@ Idle against workload           22.66%        12.91%
 ==============================  ============  ============
 
 The placed figures come from ``make check-idle-power CHECKS_STAGE=3_place``,
-with parasitics estimated from placement and no clock tree. The check on
-the routed layout is the measure; its result is in the run table.
+with parasitics estimated from placement and no clock tree.
+
+On the routed layout (``make check-idle-power``, extracted parasitics) the
+ratio fell from 32.6% to 19.98%, still above 15%:
+
+::
+
+  window idle
+  Sequential           1.979057e-03 0.000000e+00 8.725726e-05 2.066314e-03   2.8%
+  Combinational        0.000000e+00 0.000000e+00 7.504570e-04 7.504570e-04   1.0%
+  Clock                1.251710e-03 1.909778e-03 2.210852e-05 3.183596e-03   4.4%
+  idle: standard cells 6.001 mW, macros 66.868 mW left out
+  FAIL  idle ratio: 6.001 mW idle against 30.042 mW under the workload, 19.98% (at most 15%)
+
+The clock tree now takes 3.2 mW of the 6.0 mW idle. It still runs in every
+idle cycle because the 877 gates and flops left on the free clock are spread
+over the whole core, so every branch of the tree stays live. The next fix is
+a gate for the whole core domain ahead of the tree, opened by any slot
+that is not idle, any valid ingress or fill beat, a pending commit or the
+reset, with the SRAM taps and the synchronizers left on the free trunk.
+That changes the clock structure and the SRAM taps, so it needs its own
+layout and sign-off run.

@@ -41,15 +41,21 @@ multiplexer.
 Results
 -------
 
-==============================  ============  ============  ============
-Routed layout                   ``cf306c5``   ``b52b8cf``   core gate
-==============================  ============  ============  ============
-Idle, standard cells (mW)       10.3          6.001         3.541
-Workload, standard cells (mW)   31.7          30.042        31.780
-Idle against workload           32.6%         19.98%        11.14%
-==============================  ============  ============  ============
+==============================  ============  ============  ============  ============
+Routed layout                   ``cf306c5``   ``b52b8cf``   core gate     ``d8340b0``
+==============================  ============  ============  ============  ============
+Idle, standard cells (mW)       10.3          6.001         3.541         3.483
+Workload, standard cells (mW)   31.7          30.042        31.780        32.099
+Idle against workload           32.6%         19.98%        11.14%        10.85%
+==============================  ============  ============  ============  ============
 
-The core gate column is from ``make check-idle-power`` on the first layout
-with the core gate, before the descriptor change, which moves only 49 flops
-from a gate to a multiplexer. The check is repeated on the layout that is
-signed off (see the run table).
+Each column is ``make check-idle-power`` on a routed layout. The core gate
+column is the first layout with the root gate, before the descriptor change,
+and ``d8340b0`` is the layout with both, which the full sign-off run
+``full2`` judged.
+
+The root gate made the core tree deeper: the register clock pins arrive at
+382 ps on average at SS after the tree (about 256 ps before), within a
+spread of 35.9 ps over all 17,220 core register pins, the free ones
+included (``make clock_report``, 4_cts). The macros are tapped 33 to 43 ps
+ahead of that mean.
