@@ -79,7 +79,7 @@ module harq_bank
   assign rd_valid_bit = row_valid[rd_row];
 
   // Clock the pipeline and the valid bits only while the bank has work
-  // The macro keeps the free clock, since its clock pin is tapped ahead of the registers.
+  // The macro stays on the bank clock, since its clock pin is tapped ahead of the registers.
   logic pipe_clk;
 
   harq_clock_gate u_gate (
