@@ -77,7 +77,7 @@ set_input_delay {*}$fab -min 0 [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_h
 set_output_delay {*}$fab -max 1000 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
 set_output_delay {*}$fab -min 0 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
 
-# Scan ports, timed only when the flow leaves scan_en free
+# Scan ports, timed in this mode too
 set_input_delay {*}$core -max 360 [get_ports {scan_en test_mode {scan_in[0]} {scan_in[1]} {scan_in[2]} {scan_in[3]} {scan_in[4]} {scan_in[5]} {scan_in[6]} {scan_in[7]}}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode {scan_in[0]} {scan_in[1]} {scan_in[2]} {scan_in[3]} {scan_in[4]} {scan_in[5]} {scan_in[6]} {scan_in[7]}}]
 set_input_delay {*}$fab -max 800 [get_ports {scan_in[8]}]
@@ -86,15 +86,6 @@ set_output_delay {*}$core -max 360 [get_ports {{scan_out[0]} {scan_out[1]} {scan
 set_output_delay {*}$core -min 0 [get_ports {{scan_out[0]} {scan_out[1]} {scan_out[2]} {scan_out[3]} {scan_out[4]} {scan_out[5]} {scan_out[6]} {scan_out[7]}}]
 set_output_delay {*}$fab -max 800 [get_ports {scan_out[8]}]
 set_output_delay {*}$fab -min 0 [get_ports {scan_out[8]}]
-
-# The chains carry no functional data: scan_in reaches only scan inputs of
-# flops, which scan_en keeps unselected in this mode. Only setup is cut, so
-# the chain heads keep a hold check and no endpoint is left unconstrained.
-set_false_path -setup -from [get_ports scan_in*]
-
-# scan_out is driven only by the last flop of each chain, which the tester
-# reads in shift mode alone. Hold stays checked, as above.
-set_false_path -setup -to [get_ports scan_out*]
 
 # Resets
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]

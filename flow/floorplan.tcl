@@ -63,14 +63,25 @@ for {set pair 0} {$pair < 4} {incr pair} {
 }
 puts "Bank row: x [format %.3f $row_x] to [format %.3f [expr {$row_x + $row_width}]], y [format %.3f $row_y] to [format %.3f [expr {$row_y + $bank_height}]]"
 
-# Place the context macros along the north edge in the north-west corner
+# Place the context macros along the north edge, centred under the VDD bump
+# of the top bump row nearest the fabric pins (bump array of the
+# specification, Power grid: 40 um pitch, first bump at 20.4 um by 27.75 um,
+# VDD where column and row add up to an even number). Each macro draws about
+# 6 mW, and in the corner 55 um from that bump its drop was 4.5% (runs/ir1.rst).
 # Gaps of 17 um keep the rows between them long enough to get taps.
 set gap 17.064
 set context_y [expr {$core_lly + floor(($core_ury - $context_height - $core_lly) / $row_height) * $row_height}]
+set bump_pitch 40.0
+set bump_rows [expr {int(floor(([[$block getDieArea] yMax] / double($dbu) - 27.75) / $bump_pitch)) + 1}]
+set top_row [expr {$bump_rows - 1}]
+set bump_x [expr {20.4 + (($top_row % 2) == 0 ? 0 : 1) * $bump_pitch}]
+set group_width [expr {3 * $context_width + 2 * $gap}]
+set context_x [expr {$core_llx + round(($bump_x - $group_width / 2 - $core_llx) / $site_width) * $site_width}]
 for {set index 0} {$index < 3} {incr index} {
-    set x [expr {$core_llx + $index * ($context_width + $gap)}]
+    set x [expr {$context_x + $index * ($context_width + $gap)}]
     put_macro [lindex $contexts $index] $x $context_y MY
 }
+puts "Context macros: x [format %.3f $context_x] to [format %.3f [expr {$context_x + $group_width}]], bump at x [format %.1f $bump_x]"
 
 # Block placement in each macro's halo
 foreach inst [concat $banks $contexts] {
