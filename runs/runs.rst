@@ -6,31 +6,66 @@ the slow corner (SS, 0.63 V, 100 C) with derates and uncertainty, in the
 functional mode. Placement figures use ideal clocks. The record of each run
 that decided something is in this folder under the name in the last column.
 
-=====  =================================  =========  ========  ========  ========  ========  =====  ==========  =====================
-Run    RTL and change                     Stage      WNS (ps)  TNS (ns)  Hold ps   Overflow  DRC    Cell area   Record
-                                                                                                    (um2)
-=====  =================================  =========  ========  ========  ========  ========  =====  ==========  =====================
-base   first full RTL, medium effort,     placement  -271.2    -739.6    n/a       n/a       n/a    16,841      trial_placement.rst
-       253 x 158 um die
-try2   + setup repair after placement     placement  -123.0    -425.3    n/a       n/a       n/a    n/a         trial_placement.rst
-try3   + area price, xp cells barred      placement  -69.9     -234.9    n/a       n/a       n/a    17,413      trial_placement.rst
-try4   + fence on the grant loop          placement  -186.5    -704.3    n/a       n/a       n/a    n/a         trial_placement.rst
-try5   newer RTL, high effort             placement  -64.8     -202.4    n/a       n/a       n/a    18,706      trial_placement.rst
-try6   try5 with Vt kept                  placement  -104.3    -352.6    n/a       n/a       n/a    18,441      trial_placement.rst
-try7   high effort, 269 x 168 um die      placement  -46.3     -76.0     +15.7     28 edges  n/a    17,632      trial_placement.rst
-try8   newer RTL, Vt kept                 placement  -81.4     -180.0    n/a       n/a       n/a    17,713      trial_placement.rst
-try9   four-port arbiter trial            placement  -187.6    -512.3    n/a       n/a       n/a    25,008      trial_placement.rst
-rt1    103,333-cell netlist, first route  final      -18.5     -4.70     +9.5      81 edges  0      18,907      route1.rst
-base   cf306c5, clock gates, 280.8 um     final      +8.5      0         +9.4      n/a       0      22,128      base1.rst
-gate1  c1dc81e unit clock gates,          final      +9.7      0         +11.8     231       n/a    22,273      idle1.rst
+=====  =================================  =========  ========  ========  ========  ========  ========  ==========  =====================
+Run    RTL and change                     Stage      WNS (ps)  TNS (ns)  Hold ps   Overflow  DRC       Cell area   Record
+                                                                                   (tracks)            (um2)
+=====  =================================  =========  ========  ========  ========  ========  ========  ==========  =====================
+base   first full RTL, medium effort,     placement  -271.2    -739.6    not       not       not       16,841      trial_placement.rst
+       253 x 158 um die                                                  measured  measured  measured
+try2   + setup repair after placement     placement  -123.0    -425.3    not       not       not       not         trial_placement.rst
+                                                                         measured  measured  measured  measured
+try3   + area price, xp cells barred      placement  -69.9     -234.9    not       not       not       17,413      trial_placement.rst
+                                                                         measured  measured  measured
+try4   + fence on the grant loop          placement  -186.5    -704.3    not       not       not       not         trial_placement.rst
+                                                                         measured  measured  measured  measured
+try5   newer RTL, high effort             placement  -64.8     -202.4    not       not       not       18,706      trial_placement.rst
+                                                                         measured  measured  measured
+try6   try5 with Vt kept                  placement  -104.3    -352.6    not       not       not       18,441      trial_placement.rst
+                                                                         measured  measured  measured
+try7   high effort, 269 x 168 um die      placement  -46.3     -76.0     +15.7     28        not       17,632      trial_placement.rst
+                                                                                             measured
+try8   newer RTL, Vt kept                 placement  -81.4     -180.0    not       not       not       17,713      trial_placement.rst
+                                                                         measured  measured  measured
+try9   four-port arbiter trial            placement  -187.6    -512.3    not       not       not       25,008      trial_placement.rst
+                                                                         measured  measured  measured
+rt1    103,333-cell netlist, first route  final      -18.5     -4.70     +9.5      81        0         18,907      route1.rst
+base   cf306c5, clock gates, 280.8 um     final      +8.5      0         +9.4      231       0         22,128      base1.rst
+gate1  c1dc81e unit clock gates,          final      +9.7      0         +11.8     231       0         22,273      idle1.rst
        b52b8cf M8 and M9 widened
-wake1  root clock gate                    final      -5.4      -0.005    +7.8      n/a       n/a    n/a         idle2.rst
-wake2  d8340b0 descriptor off its gate    final      +32.4     0         +11.2     n/a       0      22,228      full2.rst
-=====  =================================  =========  ========  ========  ========  ========  =====  ==========  =====================
+wake1  root clock gate                    final      -5.4      -0.005    +7.8      626       0         22,538      idle2.rst
+wake2  d8340b0 descriptor off its gate    final      +32.4     0         +11.2     97        0         22,228      full2.rst
+=====  =================================  =========  ========  ========  ========  ========  ========  ==========  =====================
 
+Overflow counts the tracks over the adjusted capacity that the flow's global
+route leaves after its extra congestion rounds, as the GRT-9010 line beside
+the final congestion report of ``5_1_grt.log`` gives it (for base, whose
+flow logs gate1 overwrote, the same line in the output of its ``make final``
+run). The timing repairs later in the stage move it a little, to 211 tracks
+for base, 183 for gate1, 534 for wake1 and 79 for wake2, and in each of these
+runs the router notes that every overfull gcell edge still has free tracks.
 Overflow for try7 is from a trial global route of the placed design (28
-gcell edges over capacity, 28 tracks in all), for gate1 from the flow's
-global route (231 tracks, which detailed routing cleared). From gate1 on,
-WNS and hold are the sign-off command's at SS and FF: gate1 from run full1,
-which was stopped by the machine before its DRC, gatesim and clock checks
-ended, wake1 from a slack check alone, and wake2 from run full2.
+gcell edges over capacity, 28 tracks in all), and for rt1 from its record
+(81 gcell edges one track over).
+
+DRC counts the violations left after the last iteration of the detailed
+router, from the DRT-0199 lines of ``5_2_route.log`` (for base, of the
+``make final`` output). In base, gate1, wake1 and wake2 the router also
+warned of 3 violations among cells or supplies that it leaves out of its
+count, the first a short on M5 (DRT-9916). The sign-off routing check found
+no violation on gate1 (run full1) or wake2 (run full2), and the sign-off DRC
+check passed on wake2.
+
+Cell area counts standard cells without fill or tap cells. For wake1 it was
+counted from its final DEF in the same way as the sign-off command's figure
+for wake2.
+
+The placement trials ran no clock tree and no routing (see the Trial
+placement record, section Open), so they have no routing figures but the
+trial global route of try7. The hold of the other trials and the cell area
+of try2 and try4 were not recorded, and their logs no longer exist, so these
+read not measured.
+
+From gate1 on, WNS and hold are the sign-off command's at SS and FF: gate1
+from run full1, which was stopped by the machine before its DRC, gatesim and
+clock checks ended, wake1 from a slack check alone, and wake2 from run
+full2.
