@@ -12,7 +12,7 @@ beats, for HARQ memory. The accelerator carries four instances, one for each
 
 The block is implemented flat in ASAP7 as one level, ``harq``, with top module
 ``cromarty_harq``. It runs at 1105.92 MHz (9 x 122.88 MHz) and holds about
-126,000 standard cells at synthesis and 11 SRAM macros. The metal-only respin
+117,000 standard cells at synthesis and 11 SRAM macros. The metal-only respin
 is a second level, ``harq_eco``, built from the routed ``harq`` database.
 
 The ports, the registers and every outcome that you can observe at them are
@@ -633,6 +633,7 @@ The regions above the row follow the data flow from west to east:
      - Drain sequencer and ``ldpc_`` registers
    * - North-west
      - AHB block, commit and error crossings, the three context macros
+       (centred under a VDD bump, see Power grid)
    * - South band
      - ``fill_`` and ``spill_`` registers
 
@@ -675,10 +676,12 @@ Power grid
 The grid has M1 and M2 rails along the cell rows, M5 and M6 straps, sparse M7
 straps and M8 and M9 straps. M8 and M9 carry nothing else, so their straps are
 1.8 um wide in VDD and VSS pairs on a 6 um pitch, 60% of each layer, within
-the 2 um width limit. The block's supply pins are on M9. M5 straps run
-over the macros and reach their M4 supply pins, at half the logic pitch over
-the bank row. IR drop is computed with the supply fed at bump sites over the
-block, not along every M9 strap.
+the 2 um width limit. The block's supply pins are on M9. Each macro has a
+grid of its own that takes its current from the M4 supply pins up to M8: M5
+straps on a 1.35 um pitch (a quarter of the logic pitch), M6 straps on a
+2.7 um pitch and M7 straps on a 4.2 um pitch, so that a 6 um context macro
+has at least one M7 pair over it. IR drop is computed with the supply fed at
+bump sites over the block, not along every M9 strap.
 
 The block needs the accelerator's core supply on a micro-bump array over it,
 at a 40 um pitch in both directions, with VDD and VSS alternating in a
@@ -717,6 +720,16 @@ The bank row draws six times the density of the logic, so the grid is planned
 densest there. The drop is shared out as about 30% for the M8 and M9 mesh
 from the bump sites, 30% for the M5 to M7 straps and their vias, and 40% for
 the M1 and M2 rails. The static IR analysis at sign-off is the measure.
+
+The sign-off analysis loads each macro with the power that its Liberty view
+gives on the workload, about 6 mW, because the view charges both clock pins
+every cycle. That is more than the loads above, and it sets the macro grid
+and the place of the context macros. With the logic grid alone over the
+macros, the drop built up in the M6 and M7 straps that carried a context
+macro's current sideways to the 21.6 um M7 pitch, and in the M8 and M9 mesh
+from a bump 55 um away. The context macros are therefore centred under the
+VDD bump of the top row nearest the fabric pins (x = 60.4 um), and the macro
+grid above carries their current straight up.
 
 Clock structure
 ---------------
@@ -823,24 +836,30 @@ Budgets
    :header-rows: 1
 
    * - Item
-     - Estimate
-     - At synthesis
+     - First estimate
+     - Planned, corrected at first synthesis
    * - Standard cells
      - about 50,000
-     - about 126,000
+     - about 117,000
    * - Flops
      - about 13,100 (D = 5)
      - about 17,100
    * - Standard-cell area
      - 7,500 um2
-     - 19,450 um2
+     - 18,800 um2
 
-The cell estimate was missed by a factor of about 2.5. Most of the excess is
-the crossbar from 16 lanes to eight banks with four ports per bank, where
-every port selects its group's mask, row and data from all 16 lanes, and the
-per-slot state of 32 slots, which is selected by slot at ingress and in P1.
-The first synthesis of the four-port arbiter gave 149,000 cells. Taking the
-queue data out of the grant loop brought it to 126,000.
+The first estimate of 50,000 cells was corrected at the first synthesis of
+the full RTL, and about 117,000 cells is the planned size of this
+architecture. The estimate counted a crossbar of one port a bank. The
+arbiter that holds the sustained rate has four ports a bank (two merges and
+two new entries, see Queue depth), and every port selects its group's mask,
+row and data from all 16 lanes. Queues of six entries, the lane register's
+two buffers of 754 bits, and the per-slot state of 32 slots, which is
+selected by slot at ingress and in P1, add the rest. The first synthesis of
+the four-port arbiter gave 149,000 cells, and taking the queue data out of
+the grant loop brought it to about 117,000 (117,241 in the synthesis of the
+current RTL). The size limit of the specification is met, and the layout is
+sized for this count (Floorplan).
 
 The estimate of the flops was:
 
