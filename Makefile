@@ -11,6 +11,7 @@ all: final
 # Tool commands and the layout flow
 include tools/tools.mk
 include flow/flow.mk
+include flow/handoff.mk
 include scripts/checks.mk
 -include model/model.mk
 
