@@ -8,6 +8,7 @@ HANDOFF_LOGS = $(HARQ_BUILD)/handoff/$(HARQ_VARIANT)
 HANDOFF_DB = $(HARQ_RESULTS)/6_final.odb
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
+HANDOFF_STA = sta
 
 # Platform library list of each corner
 HANDOFF_LIB_SET_SS = WC
@@ -28,6 +29,7 @@ HANDOFF_LAYOUT = $(addprefix $(HANDOFF_OUT)/cromarty_harq,.lef .v _pg.v)
 HANDOFF_VIEWS = $(HANDOFF_OUT)/cromarty_harq.gds $(HANDOFF_LAYOUT) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/cromarty_harq_$(corner).lib $(HANDOFF_OUT)/cromarty_harq_$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_OUT)/cromarty_harq_$(mode).sdc)
+HANDOFF_FIGURES = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LOGS)/figures_$(corner).txt)
 
 # The respin also carries its RTL patch and the ECO stage's scripts
 HANDOFF_ECO_FILES = $(wildcard $(HARQ_ROOT)/eco/* $(HARQ_ROOT)/flow/eco*.tcl)
@@ -35,16 +37,20 @@ ifeq ($(HARQ_VARIANT),eco)
 HANDOFF_VIEWS += $(HANDOFF_OUT)/eco/rtl.patch
 endif
 
-.PHONY: handoff handoff-views
+.PHONY: handoff handoff-views handoff-check
 
-# Build each variant in turn
+# Build and check each variant in turn
 handoff:
 	for variant in $(HARQ_VARIANTS); do \
 	  echo "== handoff $$variant"; \
 	  $(MAKE) --no-print-directory handoff-views HARQ_VARIANT=$$variant || exit 1; \
+	  $(MAKE) --no-print-directory handoff-check HARQ_VARIANT=$$variant || exit 1; \
 	done
 
-handoff-views: $(HANDOFF_VIEWS)
+handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_FIGURES)
+
+handoff-check:
+	python3 $(HARQ_ROOT)/scripts/check_handoff.py $(HANDOFF_OUT) $(HANDOFF_LOGS) --variant $(HARQ_VARIANT)
 
 # Copy the GDS
 $(HANDOFF_OUT)/cromarty_harq.gds: $(HARQ_RESULTS)/6_final.gds
@@ -78,6 +84,14 @@ $(HANDOFF_OUT)/cromarty_harq_%.sdc: $(HARQ_ROOT)/constraints/%.sdc $(HANDOFF_OUT
 		HANDOFF_SPEF=$(HANDOFF_OUT)/cromarty_harq_TT.spef HANDOFF_MODE_SDC=$< HANDOFF_SDC=$@ \
 		$(OPENROAD_EXE) -exit -no_init -threads 4 $(HARQ_ROOT)/flow/handoff_sdc.tcl \
 		> $(HANDOFF_LOGS)/sdc_$*.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/sdc_$*.log; rm -f $@; exit 1; }
+
+# Read each timing view back and time a few ports through it
+$(HANDOFF_LOGS)/figures_%.txt: $(HANDOFF_OUT)/cromarty_harq_%.lib $(HARQ_ROOT)/scripts/handoff_figures.tcl
+	HANDOFF_LIBERTY=$< HANDOFF_WRAPPER=$(HANDOFF_LOGS)/wrapper_$*.v \
+		$(HANDOFF_STA) -no_init -exit $(HARQ_ROOT)/scripts/handoff_figures.tcl > $@.log 2>&1 \
+		|| { tail -20 $@.log; exit 1; }
+	grep "^figure" $@.log > $@.part
+	mv $@.part $@
 
 # Copy the respin's patches and the ECO stage's scripts
 $(HANDOFF_OUT)/eco/rtl.patch: $(HARQ_ROOT)/eco/rtl.patch $(HANDOFF_ECO_FILES)
