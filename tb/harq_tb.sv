@@ -1053,6 +1053,7 @@ module harq_tb;
                (b == 8) ? "8192" : $sformatf("%0d-%0d", 1024 * b + 1, 1024 * (b + 1) - ((b == 7) ? 1 : 0)),
                ncb_bins[b], 100.0 * real'(bin_llrs[b]) / real'(total));
 
+    rate_plan(plan);
     watchdog_cycles = 400000;
     measure_stream(plan, llrs, window);
     figure = real'(llrs) / real'(window);
@@ -2191,6 +2192,71 @@ module harq_tb;
       $display("phase: case %0d done (%s)", c, alloc.describe());
     end
   endtask
+
+  // Allocation timeline of the workload run, one RATE line per allocation for scripts/rate_breakdown.py
+  typedef struct {
+    int place;
+    int armed;
+    int fill_first;
+    int fill_last;
+    int beat_first;
+    int beat_last;
+    bit printed;
+  } rate_times_t;
+
+  bit rate_on = 1'b0;
+  rate_times_t rate_times[int];
+  int rate_slot_alloc[32];
+  int rate_arming = -1;
+  bit rate_busy_read = 1'b0;
+
+  function automatic void rate_plan(harq_alloc plan[$]);
+    rate_on = 1'b1;
+    foreach (plan[i])
+      $display("PLAN %0d qm %0d layers %0d E %0d Ncb %0d k0 %0d F %0d Fs %0d %s", plan[i].id, plan[i].qm,
+               plan[i].layers, plan[i].e_len, plan[i].ncb, plan[i].k0, plan[i].filler_len, plan[i].filler_start,
+               plan[i].new_tx ? "new" : "retx");
+  endfunction
+
+  // Take the end of a commit from the data phase of the BUSY read that closes it
+  always @(posedge fab_clk) begin
+    if (rate_busy_read && rate_arming >= 0) begin
+      rate_times[rate_arming].armed = core_cycle;
+      rate_arming = -1;
+    end
+    rate_busy_read <= rate_on && ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1 && ahb_hwrite === 1'b0
+                      && ahb_haddr == REG_BUSY;
+  end
+
+  always @(posedge core_clk) begin
+    if (rate_on) begin
+      foreach (allocs[id]) begin
+        if (allocs[id].armed && !rate_times.exists(id)) begin
+          rate_times[id] = '{core_cycle, -1, -1, -1, -1, -1, 1'b0};
+          rate_slot_alloc[allocs[id].slot] = id;
+          rate_arming = id;
+        end
+        if (allocs[id].done && rate_times.exists(id) && !rate_times[id].printed) begin
+          rate_times[id].printed = 1'b1;
+          $display("RATE %0d slot %0d place %0d armed %0d fill %0d %0d beats %0d %0d drain %0d done %0d", id,
+                   allocs[id].slot, rate_times[id].place, rate_times[id].armed, rate_times[id].fill_first,
+                   rate_times[id].fill_last, rate_times[id].beat_first, rate_times[id].beat_last,
+                   allocs[id].first_valid_cycle, core_cycle);
+        end
+      end
+      if (fill_tvalid === 1'b1 && fill_tready === 1'b1) begin
+        if (rate_times[rate_slot_alloc[fill_tuser]].fill_first < 0)
+          rate_times[rate_slot_alloc[fill_tuser]].fill_first = core_cycle;
+        if (fill_tlast)
+          rate_times[rate_slot_alloc[fill_tuser]].fill_last = core_cycle;
+      end
+      if (det_tvalid === 1'b1 && det_tready === 1'b1) begin
+        if (rate_times[rate_slot_alloc[det_tuser[4:0]]].beat_first < 0)
+          rate_times[rate_slot_alloc[det_tuser[4:0]]].beat_first = core_cycle;
+        rate_times[rate_slot_alloc[det_tuser[4:0]]].beat_last = core_cycle;
+      end
+    end
+  end
 
   // Run selection
   initial begin
