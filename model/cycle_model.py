@@ -255,6 +255,7 @@ class WritePath:
         self.adv = True
         self.last_write = {}
         self.outstanding = {}
+        self.blocked = None
 
     def queue_low(self):
         return any(self.depth - len(bank.queue) < self.ready_free for bank in self.banks)
@@ -278,6 +279,8 @@ class WritePath:
                     finished[(group.word, group.rank)] = True
             for group in pending:
                 if group.rank and (group.word, group.rank - 1) not in finished:
+                    continue
+                if self.blocked is not None and self.blocked(group):
                     continue
                 bank = self.banks[group.bank]
                 live = bank.queue[1:] if popping[group.bank] else bank.queue
@@ -557,6 +560,8 @@ def run_latency(depth, seed, per_class, table):
 
 
 def main():
+    import lifecycle
+
     parser = argparse.ArgumentParser(description="Cromarty-HARQ write path model")
     sub = parser.add_subparsers(dest="command", required=True)
     sweep = sub.add_parser("sweep", help="compare row folds by bank load")
@@ -571,8 +576,12 @@ def main():
     latency.add_argument("--depth", type=int, default=5)
     latency.add_argument("--per-class", type=int, default=6)
     latency.add_argument("--fold", default=CHOSEN)
+    life = sub.add_parser("lifecycle", help="every allocation's life cycle on frozen bench workloads")
+    lifecycle.add_arguments(life)
     args = parser.parse_args()
 
+    if args.command == "lifecycle":
+        return lifecycle.run(args)
     if args.command == "sweep":
         run_sweep(args)
         return 0
