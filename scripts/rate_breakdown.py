@@ -144,11 +144,61 @@ def report(path, per_alloc):
     return dict(llrs=llrs, window=span, stages=stages, split=window)
 
 
+def compare(pairs, limit):
+    """Mean stage times and window split of bench and model logs side by side."""
+    totals = {}
+    for bench_path, model_path in pairs:
+        for side, path in (("bench", bench_path), ("model", model_path)):
+            plan, times, _ = read_log(path)
+            stages, window, order = breakdown(plan, times)
+            span = times[order[-1]]["beat_last"] - times[order[0]]["beat_first"] + 1
+            entry = totals.setdefault(side, dict(window=0, llrs=0, stages={s: [] for s in STAGES},
+                                                 split=dict.fromkeys(WINDOW, 0)))
+            entry["window"] += span
+            entry["llrs"] += sum(a["E"] for a in plan.values())
+            for name in STAGES:
+                entry["stages"][name] += stages[name]
+            for name in WINDOW:
+                entry["split"][name] += window[name]
+        bench_plan = read_log(bench_path)[0]
+        if [(a["E"], a["qm"], a["Ncb"]) for a in bench_plan.values()] != \
+                [(a["E"], a["qm"], a["Ncb"]) for a in read_log(model_path)[0].values()]:
+            raise SystemExit(f"{bench_path} and {model_path} hold different plans")
+        print(f"{bench_path} against {model_path}")
+    bench, model = totals["bench"], totals["model"]
+    print(f"  {'mean cycles of an allocation':32s} {'bench':>8} {'model':>8} {'model/bench':>12}")
+    worst = 0.0
+    for name in STAGES:
+        b, m = (sum(v) / len(v) if v else 0.0 for v in (bench["stages"][name], model["stages"][name]))
+        ratio = m / b if b else float("nan")
+        print(f"  {name:32s} {b:8.1f} {m:8.1f} {ratio:12.3f}")
+    print(f"  {'window along the critical path':32s} {'bench':>8} {'model':>8} {'model/bench':>12}")
+    for name in WINDOW:
+        b, m = bench["split"][name], model["split"][name]
+        print(f"  {name:32s} {b:8d} {m:8d} {m / b if b else float('nan'):12.3f}")
+    ratio = model["window"] / bench["window"]
+    print(f"  {'window':32s} {bench['window']:8d} {model['window']:8d} {ratio:12.3f}")
+    print(f"  {'LLRs a cycle':32s} {bench['llrs'] / bench['window']:8.2f} {model['llrs'] / model['window']:8.2f}")
+    worst = abs(ratio - 1.0)
+    if worst > limit:
+        print(f"  the windows differ by {100 * worst:.1f}%, more than {100 * limit:.1f}%")
+        return 1
+    print(f"  the windows agree within {100 * limit:.1f}%")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Split the workload window by allocation stage")
     parser.add_argument("logs", nargs="+", help="bench or model logs with PLAN and RATE lines")
     parser.add_argument("--per-alloc", action="store_true", help="print the events of every allocation")
+    parser.add_argument("--compare", action="store_true",
+                        help="take the logs as bench and model pairs and add them up side by side")
+    parser.add_argument("--limit", type=float, default=0.03, help="largest window difference in --compare")
     args = parser.parse_args()
+    if args.compare:
+        if len(args.logs) % 2:
+            raise SystemExit("--compare takes bench and model logs in pairs")
+        return compare(list(zip(args.logs[::2], args.logs[1::2])), args.limit)
     failed = 0
     for path in args.logs:
         if report(path, args.per_alloc) is None:
