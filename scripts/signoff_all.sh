@@ -1,0 +1,90 @@
+#!/usr/bin/env bash
+# Cromarty-HARQ sign-off of every level from the committed files
+#
+# Usage: scripts/signoff_all.sh [--keep]
+#   --keep  keeps build/flow, so that only stages whose inputs changed are built
+set -u
+cd "$(dirname "$0")/.."
+
+keep=0
+[ "${1:-}" = "--keep" ] && keep=1
+
+passed=0
+failed=0
+listed=0
+summary=()
+start_all=$SECONDS
+
+# Check whether a project check is a listed miss in signoff/pending
+is_listed() {
+  grep -q "^$1[[:space:]]" signoff/pending 2>/dev/null
+}
+
+# Run one step; a failing project check that signoff/pending lists is open
+step() {
+  local name=$1
+  shift
+  echo "== $name: $*"
+  local start=$SECONDS
+  local verdict
+  "$@"
+  local status=$?
+  if [ $status -eq 10 ]; then
+    verdict="OPEN (the command's pending rows)"
+    listed=$((listed + 1))
+  elif [ $status -eq 0 ]; then
+    if is_listed "$name"; then
+      verdict="FAIL (passes, but signoff/pending still lists it)"
+      failed=$((failed + 1))
+    else
+      verdict="PASS"
+      passed=$((passed + 1))
+    fi
+  elif is_listed "$name"; then
+    verdict="OPEN (listed in signoff/pending)"
+    listed=$((listed + 1))
+  else
+    verdict="FAIL"
+    failed=$((failed + 1))
+  fi
+  local minutes=$(( (SECONDS - start + 30) / 60 ))
+  echo "== $name: $verdict in $minutes min"
+  summary+=("$(printf '%-16s %-48s %4d min' "$name" "$verdict" "$minutes")")
+}
+
+# Run the sign-off command on a level and keep its verdict line
+level() {
+  local name=$1
+  signoff run signoff/$name.toml --record -j 4 --out build/signoff/$name > build/signoff/$name.log 2>&1
+  tail -40 build/signoff/$name.log
+  grep -q "^SIGNOFF PASS" build/signoff/$name.log && return 0
+  grep -q "^SIGNOFF OPEN" build/signoff/$name.log && return 10
+  return 1
+}
+
+mkdir -p build/signoff
+if [ $keep -eq 0 ]; then
+  echo "removing build/flow, build/eco and build/checks"
+  rm -rf build/flow build/eco build/checks
+fi
+
+# Base revision to GDS, then the respin on its routed database
+step lock signoff lock
+step base make final
+step respin make eco
+
+# Sign-off command on both levels, one at a time for memory
+step harq level harq
+step harq_eco level harq_eco
+
+# Own checks of the base revision
+step checks make checks
+
+# Own checks of the respin
+step eco_checks make eco-checks
+
+echo
+echo "Sign-off of every level, $(( (SECONDS - start_all + 30) / 60 )) min in all"
+printf '%s\n' "${summary[@]}"
+echo "$passed passed, $listed open and listed, $failed failed"
+[ $failed -eq 0 ]
