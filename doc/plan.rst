@@ -569,8 +569,8 @@ gates are opened by ``scan_en`` through their test pin. Synthesis ties the
 test pin of the gates that it infers low, so the layout connects the test pin
 of every gate to ``scan_en``. Neither mode checks hold from the asynchronous
 reset pins, because the pins are held still while the tester shifts. In
-``func``, ``scan_in`` and ``scan_out`` are timed with the budgets of shift
-mode, 360 ps of the core period (800 ps of the fabric period for chain 8),
+``func``, ``scan_in`` and ``scan_out`` are timed with input and output
+delays of 360 ps on the core clock (800 ps on the fabric clock for chain 8),
 so that no exception is needed inside one clock.
 
 
