@@ -78,3 +78,36 @@ vias, and ``flow/floorplan.tcl`` centres the three context macros under the
 VDD bump of the top row nearest the fabric pins (x = 60.4 um, the bump array
 of the specification, Power grid). The layout was built again from these
 files.
+
+Result
+------
+
+The layout built from commit ``76e0d5d`` was judged by ``signoff run
+signoff/harq.toml --only power,ir,slack`` (run ir1):
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 1252 s
+   PASS  slack        36 of 36 items passed, 1388 s
+   FAIL  ir           2 of 3 items passed, 1692 s
+           fail pending/*: nothing fails under the pending row harq:ir: remove the row
+   figures: power_mw=97.148 period_ns=0.9042 setup_slack_ns=0.037863 hold_slack_ns=0.009152
+
+Both rails pass, so the pending row is removed.
+
+=====================  ======================  ======================
+Figure                 Run full2 (d8340b0)     Run ir1 (76e0d5d)
+=====================  ======================  ======================
+VDD drop               4.50% (31.5 mV)         1.72% (12.0 mV)
+VSS drop               3.39% (23.7 mV)         1.72% (12.0 mV)
+Worst VDD macro        u_ctx0, 31.5 mV         u_ctx0, 11.9 mV
+Worst VSS macro        bank 1, 23.7 mV         u_ctx1, 12.0 mV
+Setup at SS            +32.4 ps                +37.9 ps
+Hold at FF             +11.2 ps                +9.2 ps
+Global-route overflow  97 tracks               68 tracks
+=====================  ======================  ======================
+
+The worst point is now shared between the context macros and the logic next
+to the bank row (12.0 mV at a macro clock tap at x 115.8 um), so no single
+level dominates. The first attempt reached the target, so no further grid
+change was tried.
