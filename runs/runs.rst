@@ -34,6 +34,8 @@ gate1  c1dc81e unit clock gates,          final      +9.7      0         +11.8  
        b52b8cf M8 and M9 widened
 wake1  root clock gate                    final      -5.4      -0.005    +7.8      626       0         22,538      idle2.rst
 wake2  d8340b0 descriptor off its gate    final      +32.4     0         +11.2     97        0         22,228      full2.rst
+ir1    76e0d5d macro grid, contexts       final      +37.9     0         +9.2      68        0         22,200      ir1.rst
+       under a VDD bump, scan ports timed
 =====  =================================  =========  ========  ========  ========  ========  ========  ==========  =====================
 
 Overflow counts the tracks over the adjusted capacity that the flow's global
