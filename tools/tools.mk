@@ -15,6 +15,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
 # Synthesis: NETLIST SDC RTL_FILES..
 HARQ_SYNTH = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 gatesyn $(HARQ_ROOT)/tools/synth.tcl
 
+# Result line of a synthesis log: cells, registers, area and estimated slack
+HARQ_SYNTH_RESULT = grep "^Note: \[FLOW-040\]"
+
 # Simulation and equivalence
 HARQ_SIMULATE = poppy
 HARQ_EQUIVALENCE = eqcheck
