@@ -1,16 +1,18 @@
 #!/usr/bin/env bash
 # Build the testbench once in Verilator and run every test
 #
-# Usage: scripts/run_bench.sh [--filelist FILE] [--test NAME]... [--period NS]
+# Usage: scripts/run_bench.sh [--filelist FILE] [--out DIR] [--test NAME]... [--period NS]
 set -u
 cd "$(dirname "$0")/.."
 
 filelist=tb/harq_tb.f
+build=build/bench
 period=0.9042
 tests=()
 while [ $# -gt 0 ]; do
   case "$1" in
     --filelist) filelist=$2; shift 2 ;;
+    --out) build=$2; shift 2 ;;
     --test) tests+=("$2"); shift 2 ;;
     --period) period=$2; shift 2 ;;
     *) echo "unknown option $1"; exit 2 ;;
@@ -20,7 +22,6 @@ if [ ${#tests[@]} -eq 0 ]; then
   tests=(workload peak latency reset_core reset_fab repetition short interleave errors backpressure k0 xcheck)
 fi
 
-build=build/bench
 mkdir -p "$build/logs"
 
 # Build one binary for all runs
@@ -46,10 +47,10 @@ for test in "${tests[@]}"; do
   figures=$(grep '^FIGURE' "$log" | tr '\n' ' ')
   if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
     passed=$((passed + 1))
-    printf '%-13s PASS %6.1f s  %s\n' "$test" "$seconds" "$figures"
+    printf '%-17s PASS %6.1f s  %s\n' "$test" "$seconds" "$figures"
   else
     failed=$((failed + 1))
-    printf '%-13s FAIL %6.1f s  %s\n' "$test" "$seconds" "$figures"
+    printf '%-17s FAIL %6.1f s  %s\n' "$test" "$seconds" "$figures"
     grep -m 5 'ERROR' "$log" | sed 's/^/    /'
   fi
 done
