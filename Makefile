@@ -13,6 +13,7 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 -include model/model.mk
+include eco/eco.mk
 
 # Bench on the RTL
 bench:
