@@ -14,6 +14,7 @@ include flow/flow.mk
 include flow/handoff.mk
 include scripts/checks.mk
 -include model/model.mk
+include eco/eco.mk
 
 # Bench on the RTL
 bench:
