@@ -1114,6 +1114,7 @@ module harq_tb;
     if (qpsk_rate < 15.5)
       fail($sformatf("peak rate %0.2f, expected one full beat a cycle", qpsk_rate));
     peak_with_commits();
+    peak_with_merges();
   endtask
 
   // Commit other slots during a one-beat-a-cycle stream. Each commit holds the front stages for
@@ -2189,6 +2190,53 @@ module harq_tb;
       one = '{alloc};
       run_allocs(one, 1);
       $display("phase: case %0d done (%s)", c, alloc.describe());
+    end
+  endtask
+
+  // Repetition streams where rows meet queued words, whose merges keep every queue short
+  // Each row gives Qm, E, Ncb, filler start and length, and cache base.
+  int merge_streams[7][6] = '{'{8, 5488, 182, 100, 17, 5}, '{8, 5160, 189, 105, 15, 66},
+                              '{6, 4464, 192, 146, 24, 30}, '{6, 4584, 172, 12, 10, 60},
+                              '{8, 5672, 147, 53, 2, 87}, '{8, 5256, 136, 66, 2, 35},
+                              '{8, 6248, 168, 161, 3, 21}};
+
+  // Run each stream alone and hold it to one beat a cycle
+  task automatic peak_with_merges();
+    harq_alloc alloc;
+    harq_alloc one[$];
+    int merges;
+    int beats;
+    int window;
+    foreach (merge_streams[i]) begin
+      alloc = new_alloc();
+      alloc.qm = merge_streams[i][0];
+      alloc.e_len = merge_streams[i][1];
+      alloc.ncb = merge_streams[i][2];
+      alloc.filler_start = merge_streams[i][3];
+      alloc.filler_len = merge_streams[i][4];
+      alloc.base = merge_streams[i][5];
+      alloc.x1 = 31'($urandom);
+      alloc.x2 = 31'($urandom);
+      alloc.random_data();
+      if (!alloc.keeps_pace(merges)) begin
+        fail($sformatf("bench case %0d: the queues cannot take %s at one beat a cycle", i, alloc.describe()));
+        continue;
+      end
+      mark_region(alloc.base, alloc.blocks());
+      take_slot(alloc, free_slots[0]);
+      one = '{alloc};
+      arm(alloc);
+      wait_cycles(40);
+      send_all(alloc);
+      beats = det_queue.size();
+      measure_restart();
+      wait_done(one);
+      window = measure_last - measure_first + 1;
+      $display("phase: Qm %0d, E %0d on N' %0d, %0d merges: %0d beats in %0d cycles", alloc.qm, alloc.e_len,
+               alloc.non_filler(), merges, beats, window);
+      if (window != beats)
+        fail($sformatf("%0d beats took %0d cycles with every queue at three entries or fewer (%s)", beats, window,
+                       alloc.describe()));
     end
   endtask
 

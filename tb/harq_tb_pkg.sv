@@ -435,6 +435,82 @@ package harq_tb_pkg;
       return slack;
     endfunction
 
+    // Play the bank queues of a one-layer allocation sent alone at one beat a cycle, by the merge rules.
+    // It returns 0 when a beat repeats a position, asks a bank for more than two merges or two new entries,
+    // or leaves a queue with fewer than three free entries, since any of these may hold the stream.
+    function bit keeps_pace(output int merges);
+      int per_beat;
+      int count;
+      int address;
+      int word;
+      int youngest;
+      int merged;
+      int opened;
+      int entry_word[8][$];
+      int entry_mask[8][$];
+      int bytes[int];
+      int lane_words[$];
+      merges = 0;
+      if (layers != 1)
+        return 0;
+      per_beat = symbols_per_beat(qm);
+      for (int b = 0; b < groups(); b++) begin
+        count = layer_symbols() - b * per_beat;
+        if (count > per_beat)
+          count = per_beat;
+
+        // Collect the bytes of each word in the beat
+        bytes.delete();
+        lane_words = '{};
+        for (int lane = 0; lane < count * qm; lane++) begin
+          address = (64 * base + position(b * per_beat * qm + lane)) % POSITIONS;
+          word = address / 8;
+          if (!bytes.exists(word)) begin
+            bytes[word] = 0;
+            lane_words.push_back(word);
+          end
+          if (bytes[word] & (1 << (address % 8)))
+            return 0;
+          bytes[word] |= 1 << (address % 8);
+        end
+
+        // Merge into the youngest entry of the word unless it is the head, which leaves this cycle
+        for (int k = 0; k < 8; k++) begin
+          merged = 0;
+          opened = 0;
+          foreach (lane_words[g]) begin
+            word = lane_words[g];
+            if (((word % 8) ^ row_fold(word / 8)) != k)
+              continue;
+            youngest = -1;
+            foreach (entry_word[k][e])
+              if (entry_word[k][e] == word)
+                youngest = e;
+            if (youngest > 0 && (entry_mask[k][youngest] & bytes[word]) == 0) begin
+              entry_mask[k][youngest] |= bytes[word];
+              merged++;
+            end else begin
+              entry_word[k].push_back(word);
+              entry_mask[k].push_back(bytes[word]);
+              opened++;
+            end
+          end
+          if (merged > 2 || opened > 2)
+            return 0;
+          merges += merged;
+
+          // Send the head to the bank
+          if (entry_word[k].size() > opened) begin
+            void'(entry_word[k].pop_front());
+            void'(entry_mask[k].pop_front());
+          end
+          if (entry_word[k].size() > 3)
+            return 0;
+        end
+      end
+      return 1;
+    endfunction
+
     function string describe();
       return $sformatf("alloc %0d slot %0d Qm %0d layers %0d E %0d Ncb %0d F %0d@%0d k0 %0d base %0d %s",
                        id, slot, qm, layers, e_len, ncb, filler_len, filler_start, k0, base,
