@@ -1047,7 +1047,9 @@ specification, not from the RTL. Its runs are selected by ``+test=``:
      - One OFDM symbol of a fully loaded cell, mixed allocations, content and
        ``FIGURE llr_per_cycle``
    * - peak
-     - Back-to-back full beats, ``FIGURE peak_llr_per_cycle``
+     - Back-to-back full beats, ``FIGURE peak_llr_per_cycle``, and repetition
+       streams whose merges keep every queue at three entries or fewer, held
+       to one beat a cycle
    * - latency
      - Contention-free groups over every modulation and layer count,
        ``FIGURE latency_cycles``
