@@ -1,0 +1,137 @@
+Mutants: merges in the write arbiter
+====================================
+
+The sign-off run full2 caught 26 of 30 mutants over all modules and 18 of 20
+in control logic. Four of its survivors are taken up here: three in the write
+arbiter and its queues, which change only when a beat is taken, and one in a
+bank, which changes nothing at a port.
+
+Cause
+-----
+
+=========  =====================================================================
+Survivor   Change and what it breaks
+=========  =====================================================================
+4          ``harq_write_arb.sv:161``, ``merge_first[15]`` inverted in bank 1. When
+           lane 15 leads the last of two merge requests in round-robin order,
+           only the first merge is granted, where the arbiter must grant up to
+           two. The beat stays a cycle longer in the lane register.
+23         ``harq_write_arb.sv:59``, bit 9 of ``request & from`` stuck at 1 in
+           bank 6. When lane 4 leads the last of two merge requests at or above
+           the pointer, it is not picked, with the same effect.
+102        ``harq_bank_queue.sv:223``, ``open_to[8]`` stuck at 0 in bank 3. Entry 2,
+           opened as the second new entry of a cycle, keeps the byte mask of the
+           word it held before. The bank adds zero on those bytes, so the
+           content is right, but a later group whose bytes are free finds them
+           taken and opens an entry instead of merging.
+90         ``harq_bank.sv:169``, ``cb_write`` stuck at 1 as the load condition of
+           ``wr_row`` in bank 1. Equivalent, see below.
+=========  =====================================================================
+
+No run noticed the first three, because merges need an entry that is queued
+and not leaving, which the earlier streams seldom gave. The latency bound
+counts every merge as a new entry, so a merge that is one cycle late stays
+inside it.
+
+Fix
+---
+
+The peak run now ends with seven one-layer repetition streams (64QAM and
+256QAM, E 26 to 40 times N'), each sent alone. A queue model in the bench
+package plays the rules of the specification, section Bank mapping and write
+arbiter, for every beat: a group merges into the youngest entry of its word
+if its bytes are free there and that entry is not the head leaving in this
+cycle, each bank grants up to two merges and two new entries, and each queue
+sends one word a cycle. For these streams no beat repeats a position or asks
+a bank for more, and no queue holds more than three entries, so neither the
+lane register nor ``det_tready`` may hold the stream. The run then requires
+each stream to take exactly one cycle a beat.
+
+The streams were picked from a sweep of the model for cycles in which a bank
+receives two merges, and tried on copies of ``rtl/`` with the mutants applied
+by hand. The first two rows were chosen for mutant 4, the next two for 23 and
+the last three for 102. Each of these caught its mutant in every one of six or
+seven orders of the candidate streams, so that catch does not rest on the
+traffic before it. The other catches in the table may.
+
+==================================  =====  =======  =====  =====  =====
+Stream (Qm, E, Ncb, base)           Beats  RTL      4      23     102
+==================================  =====  =======  =====  =====  =====
+8, 5488, 182, 5                     343    343      349    343    344
+8, 5160, 189, 66                    323    323      331    323    323
+6, 4464, 192, 30                    372    372      372    376    372
+6, 4584, 172, 60                    382    382      382    386    382
+8, 5672, 147, 87                    355    355      355    355    362
+8, 5256, 136, 35                    329    329      329    329    334
+8, 6248, 168, 21                    391    391      391    395    393
+==================================  =====  =======  =====  =====  =====
+
+Cycles from the first to the last detector handshake, from the peak run of
+sign-off run bench1 (RTL) and of the mutants in run mut1. The model was seen
+to reject a stream: with base 14 instead of 5 in the first row, a bank is
+asked for three new entries in one cycle, the run fails the case, and the RTL
+takes 355 cycles for its 343 beats.
+
+Survivor 90 is equivalent
+-------------------------
+
+The mutant loads ``wr_row`` from ``cb_row`` at every edge of the bank's
+gated clock, where the design loads it only when ``cb_write`` is 1.
+``wr_data`` and ``wr_mask`` keep their condition. ``wr_row`` is read in
+three places, each qualified by ``wr_write``: the macro's write address (write
+enable ``wr_write``), the forward test ``wr_write & (wr_row == rd_row)`` and
+the valid-bit update. So it is enough that both agree on ``wr_row`` in every
+cycle in which ``wr_write`` is 1. The cases at an edge are these:
+
+#. Reset: ``wr_write`` is cleared, and nothing reads ``wr_row`` until a later
+   write loads it in both.
+#. ``cb_write`` is 1: the gate is open, since its enable holds ``cb_write``,
+   and both load ``cb_row``. ``wr_write`` becomes 1 with equal rows.
+#. ``cb_write`` is 0 and the gate is open (a drain read, a queue head, a
+   write in WR or a valid clear): only the mutant loads ``cb_row``, and
+   ``wr_write`` becomes 0, so the macro does not write, the forward bit is 0
+   and no valid bit is set.
+#. The gate is closed: neither changes, and ``wr_write`` stays 0, since a 1
+   would have held the gate open.
+
+A differing ``wr_row`` therefore reaches only the macro's write address while
+its write enable is 0. Every bench run passes on the hand-applied mutant. A
+k-induction proof of the bank alone, with the macro's pins as outputs and its
+read data shared, also passed (run in the build folder, not kept). Its miter
+failed, as it should, on a variant whose forward test drops ``wr_write``.
+
+Results
+-------
+
+=========================  ===============  ===============  ===============
+Mutants                    full2            mut1             mut2
+=========================  ===============  ===============  ===============
+All modules                26 of 30         28 of 30         28 of 30
+Control logic              18 of 20         19 of 20         19 of 20
+Survivors                  4, 23, 90, 102   8, 18, 90        8, 18, 90
+                           and two others
+=========================  ===============  ===============  ===============
+
+Runs mut1 and mut2 are ``signoff run --only mutants -j 8`` on ``649f3bd``
+(378 and 375 s). Mutants 4, 23 and 102 are caught by ``test=peak``::
+
+    PASS  mutants      2 of 2 items passed, 378 s
+    all: 93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent)
+    control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+Run bench1 (``--only bench``) passed 16 of 16 items on the same sources, every
+run ending in BENCH PASS, in 8.5 s of simulation. The peak run's figure stays
+at 16.00 LLRs a cycle.
+
+Open
+----
+
+Survivors 8 (``harq_addrgen.sv:461``, ``s2_lane_valid[4]`` stuck at 1 in
+``p3_same_val``) and 18 (``cromarty_harq.sv:244``, ``err_beyond_e`` stuck at
+0 in the core wake's error event) survived both runs, and their proofs ended
+without an answer. Full2's 26 of 30 leaves room for them among its four
+survivors of the full draw. A first reading finds no port-visible effect for
+either. The lane register masks every same-value bit with the lane's own
+valid bit, and a beyond-E error comes from a slot in DRAIN, which keeps the
+clock running anyway. Neither was worked case by case, and no test was added
+for them. The gate-level and coverage checks were not run with the new streams.
