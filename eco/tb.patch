@@ -1,6 +1,6 @@
 --- a/tb/harq_tb.sv
 +++ b/tb/harq_tb.sv
-@@ -2192,6 +2192,429 @@
+@@ -2306,6 +2306,429 @@
      end
    endtask
  
@@ -430,7 +430,7 @@
    // Run selection
    initial begin
      if (!$value$plusargs("test=%s", test_name))
-@@ -2213,8 +2636,10 @@
+@@ -2327,8 +2750,10 @@
        "backpressure": test_backpressure();
        "k0": test_k0();
        "xcheck": test_xcheck();
