@@ -4,7 +4,10 @@
 # Usage: tools/equiv.sh DESIGN STAGES
 # DESIGN is a stage database (.odb) or a netlist (.v) of the flow, and STAGES
 # the folder that synthesis wrote beside the netlist it came from. The check
-# works in build/flow/equiv, or in HARQ_EQUIV_WORK if that is set.
+# works in build/flow/equiv, or in HARQ_EQUIV_WORK if that is set. For a
+# respin, HARQ_EQUIV_RTL names the folder of its patched RTL, and
+# HARQ_EQUIV_NAMES a file of "register instance" lines, one for each spare
+# flop that holds an RTL register.
 #
 # To see the check fail, give it a copy of the synthesized netlist with one
 # gate changed. The NAND2 that drives ahb_hrdata[6], turned into a NOR2, ended
@@ -18,6 +21,12 @@ for input in "$1" "$2"; do
 done
 design=$(readlink -f "$1")
 stages=$(readlink -f "$2")
+rtl_dir=$(readlink -f "${HARQ_EQUIV_RTL:-$(dirname "$0")/../rtl}")
+names=${HARQ_EQUIV_NAMES:+$(readlink -m "$HARQ_EQUIV_NAMES")}
+if [ ! -f "$rtl_dir/harq_pkg.sv" ]; then
+  echo "equiv: no RTL in $rtl_dir"
+  exit 1
+fi
 work=$(readlink -m "${HARQ_EQUIV_WORK:-$(dirname "$0")/../build/flow/equiv}")
 cd "$(dirname "$0")/.."
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
@@ -64,10 +73,35 @@ link_design cromarty_harq"
     ;;
 esac
 
+# A respin's spare flops hold RTL registers under their own names. Give each
+# the name that the stages' ladder.txt gives the register, so that the
+# checker pairs it as it pairs every other register.
+renames=""
+if [ -n "$names" ]; then
+  if [ ! -s "$names" ]; then
+    echo "equiv: no register names in $names"
+    exit 1
+  fi
+  while read -r register instance; do
+    name=$(awk -F'\t' -v r="$register" '$1 == r && $2 == "kept" {print $3}' "$stages/ladder.txt")
+    if [ -z "$name" ]; then
+      echo "equiv: ladder.txt keeps no register $register"
+      exit 1
+    fi
+    echo "equiv: $instance stands for $register, named $name"
+    name=$(printf '%s' "$name" | sed 's/\[/\\[/g; s/\]/\\]/g')
+    renames+="set inst [\$block findInst {$instance}]
+if {\$inst eq \"NULL\" || ![\$inst rename {$name}]} {
+    error {cannot name $instance $name}
+}
+"
+  done < "$names"
+fi
+
 # Write it without the scan outputs and the unused spare cells. A spare is
-# unused when its outputs reach only scan inputs and other spares, straight or
-# through repair buffers. Its scan output is passed on to the next flop, so
-# the chains stay whole.
+# used once an input other than clock and scan leaves the tie net of its
+# cluster, as a respin connects it. Its scan output is passed on to the next
+# flop, so the chains stay whole.
 cat > "$work/write.tcl" <<TCL
 $read_design
 set block [ord::get_db_block]
@@ -77,32 +111,19 @@ foreach bterm [\$block getBTerms] {
     }
 }
 
-proc reaches_function {net depth} {
+proc is_tied {net} {
     if {\$net eq "NULL"} {
-        return 0
-    }
-    if {[llength [\$net getBTerms]] > 0 || \$depth > 8} {
         return 1
     }
-    foreach load [\$net getITerms] {
-        set load_inst [\$load getInst]
-        if {[\$load isOutputSignal] || [string match spare_* [\$load_inst getName]]
-            || [[\$load getMTerm] getName] eq "SI"} {
-            continue
-        }
-        if {![regexp {^(BUF|INV|HB)} [[\$load_inst getMaster] getName]]} {
+    foreach iterm [\$net getITerms] {
+        if {[\$iterm isOutputSignal] && [string match TIE* [[[\$iterm getInst] getMaster] getName]]} {
             return 1
-        }
-        foreach output [\$load_inst getITerms] {
-            if {[\$output isOutputSignal] && [reaches_function [\$output getNet] [expr {\$depth + 1}]]} {
-                return 1
-            }
         }
     }
     return 0
 }
 
-# Find the spares that the function reads
+# Find the spares that a respin connected
 set spares {}
 set used {}
 foreach inst [\$block getInsts] {
@@ -111,7 +132,7 @@ foreach inst [\$block getInsts] {
     }
     lappend spares \$inst
     foreach iterm [\$inst getITerms] {
-        if {[\$iterm isOutputSignal] && [reaches_function [\$iterm getNet] 0]} {
+        if {[\$iterm isInputSignal] && [[\$iterm getMTerm] getName] ni {CLK SE SI} && ![is_tied [\$iterm getNet]]} {
             lappend used \$inst
             break
         }
@@ -141,16 +162,17 @@ foreach inst \$spares {
     odb::dbInst_destroy \$inst
     incr removed
 }
-puts "Spares: \$removed removed, [llength \$used] kept as they drive logic"
+puts "Spares: \$removed removed, [llength \$used] kept as a respin connected them"
 
+$renames
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $work/in/net.v
 TCL
 laypnr -exit -no_init -threads 4 "$work/write.tcl" > "$work/write.log" 2>&1 || { tail -20 "$work/write.log"; exit 1; }
 grep "^Spares:" "$work/write.log"
 
 # Write the reference from the RTL without the scan outputs
-echo "equiv: reference from the RTL"
-rtl=(rtl/harq_pkg.sv $(ls rtl/*.sv | grep -v harq_pkg.sv))
+echo "equiv: reference from the RTL in $rtl_dir"
+rtl=("$rtl_dir/harq_pkg.sv" $(ls "$rtl_dir"/*.sv | grep -v harq_pkg.sv))
 lib_args=()
 for lib in "${libs[@]}"; do
   lib_args+=(--lib "$lib")
