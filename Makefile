@@ -12,6 +12,7 @@ all: final
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include flow/eco.mk
 -include model/model.mk
 
 # Bench on the RTL
