@@ -705,13 +705,14 @@ foreach inst $spares {
 }
 puts "eco: $left free spare flops left on fab_clk"
 
-# Route the touched nets again
-set spare_insts [lmap item $used {lindex $item 1}]
-foreach inst $spare_insts {
+# Protect the used spare gates again, as the base did
+foreach inst [lmap item $used {lindex $item 1}] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
         $inst setDoNotTouch 1
     }
 }
+
+# Route the touched nets again
 set rerouted 0
 foreach name [lsort [dict keys $touched]] {
     set net [$block findNet $name]
