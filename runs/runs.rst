@@ -26,6 +26,8 @@ gate1  c1dc81e unit clock gates,          final      +9.7      0         +11.8  
        b52b8cf M8 and M9 widened
 wake1  root clock gate                    final      -5.4      -0.005    +7.8      n/a       n/a    n/a         idle2.rst
 wake2  d8340b0 descriptor off its gate    final      +32.4     0         +11.2     n/a       0      22,228      full2.rst
+eco1   eco/rtl.patch on the routed base,  respin     +28.3     0         +12.4     n/a       0      22,228      eco1.rst
+       19 spare cells rewired
 =====  =================================  =========  ========  ========  ========  ========  =====  ==========  =====================
 
 Overflow for try7 is from a trial global route of the placed design (28
@@ -34,3 +36,6 @@ global route (231 tracks, which detailed routing cleared). From gate1 on,
 WNS and hold are the sign-off command's at SS and FF: gate1 from run full1,
 which was stopped by the machine before its DRC, gatesim and clock checks
 ended, wake1 from a slack check alone, and wake2 from run full2.
+eco1's WNS and hold are from the flow's final report of the respin, which
+read +28.35 and +12.35 ps on the base, since sign-off ran only its frozen and
+layout checks, which gave the cell area.
