@@ -13,6 +13,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
 include scripts/checks.mk
+include flow/eco.mk
 -include model/model.mk
 include eco/eco.mk
 
