@@ -36,6 +36,8 @@ wake1  root clock gate                    final      -5.4      -0.005    +7.8   
 wake2  d8340b0 descriptor off its gate    final      +32.4     0         +11.2     97        0         22,228      full2.rst
 ir1    76e0d5d macro grid, contexts       final      +37.9     0         +9.2      68        0         22,200      ir1.rst
        under a VDD bump, scan ports timed
+eco1   eco/rtl.patch on the routed        respin     +28.3     0         +12.4     not       0         22,228      eco1.rst
+       wake2 layout, 19 spares rewired                                             measured
 =====  =================================  =========  ========  ========  ========  ========  ========  ==========  =====================
 
 Overflow counts the tracks over the adjusted capacity that the flow's global
@@ -71,3 +73,6 @@ From gate1 on, WNS and hold are the sign-off command's at SS and FF: gate1
 from run full1, which was stopped by the machine before its DRC, gatesim and
 clock checks ended, wake1 from a slack check alone, and wake2 from run
 full2.
+eco1's WNS and hold are from the flow's final report of the respin (the base
+read +28.35 and +12.35 ps there), since sign-off ran only its frozen and
+layout checks on it.
