@@ -13,9 +13,9 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
 include scripts/checks.mk
+include eco/eco.mk
 include flow/eco.mk
 -include model/model.mk
-include eco/eco.mk
 
 # Bench on the RTL
 bench:
@@ -24,6 +24,11 @@ bench:
 # Checks run on every landing
 ci test:
 	scripts/ci.sh
+
+# Every level from the committed files to GDS, the sign-off command on both
+# levels and the project's own checks (outside CI, several hours)
+signoff:
+	scripts/signoff_all.sh
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/bench $(BUILD)/signoff

@@ -4,33 +4,9 @@ HARQ_ECO_BASE ?= $(HARQ_BUILD)/results/asap7/harq/base
 HARQ_ECO_RESULTS = $(HARQ_BUILD)/results/asap7/harq/eco
 HARQ_ECO_LOGS = $(HARQ_BUILD)/logs/asap7/harq/eco
 HARQ_ECO_REPORTS = $(HARQ_BUILD)/reports/asap7/harq/eco
-HARQ_ECO_WORK = $(HARQ_BUILD)/eco
-HARQ_ECO_RTL_DIR = $(HARQ_ECO_WORK)/rtl
-HARQ_ECO_RTL = $(HARQ_ECO_RTL_DIR)/harq_pkg.sv $(filter-out $(HARQ_ECO_RTL_DIR)/harq_pkg.sv,$(patsubst $(HARQ_ROOT)/rtl/%,$(HARQ_ECO_RTL_DIR)/%,$(HARQ_RTL)))
-HARQ_ECO_NETLIST = $(HARQ_ECO_WORK)/synth/cromarty_harq.v
 
 # KLayout's Python module is needed for the GDS XOR
 PYTHON_EXE ?= python3
-
-.PHONY: eco-rtl eco-synth
-
-# Patch a copy of the RTL
-$(HARQ_ECO_RTL_DIR)/.patched: $(HARQ_RTL) $(HARQ_ROOT)/eco/rtl.patch
-	rm -rf $(HARQ_ECO_RTL_DIR)
-	mkdir -p $(HARQ_ECO_RTL_DIR)
-	cp $(HARQ_RTL) $(HARQ_ECO_RTL_DIR)/
-	patch -s -d $(HARQ_ECO_WORK) -p1 < $(HARQ_ROOT)/eco/rtl.patch
-	touch $@
-
-eco-rtl: $(HARQ_ECO_RTL_DIR)/.patched
-
-# Synthesize the patched RTL as the base was, for the equivalence hints
-$(HARQ_ECO_NETLIST): $(HARQ_ECO_RTL_DIR)/.patched $(HARQ_ROOT)/constraints/func.sdc $(HARQ_ROOT)/tools/synth.tcl
-	mkdir -p $(dir $@)
-	cd $(dir $@) && $(HARQ_SYNTH) $@ $(HARQ_ROOT)/constraints/func.sdc $(HARQ_ECO_RTL) > $(dir $@)synth.log 2>&1 || (tail -20 $(dir $@)synth.log; exit 1)
-	grep "FLOW-040" $(dir $@)synth.log
-
-eco-synth: $(HARQ_ECO_NETLIST)
 
 .PHONY: eco eco-route eco-finish
 
@@ -70,10 +46,10 @@ eco-xor:
 		| tee $(HARQ_ECO_REPORTS)/gds_xor.txt
 
 # Respin netlist against the patched RTL, with the stages of its synthesis
-eco-equiv: $(HARQ_ECO_NETLIST)
-	HARQ_EQUIV_WORK=$(HARQ_ECO_WORK)/equiv HARQ_EQUIV_RTL=$(HARQ_ECO_RTL_DIR) \
+eco-equiv: $(ECO_NETLIST)
+	HARQ_EQUIV_WORK=$(ECO_BUILD)/equiv HARQ_EQUIV_RTL=$(ECO_SRC)/rtl \
 		HARQ_EQUIV_NAMES=$(HARQ_ECO_RESULTS)/eco_registers.txt \
-		$(HARQ_EQUIVALENCE_SCRIPT) $(HARQ_ECO_RESULTS)/6_final.v $(dir $(HARQ_ECO_NETLIST))stages
+		$(HARQ_EQUIVALENCE_SCRIPT) $(HARQ_ECO_RESULTS)/6_final.v $(dir $(ECO_NETLIST))stages
 
 # Shift through every chain of the respin's netlist
 eco-scan:

@@ -14,8 +14,13 @@ synth = "build/eco/synth/cromarty_harq.v"
 def = "build/flow/results/asap7/harq/eco/6_final.def"
 gds = "build/flow/results/asap7/harq/eco/6_final.gds"
 
-# [frozen] goes here: the base layout that the metal-only ECO starts from and
-# what it must keep, written with the ECO stage
+# The respin only rewires spare and existing cells of the routed base, so every
+# cell keeps its master, place and orientation, nothing below M1 changes, and
+# the clock tree, ports, pins and outline stay as they were
+[frozen]
+start = "build/flow/results/asap7/harq/base/6_final.def"
+keep = ["placement", "base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["V0"]
 
 [[mode]]
 name = "func"
@@ -67,8 +72,8 @@ reason = "the commit request and acknowledge, the slot busy bits, the ingress en
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb.x1_q", "u_ahb.x2_q", "u_ahb.filler_start_q", "u_ahb.slot_q", "u_ahb.ncb_m1_q", "u_ahb.word2_q", "u_ahb.word4_q", "u_ahb.force_commit_q"]
-reason = "the staging words and the slot are held stable while a commit is pending, and the core copies them only on the synchronized request. The force bit reaches the core only through force_commit_q, which is loaded when a command is accepted and ORed into the staged new-transmission bit, so it is held for the whole handshake like the staging words"
+from = ["u_ahb.x1_q", "u_ahb.x2_q", "u_ahb.filler_start_q", "u_ahb.slot_q", "u_ahb.ncb_m1_q", "u_ahb.word2_q", "u_ahb.word4_q", "spare_14_1_sdfhx1_11"]
+reason = "the staging words and the slot are held stable while a commit is pending, and the core copies them only on the synchronized request. The force bit reaches the core only through force_commit_q (the spare flop spare_14_1_sdfhx1_11 of the respin, as the ECO stage lists it in eco_registers.txt), which is loaded when a command is accepted and ORed into the staged new-transmission bit, so it is held for the whole handshake like the staging words"
 
 # Ports that the function leaves unread or constant
 [[allow]]
