@@ -44,6 +44,18 @@ mkdir -p build/ci
 step lock signoff lock
 step function signoff run signoff/harq.toml --only lock,design,bench,mutants,coverage -j 8 --out build/ci/function
 
+# Respin: the base bench and the respin's runs on the patched sources
+step eco_function bash -c 'make --no-print-directory eco-src && signoff run signoff/harq_eco.toml --only lock,design,bench -j 8 --out build/ci/eco_function'
+
+# Respin's early checks on its synthesized netlist, beside the base layout
+echo "== eco_early: started beside the layout steps"
+(
+  make --no-print-directory eco-synth > build/ci/eco_synth.log 2>&1 &&
+    signoff run signoff/harq_eco.toml --early build/eco/synth/cromarty_harq.v -j 4 --out build/ci/eco_early > build/ci/eco_early.log 2>&1
+  echo $? > build/ci/eco_early.status
+) &
+eco_early_job=$!
+
 # Synthesis and the layout through placement, with its own gate
 step place make place
 step gate make gate
@@ -59,6 +71,10 @@ step floorplan python3 scripts/check_floorplan.py $results/3_place.def
 
 # Bump feed points of the IR analysis against the grid's M9 straps
 step bump_sources python3 scripts/bump_sources.py $results/3_place.def --check signoff/harq.toml
+
+# Respin's early checks, when they end
+wait $eco_early_job
+step eco_early bash -c 'tail -3 build/ci/eco_synth.log; tail -25 build/ci/eco_early.log; exit $(cat build/ci/eco_early.status 2>/dev/null || echo 1)'
 
 echo "open and listed in signoff/pending: $listed"
 echo "$passed passed, $failed failed"
