@@ -64,24 +64,44 @@ level() {
 
 mkdir -p build/signoff
 if [ $keep -eq 0 ]; then
-  echo "removing build/flow, build/eco and build/checks"
-  rm -rf build/flow build/eco build/checks
+  echo "removing build/flow, build/eco, build/checks and build/handoff"
+  rm -rf build/flow build/eco build/checks build/handoff
 fi
 
 # Base revision to GDS, then the respin on its routed database
 step lock signoff lock
 step base make final
-step respin make eco
+step respin make eco eco-src eco-synth
+
+# The project's own checks run beside the first sign-off run, one at a time,
+# since together they need far less memory than the command
+own_checks() {
+  local name
+  for name in checks eco-checks handoff; do
+    local start=$SECONDS
+    make --no-print-directory $name > build/signoff/own_$name.log 2>&1
+    echo "$? $(( (SECONDS - start + 30) / 60 ))" > build/signoff/own_$name.status
+  done
+}
+rm -f build/signoff/own_*.status
+own_checks &
+own_job=$!
 
 # Sign-off command on both levels, one at a time for memory
 step harq level harq
+wait $own_job
 step harq_eco level harq_eco
 
-# Own checks of the base revision
-step checks make checks
-
-# Own checks of the respin
-step eco_checks make eco-checks
+# Report the own checks
+own() {
+  local name=$1
+  tail -25 build/signoff/own_$name.log
+  echo "(ran beside the sign-off of harq in $(cut -d' ' -f2 build/signoff/own_$name.status 2>/dev/null) min)"
+  return $(cut -d' ' -f1 build/signoff/own_$name.status 2>/dev/null || echo 1)
+}
+step checks own checks
+step eco_checks own eco-checks
+step handoff own handoff
 
 echo
 echo "Sign-off of every level, $(( (SECONDS - start_all + 30) / 60 )) min in all"
