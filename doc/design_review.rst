@@ -137,14 +137,15 @@ the design. Open rows say so. The last column names the testbench run
      - medium
      - A synchronous reset made of spare gates. The bit reaches the core only
        through the staged new-transmission bit (see R15).
-     - ``reset_fab`` in the respin's testbench (the respin is not built yet)
+     - ``force_reset_fab`` in the respin's testbench, run inside
+       ``reset_fab``
    * - R13
      - The cell limit of 100,000 lets synthesis reach 150,000, three times
        the estimate.
      - medium
      - None. The limit is twice the estimate because synthesis settings alone
-       move the count by half. The estimate was missed. Synthesis gives about
-       126,000 cells, mostly the 16-lane to eight-bank crossbar with four
+       move the count by half. The estimate was corrected at first synthesis
+       to about 117,000 cells, mostly the 16-lane to eight-bank crossbar with four
        ports a bank and the per-slot state (see the specification, Sizes and
        margins).
      - Synthesis cell count, sign-off size check (open until the routed
@@ -165,8 +166,8 @@ the design. Open rows say so. The last column names the testbench run
      - A second fabric spare flop without reset captures the force bit when
        a command is accepted, and is ORed into the staged new-transmission
        bit, which is stable for the whole handshake.
-     - ``backpressure`` in the respin's testbench, CTRL written during
-       commits (the respin is not built yet)
+     - ``force_pending`` in the respin's testbench, run inside
+       ``backpressure``, CTRL written during commits
    * - R16
      - Beats sent just after a commit found the slot still IDLE while it
        armed, and were dropped.

@@ -1029,11 +1029,12 @@ The respin
 The metal-only respin carries two changes that wait for the next stepping,
 in at most 30 gates and three flops.
 
-The ingress ready threshold falls from three free entries to two. The
-threshold enters the eight queue comparators as one shared 2-bit value driven
-by tie cells that synthesis must keep (``READY_FREE`` as a preserved
-constant, not folded into the comparators). The respin then changes one tie
-connection.
+The ingress ready threshold falls from three free entries to two. With six
+entries a queue, ``queue_low`` rises when a queue holds five entries or more
+instead of four. Synthesis folds the threshold into the logic, so the base
+netlist tests bit 2 of each queue's count in two AND gates ahead of the
+``queue_low`` flop. The respin puts a spare AO22 in front of each of the
+eight inputs, which adds the condition that bit 1 or bit 0 is also set.
 
 An AHB bit forces overwrite instead of combining for every allocation, for the
 DU software team to recover corrupted HARQ state. It is implemented from spare
@@ -1049,8 +1050,14 @@ cells in the fabric region:
   allocation's mode is fixed when it is armed, and no synchronizer is needed.
 
 The capture flop has no reset because every accepted command loads it before
-its value is used. The two flops and about eight gates are used, well inside
-the allowance.
+its value is used. CTRL reads the force bit back in bit 1.
+
+Both spare flops sit in a cluster near the AHB block, which the base clocks
+from a ``fab_clk`` leaf and stitches into the fabric scan chain, so the respin
+changes neither the tree nor the chains. The respin uses 18 gates (11 AO22,
+3 inverters, 2 NAND2 and 2 NOR2) and 2 flops (``runs/eco2.rst``). It is built
+by ``make eco`` from the routed base database, and ``eco/`` holds the RTL and
+testbench changes as patches that make applies to a copy of the sources.
 
 
 Verification
