@@ -38,6 +38,8 @@ ir1    76e0d5d macro grid, contexts       final      +37.9     0         +9.2   
        under a VDD bump, scan ports timed
 eco1   eco/rtl.patch on the routed        respin     +28.3     0         +12.4     not       0         22,228      eco1.rst
        wake2 layout, 19 spares rewired                                             measured
+eco2   eco/rtl.patch on the routed        respin     +29.1     0         not       not       0         22,200      eco2.rst
+       ir1 layout, 20 spares rewired                                     measured  measured
 =====  =================================  =========  ========  ========  ========  ========  ========  ==========  =====================
 
 Overflow counts the tracks over the adjusted capacity that the flow's global
@@ -75,4 +77,4 @@ clock checks ended, wake1 from a slack check alone, and wake2 from run
 full2.
 eco1's WNS and hold are from the flow's final report of the respin (the base
 read +28.35 and +12.35 ps there), since sign-off ran only its frozen and
-layout checks on it.
+layout checks on it, and eco2's WNS from the same report.
