@@ -30,6 +30,16 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Scan ports in the functional mode: the chains are timed there too rather
+# than cut. The specification gives them no budget in this mode, so they get
+# what the constraints give them, 360 ps of the core period and 800 ps of the
+# fabric period for chain 8, just under the 40% that shift mode gives every port
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 39.8]
+output_pct = [0.0, 39.8]
+
 # Context macros and banks: the kit's views with models that have the LEF's pins
 [[macro]]
 name = "fakeregfile_128x64"
