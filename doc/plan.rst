@@ -1009,6 +1009,16 @@ above 120) are held below 16 E / (E + 8,192) LLRs a cycle, 9.6 for E of 1.5
 Ncb. The workload's figure therefore depends on its mix of code-block sizes,
 which the testbench states and prints.
 
+On the frozen workload (nine plans, the sign-off seed among them) full-size
+code blocks carry 95 to 100% of the LLRs, and this bound is 8.97 to 9.91
+LLRs a cycle for any design in which an allocation holds its whole region.
+Drains that nothing overlaps take 32% of the window. A design reaches 10
+only if the next allocation writes while the previous one drains, and of
+the changes tried in the cycle model only a free pool of buffer rows, handed
+out on first write and returned by the drain, does so (11.55 on average,
+11.05 at the lowest plan). It replaces the cache base of the context and
+changes the slot protocol, and is not part of this revision.
+
 Idle power
 ----------
 
