@@ -123,15 +123,77 @@ Run bench1 (``--only bench``) passed 16 of 16 items on the same sources, every
 run ending in BENCH PASS, in 8.5 s of simulation. The peak run's figure stays
 at 16.00 LLRs a cycle.
 
-Open
-----
+Survivors 8 and 18
+------------------
 
 Survivors 8 (``harq_addrgen.sv:461``, ``s2_lane_valid[4]`` stuck at 1 in
 ``p3_same_val``) and 18 (``cromarty_harq.sv:244``, ``err_beyond_e`` stuck at
-0 in the core wake's error event) survived both runs, and their proofs ended
-without an answer. Full2's 26 of 30 leaves room for them among its four
-survivors of the full draw. A first reading finds no port-visible effect for
-either. The lane register masks every same-value bit with the lane's own
-valid bit, and a beyond-E error comes from a slot in DRAIN, which keeps the
-clock running anyway. Neither was worked case by case, and no test was added
-for them. The gate-level and coverage checks were not run with the new streams.
+0 in the core wake's error event) survived runs mut1 and mut2, and the
+command's proofs of both ended without an answer. Each was then worked case by
+case from the RTL at ``5313a0c``, as below. No proof tool was run on these
+two and no test was added; the arguments are read from the source.
+
+Survivor 8. ``p3_same_val[i][j]`` (lane ``j`` below lane ``i`` holds the same
+soft value) is read in one place only, the lane register's
+``occurrence[i] = count_lower(p3_same_val[i] & lane_on & lower_mask)``, with
+``lane_on[k] = p3_valid & p3_lane_valid[k]`` and ``p3_lane_valid`` equal to
+``s2_lane_valid``. The mutant forces lane 4's valid bit to 1 in the term,
+either as the lower lane ``j`` or as the upper lane ``i``:
+
+#. Lane 4 as ``j``: the bit ``p3_same_val[i][4]`` is ANDed with
+   ``lane_on[4]``, which holds ``s2_lane_valid[4]``. Where that is 0 both
+   give 0; where it is 1 the forced bit equals the design's.
+#. Lane 4 as ``i``: ``occurrence[4]`` is read only in ``mate[4][j]``,
+   ``mate[j][4]``, ``follows[4][j]`` and ``follows[j][4]``, each ANDed with
+   ``same_word``, which holds ``lane_on[4]`` (``same_word[4][4]`` is
+   ``lane_on[4]`` itself). Where lane 4 is off, none of them depends on
+   ``occurrence[4]``; where it is on, the forced bit equals the design's.
+
+So no register or port sees a difference in any cycle.
+
+Survivor 18. The error event only reloads the linger count of the root gate
+(``harq_core_wake``), whose ``wake`` is the OR of reset, both input valids,
+``commit_busy``, ``slot_busy`` (``|slot_busy_q``, the slot states one cycle
+late) and the error event. The mutant is equivalent if ``slot_busy`` is 1 in
+every cycle in which ``err_beyond_e`` is 1, since ``wake`` is then 1 either
+way. ``err_beyond_e`` at cycle t comes from a beat that left P1 at t-1 with
+more symbols than its slot had left. That beat passed the regroup stage
+earlier, and the regroup stage passes only beats whose slot is ACTIVE
+(``drop_state`` drops the others with ``err_beat_state``). The slot leaves
+ACTIVE for DRAIN only on ``alloc_last``, when its last beat leaves the lane
+register, and leaves DRAIN for IDLE only on ``drain_done``, registered from
+the drain's pop of its last output word:
+
+#. If the slot had symbols left for the beat, the beat is itself the last one
+   (``s1_last`` holds ``nsym >= left``). It reaches the lane register after
+   t, so the slot is ACTIVE at t-1 and ``slot_busy_q`` is 1 at t.
+#. If the slot had none left, an earlier beat was the last, and the slot was
+   still ACTIVE when this beat passed the regroup stage. Without a stall of
+   the front pipeline, that was at t-3, or t-4 if the regroup stage reads a
+   registered copy of the slot state, so to be IDLE at t-1 the slot would
+   have to enter DRAIN and end its drain within three cycles. The drain issues
+   its first read only once the fence counts show the last writes retired,
+   then reads the bank and pops the output queue, and ``drain_done`` is
+   registered after that pop, so that takes more than three cycles.
+
+The case with a stall (``adv`` low) between the regroup stage and P1 is not
+settled. The front pipeline stalls only while the lane register's two entries
+are full and the held beat still has lanes to send or is a last beat held for
+a full drain queue (a slot that is ACTIVE), or while a slot's arming writes
+the context (a slot in ARMING). So some slot is busy in each stall cycle, but
+it was not shown that one is still busy in the cycle after the stall ends, as
+the equivalence needs. Survivor 18 therefore stays open: neither shown
+equivalent in full nor caught by a test.
+
+The specification's section on clock gating states the rule: the root gate
+stops the core domain only when every slot is IDLE and no beat, commit or
+error event has been seen for 24 cycles. A test that kills survivor 18 would
+need a beyond-E beat that leaves P1 after a stall in which every slot went
+IDLE, and then see ``det_tready`` fall early; none was written.
+
+Of the three survivors of runs mut1 and mut2, 8 and 90 are shown equivalent
+above and 18 is open. The command still counts 8 and 18 as survivors, since
+its own proofs did not decide them.
+Full2's 26 of 30 leaves room for them among its four survivors of the full
+draw. The gate-level and coverage checks were not run with the new streams
+in these runs; the full sign-off runs of the release ran them.
