@@ -177,13 +177,15 @@ the drain's pop of its last output word:
    registered after that pop, so that takes more than three cycles.
 
 The case with a stall (``adv`` low) between the regroup stage and P1 is not
-settled. The front pipeline stalls only while the lane register's two entries
-are full and the held beat still has lanes to send or is a last beat held for
-a full drain queue (a slot that is ACTIVE), or while a slot's arming writes
-the context (a slot in ARMING). So some slot is busy in each stall cycle, but
-it was not shown that one is still busy in the cycle after the stall ends, as
-the equivalence needs. Survivor 18 therefore stays open: neither shown
-equivalent in full nor caught by a test.
+settled. ``adv`` is registered and falls when the lane register's two
+entries will both be full, or while an arming writes the context (a slot in
+ARMING). The register fills only while its held beat cannot leave, which
+needs lanes still to send or a last beat held for a full drain queue, both
+of a slot that is ACTIVE. Once full, though, it can stay full for a while
+with beats that have no lanes, such as beyond-E beats of slots that may have
+drained meanwhile. It was not shown that some slot is still busy in the
+cycle after such a stall, as the equivalence needs. Survivor 18 therefore
+stays open: neither shown equivalent in full nor caught by a test.
 
 The specification's section on clock gating states the rule: the root gate
 stops the core domain only when every slot is IDLE and no beat, commit or
