@@ -199,3 +199,84 @@ its own proofs did not decide them.
 Full2's 26 of 30 leaves room for them among its four survivors of the full
 draw. The gate-level and coverage checks were not run with the new streams
 in these runs; the full sign-off runs of the release ran them.
+
+Survivor 18 caught
+~~~~~~~~~~~~~~~~~~
+
+The stall case does occur. A slot leaves ACTIVE only when its last beat
+leaves the lane register, and that beat is held there while the drain queue
+is full. With ``ldpc_tready`` low, three short drains fill the queue, and the
+last beat of a four-layer QPSK allocation (E 64, Ncb 16) waits in the lane
+register. Twelve beats past its E are taken behind it while the slot is
+still ACTIVE: one in the other lane buffer, one each in P3, P2 and P1, and
+two whole groups in the layer buffer. When ``ldpc_tready`` rises, the queue
+frees a place, the last beat leaves and the slot drains its single beat
+behind the three others. The eight buffered beats leave the layer buffer one
+a cycle, so the last four of them leave P2 after the slot is IDLE. In a copy
+of the testbench that printed the core signals (build folder, not kept), with
+R the first cycle of ``ldpc_tready`` high:
+
+============  ===============================================================
+Cycle         Event
+============  ===============================================================
+R + 2         ``adv`` rises, ``alloc_last`` for the target slot
+R + 6         Drain handshake of the target slot, the last of the run
+R + 8         Every slot IDLE (``slot_busy`` 0)
+R + 9         ``slot_busy_q`` 0, ``err_beyond_e`` 1 (also at R + 10 to R + 12)
+R + 13        Design: linger count still 24, then counts down
+R + 37        Design: ``det_tready`` and ``fill_tready`` fall
+============  ===============================================================
+
+The mutant loses the last four error events, starts its count at R + 9 and
+drops the readies at R + 33.
+
+The errors run now ends with this stimulus, as the phase "LLRs beyond E
+leaving after every slot drains". It requires ``det_tready`` to stay 1 for
+the 34 cycles from R. The two buffered groups cannot leave before R, so the
+last beat past E is in P2 no earlier than R + 9, and the clock must run for
+the 24 cycles after its error event. The phase also requires the readies to
+fall 25 to 40 cycles after the last drain handshake, as the interface
+specification states, and ERR to read 000010. That window alone does not
+catch the mutant, since the design falls after 31 cycles and the mutant after
+27. Both are inside it.
+
+The mutant was applied by hand to a copy of ``rtl/`` in
+``build/m18/rtl_mut18`` (line 244 without ``err_beyond_e``).
+
+The design ran the whole bench and the mutant ran the errors test, both
+pinned to two processors::
+
+    scripts/run_bench.sh --out build/m18/bench_rtl
+    scripts/run_bench.sh --filelist build/m18/mut18.f --out build/m18/bench_mut18 --test errors
+
+==========  ===========  =====================  ==========================
+Build       Errors test  Readies fall after R   After last drain handshake
+==========  ===========  =====================  ==========================
+Design      Pass         37                     31
+Mutant 18   Fail         33                     27
+==========  ===========  =====================  ==========================
+
+The design run passed 12 of 12 tests and ended::
+
+    errors            PASS    0.2 s
+    12 passed, 0 failed
+
+and the mutant run::
+
+    errors            FAIL    0.2 s
+        [2241000] ERROR readies fell 33 cycles after the release, within 24 cycles of the last beat past E
+    0 passed, 1 failed
+
+The errors test gave the same two figures on both builds with eight other
+seeds of the simulator, passing on the design and failing on the mutant
+each time. The four-state simulator gave them as well (37 and 31 on the
+design, the same error on the mutant). Its wrapper ``tools/run_sim.sh``
+marks that run FAIL, because the log ends with a warning summary after
+BENCH PASS. The errors test of ``9ac0e0e``, run the same way, ends with the
+same summary line.
+
+The sign-off command's mutant run was not repeated, so the counts in the
+Results table above still show 18 as a survivor. The plan's table of slot
+states gives DRAIN from the time the beat that reaches E enters the lane
+register, while the RTL enters DRAIN when that beat leaves it. The case
+above rests on the later switch. The table was left as it is.

@@ -302,6 +302,7 @@ module harq_tb;
   int draining[2] = '{-1, -1};
   logic [148:0] held_beat[2];
   int drain_handshakes = 0;
+  int last_drain_cycle = -1;
 
   function automatic string port_name(int port);
     return (port == 0) ? "ldpc" : "spill";
@@ -312,6 +313,7 @@ module harq_tb;
     beat_t want;
     harq_alloc alloc;
     drain_handshakes++;
+    last_drain_cycle = core_cycle;
     if ($isunknown({slot, keep, last})) begin
       fail($sformatf("%s beat with unknown control", port_name(port)));
       return;
@@ -1817,6 +1819,78 @@ module harq_tb;
         plan[i].group_beats(g, det_queue);
     wait_done(plan);
     check_err(6'b100000, "interleaved groups");
+
+    beyond_e_after_drain();
+  endtask
+
+  // Beats past E that leave P2 after every slot is IDLE must still hold the core clock.
+  // With ldpc_tready low, three drains fill the drain queue, so the last beat of a four-layer allocation
+  // waits in the lane register. Twelve beats past its E queue behind it: one in the other lane buffer, one
+  // each in P3, P2 and P1, and two whole groups in the layer buffer.
+  task automatic beyond_e_after_drain();
+    harq_alloc plan[$];
+    harq_alloc target;
+    beat_t beat;
+    int release_cycle;
+    int fall;
+
+    $display("phase: LLRs beyond E leaving after every slot drains");
+    ldpc_ready_percent = 0;
+    plan.push_back(small_alloc(2, 1, 64, 0, 32, 1'b0));
+    plan.push_back(small_alloc(2, 1, 16, 0, 8, 1'b0));
+    plan.push_back(small_alloc(2, 1, 16, 0, 8, 1'b0));
+    target = small_alloc(2, 4, 16, 0, 32, 1'b0);
+    plan.push_back(target);
+    foreach (plan[i]) begin
+      place(plan[i], 8);
+      arm(plan[i]);
+    end
+    wait_cycles(40);
+
+    // Queue every allocation, then three groups past the target's E
+    foreach (plan[i])
+      send_all(plan[i]);
+    for (int g = 0; g < 3; g++)
+      for (int layer = 0; layer < target.layers; layer++) begin
+        beat = target.det_beat(0, layer, 1'b0);
+        beat.last = 1'b0;
+        beat.llrs = 0;
+        det_queue.push_back(beat);
+      end
+    wait_det_empty();
+    wait_cycles(60);
+    if (det_tready !== 1'b1)
+      fail("det_tready low while the drains are held");
+
+    // Release the drains and wait for the readies to fall
+    ldpc_ready_percent = 100;
+    do
+      @(posedge core_clk);
+    while (ldpc_tready !== 1'b1);
+    release_cycle = core_cycle;
+    fall = -1;
+    for (int k = 0; k < 80 && fall < 0; k++) begin
+      if (det_tready !== 1'b1)
+        fall = core_cycle;
+      else
+        @(posedge core_clk);
+    end
+    wait_done(plan);
+    $display("phase: readies fall %0d cycles after the release, %0d after the last drain handshake",
+             fall - release_cycle, fall - last_drain_cycle);
+
+    // The two groups in the layer buffer leave it one beat a cycle from the release at the earliest, so the
+    // last beat past E is in P2 no earlier than nine cycles after the release. Its error event holds the
+    // clock for the 24 cycles after that.
+    if (fall < 0)
+      fail("readies still high 80 cycles after the release of the drains");
+    else if (fall - release_cycle < 34)
+      fail($sformatf("readies fell %0d cycles after the release, within 24 cycles of the last beat past E",
+                     fall - release_cycle));
+    else if (fall - last_drain_cycle < 25 || fall - last_drain_cycle > 40)
+      fail($sformatf("readies fell %0d cycles after the last drain handshake, expected 25 to 40",
+                     fall - last_drain_cycle));
+    check_err(6'b000010, "LLRs beyond E leaving after every slot drains");
   endtask
 
   // Abandon every live allocation after a core reset
