@@ -275,8 +275,18 @@ marks that run FAIL, because the log ends with a warning summary after
 BENCH PASS. The errors test of ``9ac0e0e``, run the same way, ends with the
 same summary line.
 
-The sign-off command's mutant run was not repeated, so the counts in the
-Results table above still show 18 as a survivor. The plan's table of slot
-states gives DRAIN from the time the beat that reaches E enters the lane
-register, while the RTL enters DRAIN when that beat leaves it. The case
-above rests on the later switch. The table was left as it is.
+Run mut3 is ``signoff run signoff/harq.toml --only mutants -j 2 --out
+build/m18/signoff_mut`` on ``63dd4fd`` (1165 s on two processors). It catches
+mutant 18 with ``test=errors`` and leaves survivors 8 (all modules) and 90
+(control logic). Its summary line and, from its record, the two scores::
+
+    PASS  mutants      2 of 2 items passed, 1165 s
+    all: 96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent)
+    control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+The gate-level and coverage checks were not run with the new phase.
+
+The plan's table of slot states gives DRAIN from the time the beat that
+reaches E enters the lane register, while the RTL enters DRAIN when that beat
+leaves it. The case above rests on the later switch. The table was left as
+it is.
