@@ -19,7 +19,9 @@ for test in "${tests[@]}"; do
   poppy sim -f tb/harq_tb.f --top harq_tb --timescale 1ns/1ps --threads 4 --build-threads 4 \
     --cache build/bench/poppy/cache +test="$test" +period_ns=0.9042 > "$log" 2>&1
   status=$?
-  if [ $status -eq 0 ] && [ "$(grep -v '^- ' "$log" | tail -1)" = "BENCH PASS" ]; then
+  # The simulator's own warnings (poppy: ...) may follow the bench's verdict
+  verdict=$(grep -v -e '^- ' -e '^poppy: ' "$log" | tail -1)
+  if [ $status -eq 0 ] && [ "$verdict" = "BENCH PASS" ]; then
     passed=$((passed + 1))
     echo "  PASS $(grep '^FIGURE' "$log" | tr '\n' ' ')"
   else
