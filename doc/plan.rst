@@ -461,7 +461,8 @@ Slot states
        the fill up to ``fill_tlast`` has entered RD
      - Ingress beats are combined.
    * - DRAIN
-     - When the beat that reaches E enters the lane register
+     - When the beat that reaches E leaves the lane register. That beat is
+       held there while the drain queue is full.
      - The drain waits for the fence, then sends L positions. Ingress and
        fill beats for the slot are dropped.
 
@@ -1102,7 +1103,9 @@ specification, not from the RTL. Its runs are selected by ``+test=``:
    * - interleave
      - Slots A, B, A at one beat a cycle, scrambling checked
    * - errors
-     - Every error flag and the drop rules
+     - Every error flag and the drop rules, and beats past E that leave the
+       front pipeline after every slot is IDLE, which must hold the core
+       clock for 24 cycles
    * - backpressure
      - ``ldpc_`` and ``spill_`` ready held low in turn, commits back to back
    * - k0
