@@ -184,8 +184,8 @@ needs lanes still to send or a last beat held for a full drain queue, both
 of a slot that is ACTIVE. Once full, though, it can stay full for a while
 with beats that have no lanes, such as beyond-E beats of slots that may have
 drained meanwhile. It was not shown that some slot is still busy in the
-cycle after such a stall, as the equivalence needs. Survivor 18 therefore
-stays open: neither shown equivalent in full nor caught by a test.
+cycle after such a stall, as the equivalence needs. That case does occur, and a test now catches
+survivor 18 (below).
 
 The specification's section on clock gating states the rule: the root gate
 stops the core domain only when every slot is IDLE and no beat, commit or
@@ -271,9 +271,10 @@ The errors test gave the same two figures on both builds with eight other
 seeds of the simulator, passing on the design and failing on the mutant
 each time. The four-state simulator gave them as well (37 and 31 on the
 design, the same error on the mutant). Its wrapper ``tools/run_sim.sh``
-marks that run FAIL, because the log ends with a warning summary after
-BENCH PASS. The errors test of ``9ac0e0e``, run the same way, ends with the
-same summary line.
+marked that run FAIL, because the log ends with a warning summary after
+BENCH PASS, and it did so for every test. The wrapper now reads the verdict
+above the simulator's own warning lines, and passes short and errors and
+fails an unknown test.
 
 Run mut3 is ``signoff run signoff/harq.toml --only mutants -j 2 --out
 build/m18/signoff_mut`` on ``63dd4fd`` (1165 s on two processors). It catches
@@ -288,5 +289,9 @@ The gate-level and coverage checks were not run with the new phase.
 
 The plan's table of slot states gives DRAIN from the time the beat that
 reaches E enters the lane register, while the RTL enters DRAIN when that beat
-leaves it. The case above rests on the later switch. The table was left as
-it is.
+leaves it. The case above rests on the later switch, and the table now
+gives the RTL's behaviour.
+
+The respin's bench (``make eco-bench``, the base bench and the respin's runs
+on the patched sources) passed 17 of 17 runs with the new phase, the errors
+run included.
