@@ -10,9 +10,11 @@ same outline and pins: the base revision ``harq`` and the metal-only respin
 Cromarty-HARQ interface specification. This guide gives what you need to
 place the block in the top level, feed it and time it.
 
-Unless a figure names another run, the base figures below come from run
-full2, the full sign-off run recorded in the run record Full sign-off of the
-layout with the root clock gate (full2).
+Unless a figure names another run, the figures below come from run
+signoff1, the ``make signoff`` of release 1.0 (commit ``5313a0c``) from a
+clean clone, recorded in the run record Sign-off of every level for
+release 1.0 (signoff1). It built both revisions from the committed files,
+ran the sign-off command on each and wrote the hand-off views.
 
 
 Outline and pins
@@ -22,7 +24,7 @@ The pins stand on all four edges, grouped by interface. Each 128-bit data bus
 is placed as a group in bit order. The pin placer keeps 2 um free at each
 corner and puts pins at least 0.2 um apart. It may use M4 or M6 on the west
 and east edges and M5 or M7 on the north and south edges. In the abstract of
-run handoff1 every pin landed on the lower of the two layers.
+run signoff1 every pin landed on the lower of the two layers.
 
 =============================  ========================================================  ====  ==========  ==================
 Edge                           Ports                                                     Pins  Layers      Layer in abstract
@@ -37,7 +39,7 @@ North, 112.32 um to the end    ``core_clk``, ``core_rst_n``, ``scan_en``,       
 =============================  ========================================================  ====  ==========  ==================
 
 The fabric part of the north edge is the west 40% of the die width. The
-abstract of run handoff1 holds 712 signal pins (305 shapes on M4, 407 on M5)
+abstract of run signoff1 holds 712 signal pins (305 shapes on M4, 407 on M5)
 and obstructs the whole die on M1 to M9. Route nothing over the block, and
 take the exact pin positions from the abstract.
 
@@ -56,8 +58,9 @@ Clock         Functional              Scan shift          Uncertainty (ps)
 ``fab_clk``   2,000 ps, 500 MHz       10 ns, 100 MHz      60 setup, 8 hold
 ============  ======================  ==================  ==================
 
-In run full2 the core tree reached the register clock pins at 382 ps on
-average at SS, within 35.9 ps, and the SRAM clock pins 33 to 43 ps ahead of
+On the final layout of run signoff1 (``make clock_report`` with extracted
+parasitics) the core tree reaches the register clock pins at 329.3 ps on
+average at SS, within 36.5 ps, and the SRAM clock pins 32 to 49 ps ahead of
 that mean. When the block has no work, a gate at the root of the core tree
 stops the core clock, and ``det_tready`` and ``fill_tready`` are 0 while it
 is stopped. The gate is inside the block, so keep both clocks running at the
@@ -128,8 +131,8 @@ the pin.
 Supply and bump feed
 ====================
 
-The block's supply pins are VDD and VSS on M9, 93 shapes in the abstract of
-run handoff1. M8 and M9 carry power only, as straps of 1.8 um in VDD and VSS
+The block's supply pins are VDD and VSS on M9, 95 shapes in the abstract of
+run signoff1. M8 and M9 carry power only, as straps of 1.8 um in VDD and VSS
 pairs on a 6 um pitch. The static IR analysis assumes that the accelerator's
 core supply reaches the block through a micro-bump array over it, as the
 Cromarty-HARQ specification, section Power grid, requires:
@@ -167,25 +170,24 @@ slot active, the AHB idle and both clocks running.
 ================================================  =============  ==========================================
 Figure                                            Value          Run
 ================================================  =============  ==========================================
-Whole block, macros included                      119.2 mW       sign-off power check, run full2
-Each SRAM macro, from its Liberty view            6.02 mW        run full2
-Standard cells on the workload                    32.099 mW      ``make check-idle-power``, layout of run
-                                                                 wake2
-Standard cells at idle                            3.483 mW       the same
-Idle against workload (at most 15%)               10.85%         the same
+Whole block, macros included                      97.1 mW        sign-off power check, run signoff1
+SRAM macros, from their Liberty views             66.75 mW       ``make check-idle-power``, run signoff1
+                                                  (6.07 each)
+Standard cells on the workload                    32.648 mW      the same
+Standard cells at idle                            3.391 mW       the same
+Idle against workload (at most 15%)               10.39%         the same
 ================================================  =============  ==========================================
 
-The idle figures are those of the run record Idle power: core clock gate,
-on the layout (commit ``d8340b0``) that run full2 judged. The macros' power
-comes from their typical-only views, so the first two rows are estimates.
+The macros' power comes from their typical-only views, so the first two rows
+are estimates. The idle check leaves the macros out of its ratio, and at
+idle their views give 1.418 mW of leakage in all.
 
 
 Timing views
 ============
 
 ``make handoff`` writes every view of each revision into
-``build/handoff/base`` (and ``build/handoff/eco`` once the respin's ECO stage
-exists) and then checks them:
+``build/handoff/base`` and ``build/handoff/eco`` and then checks them:
 
 ==================================  ==============================================
 File                                Contents
@@ -208,13 +210,13 @@ slow one is at 100 C:
 ======  ========  ========  ============  =================================
 Corner  Cell set  Supply    Parasitics    Minimum ``core_clk`` period (ps)
 ======  ========  ========  ============  =================================
-SS      WC        0.63 V    maximum RC    875.85
-TT      TC        0.70 V    nominal       671.75
-FF      BC        0.77 V    minimum RC    572.51
+SS      WC        0.63 V    maximum RC    868.53
+TT      TC        0.70 V    nominal       668.67
+FF      BC        0.77 V    minimum RC    576.16
 ======  ========  ========  ============  =================================
 
 The kit has one set of extraction rules, which sign-off also takes at every
-corner, so the three SPEF files are the same extraction (285.80 pF in all).
+corner, so the three SPEF files are the same extraction (279.30 pF in all).
 Note these points when you use the views:
 
 - The timing derates of the constraints (5% on cells and nets, 10% on the
@@ -231,31 +233,35 @@ The SRAM macros have a typical view only, which stands in at every corner.
 Every figure that rests on them is an estimate, and each timing view says so
 in its header. At each corner no port path passes through a macro, and the
 worst path through one has more setup slack than the block's worst path
-(76.5 against 28.3 ps at SS, 244.1 against 125.2 at TT, 331.7 against 174.4
+(62.4 against 35.7 ps at SS, 235.5 against 143.2 at TT, 328.0 against 193.2
 at FF). The port arcs and the minimum periods above therefore do not rest on
 them, but the macros' power and the IR drop do.
 
-Run handoff1 read each view back in a top with a port on each pin,
-propagated clocks, ideal input edges and 5 fF on the outputs. The figures
-are in ps, late and early for the clock-to-output. Setup is negative at the
-core inputs because the block's own tree delays its capture registers.
+``make handoff`` reads each view back in a top with a port on each pin,
+propagated clocks, ideal input edges and 5 fF on the outputs. The figures of
+run signoff1 are in ps, late and early for the clock-to-output. Setup is
+small or negative at the core inputs because the block's own tree delays
+its capture registers, and hold is large for the same reason.
 
 =================  =================  =============  =============  =============
 Port               Figure             SS             TT             FF
 =================  =================  =============  =============  =============
-``det_tready``     clock-to-output    684.1 / 493.3  516.4 / 363.4  421.3 / 287.7
-``ldpc_tvalid``    clock-to-output    673.9 / 570.2  506.3 / 415.5  409.3 / 327.3
-``spill_tvalid``   clock-to-output    638.2 / 503.5  479.9 / 371.4  388.6 / 294.9
-``ahb_hrdata[0]``  clock-to-output    424.6 / 222.8  305.4 / 160.5  239.1 / 125.6
-``det_tvalid``     setup / hold       -2.8 / 292.9   -13.7 / 222.9  -22.9 / 183.2
-``ldpc_tready``    setup / hold       -62.3 / 296.1  -42.3 / 223.8  -32.3 / 181.6
-``fill_tvalid``    setup / hold       -53.6 / 309.7  -50.1 / 230.9  -43.4 / 184.6
-``ahb_hwrite``     setup / hold       9.6 / 38.3     -0.4 / 34.7    -1.4 / 29.2
+``det_tready``     clock-to-output    641.9 / 432.4  469.0 / 320.2  368.9 / 254.9
+``ldpc_tvalid``    clock-to-output    626.8 / 476.5  455.9 / 350.3  357.0 / 276.1
+``spill_tvalid``   clock-to-output    576.7 / 441.3  421.1 / 323.1  331.2 / 255.4
+``ahb_hrdata[0]``  clock-to-output    483.4 / 236.6  347.2 / 170.1  270.1 / 132.7
+``det_tvalid``     setup / hold       44.5 / 204.2   18.1 / 162.6   3.6 / 139.5
+``ldpc_tready``    setup / hold       57.3 / 228.4   35.4 / 174.1   25.9 / 141.6
+``fill_tvalid``    setup / hold       15.8 / 225.7   -2.3 / 175.4   -7.8 / 145.7
+``ahb_hwrite``     setup / hold       -0.6 / 49.8    -6.3 / 42.4    -7.4 / 39.0
 =================  =================  =============  =============  =============
 
-Timed flat from the plain netlist, the SS and FF parasitics and the
-functional constraints, the views gave +24.12 ps of setup at SS and +12.33 ps
-of hold at FF, against +32.4 and +11.2 ps in run full2.
+The respin's views differ from these by 0.2 ps at most, on ``ahb_hrdata[0]``
+and ``ahb_hwrite``. In the sessions that wrote the base's views, without the
+port drivers, the worst setup and hold slack were 35.7 and 4.6 ps at SS,
+143.2 and 4.0 at TT, and 193.2 and 5.0 at FF. The worst hold in each is on a
+scan input of a synchronizer flop on ``fab_clk``. Sign-off, with the
+drivers, gave +9.2 ps of hold at FF.
 
 
 The respin
@@ -293,37 +299,33 @@ and via layers alone. Its result goes in the closure table.
 Closure figures
 ===============
 
-The respin has not yet had its sign-off run, and each of its figures reads
-not yet run until the figures of that run replace it. The base's layout
-figures are those of the layout of run wake2 (commit ``d8340b0``), which run
-full2 judged. The present flow adds a grid over each
-macro and moves the context macros under a VDD bump (the run record Static
-IR drop at the macros, section Fix), and that layout has not yet been
-through sign-off. The rows marked (1) will change with it, the IR drop most
-of all. The rate, peak and latency rest on the RTL alone.
+Both columns come from run signoff1. The rate, peak and latency rest on the
+RTL alone. Setup is at SS and hold at FF, in the functional mode unless
+named.
 
-==============================  ===============  ======================  ==================  ==============
-Figure                          Limit            ``harq``                Run                 ``harq_eco``
-==============================  ===============  ======================  ==================  ==============
-Setup, func, SS (1)             >= 0             +32.4 ps                full2               not yet run
-Hold, func, FF (1)              >= 0             +11.2 ps                full2               not yet run
-Setup, shift, SS (1)            >= 0             +1,247.9 ps             full2               not yet run
-Hold, shift, FF (1)             >= 0             +11.2 ps                full2               not yet run
-Static IR drop, VDD (1)         <= 2.5%          4.50%, 31.5 mV, missed  full2               not yet run
-Static IR drop, VSS (1)         <= 2.5%          3.39%, 23.7 mV, missed  full2               not yet run
-Power on the workload (1)                        119.2 mW                full2               not yet run
-Idle against workload (1)       <= 15%           10.85%                  wake2 layout        not yet run
-Sustained rate (LLR/cycle)      >= 10            7.85, missed            full2               not yet run
-Peak rate (LLR/cycle)           16               16                      full2               not yet run
-Latency, isolated group         <= 13 cycles     12                      full2               not yet run
-Routing, DRC, LVS (1)           clean            pass                    full2               not yet run
-Equivalence to the RTL (1)      proved           pass                    full2               not yet run
-Spare cells (1)                 >= 2%, 20 um     2.30%, 16.3 um          wake2 layout        not yet run
-GDS XOR with the base           none below M1    (reference)                                 not yet run
-==============================  ===============  ======================  ==================  ==============
+==============================  ===============  ======================  ======================
+Figure                          Limit            ``harq``                ``harq_eco``
+==============================  ===============  ======================  ======================
+Setup, func, SS                 >= 0             +37.9 ps                running
+Hold, func, FF                  >= 0             +9.2 ps                 running
+Setup, shift, SS                >= 0             +1,267.8 ps             running
+Hold, shift, FF                 >= 0             +9.2 ps                 running
+Static IR drop, VDD             <= 2.5%          1.72%, 12 mV            running
+Static IR drop, VSS             <= 2.5%          1.72%, 12 mV            running
+Power on the workload                            97.1 mW                 running
+Idle against workload           <= 15%           10.39%                  not measured
+Sustained rate (LLR/cycle)      >= 10            7.85, missed            running
+Peak rate (LLR/cycle)           16               16                      running
+Latency, isolated group         <= 13 cycles     12                      running
+Routing, DRC, LVS               clean            pass                    running
+Equivalence to the RTL          proved           pass                    running
+Spare cells                     >= 2%, 20 um     2.31%, 16.6 um          18 gates, 2 flops used
+GDS XOR with the base           none below M1    (reference)             0 differences
+==============================  ===============  ======================  ======================
 
-The spare figures of the base are from ``make check-cells`` on the final
-layout, as the Cromarty-HARQ front page gives them in section Status.
+The spare figures of the base are from ``make check-cells`` and the respin's
+from ``make eco-checks``, both in run signoff1. The respin's equivalence is
+to the patched RTL.
 
 
 Spare cells
@@ -333,10 +335,13 @@ The Cromarty-HARQ specification, section Spare cells, places the spares in
 36 clusters of scan flops (SDFHx1), NAND2, NOR2, XOR2, AO22, inverters and
 tie cells, with their inputs tied off and their flops scanned. The clusters
 near the AHB block are clocked by ``fab_clk`` and the rest by ``core_clk``.
-In the base, spares make up 2.30% of the standard-cell area, and every point
-of the core has a spare of every kind within 16.3 um. The respin uses some
-of them. The spare summary script of the respin gives what is left, by type
-and region, and its figures are not yet run.
+In the base, spares make up 2.31% of the standard-cell area, and every point
+of the core has a spare of every kind within 16.6 um. The respin uses 18
+gates (11 AO22, 3 inverters, 2 NAND2, 2 NOR2) and 2 flops, one of them sized
+up to SDFHx4. After the respin 3,116 spare cells are left in every region
+of the core: 381 AO22, 781 inverters, 390 NAND2, 390 NOR2, 392 XOR2 and 782
+scan flops, as ``make eco-checks`` reported them by type and by region of
+the core in run signoff1 (``build/flow/reports/asap7/harq/eco/spares.txt``).
 
 
 Open items
@@ -344,28 +349,19 @@ Open items
 
 These items stand against the base and therefore also against the respin:
 
-- The sustained rate on the workload is 7.85 LLRs a cycle against 10. With
-  the port fed the block takes 12.1, but full-size code blocks fill the
-  8,192-value soft buffer, which holds them below 16 E / (E + Ncb) (the
-  Cromarty-HARQ specification, section Throughput). In the cycle model only
-  a free pool of buffer rows reaches 10 (11.55 on average and 11.05 on the
-  lowest plan with four-row units, from the run record Workload rate
-  attempts). It needs an RTL and interface change that has not been written.
-- The static IR drop of run full2 is 4.50% on VDD at the context macro
-  ``u_ctx0`` and 3.39% on VSS at bank 1, against 2.5%. Sign-off loads each
-  macro with its Liberty power plus the limit's addition, 8.5 mW a bank and
-  6.4 mW a context macro, where the requirements take 2.5 and 0.4 mW. The
-  figure with the requirements' loads is not known. On the placement of run
-  full2, with the signal wiring ignored, run ir1 ranked the present grid at
-  1.82% on VDD, which is no sign-off figure.
-- Synthesis gives 117,241 cells against the first estimate of about 50,000,
-  because of the 16-lane to eight-bank crossbar with four ports a bank.
-- The respin is not built, nor are its views and its figures above.
-  A ``make signoff`` that rebuilds every level from a clean checkout does
-  not exist yet.
-- The layout of the present flow, with the grid over each macro, has not
-  been through sign-off, and the figures marked (1) are still those of run
-  full2.
+- The sustained rate on the workload is 7.85 LLRs a cycle against 10 (7.98
+  on the respin). With the port fed the block takes 12.1, but full-size code
+  blocks fill the 8,192-value soft buffer, which holds them below
+  16 E / (E + Ncb) (the Cromarty-HARQ specification, section Throughput). In
+  the cycle model only a free pool of buffer rows reaches 10 (11.55 on
+  average and 11.05 on the lowest plan with four-row units, from the run
+  record Workload rate attempts). It needs an RTL and interface change that
+  has not been written.
+- The SRAM macros have typical views only, so their power, the IR drop and
+  every path through them are estimates at SS and FF.
+- The respin's full recorded sign-off run: run signoff1 is still running
+  ``harq_eco`` at this revision of these notes, and its column reads
+  "running" until it ends.
 
 Run handoff1 also left these unchecked at a top:
 

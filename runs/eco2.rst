@@ -1,5 +1,5 @@
 Respin eco2: the ECO on the layout with the macro grid
-=====================================================
+======================================================
 
 Run eco1 was made on the layout of run full2. The base was then built again
 with the macro grid and the context macros under a VDD bump (run ir1, commit
@@ -50,21 +50,21 @@ The router's iterations on the 76 touched nets read 24, 8, 3, 1, 1, 0 and 0
 violations, on 8 threads, and the whole stage took 48 s. The flow's final
 report of the respin reads a worst setup slack of +29.13 ps, as the base.
 
-=================  ==============================  ========================================
-Check              Run                             Result
-=================  ==============================  ========================================
-Cells and count    ``make eco-check``              PASS, 18 gates and 2 flops
-Spare summary      ``make eco-spares``             20 used, 3,116 left
-GDS XOR below M1   ``make eco-xor``                PASS, 15 layers compared, 0 differences
-Equivalence        ``make eco-equiv``              EQUIVALENT, 75 s
-Scan shift         ``make eco-scan``               PASS, 9 chains, 0 mismatches
-Crossings          sign-off ``--only``, eco_x      PASS, 6 of 6 items, 149 s
-Frozen             sign-off ``--only``, eco_x      PASS, 8 of 8 items, 225 s
-Equivalence        sign-off ``--only``, eco_x      PASS, 6 of 6 items, 249 s
-RTL comparison     sign-off ``--only``, eco_y      PASS, 6 of 6 items, 373 s
-Structure, size    sign-off ``--only``, eco_y      PASS, 7 of 7 and 2 of 2 items
-Early checks       sign-off ``--early``, eco_early PASS (lock, sdc, constrained, exceptions)
-=================  ==============================  ========================================
+=================  ================================  ========================================
+Check              Run                               Result
+=================  ================================  ========================================
+Cells and count    ``make eco-check``                PASS, 18 gates and 2 flops
+Spare summary      ``make eco-spares``               20 used, 3,116 left
+GDS XOR below M1   ``make eco-xor``                  PASS, 15 layers compared, 0 differences
+Equivalence        ``make eco-equiv``                EQUIVALENT, 75 s
+Scan shift         ``make eco-scan``                 PASS, 9 chains, 0 mismatches
+Crossings          sign-off ``--only``, eco_x        PASS, 6 of 6 items, 149 s
+Frozen             sign-off ``--only``, eco_x        PASS, 8 of 8 items, 225 s
+Equivalence        sign-off ``--only``, eco_x        PASS, 6 of 6 items, 249 s
+RTL comparison     sign-off ``--only``, eco_y        PASS, 6 of 6 items, 373 s
+Structure, size    sign-off ``--only``, eco_y        PASS, 7 of 7 and 2 of 2 items
+Early checks       sign-off ``--early``, eco_early   PASS (lock, sdc, constrained, exceptions)
+=================  ================================  ========================================
 
 ``make eco-checks`` took 10.6 minutes in all. The spare summary by region:
 

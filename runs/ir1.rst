@@ -50,16 +50,16 @@ Candidate grids were built again on the layout of run ``full2`` with the
 flow's grid commands and solved the same way. The signal wiring is ignored
 there, so these figures only rank the candidates.
 
-==================================================  ========  =========
-Candidate                                           VDD       VSS
-==================================================  ========  =========
-Grid of run full2 (solved again)                    4.50%     
-M7 straps added over each macro                     4.48%     
-Macro grid: M5 at 1.35 um, M6 at 2.7 um, M7 at 3 um 3.35%     1.74%
-Context macros centred under a VDD bump, old grid   5.11%     
-Both, M7 at 3 um                                    1.72%     1.77%
-Both, M7 at 4.2 um                                  1.82%     1.84% (1)
-==================================================  ========  =========
+=====================================================  ========  =========
+Candidate                                              VDD       VSS
+=====================================================  ========  =========
+Grid of run full2 (solved again)                       4.50%
+M7 straps added over each macro                        4.48%
+Macro grid: M5 at 1.35 um, M6 at 2.7 um, M7 at 3 um    3.35%     1.74%
+Context macros centred under a VDD bump, old grid      5.11%
+Both, M7 at 3 um                                       1.72%     1.77%
+Both, M7 at 4.2 um                                     1.82%     1.84% (1)
+=====================================================  ========  =========
 
 (1) With M7 at 3 um; M7 at 4.2 um was solved for VDD only.
 

@@ -6,41 +6,43 @@ the slow corner (SS, 0.63 V, 100 C) with derates and uncertainty, in the
 functional mode. Placement figures use ideal clocks. The record of each run
 that decided something is in this folder under the name in the last column.
 
-=====  =================================  =========  ========  ========  ========  ========  ========  ==========  =====================
-Run    RTL and change                     Stage      WNS (ps)  TNS (ns)  Hold ps   Overflow  DRC       Cell area   Record
-                                                                                   (tracks)            (um2)
-=====  =================================  =========  ========  ========  ========  ========  ========  ==========  =====================
-base   first full RTL, medium effort,     placement  -271.2    -739.6    not       not       not       16,841      trial_placement.rst
-       253 x 158 um die                                                  measured  measured  measured
-try2   + setup repair after placement     placement  -123.0    -425.3    not       not       not       not         trial_placement.rst
-                                                                         measured  measured  measured  measured
-try3   + area price, xp cells barred      placement  -69.9     -234.9    not       not       not       17,413      trial_placement.rst
-                                                                         measured  measured  measured
-try4   + fence on the grant loop          placement  -186.5    -704.3    not       not       not       not         trial_placement.rst
-                                                                         measured  measured  measured  measured
-try5   newer RTL, high effort             placement  -64.8     -202.4    not       not       not       18,706      trial_placement.rst
-                                                                         measured  measured  measured
-try6   try5 with Vt kept                  placement  -104.3    -352.6    not       not       not       18,441      trial_placement.rst
-                                                                         measured  measured  measured
-try7   high effort, 269 x 168 um die      placement  -46.3     -76.0     +15.7     28        not       17,632      trial_placement.rst
-                                                                                             measured
-try8   newer RTL, Vt kept                 placement  -81.4     -180.0    not       not       not       17,713      trial_placement.rst
-                                                                         measured  measured  measured
-try9   four-port arbiter trial            placement  -187.6    -512.3    not       not       not       25,008      trial_placement.rst
-                                                                         measured  measured  measured
-rt1    103,333-cell netlist, first route  final      -18.5     -4.70     +9.5      81        0         18,907      route1.rst
-base   cf306c5, clock gates, 280.8 um     final      +8.5      0         +9.4      231       0         22,128      base1.rst
-gate1  c1dc81e unit clock gates,          final      +9.7      0         +11.8     231       0         22,273      idle1.rst
-       b52b8cf M8 and M9 widened
-wake1  root clock gate                    final      -5.4      -0.005    +7.8      626       0         22,538      idle2.rst
-wake2  d8340b0 descriptor off its gate    final      +32.4     0         +11.2     97        0         22,228      full2.rst
-ir1    76e0d5d macro grid, contexts       final      +37.9     0         +9.2      68        0         22,200      ir1.rst
-       under a VDD bump, scan ports timed
-eco1   eco/rtl.patch on the routed        respin     +28.3     0         +12.4     not       0         22,228      eco1.rst
-       wake2 layout, 19 spares rewired                                             measured
-eco2   eco/rtl.patch on the routed        respin     +29.1     0         not       not       0         22,200      eco2.rst
-       ir1 layout, 20 spares rewired                                     measured  measured
-=====  =================================  =========  ========  ========  ========  ========  ========  ==========  =====================
+========  =================================  =========  ========  ========  ========  ========  ========  ==========  =====================
+Run       RTL and change                     Stage      WNS (ps)  TNS (ns)  Hold ps   Overflow  DRC       Cell area   Record
+                                                                                      (tracks)            (um2)
+========  =================================  =========  ========  ========  ========  ========  ========  ==========  =====================
+base      first full RTL, medium effort,     placement  -271.2    -739.6    not       not       not       16,841      trial_placement.rst
+          253 x 158 um die                                                  measured  measured  measured
+try2      + setup repair after placement     placement  -123.0    -425.3    not       not       not       not         trial_placement.rst
+                                                                            measured  measured  measured  measured
+try3      + area price, xp cells barred      placement  -69.9     -234.9    not       not       not       17,413      trial_placement.rst
+                                                                            measured  measured  measured
+try4      + fence on the grant loop          placement  -186.5    -704.3    not       not       not       not         trial_placement.rst
+                                                                            measured  measured  measured  measured
+try5      newer RTL, high effort             placement  -64.8     -202.4    not       not       not       18,706      trial_placement.rst
+                                                                            measured  measured  measured
+try6      try5 with Vt kept                  placement  -104.3    -352.6    not       not       not       18,441      trial_placement.rst
+                                                                            measured  measured  measured
+try7      high effort, 269 x 168 um die      placement  -46.3     -76.0     +15.7     28        not       17,632      trial_placement.rst
+                                                                                                measured
+try8      newer RTL, Vt kept                 placement  -81.4     -180.0    not       not       not       17,713      trial_placement.rst
+                                                                            measured  measured  measured
+try9      four-port arbiter trial            placement  -187.6    -512.3    not       not       not       25,008      trial_placement.rst
+                                                                            measured  measured  measured
+rt1       103,333-cell netlist, first route  final      -18.5     -4.70     +9.5      81        0         18,907      route1.rst
+base      cf306c5, clock gates, 280.8 um     final      +8.5      0         +9.4      231       0         22,128      base1.rst
+gate1     c1dc81e unit clock gates,          final      +9.7      0         +11.8     231       0         22,273      idle1.rst
+          b52b8cf M8 and M9 widened
+wake1     root clock gate                    final      -5.4      -0.005    +7.8      626       0         22,538      idle2.rst
+wake2     d8340b0 descriptor off its gate    final      +32.4     0         +11.2     97        0         22,228      full2.rst
+ir1       76e0d5d macro grid, contexts       final      +37.9     0         +9.2      68        0         22,200      ir1.rst
+          under a VDD bump, scan timed
+eco1      eco/rtl.patch on the routed        respin     +28.3     0         +12.4     not       0         22,228      eco1.rst
+          wake2 layout, 19 spares rewired                                             measured
+eco2      eco/rtl.patch on the routed        respin     +29.1     0         not       not       0         22,200      eco2.rst
+          ir1 layout, 20 spares rewired                                     measured  measured
+signoff1  5313a0c make signoff from a        final      +37.9     0         +9.2      68        0         22,200      signoff1.rst
+          clean clone, the ir1 layout again
+========  =================================  =========  ========  ========  ========  ========  ========  ==========  =====================
 
 Overflow counts the tracks over the adjusted capacity that the flow's global
 route leaves after its extra congestion rounds, as the GRT-9010 line beside
