@@ -306,19 +306,19 @@ named.
 ==============================  ===============  ======================  ======================
 Figure                          Limit            ``harq``                ``harq_eco``
 ==============================  ===============  ======================  ======================
-Setup, func, SS                 >= 0             +37.9 ps                running
-Hold, func, FF                  >= 0             +9.2 ps                 running
-Setup, shift, SS                >= 0             +1,267.8 ps             running
-Hold, shift, FF                 >= 0             +9.2 ps                 running
-Static IR drop, VDD             <= 2.5%          1.72%, 12 mV            running
-Static IR drop, VSS             <= 2.5%          1.72%, 12 mV            running
-Power on the workload                            97.1 mW                 running
+Setup, func, SS                 >= 0             +37.9 ps                +38.0 ps
+Hold, func, FF                  >= 0             +9.2 ps                 +9.2 ps
+Setup, shift, SS                >= 0             +1,267.8 ps             +1,267.9 ps
+Hold, shift, FF                 >= 0             +9.2 ps                 +9.2 ps
+Static IR drop, VDD             <= 2.5%          1.72%, 12 mV            1.72%, 12 mV
+Static IR drop, VSS             <= 2.5%          1.72%, 12 mV            1.72%, 12 mV
+Power on the workload                            97.1 mW                 97.4 mW
 Idle against workload           <= 15%           10.39%                  not measured
-Sustained rate (LLR/cycle)      >= 10            7.85, missed            running
-Peak rate (LLR/cycle)           16               16                      running
-Latency, isolated group         <= 13 cycles     12                      running
-Routing, DRC, LVS               clean            pass                    running
-Equivalence to the RTL          proved           pass                    running
+Sustained rate (LLR/cycle)      >= 10            7.85, missed            7.98, missed
+Peak rate (LLR/cycle)           16               16                      16
+Latency, isolated group         <= 13 cycles     12                      12
+Routing, DRC, LVS               clean            pass                    pass
+Equivalence to the RTL          proved           pass                    pass
 Spare cells                     >= 2%, 20 um     2.31%, 16.6 um          18 gates, 2 flops used
 GDS XOR with the base           none below M1    (reference)             0 differences
 ==============================  ===============  ======================  ======================
@@ -359,9 +359,6 @@ These items stand against the base and therefore also against the respin:
   has not been written.
 - The SRAM macros have typical views only, so their power, the IR drop and
   every path through them are estimates at SS and FF.
-- The respin's full recorded sign-off run: run signoff1 is still running
-  ``harq_eco`` at this revision of these notes, and its column reads
-  "running" until it ends.
 
 Run handoff1 also left these unchecked at a top:
 

@@ -42,6 +42,8 @@ eco2      eco/rtl.patch on the routed        respin     +29.1     0         not 
           ir1 layout, 20 spares rewired                                     measured  measured
 signoff1  5313a0c make signoff from a        final      +37.9     0         +9.2      68        0         22,200      signoff1.rst
           clean clone, the ir1 layout again
+signoff1  the same run, the respin           respin     +38.0     0         +9.2      not       0         22,200      signoff1.rst
+                                                                                      measured
 ========  =================================  =========  ========  ========  ========  ========  ========  ==========  =====================
 
 Overflow counts the tracks over the adjusted capacity that the flow's global

@@ -23,7 +23,8 @@ handoff                     PASS (beside harq)                         5
 ==========================  =========================================  ========
 
 The base layout is the same as that of run ir1: its final DEF has the same
-SHA-256 (``89d95d9e…``). Synthesis wrote 117,230 cells.
+SHA-256 (``89d95d9e…``). Synthesis wrote 117,230 cells. The whole run took
+352 minutes on the 15-core build machine, the command at ``-j 4``.
 
 Base revision
 -------------
@@ -112,3 +113,54 @@ and spares, four-state reset, scan shift through nine chains, idle power at
 10.39%, 3.391 against 32.648 mW), ``make eco-checks`` (18 gates and 2 flops,
 XOR clean below M1, equivalence, scan shift of the respin) and ``make
 handoff`` (every view of both revisions, HANDOFF PASSED for each).
+
+Respin
+------
+
+The respin's sign-off ran after the base's, alone on the machine::
+
+  PASS  frozen       8 of 8 items passed, 797 s
+  PASS  equiv        6 of 6 items passed, 2506 s
+  PASS  ir           2 of 2 items passed, 4364 s
+  PASS  rtl          7 of 7 items passed, 5001 s
+  PASS  gatesim      24 of 24 items passed, 6007 s
+  PASS  routing      6 of 6 items passed, 6328 s
+  PASS  drc          3 of 3 items passed, 8382 s
+  PASS  mutants      2 of 2 items passed, 8854 s
+  PASS  exceptions   3 of 3 items passed, 9146 s
+  OPEN  goals        6 of 7 items passed, 0 s
+  SIGNOFF OPEN harq_eco (not signed off): 28 passed; open: goals; not
+  applicable: antenna, rebuilt, levels, faults, record
+
+The other checks (lock, size, placement, structure, grid, design, crossings,
+macros, bench, lvs, electrical, parasitics, slack, corners, coverage, power,
+constrained, clocks, sdc) passed as on the base. The frozen check found 0
+changes in placement, the layers below M1, the clock tree, ports, pins, pin
+order, outline and V0. The open goal is the workload rate, 7.98 LLRs a cycle,
+which ``signoff/pending`` lists for the respin with the base's cause.
+
+==============================  ==========  ==========
+Figure                          ``harq``    ``harq_eco``
+==============================  ==========  ==========
+Setup, func, SS (ns)            +0.0379     +0.0380
+Hold, func, FF (ns)             +0.0092     +0.0092
+Setup, shift, SS (ns)           +1.2678     +1.2679
+IR drop, VDD and VSS            1.72%       1.72%
+Power on the workload (mW)      97.15       97.38
+Workload rate (LLR/cycle)       7.85        7.98
+Coverage, lines and branches    99.92%,     99.92%,
+                                98.86%      98.87%
+Mutants                         28 of 30    28 of 30
+Cells at synthesis              117,230     119,030
+==============================  ==========  ==========
+
+The respin's cell count is that of the patched RTL's own synthesis, which
+its RTL comparison and equivalence use; its layout is the base's netlist
+with 20 spare cells rewired.
+
+The command's bench for ``harq_eco`` ran the base's twelve runs on the
+patched sources. The respin's five directed runs (``ready_edge``,
+``force``, ``force_pending``, ``force_reset_fab``, ``force_reset_core``)
+are not in its design file, so its bench, coverage and mutants did not
+include them. They ran in ``make eco-bench`` (17 of 17 passed, after the
+release) and in the respin's earlier records.
