@@ -73,7 +73,12 @@
       "+test=errors",
       "+test=backpressure",
       "+test=k0",
-      "+test=xcheck"
+      "+test=xcheck",
+      "+test=ready_edge",
+      "+test=force",
+      "+test=force_pending",
+      "+test=force_reset_fab",
+      "+test=force_reset_core"
     ]
   },
   "spec": "doc/plan.rst",
