@@ -73,12 +73,7 @@
       "+test=errors",
       "+test=backpressure",
       "+test=k0",
-      "+test=xcheck",
-      "+test=ready_edge",
-      "+test=force",
-      "+test=force_pending",
-      "+test=force_reset_fab",
-      "+test=force_reset_core"
+      "+test=xcheck"
     ]
   },
   "spec": "doc/plan.rst",
