@@ -159,8 +159,11 @@ its RTL comparison and equivalence use; its layout is the base's netlist
 with 20 spare cells rewired.
 
 The command's bench for ``harq_eco`` ran the base's twelve runs on the
-patched sources. The respin's five directed runs (``ready_edge``,
-``force``, ``force_pending``, ``force_reset_fab``, ``force_reset_core``)
-are not in its design file, so its bench, coverage and mutants did not
-include them. They ran in ``make eco-bench`` (17 of 17 passed, after the
-release) and in the respin's earlier records.
+patched sources, and the patched bench adds the respin's five directed runs
+to four of them: ``ready_edge`` and ``force_pending`` to ``backpressure``,
+``force`` to ``k0``, ``force_reset_fab`` to ``reset_fab`` and
+``force_reset_core`` to ``reset_core``. Their phases appear in those runs'
+logs, so the respin's bench, coverage and mutants include them. The command
+takes at most twelve bench runs, so they cannot stand as runs of their own
+there; ``make eco-bench`` also runs each alone (17 of 17 passed, after the
+release).
