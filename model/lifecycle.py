@@ -124,7 +124,7 @@ class LifeCycle:
     """Bench software, ingress, write path, fill and drain of every allocation of a plan."""
 
     def __init__(self, plan, policy="today", depth=6, fold=CHOSEN, base_choice="first", drain_valid=DRAIN_VALID,
-                 prefill=False, unit=1, grants=ROWS):
+                 prefill=False, unit=1, grants=ROWS, reserve="older", grant_gap=1, bulk=False):
         assert policy in POLICIES and ROWS % unit == 0
         self.policy, self.base_choice, self.drain_valid, self.prefill = policy, base_choice, drain_valid, prefill
         self.row_writes = policy in ("handover", "both")
@@ -132,6 +132,8 @@ class LifeCycle:
         self.region_wait = policy == "ahead"
         self.unit, self.grants = unit, grants
         self.grants_left = grants
+        self.reserve, self.grant_gap, self.next_grant = reserve, grant_gap, 0
+        self.bulk, self.home_ring = bulk, 0
         self.table = bank_table(FOLDS[fold])
         self.allocs = []
         for index, entry in enumerate(plan):
@@ -145,6 +147,7 @@ class LifeCycle:
                                   drain=-1, done=-1)
             alloc["map"] = {}
             alloc["taken"] = 0
+            alloc["admitted"] = False
             self.allocs.append(alloc)
         self.path = WritePath(depth)
         self.path.outstanding = {}
@@ -164,6 +167,7 @@ class LifeCycle:
         self.row_owner = [None] * ROWS
         self.row_next = [deque() for _ in range(ROWS)]
         self.pool = deque(range(ROWS // unit))
+        self.pool_units = range(ROWS // unit)
 
     def waits_for_row(self, group):
         if self.row_owner[group.word >> 3] == group.alloc:
@@ -187,7 +191,7 @@ class LifeCycle:
         head = self.allocs[layer_buffer[0][1][0]] if layer_buffer else alloc
         for candidate in (head, alloc):
             if not self.proceeds(candidate):
-                return {"FILL": "fill", "WAIT": "region"}.get(candidate["state"], "arming")
+                return {"FILL": "fill", "WAIT": "region", "ADMIT": "rows"}.get(candidate["state"], "arming")
         if self.stall_flag and cycle - self.flag_cycle <= 1:
             return self.stall_flag
         return "bank queues" if queue_low else "pipeline"
@@ -241,6 +245,10 @@ class LifeCycle:
             return False
         alloc["slot"] = self.free_slots.popleft()
         alloc["base"] = base
+        if self.policy == "pool":
+            # Software rings the home units of successive allocations
+            alloc["home"] = self.home_ring
+            self.home_ring = (self.home_ring + self.units(alloc)) % (ROWS // self.unit)
         alloc["times"]["place"] = cycle
         alloc["armed_edge"], alloc["times"]["armed"], self.arm_free = commit_timing(start)
         alloc["state"] = "COMMIT"
@@ -291,16 +299,50 @@ class LifeCycle:
         wanted = {int(k) // 64 // self.unit for k in positions} - alloc["map"].keys()
         if not wanted:
             return True
-        reserved = sum(max(0, self.units(a) - a["taken"]) for a in self.allocs[:alloc["id"]]
-                       if a["state"] not in ("PLAN", "DONE") and a["times"]["drain"] < 0)
+        if self.reserve == "admit":
+            reserved = 0
+        else:
+            reserved = sum(max(0, self.units(a) - a["taken"]) for a in self.allocs[:alloc["id"]]
+                           if a["state"] not in ("PLAN", "DONE") and a["times"]["drain"] < 0)
         for logical in sorted(wanted):
-            if len(self.pool) <= reserved or self.grants_left == 0:
+            if len(self.pool) <= reserved or self.grants_left == 0 or self.cycle < self.next_grant:
                 self.flag("rows")
                 return False
-            alloc["map"][logical] = self.pool.popleft()
+            if self.bulk:
+                # The home unit when free, else the lowest free unit
+                home = (alloc["home"] + logical) % len(self.pool_units)
+                unit = home if home in self.pool else min(self.pool)
+                self.pool.remove(unit)
+            else:
+                unit = self.pool.popleft()
+            alloc["map"][logical] = unit
             alloc["taken"] += 1
             self.grants_left -= 1
+            self.next_grant = self.cycle + self.grant_gap
         return True
+
+    def admit(self):
+        """Admit allocations in commit order while the needs of every admitted allocation that has not
+        started its drain fit into the free units and the units that drains will return."""
+        waiting = [a for a in self.allocs if a["state"] == "ADMIT"]
+        if not waiting:
+            return
+        alloc = min(waiting, key=lambda a: a["id"])
+        live = [a for a in self.allocs if a["admitted"] and a["state"] != "DONE"]
+        need = sum(max(0, self.units(a) - a["taken"]) for a in live if a["times"]["drain"] < 0)
+        returning = sum(len(a["map"]) for a in live if a["times"]["drain"] >= 0)
+        if need + self.units(alloc) <= len(self.pool) + returning:
+            alloc["admitted"] = True
+            if self.bulk:
+                # Grant every free unit of the home range at once
+                count = self.units(alloc)
+                for logical in range(count):
+                    unit = (alloc["home"] + logical) % len(self.pool_units)
+                    if unit in self.pool:
+                        self.pool.remove(unit)
+                        alloc["map"][logical] = unit
+                        alloc["taken"] += 1
+            alloc["state"] = "FILL" if alloc["retx"] else "ACTIVE"
 
     def units(self, alloc):
         return ((alloc["L"] + 63) // 64 + self.unit - 1) // self.unit
@@ -334,12 +376,16 @@ class LifeCycle:
         for alloc in self.allocs:
             state = alloc["state"]
             if state == "COMMIT" and cycle > alloc["armed_edge"] + ARMING_CYCLES:
-                if alloc["retx"]:
+                if self.policy == "pool" and self.reserve == "admit":
+                    alloc["state"] = "ADMIT"
+                elif alloc["retx"]:
                     alloc["state"] = "FILL"
                 elif self.region_wait and not self.owns_region(alloc):
                     alloc["state"] = "WAIT"
                 else:
                     alloc["state"] = "ACTIVE"
+            elif state == "ADMIT":
+                self.admit()
             elif state == "WAIT" and self.owns_region(alloc):
                 alloc["state"] = "ACTIVE"
             elif state == "FILL" and alloc.get("fill_done") is not None and cycle >= alloc["fill_done"] + 2:
@@ -567,6 +613,12 @@ def add_arguments(parser):
                         help="let beats of a slot that waits for its region into the front pipeline")
     parser.add_argument("--unit", type=int, default=1, help="rows in one unit of the free pool")
     parser.add_argument("--grants", type=int, default=ROWS, help="pool units handed out a cycle")
+    parser.add_argument("--reserve", choices=("older", "admit"), default="older",
+                        help="older: keep back what older allocations may still take; admit: admit in commit "
+                             "order once every admitted allocation's need fits")
+    parser.add_argument("--grant-gap", type=int, default=1, help="cycles from one pool grant to the next")
+    parser.add_argument("--bulk", action="store_true",
+                        help="grant the free units of an allocation's home range when it is admitted")
     parser.add_argument("--depth", type=int, default=6)
     parser.add_argument("--fold", default=CHOSEN)
     parser.add_argument("--log-dir", help="write each plan's PLAN and RATE lines here")
@@ -586,7 +638,8 @@ def run_one(job):
 
 def run(args):
     model = dict(policy=args.policy, depth=args.depth, fold=args.fold, base_choice=args.base,
-                 drain_valid=args.drain_valid, prefill=args.prefill, unit=args.unit, grants=args.grants)
+                 drain_valid=args.drain_valid, prefill=args.prefill, unit=args.unit, grants=args.grants,
+                 reserve=args.reserve, grant_gap=args.grant_gap, bulk=args.bulk)
     if args.log_dir:
         os.makedirs(args.log_dir, exist_ok=True)
     print("life cycle: " + ", ".join(f"{key} {value}" for key, value in model.items()), flush=True)

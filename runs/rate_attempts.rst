@@ -7,7 +7,8 @@ breakdown, nine plans in all (Verilator's default seed and seeds 1 to 8, seed
 1 being the sign-off command's). The RTL was not changed and nothing was
 built. Every figure below is the model's, from ``python3 model/cycle_model.py
 lifecycle model/workload/*.plan --jobs 9`` with the options given, at commit
-``047867a``. The model matches the bench within 0.9% with the regions of
+``047867a`` (runs life-admit and life-pool at the commit that adds them).
+The model matches the bench within 0.9% with the regions of
 today (run life-today, mean 8.00 and lowest 7.73 against the bench's 7.96
 and 7.70).
 
@@ -199,7 +200,49 @@ Today (life-today)             8.00    7.73    no
 (a) and (b)                    9.39    9.05    no
 (c) pool, four-row units       11.55   11.05   yes, 10% margin
 (c) pool, single rows          12.24   11.72   yes, 17% margin
+(c) as specified (life-pool)   11.26   10.64   yes, 6% margin
 =============================  ======  ======  ==============
+
+(c) as specified for the RTL
+----------------------------
+
+The pool was then specified for the RTL (Cromarty-HARQ soft-buffer unit
+pool). Two of its choices differ from life-c4. First, the reservation of
+life-c4 keeps back what older allocations may still take, which deadlocks
+when the detector interleaves the beats of two allocations and the younger
+one's beat waits at the port for a unit. The specification admits
+allocations in commit order instead, while the summed units(L) of the
+admitted allocations that have not entered DRAIN stays at most 32. Second,
+admission grants every free unit of the allocation's home range at once, so
+that a group whose units were free keeps the latency bound, and a later
+grant takes the home unit when free, else the lowest free unit. The model's
+software rings the home ranges. Run life-admit is ``--policy pool --unit 4
+--grants 1 --reserve admit --grant-gap 2``, and run life-pool adds
+``--bulk``. Both take one grant every two cycles, for the request and the
+answer.
+
+=========  ==========  =========
+Plan       life-admit  life-pool
+=========  ==========  =========
+default    11.13       11.15
+seed 1     11.75       11.34
+seed 2     12.79       12.78
+seed 3     10.70       10.64
+seed 4     11.17       10.96
+seed 5     11.36       11.15
+seed 6     11.76       11.38
+seed 7     11.00       11.00
+seed 8     11.02       10.93
+Mean       11.41       11.26
+Lowest     10.70       10.64
+=========  ==========  =========
+
+Admission in commit order costs 0.14 on the mean against life-c4, and the
+grant at admission another 0.15, because an allocation admitted early takes
+free units that the one in front would otherwise have taken on demand. The
+lowest plan keeps 6.4% above the requirement. The model still takes the
+lookup in P3 and the lane register's request and answer as one grant every
+two cycles, without the three cycles that a beat waits for each new unit.
 
 Not checked
 -----------
