@@ -264,6 +264,135 @@ the design. Open rows say so. The last column names the testbench run
        groups without repeats.
      - Latency run, seeds 1 to 12 with random starts
 
+Unit pool
+---------
+
+The soft-buffer unit pool (Cromarty-HARQ soft-buffer unit pool) was read
+before its RTL by a reader who had only the requirements and the three
+specifications, and who worked cases through it. Each finding below is
+fixed in that specification. The last column names the test or model that
+is to cover it. None of these tests has yet run on RTL with the pool.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 33 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R27
+     - Units that a drain returned stayed free until a lane asked. BG2,
+       Zc 160, rv1 (Ncb 8,000, k0 2,080, E 5,936, QPSK, four layers),
+       admitted when the block in front entered DRAIN: its last group first
+       touches logical unit 0, long after that drain ended, and took 14
+       cycles or more with nothing else in the block.
+     - high
+     - Background grants of free units, one a cycle, to the
+       earliest-admitted slot not in DRAIN that lacks units. The bound is
+       stated for groups whose units were free at admission or returned 40
+       cycles before.
+     - Testbench: full-size block admitted behind a drain, with its
+       latency; latency run
+   * - R28
+     - The detector rule counted only the allocations in front of the one
+       sent. After A and C (16 units each) and B (8), committed in that
+       order, A and B fit, but B waits behind C for admission and holds A's
+       remaining beats at the port.
+     - high
+     - The rule counts the allocation sent and every earlier-committed one
+       whose beats are not all sent.
+     - Murphi unit-pool model, with the rule broken as a planted fault
+   * - R29
+     - Fills had no order rule. With C (24 units) and then B (16) committed,
+       a fill of B sent first waits for admission and holds C's fill, so C
+       never reaches DRAIN. A drain behind a low ``spill_tready`` that waits
+       for a fill to be taken deadlocks the same way.
+     - high
+     - Fills go in commit order under the same rule. The readies of the
+       drain ports must not wait for fill or detector beats.
+     - Testbench: retransmission whose fill waits for units
+   * - R30
+     - Lanes that write nothing (64QAM lanes 12 to 15, lanes outside
+       ``tkeep``, lanes past E) could request units outside units(L), which
+       no drain returns, so a later full-size block waits forever.
+     - medium
+     - Only lanes that will be written are looked up, only FILL and ACTIVE
+       slots request, and only below units(L).
+     - Testbench: 64QAM and short groups in the workload, then a full-size
+       block
+   * - R31
+     - The admission grant and a request in the same cycle could both take
+       one free unit. Two requests for one pair in successive cycles could
+       map it twice. A hit could clear valid bits that hold data.
+     - medium
+     - The pool decides admission, then one request, then one background
+       grant, each among the units left. A lookup sees every earlier grant.
+       A hit grants and clears nothing.
+     - Murphi unit-pool model; testbench workload
+   * - R32
+     - A unit of filler only (Fs 1,000, F 700: logical units 4 and 5) is
+       never read, so a return tied to the drain's read never came. A
+       re-read under port backpressure could read a returned unit.
+     - medium
+     - A unit returns two cycles after the drain passes its last row, read
+       or not. The drain keeps every word it has read until both ports take
+       it and never reads twice.
+     - Testbench: drain of units never written
+   * - R33
+     - A core reset with units held and slots waiting was not specified.
+     - medium
+     - A core reset clears the table, count, queue, requests and the
+       drain's map.
+     - Testbench: core reset with units held
+   * - R34
+     - Interleaving small code blocks fits fewer of them than regions did
+       (16 of Ncb 300, against 25).
+     - medium
+     - Stated in the interface as a limit of interleaved allocations. The
+       workload sends allocations one after the other.
+     - Interface text
+   * - R35
+     - Software could not see admission, and WAIT has no time bound.
+     - medium
+     - WAITING register (0x28), one synchronizer per bit.
+     - Testbench: reads of WAITING in the full-size case
+   * - R36
+     - The map in front of P3 stayed stale while ``adv`` was low, so the
+       beats behind a waiting beat requested again for every unit.
+     - medium
+     - The map is formed every cycle for the beat that P3 holds next.
+     - Cycle-by-cycle model (planned); testbench workload rate
+   * - R37
+     - The home unit and units(L) of a slot had no place, since the
+       context macros are read only in P1.
+     - medium
+     - Two per-slot values, 352 flops. The cache base stays in ``u_ctx1``.
+     - Testbench: home unit held
+   * - R38
+     - A protocol model alone does not cover a pipeline that reads the
+       table in P2 and writes it from the lane register, and the detector
+       rule's fault needs three allocations.
+     - medium
+     - The unit-pool model has three allocations. A cycle-by-cycle model
+       of the map and the lane register is planned.
+     - Not yet covered
+   * - R39
+     - About 9,000 more cells take utilization to 51% in the present
+       outline, and the map's timing was not estimated.
+     - medium
+     - Outline up to 51,800 um2 within the die area goal. The map can move
+       a stage earlier.
+     - Layout of the pool RTL
+   * - R40
+     - Wording: an answer that can wait, home ranges held by a lowest-free
+       grant, WAIT entered once L is known rather than once the context is
+       written, two cell counts for one synthesis.
+     - low
+     - Corrected.
+     - Specification text
+
 Lesser points were also taken into the specification: ``det_tready`` falls
 when the ingress skid is short of room, LLRs beyond E are dropped and
 flagged, a drain beat advances only when both ``ldpc_`` and ``spill_`` have

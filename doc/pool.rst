@@ -37,7 +37,13 @@ The unit table holds, for each physical unit, a held bit, the slot that holds
 it and the logical unit that it stands for (11 bits, 352 flops). A unit is
 free when its held bit is 0. Every valid bit of a unit (four rows in all
 eight banks, 32 bits) is cleared in the cycle of its grant, so a unit always
-starts from zero, as a region did at arming.
+starts from zero, as a region did at arming. A lookup that finds its slot
+and logical unit already in the table grants nothing and clears nothing.
+
+Each slot gains two per-slot values, written at arming: its home unit
+(cache base / 4, 5 bits) and units(L) (6 bits), 352 flops in all. The cache
+base itself stays in ``u_ctx1``, and STAGE4[11:10] have no effect on the
+placement.
 
 Admission
 =========
@@ -55,7 +61,11 @@ allocation writes no position at or beyond L. Every admitted allocation
 therefore finds its units among the free ones and those that running drains
 will return, whatever order its beats and its fill come in, and no grant can
 wait on another allocation's ingress. This is the property that the slot
-protocol's model checks.
+protocol's model checks. The count holds only if nothing is granted outside
+an allocation's first units(L) logical units, so only lanes that will be
+written (inside ``tkeep`` and below E) are looked up, every other lane
+counts as mapped, and only a slot in FILL or ACTIVE requests, and only for a
+logical unit below units(L).
 
 Full-size code blocks (units(L) of 32) are admitted one at a time: the next
 one when the one in front enters DRAIN. It then writes behind that drain,
@@ -83,7 +93,7 @@ The slot states gain WAIT between ARMING and FILL or ACTIVE:
      - The divider runs and the context is written. Ingress and fill beats
        for the slot wait. No valid bit is cleared.
    * - WAIT
-     - From ARMING, once L is known
+     - From ARMING, once the context is written
      - The slot waits in the admission queue. Ingress and fill beats for it
        wait.
    * - FILL
@@ -96,11 +106,18 @@ The slot states gain WAIT between ARMING and FILL or ACTIVE:
    * - DRAIN
      - As before, when the beat that reaches E leaves the lane register
      - The slot leaves the admission count. The drain reads through the
-       slot's units and returns each one after its last read.
+       slot's units and returns each one once it has passed the unit's last
+       row.
 
 The admission queue holds slot numbers in the order in which they left
 ARMING, which is the commit order because arming runs one slot at a time.
-It has 32 entries, so every slot can wait at once.
+It has 32 entries, so every slot can wait at once. A commit to a slot in
+WAIT is dropped and flagged (ERR[3]) like any commit to a busy slot.
+
+A core reset clears every held bit, the count, the admission queue, any
+request and answer in flight and the drain's map, with the slots. A commit
+that the core had not acknowledged arms, waits and is admitted as usual
+after the release.
 
 Grants
 ======
@@ -113,16 +130,31 @@ region's were at arming. Software that gives successive allocations
 successive home ranges, as a ring, finds them free unless a drain still
 holds them.
 
-Units that were held at admission are granted on request. The pool takes at
-most one request a cycle and answers it in the next cycle. A request names
-a slot and a logical unit. When the table already holds that pair, the answer is its unit. Otherwise the pool grants a free
-unit: the home unit (cache base / 4 + logical unit, modulo 32) when it is
-free, else the lowest free unit. Only admitted slots request, so a free unit
-exists whenever one is asked for, but a request can still wait one or more
-cycles while every unit is held by drains that have not yet read them.
+Units that were held at admission are granted on request, or in the
+background once they are free. Each cycle the pool decides in this order,
+and each step chooses only among the units that the steps before it left
+free:
 
-Two requesters share the pool, the lane register and the fill, and they take
-turns when both ask. The drain does not request.
+#. The admission grant of the queue head, if it is admitted in this cycle.
+#. One request, from the lane register or the fill, which take turns when
+   both ask. A request names a slot and a logical unit. A hit in the table
+   answers with its unit. Otherwise the pool grants the home unit (home unit
+   plus logical unit, modulo 32) when it is free, else the lowest free unit.
+   When no unit is free the request waits, and it is answered in the cycle
+   after its grant.
+#. With no request waiting, one background grant of the lowest free unit to
+   the earliest-admitted slot not in DRAIN that has fewer than units(L)
+   units, as its lowest unmapped logical unit.
+
+A lookup sees every grant of earlier cycles, so one slot and logical unit
+never get two units. Only admitted slots request, so a free unit exists
+whenever one is asked for, but a request can wait while every unit is held
+by drains that have not yet passed them. The drain does not request.
+
+The background grant is what keeps the latency bound for an allocation that
+was admitted behind a drain. Without it, units that the drain returns would
+stay free until a lane asked for them, and a group that touched one of them
+would wait for the request and the answer with nothing else in the block.
 
 With the home unit, software that keeps the regions of busy slots apart, as
 the base revision requires, and places them at multiples of 256 positions,
@@ -138,37 +170,42 @@ skip, in place of the cache-base adder, and forms its row and bank. The
 same-word and same-value matrices compare logical addresses, which give the
 same answer inside one slot.
 
-A lane whose logical unit has no entry in the registered map enters the lane
-register unmapped. The map can be one or two grants behind the table,
-because grants for the same slot can be made while the beat is in P2 and
-P3, and such a lane is also unmapped. A write group whose leader is unmapped
+The map register in front of P3 is formed every cycle, for the slot of the
+beat that P3 holds in the next cycle, so while ``adv`` is low it keeps
+following the table. A lane whose logical unit has no entry in it enters
+the lane register unmapped, and so does a lane whose unit was granted in
+the cycle in which the beat left P2. A write group whose leader is unmapped
 does not request the arbiter. The lane register asks the pool for the
-lowest unmapped logical unit of the held beat, then of the beat behind it.
-When the answer arrives, every lane of those two beats with that slot and
-logical unit takes the physical unit and its bank, and can request in the
-following cycle.
+lowest unmapped logical unit of the held beat, then of the beat behind it,
+with at most one request outstanding. When the answer arrives, every lane of
+those two beats with that slot and logical unit takes the physical unit and
+its bank, and can request in the following cycle.
 
 A lane that P3 finds mapped keeps today's latency, so the latency of a
 four-layer group stays 12 cycles. The admission grant is made before the
 slot's first beat leaves the port, at least three cycles before that beat
-reaches P2, so every group of an allocation whose home range was free at
-admission keeps the bound of 13 cycles. A beat that touches a unit that was
-not free waits for the request and the answer, about three cycles for each
-such unit. That wait is contention with the drain that held the unit, like a
-busy bank, and the latency bound does not cover it.
+reaches P2. Background grants map the rest of an allocation's units at one
+a cycle once they are free. A group keeps the bound of 13 cycles when each
+unit that it touches was free at admission, or was returned at least 40
+cycles before the group's first beat reached P2 (32 background grants and
+the pipeline). A group that touches a unit still held by another
+allocation, or returned just before, waits for the request and the answer,
+about three cycles for each such unit. That wait is contention with the
+allocation that held the unit, like a busy bank.
 
 A unit is never granted while a write to it is in flight, because its
-previous holder's drain read it only after every write of that allocation
-had retired (the drain fence), and the unit returns two cycles after that
-read.
+previous holder's drain passed it only after every write of that allocation
+had retired (the drain fence), and the unit returns two cycles after that.
 
 Fill
 ====
 
 A retransmission's fill requests the unit of its next position before it
 writes the first beat of that unit, so it pauses for one request at the
-start of each unit (16 beats). Fill positions at or beyond L are dropped.
-A fill of more than Ncb positions remains a software error.
+start of each unit (16 beats) that is not yet mapped. A fill of more than
+Ncb positions remains a software error. Because the fill may take no unit
+at or beyond units(L), the block drops such positions rather than write
+them, whatever else it does with them.
 
 Drain
 =====
@@ -176,16 +213,20 @@ Drain
 The drain reads the rows of positions 0 to L - 1 in order through the
 slot's map, which it forms from the unit table when it starts and keeps
 for its whole length. A position in a logical unit that the allocation never
-took drains as zero (+127 for a filler position) without a bank read. After
-the drain has read the last row of a unit, or its last row below L, the unit
-is returned two cycles later. Every unit of the slot has returned before the
-slot becomes IDLE.
+took drains as zero (+127 for a filler position) without a bank read. Two
+cycles after the drain has passed the last row of a unit, or its last row
+below L, the unit is returned, whether or not that row was read (a unit of
+filler only is never read). The drain keeps every word that it has read
+until both ports have taken it, and never reads a row twice, so a returned
+unit is never read again. Every unit of the slot has returned before the
+slot becomes IDLE. Forming the map at the drain's start must keep the first
+drain beat in the third cycle after the last write.
 
 Interface changes
 =================
 
-The register map is unchanged. These rules of the interface specification
-change:
+The register map gains one register. These rules of the interface
+specification change:
 
 - STAGE4[16:10], the cache base, now picks the home unit of the allocation's
   first 256 positions (cache base / 4), as described under Grants. Any value
@@ -193,34 +234,62 @@ change:
 - The rule that the regions of busy slots share no row goes. Software may
   commit an allocation to any IDLE slot at any time, for example one code
   block ahead of the one that the detector is sending.
-- A new rule takes its place: the detector must not send a beat of an
-  allocation ahead of the remaining beats of an earlier-committed allocation
-  that has not reached E, unless the two, together with every other
-  allocation committed before and not yet in DRAIN, cover at most 32 units.
-  A beat that waits for admission at the port holds back the beats behind
-  it, and an allocation in front of it that cannot reach DRAIN would never
-  admit it.
-- BUSY is unchanged. A slot in WAIT reads busy.
+- A new rule takes its place. Before you send a beat of an allocation, that
+  allocation and every allocation committed before it whose beats you have
+  not all sent must cover at most 32 units, counting ceil(L / 256) for each
+  (ceil(Ncb / 256) is always safe). A beat that waits for admission at the
+  port holds back the beats behind it, and an allocation whose beats have
+  all been sent reaches DRAIN without further input, so the rule keeps the
+  port from waiting forever. For example, after A and C of 16 units each
+  and B of 8, committed in that order, you must not send a beat of B before
+  the last beat of A or of C.
+- The same rule holds for fill beats, and fills must be sent in commit
+  order. A fill beat that waits for its slot's admission holds back the
+  fills behind it.
+- ``ldpc_tready`` and ``spill_tready`` must never wait for a fill or
+  detector beat to be taken, because a fill can wait for a unit that only a
+  drain returns.
+- Interleaved allocations must fit in 32 units together. Small code blocks
+  waste part of a unit (Ncb of 300 takes 2 units, 512 positions), so at
+  most 16 of them can be interleaved, against 25 with regions of 5 rows.
+  Allocations sent one after the other have no such limit.
+- BUSY is unchanged, and a slot in WAIT reads busy. A new read-only register
+  WAITING (0x28) has bit s set while slot s waits for admission, through one
+  synchronizer per bit like BUSY. Beats and fill beats for a slot in WAIT
+  wait at the port, and WAIT has no time bound.
 
 Cost and timing
 ===============
 
-The unit table, the map that P2 registers, the 16 selects of P3, the lane
-register's unmapped lanes and their update, the admission grant, the grant
-and home logic, the admission queue and count and the drain's map are estimated at about 9,000
-cells, 8% of the 117,230 cells of the last synthesis. The P3 select, five
-levels of 2-to-1 multiplexers behind the filler skip, replaces a 7-bit adder
-of about the same depth. The mapped bit adds one input to each group request
-at the start of the grant loop. None of this has been synthesized.
+The unit table, the map formed in front of P3, the 16 selects of P3, the
+lane register's unmapped lanes and their update, the admission and
+background grants, the grant and home logic, the admission queue and count,
+the per-slot home units and sizes, the WAITING register and the drain's map
+are estimated at about 9,000 cells, 8% of the 117,230 cells of the last
+synthesis, or about 1,600 um2 after repair. In the present outline that
+takes utilization from 48% to about 51%. The die area goal allows an outline
+of up to 51,800 um2 (287.9 x 179.9 um at 1.6:1), which brings utilization
+back to about 48.6%. The P3 select, five levels of 2-to-1 multiplexers
+behind the filler skip, replaces a 7-bit adder of about the same depth. The
+map's formation (32 slot compares and a 32-way encode for each logical
+unit) is the new path most likely to be long, and it can move one stage
+earlier. The mapped bit adds one input to each group request at the start
+of the grant loop. None of this has been synthesized.
 
 Verification
 ============
 
-The slot protocol's Murphi model gains the unit table, the admission count
-and queue, grants, returns and the drain, at two slots and four units with
-interleaved ingress. It checks that a unit is held by at most one slot,
-that a grant never waits forever, and that no state deadlocks. The
-testbench keeps its runs and gains directed runs for a full-size code block
-admitted behind a drain, a retransmission whose fill waits for units, a home
-unit that is held, interleaved allocations that fit in 32 units, and a core
-reset with units held. The workload run commits one allocation ahead.
+A Murphi model of the unit pool holds the unit table, the admission count
+and queue, grants, returns and the drain, at the smallest size where
+requests collide, with ingress in any order that the detector rule allows.
+It checks that a unit is held by at most one slot, that writes reach only
+units that their slot holds, that an IDLE slot holds no unit, and that no
+state deadlocks. A second, cycle-by-cycle model of the map in front of P3,
+the lane register's two buffers and both requesters is planned and not yet
+written. The testbench keeps its runs and gains directed phases for a
+full-size code block admitted behind a drain, a retransmission whose fill
+waits for units, a home unit that is held, interleaved allocations that fit
+in 32 units, a core reset with units held and slots waiting, and a drain of
+units never written. The workload run commits one allocation ahead. The
+findings of the review of this specification are in the Design review
+document, each with its test.
