@@ -1,4 +1,4 @@
-# Murphi models of the slot protocol and the bank write path
+# Murphi models of the slot protocol, the bank write path and the unit pool
 
 MODEL_OUT := build/model
 MURPHI_SRC := model/murphi
@@ -13,11 +13,18 @@ MODEL_FAULTS := \
 	write_path:BUG_MERGE_TAKEN \
 	write_path:BUG_SAME_CYCLE_RANK \
 	write_path:BUG_FENCE_QUEUE_ONLY \
-	write_path:BUG_NO_WR_FORWARD
+	write_path:BUG_NO_WR_FORWARD \
+	unit_pool:FILL_ORDER_RULE \
+	unit_pool:BUG_ADMIT_AT_ONCE \
+	unit_pool:BUG_RETURN_BEFORE_READ \
+	unit_pool:BUG_DETECTOR_ANY_ORDER \
+	unit_pool:BUG_REGRANT_HELD_PAIR \
+	unit_pool:BUG_IDLE_BEFORE_RETURN
 
 .PHONY: model model-faults
 
-model: $(MODEL_OUT)/slot_protocol.ok $(MODEL_OUT)/write_path.ok $(MODEL_OUT)/write_path_pattern1.ok
+model: $(MODEL_OUT)/slot_protocol.ok $(MODEL_OUT)/write_path.ok $(MODEL_OUT)/write_path_pattern1.ok \
+	$(MODEL_OUT)/unit_pool.ok
 
 $(MODEL_OUT)/write_path_pattern1.m: $(MURPHI_SRC)/write_path.m
 	@mkdir -p $(MODEL_OUT)

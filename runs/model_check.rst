@@ -1,12 +1,14 @@
-Model checking of the slot protocol and the write path
-======================================================
+Model checking of the slot protocol, the write path and the unit pool
+=====================================================================
 
-Two Murphi models are checked with Rumur. ``model/murphi/slot_protocol.m``
-holds the messages of one slot and its commit crossing, and
+Three Murphi models are checked with Rumur. ``model/murphi/slot_protocol.m``
+holds the messages of one slot and its commit crossing,
 ``model/murphi/write_path.m`` holds one bank write path cycle by cycle at the
-smallest size where requests collide. You run both from the repository root
-with ``make -f model/model.mk model``, which builds them under ``build/model/``
-and fails when either reports an error. ``make -f model/model.mk model-faults``
+smallest size where requests collide, and ``model/murphi/unit_pool.m`` holds
+the unit pool of ``doc/pool.rst`` with admission, grants, ingress, fill and
+drain. You run them from the repository root with
+``make -f model/model.mk model``, which builds them under ``build/model/`` and
+fails when any of them reports an error. ``make -f model/model.mk model-faults``
 rebuilds each model with one planted fault and fails if any of them is missed.
 
 .. table:: Results
@@ -17,6 +19,7 @@ rebuilds each model with one planted fault and fails if any of them is missed.
    slot_protocol                     2,849       under 1 s  No error found
    write_path, every address choice  805,874     7 s        No error found
    write_path, QPSK repetition case  11          1 s        No error found
+   unit_pool                         7,992,620   67 s       No error found
    ================================  ==========  =========  ===============
 
 Slot protocol
@@ -83,6 +86,84 @@ soft value and lanes 2 and 3 the next one in the same word. The first group
 taken in that youngest entry, so it opens its own entry one cycle later. The
 second beat does the same. The drained word equals the codeword-order sum.
 
+Unit pool
+---------
+
+The pool model has 2 slots and 3 units, so an allocation covers 1 to 3 units
+and two allocations fit together (1 and 1, 1 and 2) or do not (2 and 2, or
+either with 3). Software commits without end: whenever no slot is ARMING, an
+IDLE slot takes a new allocation with any units(L), any home unit and either
+transmission type. Slots are a scalarset, so the two slots are interchangeable
+for the checker.
+
+Each slot goes through IDLE, ARMING, WAIT, FILL (retransmission only),
+ACTIVE and DRAIN. ARMING ends at any time and puts the slot at the tail of the
+admission queue. The head is admitted once the admission count plus its
+units(L) is at most 3, and every free unit of its home range is granted and
+cleared in the same step. The count drops when the slot enters DRAIN.
+
+.. table:: State held by the model
+
+   ==================  ======================================================
+   Part                Contents
+   ==================  ======================================================
+   Unit table          held bit, slot and logical unit of each unit
+   Data tags           per unit, a valid bit and the slot that last wrote it
+   Queues              commit order, admission queue, drain order
+   Detector port       one beat of one or two adjacent logical units, 2 beats
+                       an allocation
+   Lane register       one beat with a mapped bit and unit for each lane
+   Writes in flight    two, retired oldest first
+   Fill                slot, next logical unit, the unit once answered
+   Drain               slot, its map, the next logical unit, a unit returning
+   ==================  ======================================================
+
+The detector sends the beats of every committed allocation in any order that
+the interface's rule allows, and a beat stays at the port while its slot is
+ARMING, WAIT or FILL. The port copies the map of the beat's slot as the beat
+enters the lane register. The lane register asks the pool for its lowest
+unmapped logical unit, and the answer maps every lane of that unit. The fill
+DMA sends one retransmission's fill at a time, one word a unit, and asks the
+pool for each unit before its word. The pool answers a pair that the table
+holds with its unit, and otherwise grants the home unit when it is free, else
+the lowest free unit. A request with no free unit waits, and the other
+requester can be answered meanwhile. The beat that holds the allocation's
+last LLR moves the slot to DRAIN as it leaves the lane register.
+
+The drains follow the order in which slots entered DRAIN. A drain starts once
+no write of its slot is in flight, takes its map from the table and reads
+the logical units in order. Each read stands for the 16 beats of a unit, so
+the port stall is the wait before the read, and the unit read before it has
+returned by then. The slot enters IDLE after its last read once its last unit
+has returned. One core reset can happen at any point and clears everything.
+
+The model reports an error for a grant of a held unit or of a unit with a
+write in flight, a write issued or retired to a unit that its slot does not
+hold for that logical unit (a returned unit included), a drain read of a unit
+that its slot no longer holds or that a write is still heading for, a drain
+read of data that another slot wrote, and an ingress beat that reaches a slot
+in IDLE or DRAIN. The invariants are that an IDLE slot holds no unit, that a
+slot holds each logical unit at most once, and that the admission count
+equals the units of the slots in FILL and ACTIVE. The default deadlock check
+covers a grant that waits forever, because the only reset is used up in every
+state that could otherwise escape through it.
+
+The model leaves out the following:
+
+* Four or more units. With 4 units it passed 16.4 million states in five
+  minutes without finishing, so the size was cut to 3.
+* The lag of the map registered in P2, the beat behind the held one and its
+  request. A stale map only leads to a request for a pair that is already
+  held, which the fill makes at every unit that the admission grant took.
+* Rows inside a unit, filler positions, short fills and fills past L (the fill
+  covers every unit of L), layer groups and every error flag.
+* The commit crossing, which ``slot_protocol`` covers, and the bank pipeline,
+  which ``write_path`` covers.
+* The two drain ports as separate handshakes.
+* Fairness between the two requesters. Only deadlock is checked, not
+  starvation. A liveness property (every slot can return to IDLE) made the
+  run 2.8 times slower at 2 units and was dropped.
+
 Decisions
 ---------
 
@@ -105,6 +186,19 @@ specification:
 * The fence counts, per bank, the entries in the queue, RD, CB and WR when the
   allocation's last beat leaves the lane register, and counts down when a
   non-fill word is written.
+* The fill DMA must not send a fill beat of an allocation ahead of the fill
+  of an earlier-committed retransmission that has not been sent, unless the
+  two, together with every other allocation committed before and not yet in
+  DRAIN, cover at most 32 units (counterexample 6).
+* A slot in DRAIN enters IDLE when both ports have taken its last beat and
+  its last unit has returned, whichever comes later.
+
+The unit pool model also assumes two rules that ``doc/pool.rst`` leaves open:
+
+* A request that finds no free unit waits without holding the pool, and the
+  other requester's request is answered meanwhile.
+* In the detector rule, an allocation counts until its slot enters DRAIN. The
+  rule is met at the time the beat is sent.
 
 Counterexamples
 ---------------
@@ -160,6 +254,23 @@ Each of these must become a testbench case.
    filled word in the first cycle the slot is active. The drained value must
    equal the fill value plus the LLR.
 
+6. Fill of a later allocation ahead of an earlier fill (found with the first
+   unit pool model, fixed by the seventh decision). ``doc/pool.rst`` orders
+   the detector's beats but says nothing about the order of fills. Slot A
+   was committed as a retransmission of 1 unit and slot B as a
+   retransmission of 3 units, both with home unit 0. A was admitted and
+   entered FILL, and B waited because 1 + 3 is more than 3. The detector sent
+   A's beat, which waited at the ingress port for A's fill, and the DMA sent
+   B's fill first, which waited at the fill port for B's admission. A never
+   left FILL, so B was never admitted. The run with ``FILL_ORDER_RULE`` off
+   ends in this deadlock after 210,216 states. In the block the same holds
+   with 32 units. Test: commit slot 3 as a retransmission with Ncb 256 and
+   slot 4 as a retransmission with Ncb 8,192, then send slot 3's fill and its
+   ingress at once and slot 4's fill directly behind slot 3's. Slot 3 must
+   drain, slot 4 must then be admitted and take its fill, and both drains
+   must match the reference model. The testbench's fill driver must also flag
+   any order that breaks the seventh decision.
+
 Planted faults
 --------------
 
@@ -177,9 +288,17 @@ Each planted fault is a constant in the model that ``model-faults`` flips.
    write_path     BUG_SAME_CYCLE_RANK     drained value differs from the codeword-order sum
    write_path     BUG_FENCE_QUEUE_ONLY    drained value differs from the codeword-order sum
    write_path     BUG_NO_WR_FORWARD       drained value differs from the codeword-order sum
+   unit_pool      FILL_ORDER_RULE off     deadlock (counterexample 6)
+   unit_pool      BUG_ADMIT_AT_ONCE       deadlock
+   unit_pool      BUG_RETURN_BEFORE_READ  drain reads a unit that its slot does not hold
+   unit_pool      BUG_DETECTOR_ANY_ORDER  deadlock
+   unit_pool      BUG_REGRANT_HELD_PAIR   a slot holds each logical unit at most once
+   unit_pool      BUG_IDLE_BEFORE_RETURN  an IDLE slot holds no unit
    =============  ======================  ============================================
 
 Rumur was installed from the Debian package (``rumur`` 2025.02.02-1). The
 generated C is built with ``cc -O2 -mcx16`` and the checkers run on four
 threads. The write path model stops in a finished state on purpose, so it is
-generated with ``--deadlock-detection stuck``.
+generated with ``--deadlock-detection stuck``. The unit pool model runs
+without end and keeps Rumur's default check, in which a state whose rules all
+leave it unchanged is a deadlock.
