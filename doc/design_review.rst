@@ -304,6 +304,7 @@ is to cover it. None of these tests has yet run on RTL with the pool.
      - The rule counts the allocation sent and every earlier-committed one
        whose beats are not all sent.
      - Murphi unit-pool model, with the rule broken as a planted fault
+       (two-allocation form only)
    * - R29
      - Fills had no order rule. With C (24 units) and then B (16) committed,
        a fill of B sent first waits for admission and holds C's fill, so C
@@ -312,7 +313,9 @@ is to cover it. None of these tests has yet run on RTL with the pool.
      - high
      - Fills go in commit order under the same rule. The readies of the
        drain ports must not wait for fill or detector beats.
-     - Testbench: retransmission whose fill waits for units
+     - Murphi unit-pool model, which found the fill case on its own
+       (counterexample 6, planted fault ``FILL_ORDER_RULE``); testbench:
+       retransmission whose fill waits for units
    * - R30
      - Lanes that write nothing (64QAM lanes 12 to 15, lanes outside
        ``tkeep``, lanes past E) could request units outside units(L), which
@@ -375,8 +378,10 @@ is to cover it. None of these tests has yet run on RTL with the pool.
        table in P2 and writes it from the lane register, and the detector
        rule's fault needs three allocations.
      - medium
-     - The unit-pool model has three allocations. A cycle-by-cycle model
-       of the map and the lane register is planned.
+     - A cycle-by-cycle model of the map and the lane register, and a
+       protocol model with three allocations, are planned. The unit-pool
+       model runs at two slots and three units, because four units did not
+       finish in five minutes.
      - Not yet covered
    * - R39
      - About 9,000 more cells take utilization to 51% in the present

@@ -177,7 +177,9 @@ the lane register unmapped, and so does a lane whose unit was granted in
 the cycle in which the beat left P2. A write group whose leader is unmapped
 does not request the arbiter. The lane register asks the pool for the
 lowest unmapped logical unit of the held beat, then of the beat behind it,
-with at most one request outstanding. When the answer arrives, every lane of
+with at most one request outstanding. A request that finds no free unit
+waits without holding the pool, and the other requester is answered
+meanwhile. When the answer arrives, every lane of
 those two beats with that slot and logical unit takes the physical unit and
 its bank, and can request in the following cycle.
 
@@ -219,7 +221,9 @@ below L, the unit is returned, whether or not that row was read (a unit of
 filler only is never read). The drain keeps every word that it has read
 until both ports have taken it, and never reads a row twice, so a returned
 unit is never read again. Every unit of the slot has returned before the
-slot becomes IDLE. Forming the map at the drain's start must keep the first
+slot becomes IDLE, so a slot in DRAIN enters IDLE when both ports have taken
+its last beat and its last unit has returned, whichever is later. Forming
+the map at the drain's start must keep the first
 drain beat in the third cycle after the last write.
 
 Interface changes
@@ -279,12 +283,15 @@ of the grant loop. None of this has been synthesized.
 Verification
 ============
 
-A Murphi model of the unit pool holds the unit table, the admission count
-and queue, grants, returns and the drain, at the smallest size where
-requests collide, with ingress in any order that the detector rule allows.
-It checks that a unit is held by at most one slot, that writes reach only
-units that their slot holds, that an IDLE slot holds no unit, and that no
-state deadlocks. A second, cycle-by-cycle model of the map in front of P3,
+A Murphi model of the unit pool (``model/murphi/unit_pool.m``) holds the
+unit table, the admission count and queue, grants, returns, the fill and the
+drain, at two slots and three units, with ingress in any order that the
+detector rule allows. It checks that a unit is held by at most one slot,
+that writes reach only units that their slot holds, that an IDLE slot holds
+no unit, and that no state deadlocks (record Model checking of the slot protocol, the write path
+and the unit pool). It found that fills without an order rule can hang the pool, the
+case of R29, and it does not hold three allocations at once, which the
+three-allocation form of R28 needs. A second, cycle-by-cycle model of the map in front of P3,
 the lane register's two buffers and both requesters is planned and not yet
 written. The testbench keeps its runs and gains directed phases for a
 full-size code block admitted behind a drain, a retransmission whose fill
