@@ -7,7 +7,8 @@
 # works in build/flow/equiv, or in HARQ_EQUIV_WORK if that is set. For a
 # respin, HARQ_EQUIV_RTL names the folder of its patched RTL, and
 # HARQ_EQUIV_NAMES a file of "register instance" lines, one for each spare
-# flop that holds an RTL register.
+# flop that holds an RTL register. HARQ_EQUIV_THREADS sets the checker's
+# threads (8 unless set).
 #
 # To see the check fail, give it a copy of the synthesized netlist with one
 # gate changed. The NAND2 that drives ahb_hrdata[6], turned into a NOR2, ended
@@ -227,7 +228,7 @@ unset_registers: chosen_after_reset
 hints: ['in/stages']
 report_json: 'report.json'
 log_file: 'eqcheck.log'
-threads: 8
+threads: ${HARQ_EQUIV_THREADS:-8}
 budget_wall_s: 900
 YAML
 
