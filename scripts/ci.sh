@@ -14,68 +14,143 @@ is_listed() {
   grep -q "^$1[[:space:]]" signoff/pending 2>/dev/null
 }
 
-# Run one step and count it; a failing project check that signoff/pending
+# Count a finished step; a failing project check that signoff/pending
 # lists with its figure is open, and a passing one must leave the list
-step() {
-  local name=$1
-  shift
-  echo "== $name: $*"
-  local start=$SECONDS
-  if "$@"; then
+verdict() {
+  local name=$1 status=$2 seconds=$3
+  if [ "$status" -eq 0 ]; then
     if is_listed "$name"; then
       failed=$((failed + 1))
       echo "== $name: FAIL, it passes but signoff/pending still lists it"
     else
       passed=$((passed + 1))
-      echo "== $name: PASS in $((SECONDS - start)) s"
+      echo "== $name: PASS in $seconds s"
     fi
   elif is_listed "$name"; then
     listed=$((listed + 1))
-    echo "== $name: OPEN in $((SECONDS - start)) s, listed in signoff/pending: $(grep "^$name[[:space:]]" signoff/pending | sed 's/^[^[:space:]]*[[:space:]]*//')"
+    echo "== $name: OPEN in $seconds s, listed in signoff/pending: $(grep "^$name[[:space:]]" signoff/pending | sed 's/^[^[:space:]]*[[:space:]]*//')"
   else
     failed=$((failed + 1))
-    echo "== $name: FAIL in $((SECONDS - start)) s"
+    echo "== $name: FAIL in $seconds s, end of build/ci/$name.log:"
+    tail -20 "build/ci/$name.log" | sed 's/^/   /'
   fi
 }
 
 mkdir -p build/ci
+status_dir=build/ci/status
+rm -rf "$status_dir"
+mkdir -p "$status_dir"
+
+# Run one step into build/ci/NAME.log and leave its exit status and time
+# in the status folder, which the loop at the end reads
+run() {
+  local name=$1
+  shift
+  echo "== $name: started: $*"
+  local start=$SECONDS status=0
+  "$@" > "build/ci/$name.log" 2>&1 || status=$?
+  echo "$status $((SECONDS - start))" > "$status_dir/$name.part"
+  mv "$status_dir/$name.part" "$status_dir/$name"
+}
+
+# Run a step of the placed design only when placement passed; otherwise the
+# step fails unrun, because an older DEF in build/ could pass it
+after_place() {
+  local name=$1
+  if [ "$(cut -d' ' -f1 "$status_dir/place" 2>/dev/null)" = 0 ]; then
+    run "$@"
+  else
+    echo "not run: place failed" > "build/ci/$name.log"
+    echo "1 0" > "$status_dir/$name"
+  fi
+}
+
+# Each lane below runs in its own process group, so that an interrupt can
+# stop the tools it started
+set -m
+lanes=()
+trap 'for lane in "${lanes[@]}"; do kill -- -$lane 2> /dev/null; done; exit 130' INT TERM
+started=$SECONDS
+
+# The lanes share the machine's 15 cores. While synthesis and placement take
+# 4, the base's function checks take 7 and the respin 4. The early checks
+# take 8 once both placement and the function checks have ended, and the
+# other placed checks 4 beside them, which leaves 3 for the respin's early
+# checks.
 
 # Specification's limits, design description, bench and mutants
-step lock signoff lock
-step function signoff run signoff/harq.toml --only lock,design,bench,mutants,coverage -j 8 --out build/ci/function
-
-# Respin: the base bench and the respin's runs on the patched sources
-step eco_function bash -c 'make --no-print-directory eco-src && signoff run signoff/harq_eco.toml --only lock,design,bench -j 8 --out build/ci/eco_function'
-
-# Respin's early checks on its synthesized netlist, beside the base layout
-echo "== eco_early: started beside the layout steps"
 (
-  make --no-print-directory eco-synth > build/ci/eco_synth.log 2>&1 &&
-    signoff run signoff/harq_eco.toml --early build/eco/synth/cromarty_harq.v -j 4 --out build/ci/eco_early > build/ci/eco_early.log 2>&1
-  echo $? > build/ci/eco_early.status
+  run lock signoff lock
+  run function signoff run signoff/harq.toml --only lock,design,bench,mutants,coverage -j 7 --out build/ci/function
 ) &
-eco_early_job=$!
+function_lane=$!
+lanes+=($function_lane)
 
-# Synthesis and the layout through placement, with its own gate
-step place make place
-step gate make gate
+# Respin: the base bench and the respin's runs on the patched sources, then
+# its early checks on its synthesized netlist. Both make build/eco/src, so
+# they run one after the other.
+(
+  run eco_function bash -c 'make --no-print-directory eco-src && signoff run signoff/harq_eco.toml --only lock,design,bench -j 4 --out build/ci/eco_function'
+  run eco_early bash -c 'make --no-print-directory eco-synth && signoff run signoff/harq_eco.toml --early build/eco/synth/cromarty_harq.v -j 3 --out build/ci/eco_early'
+) &
+lanes+=($!)
 
-# Placed netlist against the RTL
-step equivalence make equiv
+# Synthesis and the layout through placement, then the checks on it
+(
+  run place make place
 
-# Constraints and taps on the placed design
-step early signoff run signoff/harq.toml --early $results/3_place.def -j 8 --out build/ci/early
+  # Constraints and taps on the placed design
+  (
+    while [ ! -f "$status_dir/function" ] && kill -0 $function_lane 2> /dev/null; do
+      sleep 5
+    done
+    after_place early signoff run signoff/harq.toml --early $results/3_place.def -j 8 --out build/ci/early
+  ) &
 
-# Floorplan and scan targets
-step floorplan python3 scripts/check_floorplan.py $results/3_place.def
+  # Placement gate and placed netlist against the RTL
+  after_place gate make gate
+  after_place equivalence env HARQ_EQUIV_THREADS=4 make equiv
 
-# Bump feed points of the IR analysis against the grid's M9 straps
-step bump_sources python3 scripts/bump_sources.py $results/3_place.def --check signoff/harq.toml
+  # Floorplan and scan targets
+  after_place floorplan python3 scripts/check_floorplan.py $results/3_place.def
 
-# Respin's early checks, when they end
-wait $eco_early_job
-step eco_early bash -c 'tail -3 build/ci/eco_synth.log; tail -25 build/ci/eco_early.log; exit $(cat build/ci/eco_early.status 2>/dev/null || echo 1)'
+  # Bump feed points of the IR analysis against the grid's M9 straps
+  after_place bump_sources python3 scripts/bump_sources.py $results/3_place.def --check signoff/harq.toml
+  wait
+) &
+lanes+=($!)
 
+# Print each verdict as its step ends
+steps=(lock function eco_function place gate equivalence early floorplan bump_sources eco_early)
+declare -A judged=()
+count=0
+while [ $count -lt ${#steps[@]} ]; do
+  running=$(jobs -rp)
+  for name in "${steps[@]}"; do
+    if [ -z "${judged[$name]:-}" ] && [ -f "$status_dir/$name" ]; then
+      read -r status seconds < "$status_dir/$name"
+      verdict "$name" "$status" "$seconds"
+      judged[$name]=1
+      count=$((count + 1))
+    fi
+  done
+
+  # A lane that ended without a step's status leaves that step failed
+  if [ -z "$running" ]; then
+    for name in "${steps[@]}"; do
+      if [ -z "${judged[$name]:-}" ]; then
+        failed=$((failed + 1))
+        echo "== $name: FAIL, it left no status"
+        judged[$name]=1
+        count=$((count + 1))
+      fi
+    done
+  fi
+  sleep 2
+done
+wait
+
+echo "all steps ended in $((SECONDS - started)) s"
 echo "open and listed in signoff/pending: $listed"
 echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+[ $failed -eq 0 ] && [ $((passed + failed + listed)) -eq ${#steps[@]} ]
