@@ -8,6 +8,7 @@ package harq_pkg;
   localparam int ADDR_W = 13;
   localparam int ROW_W = 7;
   localparam int ROWS = 128;
+  localparam int UNITS = 32;
 
   // Write queue depth per bank, 3 to 6
   localparam int QDEPTH = 6;
@@ -21,6 +22,7 @@ package harq_pkg;
   localparam logic [2:0] SLOT_FILL = 3'd2;
   localparam logic [2:0] SLOT_ACTIVE = 3'd3;
   localparam logic [2:0] SLOT_DRAIN = 3'd4;
+  localparam logic [2:0] SLOT_WAIT = 3'd5;
 
   // Modulation codes (Qm / 2)
   localparam logic [2:0] QM_QPSK = 3'd1;
