@@ -19,6 +19,7 @@
     "build/eco/src/rtl/harq_bank.sv",
     "build/eco/src/rtl/harq_drain.sv",
     "build/eco/src/rtl/harq_fill.sv",
+    "build/eco/src/rtl/harq_pool.sv",
     "build/eco/src/rtl/harq_ahb.sv",
     "build/eco/src/rtl/harq_commit_cdc.sv",
     "build/eco/src/rtl/harq_err_cdc.sv",

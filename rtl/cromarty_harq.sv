@@ -112,13 +112,14 @@ module cromarty_harq
   logic                          p3_valid;
   logic [4:0]                    p3_slot;
   logic [LANES-1:0]              p3_lane_valid;
+  logic [LANES-1:0]              p3_unmapped;
   logic [LANES-1:0][ADDR_W-1:0]  p3_addr;
   logic [LANES-1:0][2:0]         p3_bank;
   logic [LANES-1:0][LLR_W-1:0]   p3_llr;
   logic [LANES-1:0][LANES-1:0]   p3_same_word;
   logic [LANES-1:0][LANES-1:0]   p3_same_val;
   logic                          p3_last;
-  logic [6:0]                    p3_drain_base;
+  logic [6:0]                    p3_base;
   logic [13:0]                   p3_drain_len;
   logic [12:0]                   p3_fs;
   logic [9:0]                    p3_f;
@@ -136,7 +137,6 @@ module cromarty_harq
   // Allocation end and drain descriptor
   logic                          alloc_last;
   logic [4:0]                    alloc_last_slot;
-  logic [6:0]                    desc_base;
   logic [13:0]                   desc_len;
   logic [12:0]                   desc_fs;
   logic [9:0]                    desc_f;
@@ -160,10 +160,45 @@ module cromarty_harq
   logic [BANKS-1:0][3:0]         fence_ahead;
   logic [BANKS-1:0]              fence_retire;
 
+  // Unit pool
+  logic [SLOTS-1:0][4:0]         slot_home;
+  logic [SLOTS-1:0][4:0]         slot_units;
+  logic                          wait_valid;
+  logic [4:0]                    wait_slot;
+  logic                          admit;
+  logic [4:0]                    admit_slot;
+  logic                          drain_enter;
+  logic [4:0]                    drain_enter_slot;
+  logic                          lane_ask;
+  logic [4:0]                    lane_ask_slot;
+  logic [4:0]                    lane_ask_logical;
+  logic [4:0]                    lane_ask_home;
+  logic                          lane_taken;
+  logic                          fill_ask;
+  logic [4:0]                    fill_ask_slot;
+  logic [4:0]                    fill_ask_logical;
+  logic [4:0]                    fill_ask_home;
+  logic                          fill_taken;
+  logic                          answer_valid;
+  logic [4:0]                    answer_slot;
+  logic [4:0]                    answer_logical;
+  logic [4:0]                    answer_unit;
+  logic [UNITS-1:0]              clear_units;
+  logic [4:0]                    map_slot;
+  logic [UNITS-1:0]              map_mapped;
+  logic [UNITS-1:0][4:0]         map_unit;
+  logic [4:0]                    fill_slot;
+  logic [4:0]                    fill_logical;
+  logic                          fill_mapped;
+  logic [4:0]                    fill_unit;
+  logic [4:0]                    drain_slot;
+  logic [4:0]                    drain_logical;
+  logic                          drain_mapped;
+  logic [4:0]                    drain_unit;
+  logic                          return_valid;
+  logic [4:0]                    return_unit;
+
   // Slot events
-  logic                          clr_valid;
-  logic [6:0]                    clr_row_first;
-  logic [7:0]                    clr_row_count;
   logic                          fill_done;
   logic [4:0]                    fill_done_slot;
   logic                          drain_done;
@@ -312,9 +347,12 @@ module cromarty_harq
     .cm_qm            (cm_qm),
     .cm_newtx         (cm_newtx),
     .err_commit_busy  (err_commit_busy),
-    .clr_valid        (clr_valid),
-    .clr_row_first    (clr_row_first),
-    .clr_row_count    (clr_row_count),
+    .wait_valid       (wait_valid),
+    .wait_slot        (wait_slot),
+    .admit            (admit),
+    .admit_slot       (admit_slot),
+    .drain_enter      (drain_enter),
+    .drain_enter_slot (drain_enter_slot),
     .fill_done        (fill_done),
     .fill_done_slot   (fill_done_slot),
     .alloc_last       (alloc_last),
@@ -325,6 +363,8 @@ module cromarty_harq
     .slot_nu          (slot_nu),
     .slot_qm          (slot_qm),
     .slot_busy        (slot_busy),
+    .slot_home        (slot_home),
+    .slot_units       (slot_units),
     .ctx_read_en      (ctx_read_en),
     .ctx_read_slot    (ctx_read_slot),
     .ctx_read_data0   (ctx_read_data0),
@@ -374,16 +414,24 @@ module cromarty_harq
     .progress_slot    (progress_slot),
     .progress_left    (progress_left),
     .progress_offset  (progress_offset),
+    .map_slot         (map_slot),
+    .map_mapped       (map_mapped),
+    .map_unit         (map_unit),
+    .answer_valid     (answer_valid),
+    .answer_slot      (answer_slot),
+    .answer_logical   (answer_logical),
+    .answer_unit      (answer_unit),
     .p3_valid         (p3_valid),
     .p3_slot          (p3_slot),
     .p3_lane_valid    (p3_lane_valid),
+    .p3_unmapped      (p3_unmapped),
     .p3_addr          (p3_addr),
     .p3_bank          (p3_bank),
     .p3_llr           (p3_llr),
     .p3_same_word     (p3_same_word),
     .p3_same_val      (p3_same_val),
     .p3_last          (p3_last),
-    .p3_drain_base    (p3_drain_base),
+    .p3_base          (p3_base),
     .p3_drain_len     (p3_drain_len),
     .p3_fs            (p3_fs),
     .p3_f             (p3_f),
@@ -392,38 +440,47 @@ module cromarty_harq
 
   // Lane register and write arbiter
   harq_lane_reg u_lane_reg (
-    .clk             (core_gclk),
-    .rst             (core_rst),
-    .scan_en         (scan_en),
-    .p3_valid        (p3_valid),
-    .p3_slot         (p3_slot),
-    .p3_lane_valid   (p3_lane_valid),
-    .p3_addr         (p3_addr),
-    .p3_llr          (p3_llr),
-    .p3_same_word    (p3_same_word),
-    .p3_same_val     (p3_same_val),
-    .p3_last         (p3_last),
-    .p3_drain_base   (p3_drain_base),
-    .p3_drain_len    (p3_drain_len),
-    .p3_fs           (p3_fs),
-    .p3_f            (p3_f),
-    .ctx_stall_req   (ctx_stall_req),
-    .adv             (adv),
-    .group_req       (group_req),
-    .group_mask      (group_mask),
-    .lane_leader     (lane_leader),
-    .lane_bank       (lane_bank),
-    .lane_row        (lane_row),
-    .lane_byte       (lane_byte),
-    .lane_llr        (lane_llr),
-    .group_accept    (group_accept),
-    .drain_full      (drain_full),
-    .alloc_last      (alloc_last),
-    .alloc_last_slot (alloc_last_slot),
-    .desc_base       (desc_base),
-    .desc_len        (desc_len),
-    .desc_fs         (desc_fs),
-    .desc_f          (desc_f)
+    .clk              (core_gclk),
+    .rst              (core_rst),
+    .scan_en          (scan_en),
+    .p3_valid         (p3_valid),
+    .p3_slot          (p3_slot),
+    .p3_lane_valid    (p3_lane_valid),
+    .p3_unmapped      (p3_unmapped),
+    .p3_addr          (p3_addr),
+    .p3_llr           (p3_llr),
+    .p3_same_word     (p3_same_word),
+    .p3_same_val      (p3_same_val),
+    .p3_last          (p3_last),
+    .p3_base          (p3_base),
+    .p3_drain_len     (p3_drain_len),
+    .p3_fs            (p3_fs),
+    .p3_f             (p3_f),
+    .lane_ask         (lane_ask),
+    .lane_ask_slot    (lane_ask_slot),
+    .lane_ask_logical (lane_ask_logical),
+    .lane_ask_home    (lane_ask_home),
+    .lane_taken       (lane_taken),
+    .answer_valid     (answer_valid),
+    .answer_slot      (answer_slot),
+    .answer_logical   (answer_logical),
+    .answer_unit      (answer_unit),
+    .ctx_stall_req    (ctx_stall_req),
+    .adv              (adv),
+    .group_req        (group_req),
+    .group_mask       (group_mask),
+    .lane_leader      (lane_leader),
+    .lane_bank        (lane_bank),
+    .lane_row         (lane_row),
+    .lane_byte        (lane_byte),
+    .lane_llr         (lane_llr),
+    .group_accept     (group_accept),
+    .drain_full       (drain_full),
+    .alloc_last       (alloc_last),
+    .alloc_last_slot  (alloc_last_slot),
+    .desc_len         (desc_len),
+    .desc_fs          (desc_fs),
+    .desc_f           (desc_f)
   );
 
   harq_write_arb u_write_arb (
@@ -465,9 +522,7 @@ module cromarty_harq
     .fill_row       (fill_row),
     .fill_word_even (fill_word_even),
     .fill_word_odd  (fill_word_odd),
-    .clr_valid      (clr_valid),
-    .clr_row_first  (clr_row_first),
-    .clr_row_count  (clr_row_count),
+    .clear_units    (clear_units),
     .stored_word    (stored_word[0]),
     .fence_ahead    (fence_ahead[0]),
     .fence_retire   (fence_retire[0])
@@ -489,9 +544,7 @@ module cromarty_harq
     .fill_row       (fill_row),
     .fill_word_even (fill_word_even),
     .fill_word_odd  (fill_word_odd),
-    .clr_valid      (clr_valid),
-    .clr_row_first  (clr_row_first),
-    .clr_row_count  (clr_row_count),
+    .clear_units    (clear_units),
     .stored_word    (stored_word[1]),
     .fence_ahead    (fence_ahead[1]),
     .fence_retire   (fence_retire[1])
@@ -513,9 +566,7 @@ module cromarty_harq
     .fill_row       (fill_row),
     .fill_word_even (fill_word_even),
     .fill_word_odd  (fill_word_odd),
-    .clr_valid      (clr_valid),
-    .clr_row_first  (clr_row_first),
-    .clr_row_count  (clr_row_count),
+    .clear_units    (clear_units),
     .stored_word    (stored_word[2]),
     .fence_ahead    (fence_ahead[2]),
     .fence_retire   (fence_retire[2])
@@ -537,9 +588,7 @@ module cromarty_harq
     .fill_row       (fill_row),
     .fill_word_even (fill_word_even),
     .fill_word_odd  (fill_word_odd),
-    .clr_valid      (clr_valid),
-    .clr_row_first  (clr_row_first),
-    .clr_row_count  (clr_row_count),
+    .clear_units    (clear_units),
     .stored_word    (stored_word[3]),
     .fence_ahead    (fence_ahead[3]),
     .fence_retire   (fence_retire[3])
@@ -561,9 +610,7 @@ module cromarty_harq
     .fill_row       (fill_row),
     .fill_word_even (fill_word_even),
     .fill_word_odd  (fill_word_odd),
-    .clr_valid      (clr_valid),
-    .clr_row_first  (clr_row_first),
-    .clr_row_count  (clr_row_count),
+    .clear_units    (clear_units),
     .stored_word    (stored_word[4]),
     .fence_ahead    (fence_ahead[4]),
     .fence_retire   (fence_retire[4])
@@ -585,9 +632,7 @@ module cromarty_harq
     .fill_row       (fill_row),
     .fill_word_even (fill_word_even),
     .fill_word_odd  (fill_word_odd),
-    .clr_valid      (clr_valid),
-    .clr_row_first  (clr_row_first),
-    .clr_row_count  (clr_row_count),
+    .clear_units    (clear_units),
     .stored_word    (stored_word[5]),
     .fence_ahead    (fence_ahead[5]),
     .fence_retire   (fence_retire[5])
@@ -609,9 +654,7 @@ module cromarty_harq
     .fill_row       (fill_row),
     .fill_word_even (fill_word_even),
     .fill_word_odd  (fill_word_odd),
-    .clr_valid      (clr_valid),
-    .clr_row_first  (clr_row_first),
-    .clr_row_count  (clr_row_count),
+    .clear_units    (clear_units),
     .stored_word    (stored_word[6]),
     .fence_ahead    (fence_ahead[6]),
     .fence_retire   (fence_retire[6])
@@ -633,9 +676,7 @@ module cromarty_harq
     .fill_row       (fill_row),
     .fill_word_even (fill_word_even),
     .fill_word_odd  (fill_word_odd),
-    .clr_valid      (clr_valid),
-    .clr_row_first  (clr_row_first),
-    .clr_row_count  (clr_row_count),
+    .clear_units    (clear_units),
     .stored_word    (stored_word[7]),
     .fence_ahead    (fence_ahead[7]),
     .fence_retire   (fence_retire[7])
@@ -648,11 +689,16 @@ module cromarty_harq
     .scan_en         (scan_en),
     .alloc_last      (alloc_last),
     .alloc_last_slot (alloc_last_slot),
-    .desc_base       (desc_base),
     .desc_len        (desc_len),
     .desc_fs         (desc_fs),
     .desc_f          (desc_f),
     .drain_full      (drain_full),
+    .drain_slot      (drain_slot),
+    .drain_logical   (drain_logical),
+    .drain_mapped    (drain_mapped),
+    .drain_unit      (drain_unit),
+    .return_valid    (return_valid),
+    .return_unit     (return_unit),
     .fence_ahead     (fence_ahead),
     .fence_retire    (fence_retire),
     .stored_word     (stored_word),
@@ -674,30 +720,83 @@ module cromarty_harq
     .drain_done_slot (drain_done_slot)
   );
 
+  // Soft-buffer unit pool
+  harq_pool u_pool (
+    .clk              (core_gclk),
+    .rst              (core_rst),
+    .wait_valid       (wait_valid),
+    .wait_slot        (wait_slot),
+    .slot_state       (slot_state),
+    .slot_home        (slot_home),
+    .slot_units       (slot_units),
+    .admit            (admit),
+    .admit_slot       (admit_slot),
+    .drain_enter      (drain_enter),
+    .drain_enter_slot (drain_enter_slot),
+    .lane_ask         (lane_ask),
+    .lane_ask_slot    (lane_ask_slot),
+    .lane_ask_logical (lane_ask_logical),
+    .lane_ask_home    (lane_ask_home),
+    .lane_taken       (lane_taken),
+    .fill_ask         (fill_ask),
+    .fill_ask_slot    (fill_ask_slot),
+    .fill_ask_logical (fill_ask_logical),
+    .fill_ask_home    (fill_ask_home),
+    .fill_taken       (fill_taken),
+    .answer_valid     (answer_valid),
+    .answer_slot      (answer_slot),
+    .answer_logical   (answer_logical),
+    .answer_unit      (answer_unit),
+    .clear_units      (clear_units),
+    .map_slot         (map_slot),
+    .map_mapped       (map_mapped),
+    .map_unit         (map_unit),
+    .fill_slot        (fill_slot),
+    .fill_logical     (fill_logical),
+    .fill_mapped      (fill_mapped),
+    .fill_unit        (fill_unit),
+    .drain_slot       (drain_slot),
+    .drain_logical    (drain_logical),
+    .drain_mapped     (drain_mapped),
+    .drain_unit       (drain_unit),
+    .return_valid     (return_valid),
+    .return_unit      (return_unit)
+  );
+
   // Fill from the HARQ DMA
   harq_fill u_fill (
-    .clk            (core_gclk),
-    .awake          (core_awake),
-    .rst            (core_rst),
-    .fill_tdata     (fill_tdata),
-    .fill_tkeep     (fill_tkeep),
-    .fill_tuser     (fill_tuser),
-    .fill_tlast     (fill_tlast),
-    .fill_tvalid    (fill_tvalid),
-    .fill_tready    (fill_tready),
-    .slot_state     (slot_state),
-    .cm_valid       (cm_valid),
-    .cm_slot        (cm_slot),
-    .cm_base        (cm_base),
-    .drain_rd       (drain_rd),
-    .fill_req       (fill_req),
-    .fill_odd       (fill_odd),
-    .fill_row       (fill_row),
-    .fill_word_even (fill_word_even),
-    .fill_word_odd  (fill_word_odd),
-    .fill_done      (fill_done),
-    .fill_done_slot (fill_done_slot),
-    .err_fill_state (err_fill_state)
+    .clk              (core_gclk),
+    .awake            (core_awake),
+    .rst              (core_rst),
+    .fill_tdata       (fill_tdata),
+    .fill_tkeep       (fill_tkeep),
+    .fill_tuser       (fill_tuser),
+    .fill_tlast       (fill_tlast),
+    .fill_tvalid      (fill_tvalid),
+    .fill_tready      (fill_tready),
+    .slot_state       (slot_state),
+    .slot_home        (slot_home),
+    .slot_units       (slot_units),
+    .cm_valid         (cm_valid),
+    .cm_slot          (cm_slot),
+    .fill_ask         (fill_ask),
+    .fill_ask_slot    (fill_ask_slot),
+    .fill_ask_logical (fill_ask_logical),
+    .fill_ask_home    (fill_ask_home),
+    .fill_taken       (fill_taken),
+    .fill_slot        (fill_slot),
+    .fill_logical     (fill_logical),
+    .fill_mapped      (fill_mapped),
+    .fill_unit        (fill_unit),
+    .drain_rd         (drain_rd),
+    .fill_req         (fill_req),
+    .fill_odd         (fill_odd),
+    .fill_row         (fill_row),
+    .fill_word_even   (fill_word_even),
+    .fill_word_odd    (fill_word_odd),
+    .fill_done        (fill_done),
+    .fill_done_slot   (fill_done_slot),
+    .err_fill_state   (err_fill_state)
   );
 
   // AHB registers and the crossings to the core

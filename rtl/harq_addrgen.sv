@@ -35,17 +35,27 @@ module harq_addrgen
   output logic [15:0]                    progress_left,
   output logic [12:0]                    progress_offset,
 
+  // Unit map of the beat's slot and the pool's answers
+  output logic [4:0]                     map_slot,
+  input  logic [UNITS-1:0]               map_mapped,
+  input  logic [UNITS-1:0][4:0]          map_unit,
+  input  logic                           answer_valid,
+  input  logic [4:0]                     answer_slot,
+  input  logic [4:0]                     answer_logical,
+  input  logic [4:0]                     answer_unit,
+
   // Lane register input
   output logic                           p3_valid,
   output logic [4:0]                     p3_slot,
   output logic [LANES-1:0]               p3_lane_valid,
+  output logic [LANES-1:0]               p3_unmapped,
   output logic [LANES-1:0][ADDR_W-1:0]   p3_addr,
   output logic [LANES-1:0][2:0]          p3_bank,
   output logic [LANES-1:0][LLR_W-1:0]    p3_llr,
   output logic [LANES-1:0][LANES-1:0]    p3_same_word,
   output logic [LANES-1:0][LANES-1:0]    p3_same_val,
   output logic                           p3_last,
-  output logic [6:0]                     p3_drain_base,
+  output logic [6:0]                     p3_base,
   output logic [13:0]                    p3_drain_len,
   output logic [12:0]                    p3_fs,
   output logic [9:0]                     p3_f,
@@ -121,6 +131,8 @@ module harq_addrgen
   logic                           gate1_en;
   logic                           gate2_en;
   logic                           gate5_en;
+  logic                           gate_map_en;
+  logic                           gclk_map;
   logic                           gclk1;
   logic                           gclk2;
   logic                           gclk5;
@@ -188,6 +200,12 @@ module harq_addrgen
   logic [6:0]                     s2_base;
   logic [30:0]                    written_x1;
   logic [30:0]                    written_x2;
+  logic [UNITS-1:0]               s2_mapped;
+  logic [UNITS-1:0][4:0]          s2_unit;
+  logic                           answer_here;
+  logic [UNITS-1:0]               now_mapped;
+  logic [UNITS-1:0][4:0]          now_unit;
+  logic [UNITS-1:0][4:0]          target;
 
   logic [LANES-1:0][12:0]         position;
 
@@ -440,19 +458,56 @@ module harq_addrgen
     written_x2 <= s2_x2_next;
   end
 
-  // P3: skip the filler and add the cache base
+  // Register the unit map of the beat's slot
+  // A beat held in P3 takes the pool's answers for its slot, because its map was read from the
+  // table before they were granted.
+  assign map_slot = s1_slot;
+  assign gate_map_en = core_rst | (adv & s1_valid) | answer_here;
+
+  harq_clock_gate u_gate_map (
+    .clk     (core_clk),
+    .en      (gate_map_en),
+    .test_en (scan_en),
+    .gclk    (gclk_map)
+  );
+
+  always_ff @(posedge gclk_map) begin
+    if (adv) begin
+      s2_mapped <= map_mapped;
+      s2_unit <= map_unit;
+    end else begin
+      s2_mapped <= now_mapped;
+      s2_unit <= now_unit;
+    end
+  end
+
+  // Add this cycle's answer to the map
+  // A logical unit without an entry keeps its own number, which the lane register replaces later.
+  assign answer_here = answer_valid & (answer_slot == s2_slot);
+
+  always_comb begin
+    for (int l = 0; l < UNITS; l++) begin
+      now_mapped[l] = s2_mapped[l] | (answer_here & (answer_logical == 5'(l)));
+      now_unit[l] = (answer_here & (answer_logical == 5'(l))) ? answer_unit : s2_unit[l];
+      target[l] = now_mapped[l] ? now_unit[l] : 5'(l);
+    end
+  end
+
+  // P3: skip the filler and select the physical unit
   // The lane register takes this stage's result on the edge that ends P3.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_addr
-    logic [6:0] block;
+    logic [4:0] unit_logical;
 
     assign position[lane] = (s2_pos[lane] < s2_fs) ? s2_pos[lane] : s2_pos[lane] + {3'd0, s2_f};
-    assign block = position[lane][12:6] + s2_base;
-    assign p3_addr[lane] = {block, position[lane][5:0]};
+    assign unit_logical = position[lane][12:8];
+    assign p3_addr[lane] = {target[unit_logical], position[lane][7:0]};
     assign p3_bank[lane] = bank_of(p3_addr[lane][12:3]);
+    assign p3_unmapped[lane] = s2_lane_valid[lane] & ~now_mapped[unit_logical];
   end
 
   // Match lanes against the lower lanes of the beat
-  // Adding the base moves every word alike, so words are compared before it to keep the add off the path.
+  // Logical addresses give the same answer as physical ones inside one slot, and keep the unit
+  // select off these compares.
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
       for (int j = 0; j < LANES; j++) begin
@@ -472,7 +527,7 @@ module harq_addrgen
   assign p3_lane_valid = s2_lane_valid;
   assign p3_llr = s2_llr;
   assign p3_last = s2_last;
-  assign p3_drain_base = s2_base;
+  assign p3_base = s2_base;
   assign p3_drain_len = s2_drain_len;
   assign p3_fs = s2_fs;
   assign p3_f = s2_f;

@@ -24,10 +24,8 @@ module harq_bank
   input  logic [63:0]           fill_word_even,
   input  logic [63:0]           fill_word_odd,
 
-  // Valid-bit clear on arming
-  input  logic                  clr_valid,
-  input  logic [ROW_W-1:0]      clr_row_first,
-  input  logic [7:0]            clr_row_count,
+  // Valid-bit clear of granted units
+  input  logic [UNITS-1:0]      clear_units,
 
   // Stored word in the cycle after a read, and the fence counts
   output logic [63:0]           stored_word,
@@ -84,7 +82,7 @@ module harq_bank
 
   harq_clock_gate u_gate (
     .clk     (clk),
-    .en      (rd_drain | rd_fill | head_valid | cb_write | wr_write | clr_valid | rst),
+    .en      (rd_drain | rd_fill | head_valid | cb_write | wr_write | (|clear_units) | rst),
     .test_en (scan_en),
     .gclk    (pipe_clk)
   );
@@ -185,40 +183,13 @@ module harq_bank
     .wmask (wr_mask)
   );
 
-  // Decode the cleared row range as two thresholds
-  function automatic logic [ROWS-1:0] at_or_above(input logic [ROW_W-1:0] first);
-    logic [15:0] high_above;
-    logic [15:0] high_equal;
-    logic [7:0]  low_at_or_above;
-    for (int h = 0; h < 16; h++) begin
-      high_above[h] = h > int'(first[6:3]);
-      high_equal[h] = h == int'(first[6:3]);
-    end
-    for (int l = 0; l < 8; l++) begin
-      low_at_or_above[l] = l >= int'(first[2:0]);
-    end
-    for (int r = 0; r < ROWS; r++) begin
-      at_or_above[r] = high_above[r / 8] | (high_equal[r / 8] & low_at_or_above[r % 8]);
-    end
-  endfunction
-
-  logic [7:0]      clr_end;
-  logic [ROWS-1:0] from_first;
-  logic [ROWS-1:0] from_end;
-  logic [ROWS-1:0] clr_rows;
-
-  assign clr_end = {1'b0, clr_row_first} + clr_row_count;
-  assign from_first = at_or_above(clr_row_first);
-  assign from_end = at_or_above(clr_end[6:0]);
-  assign clr_rows = clr_end[7] ? (from_first | ~from_end) : (from_first & ~from_end);
-
   // Update valid bits, the clear winning over a write on the same edge
   always_ff @(posedge pipe_clk) begin
     if (rst) begin
       row_valid <= '0;
     end else begin
       for (int r = 0; r < ROWS; r++) begin
-        if (clr_valid & clr_rows[r]) begin
+        if (clear_units[r / 4]) begin
           row_valid[r] <= 1'b0;
         end else if (wr_write && wr_row == ROW_W'(r)) begin
           row_valid[r] <= 1'b1;

@@ -24,10 +24,13 @@ module harq_ctx
   input  logic                  cm_newtx,
   output logic                  err_commit_busy,
 
-  // Valid-bit clear of the armed region
-  output logic                  clr_valid,
-  output logic [6:0]            clr_row_first,
-  output logic [7:0]            clr_row_count,
+  // Admission through the unit pool
+  output logic                  wait_valid,
+  output logic [4:0]            wait_slot,
+  input  logic                  admit,
+  input  logic [4:0]            admit_slot,
+  output logic                  drain_enter,
+  output logic [4:0]            drain_enter_slot,
 
   // Slot events from the bank side
   input  logic                  fill_done,
@@ -42,6 +45,8 @@ module harq_ctx
   output logic [SLOTS-1:0][1:0] slot_nu,
   output logic [SLOTS-1:0][2:0] slot_qm,
   output logic [SLOTS-1:0]      slot_busy,
+  output logic [SLOTS-1:0][4:0] slot_home,
+  output logic [SLOTS-1:0][4:0] slot_units,
 
   // Context read and scrambling write-back
   input  logic                  ctx_read_en,
@@ -71,6 +76,7 @@ module harq_ctx
   logic                         arm_busy;
   logic                         arm_write;
   logic                         arm_written;
+  logic                         arm_start;
   logic                         div_seen;
   logic                         finish;
   logic                         commit_write;
@@ -138,10 +144,7 @@ module harq_ctx
     arm_base <= cm_base;
     arm_qm <= cm_qm;
     arm_newtx <= cm_newtx;
-    clr_row_count <= {1'b0, cm_ncb_m1[12:6]} + 8'd1;
   end
-
-  assign clr_row_first = arm_base;
 
   // Sequence the arming
   // The macros are written once the drain length is known, in a cycle without advance, which
@@ -154,13 +157,13 @@ module harq_ctx
       arm_busy <= 1'b0;
       arm_write <= 1'b0;
       arm_written <= 1'b0;
-      clr_valid <= 1'b0;
+      arm_start <= 1'b0;
       div_seen <= 1'b0;
     end else begin
       arm_busy <= accept | (arm_busy & ~finish);
       arm_write <= div_drain_ready | (arm_write & adv);
       arm_written <= ~accept & (arm_written | commit_write);
-      clr_valid <= accept;
+      arm_start <= accept;
       div_seen <= ~accept & ~finish & (div_seen | div_done);
     end
   end
@@ -172,7 +175,7 @@ module harq_ctx
     .clk         (core_clk),
     .rst         (core_rst),
     .scan_en     (scan_en),
-    .start       (clr_valid),
+    .start       (arm_start),
     .e           (arm_e),
     .qm          (arm_qm),
     .ncb_m1      (arm_ncb_m1),
@@ -229,10 +232,19 @@ module harq_ctx
     .wmask ({46{1'b1}})
   );
 
+  // Queue the armed slot for admission
+  assign wait_valid = finish;
+  assign wait_slot = arm_slot;
+
+  // Take the slot out of the admission count as it enters DRAIN
+  assign drain_enter = alloc_last & (slot_state[alloc_last_slot] == SLOT_ACTIVE);
+  assign drain_enter_slot = alloc_last_slot;
+
   // Per-slot state and counters
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic       accept_hit;
     logic       finish_hit;
+    logic       admit_hit;
     logic       progress_hit;
     logic       fill_hit;
     logic       last_hit;
@@ -244,6 +256,9 @@ module harq_ctx
     logic [2:0] state;
     logic [1:0] nu;
     logic [2:0] qm;
+    logic [4:0] home;
+    logic [4:0] units;
+    logic       newtx;
     logic [13:0] nprime;
     logic [12:0] stride;
     logic [15:0] left;
@@ -251,11 +266,12 @@ module harq_ctx
 
     assign accept_hit = accept & (cm_slot == s);
     assign finish_hit = finish & (arm_slot == s);
+    assign admit_hit = admit & (admit_slot == s);
     assign progress_hit = progress_en & (progress_slot == s);
     assign fill_hit = fill_done & (fill_done_slot == s);
     assign last_hit = alloc_last & (alloc_last_slot == s);
     assign drain_hit = drain_done & (drain_done_slot == s);
-    assign slot_en = core_rst | accept_hit | finish_hit | fill_hit | last_hit | drain_hit;
+    assign slot_en = core_rst | accept_hit | finish_hit | admit_hit | fill_hit | last_hit | drain_hit;
     assign count_en = core_rst | finish_hit | progress_hit;
 
     harq_clock_gate u_gate (
@@ -278,12 +294,20 @@ module harq_ctx
         state <= SLOT_IDLE;
         nu <= 2'd0;
         qm <= 3'd0;
+        home <= 5'd0;
+        units <= 5'd0;
+        newtx <= 1'b0;
       end else if (accept_hit) begin
         state <= SLOT_ARMING;
         nu <= cm_nu;
         qm <= cm_qm;
+        home <= cm_base[6:2];
+        newtx <= cm_newtx;
       end else if (finish_hit) begin
-        state <= arm_newtx ? SLOT_ACTIVE : SLOT_FILL;
+        state <= SLOT_WAIT;
+        units <= 5'((div_drain_len - 14'd1) >> 8);
+      end else if (admit_hit && state == SLOT_WAIT) begin
+        state <= newtx ? SLOT_ACTIVE : SLOT_FILL;
       end else if (fill_hit && state == SLOT_FILL) begin
         state <= SLOT_ACTIVE;
       end else if (last_hit && state == SLOT_ACTIVE) begin
@@ -312,6 +336,8 @@ module harq_ctx
     assign slot_nu[s] = nu;
     assign slot_qm[s] = qm;
     assign slot_busy[s] = state != SLOT_IDLE;
+    assign slot_home[s] = home;
+    assign slot_units[s] = units;
     assign nprime_all[s] = nprime;
     assign stride_all[s] = stride;
     assign left_all[s] = left;

@@ -9,11 +9,18 @@ module harq_drain
   // Allocation end and its descriptor
   input  logic                          alloc_last,
   input  logic [4:0]                    alloc_last_slot,
-  input  logic [6:0]                    desc_base,
   input  logic [13:0]                   desc_len,
   input  logic [12:0]                   desc_fs,
   input  logic [9:0]                    desc_f,
   output logic                          drain_full,
+
+  // Units of the draining slot, looked up in the pool, and their return
+  output logic [4:0]                    drain_slot,
+  output logic [4:0]                    drain_logical,
+  input  logic                          drain_mapped,
+  input  logic [4:0]                    drain_unit,
+  output logic                          return_valid,
+  output logic [4:0]                    return_unit,
 
   // Banks
   input  logic [BANKS-1:0][3:0]         fence_ahead,
@@ -48,7 +55,6 @@ module harq_drain
   // Descriptor queue with a fence count per bank
   logic [DESCS-1:0]                     desc_valid;
   logic [DESCS-1:0][4:0]                desc_slot_q;
-  logic [DESCS-1:0][6:0]                desc_base_q;
   logic [DESCS-1:0][13:0]               desc_len_q;
   logic [DESCS-1:0][12:0]               desc_fs_q;
   logic [DESCS-1:0][9:0]                desc_f_q;
@@ -125,7 +131,6 @@ module harq_drain
   always_ff @(posedge clk) begin
     if (alloc_last) begin
       desc_slot_q[desc_tail] <= alloc_last_slot;
-      desc_base_q[desc_tail] <= desc_base;
       desc_len_q[desc_tail] <= desc_len;
       desc_fs_q[desc_tail] <= desc_fs;
       desc_f_q[desc_tail] <= desc_f;
@@ -133,6 +138,7 @@ module harq_drain
   end
 
   // Work out the next beat of the head descriptor
+  // A unit that the allocation never took is not read, and drains as zero.
   logic [8:0]           beat;
   logic [13:0]          position;
   logic [12:0]          address;
@@ -145,7 +151,7 @@ module harq_drain
 
   always_comb begin
     position = {1'b0, beat, 4'd0};
-    address = {desc_base_q[desc_head], 6'd0} + position[12:0];
+    address = {drain_unit, position[7:0]};
     banks = BANKS'(1 << bank_of(address[12:3])) | BANKS'(1 << (bank_of(address[12:3]) ^ 3'd1));
     left = $signed({2'b00, desc_len_q[desc_head]}) - $signed({2'b00, position});
     filler_from = $signed({3'b000, desc_fs_q[desc_head]}) - $signed({2'b00, position});
@@ -164,6 +170,9 @@ module harq_drain
   logic                 rd_valid;
   logic                 cb_valid;
 
+  assign drain_slot = desc_slot_q[desc_head];
+  assign drain_logical = beat[8:4];
+
   always_comb begin
     issue = fenced & (int'(out_count) + int'(rd_valid) + int'(cb_valid) - int'(out_pop) < OUTS);
   end
@@ -173,7 +182,7 @@ module harq_drain
       beat <= '0;
       drain_rd <= '0;
     end else begin
-      drain_rd <= issue ? banks : '0;
+      drain_rd <= (issue & drain_mapped) ? banks : '0;
       if (issue) begin
         beat <= issue_last ? '0 : beat + 9'd1;
       end
@@ -186,11 +195,13 @@ module harq_drain
   logic [15:0]  rd_keep;
   logic [15:0]  rd_filler;
   logic [2:0]   rd_even_bank;
+  logic         rd_zero;
   logic [4:0]   cb_slot;
   logic         cb_last;
   logic [15:0]  cb_keep;
   logic [15:0]  cb_filler;
   logic [2:0]   cb_even_bank;
+  logic         cb_zero;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -210,6 +221,7 @@ module harq_drain
       rd_keep <= keep;
       rd_filler <= filler;
       rd_even_bank <= bank_of(address[12:3]);
+      rd_zero <= ~drain_mapped;
     end
     if (rd_valid) begin
       cb_slot <= rd_slot;
@@ -217,6 +229,39 @@ module harq_drain
       cb_keep <= rd_keep;
       cb_filler <= rd_filler;
       cb_even_bank <= rd_even_bank;
+      cb_zero <= rd_zero;
+    end
+  end
+
+  // Return each unit two cycles after the read of its last row
+  // The slot's last beat reaches drain_done a cycle after its return at the earliest, so every unit
+  // is back before the slot is IDLE.
+  logic         rd_return;
+  logic         cb_return;
+  logic [4:0]   rd_return_unit;
+  logic [4:0]   cb_return_unit;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rd_return <= 1'b0;
+      cb_return <= 1'b0;
+      return_valid <= 1'b0;
+    end else begin
+      rd_return <= issue & drain_mapped & ((beat[3:0] == 4'd15) | issue_last);
+      cb_return <= rd_return;
+      return_valid <= cb_return;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      rd_return_unit <= drain_unit;
+    end
+    if (rd_return) begin
+      cb_return_unit <= rd_return_unit;
+    end
+    if (cb_return) begin
+      return_unit <= cb_return_unit;
     end
   end
 
@@ -233,6 +278,8 @@ module harq_drain
         beat_data[8*i +: 8] = 8'h00;
       end else if (cb_filler[i]) begin
         beat_data[8*i +: 8] = 8'sd127;
+      end else if (cb_zero) begin
+        beat_data[8*i +: 8] = 8'h00;
       end else if (i < 8) begin
         beat_data[8*i +: 8] = even_word[8*i +: 8];
       end else begin

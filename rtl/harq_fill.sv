@@ -14,11 +14,23 @@ module harq_fill
   input  logic                      fill_tvalid,
   output logic                      fill_tready,
 
-  // Slot table and commits, for the region base of each slot
+  // Slot table and commits
   input  logic [SLOTS-1:0][2:0]     slot_state,
+  input  logic [SLOTS-1:0][4:0]     slot_home,
+  input  logic [SLOTS-1:0][4:0]     slot_units,
   input  logic                      cm_valid,
   input  logic [4:0]                cm_slot,
-  input  logic [6:0]                cm_base,
+
+  // Unit lookups and requests to the pool
+  output logic                      fill_ask,
+  output logic [4:0]                fill_ask_slot,
+  output logic [4:0]                fill_ask_logical,
+  output logic [4:0]                fill_ask_home,
+  input  logic                      fill_taken,
+  output logic [4:0]                fill_slot,
+  output logic [4:0]                fill_logical,
+  input  logic                      fill_mapped,
+  input  logic [4:0]                fill_unit,
 
   // Fill words to the banks
   input  logic [BANKS-1:0]          drain_rd,
@@ -97,29 +109,58 @@ module harq_fill
   end
 
   // Check the slot of the head beat
-  // A slot still arming holds the beat, because the DMA may start as soon as the commit is acknowledged.
+  // A slot still arming or waiting for admission holds the beat, because the DMA may start as
+  // soon as the commit is acknowledged.
   logic [2:0]   head_state;
+  logic         head_filling;
+  logic         head_within;
   logic         head_drop;
+  logic         head_skip;
   logic         head_go;
   logic         issue_free;
 
-  assign head_state = slot_state[head_slot];
-  assign head_drop = head_valid & (head_state != SLOT_FILL) & (head_state != SLOT_ARMING);
-  assign head_go = head_valid & (head_state == SLOT_FILL) & issue_free;
-  assign head_pop = head_drop | head_go;
-
-  // Next beat address of each slot, set from the region base at commit
+  // Next beat of each slot, counted from position 0 at commit
   logic [SLOTS-1:0][8:0] next_beat;
   logic [8:0]            beat_address;
   logic [9:0]            even_word_index;
 
+  logic                  asked;
+
+  assign head_state = slot_state[head_slot];
   assign beat_address = next_beat[head_slot];
-  assign even_word_index = {beat_address, 1'b0};
+  assign head_filling = head_valid & (head_state == SLOT_FILL);
+  assign head_within = beat_address[8:4] <= slot_units[head_slot];
+  assign fill_slot = head_slot;
+  assign fill_logical = beat_address[8:4];
+
+  // Drop beats of other states with an error, and beats past the slot's last unit quietly
+  // A skipped beat waits for the words in flight, so that its fill_done never meets another.
+  assign head_drop = head_valid & (head_state != SLOT_FILL) & (head_state != SLOT_ARMING) & (head_state != SLOT_WAIT);
+  assign head_skip = head_filling & ~head_within & ~|fill_req;
+  assign head_go = head_filling & head_within & fill_mapped & issue_free;
+  assign head_pop = head_drop | head_skip | head_go;
+
+  // Ask for a unit that is not yet mapped
+  // The answer is in the table by the next cycle, where the lookup finds it.
+  assign fill_ask = head_filling & head_within & ~fill_mapped & ~asked;
+  assign fill_ask_slot = head_slot;
+  assign fill_ask_logical = beat_address[8:4];
+  assign fill_ask_home = slot_home[head_slot] + beat_address[8:4];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      asked <= 1'b0;
+    end else begin
+      asked <= fill_taken;
+    end
+  end
+
+  assign even_word_index = {fill_unit, beat_address[3:0], 1'b0};
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       if (cm_valid && cm_slot == 5'(s) && slot_state[s] == SLOT_IDLE) begin
-        next_beat[s] <= {cm_base, 2'b00};
+        next_beat[s] <= '0;
       end else if (head_go && head_slot == 5'(s)) begin
         next_beat[s] <= next_beat[s] + 9'd1;
       end
@@ -162,14 +203,14 @@ module harq_fill
       end else begin
         fill_req <= fill_req & ~take;
       end
-      fill_done <= issue_last & (|fill_req) & issue_free;
+      fill_done <= (issue_last & (|fill_req) & issue_free) | (head_skip & head_last);
       err_fill_state <= head_drop;
     end
   end
 
   always_ff @(posedge clk) begin
     if (head_go) begin
-      fill_row <= beat_address[8:2];
+      fill_row <= {fill_unit, beat_address[3:2]};
       fill_word_even <= values[63:0];
       fill_word_odd <= values[127:64];
       fill_odd <= BANKS'(1 << (bank_of(even_word_index) ^ 3'd1));
@@ -178,6 +219,8 @@ module harq_fill
     end
     if (issue_last & (|fill_req) & issue_free) begin
       fill_done_slot <= issue_slot;
+    end else if (head_skip) begin
+      fill_done_slot <= head_slot;
     end
   end
 

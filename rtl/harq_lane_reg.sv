@@ -10,15 +10,27 @@ module harq_lane_reg
   input  logic                            p3_valid,
   input  logic [4:0]                      p3_slot,
   input  logic [LANES-1:0]                p3_lane_valid,
+  input  logic [LANES-1:0]                p3_unmapped,
   input  logic [LANES-1:0][ADDR_W-1:0]    p3_addr,
   input  logic [LANES-1:0][LLR_W-1:0]     p3_llr,
   input  logic [LANES-1:0][LANES-1:0]     p3_same_word,
   input  logic [LANES-1:0][LANES-1:0]     p3_same_val,
   input  logic                            p3_last,
-  input  logic [6:0]                      p3_drain_base,
+  input  logic [6:0]                      p3_base,
   input  logic [13:0]                     p3_drain_len,
   input  logic [12:0]                     p3_fs,
   input  logic [9:0]                      p3_f,
+
+  // Unit requests to the pool and its answers
+  output logic                            lane_ask,
+  output logic [4:0]                      lane_ask_slot,
+  output logic [4:0]                      lane_ask_logical,
+  output logic [4:0]                      lane_ask_home,
+  input  logic                            lane_taken,
+  input  logic                            answer_valid,
+  input  logic [4:0]                      answer_slot,
+  input  logic [4:0]                      answer_logical,
+  input  logic [4:0]                      answer_unit,
 
   // Advance enable of the front pipeline
   input  logic                            ctx_stall_req,
@@ -38,7 +50,6 @@ module harq_lane_reg
   input  logic                            drain_full,
   output logic                            alloc_last,
   output logic [4:0]                      alloc_last_slot,
-  output logic [6:0]                      desc_base,
   output logic [13:0]                     desc_len,
   output logic [12:0]                     desc_fs,
   output logic [9:0]                      desc_f
@@ -56,15 +67,27 @@ module harq_lane_reg
     logic [LANES-1:0][3:0]           prev;
     logic [LANES-1:0][7:0]           mask;
     logic [LANES-1:0][3:0]           lead;
-    logic [LANES-1:0][BANKS-1:0]     bank;
-    logic [LANES-1:0][ROW_W-1:0]     row;
+    logic [LANES-1:0][1:0]           row_low;
     logic [LANES-1:0][2:0]           byte_index;
     logic [LANES-1:0][LLR_W-1:0]     llr;
   } beat_t;
 
+  // Unit and bank of each lane, which the pool's answers can still change
+  // An unmapped lane holds its logical unit and the bank that unit would give.
+  typedef struct packed {
+    logic [LANES-1:0]                unmapped;
+    logic [LANES-1:0][4:0]           unit;
+    logic [LANES-1:0][BANKS-1:0]     bank;
+  } place_t;
+
   beat_t                         incoming;
   beat_t                         buffer [2];
   beat_t                         held;
+  place_t                        incoming_place;
+  place_t                        place [2];
+  place_t                        moved [2];
+  place_t                        held_place;
+  logic [LANES-1:0]              mapped;
   logic                          active;
   logic [LANES-1:0]              active_lane;
   logic                          held_valid;
@@ -121,17 +144,19 @@ module harq_lane_reg
     incoming = '0;
     incoming.last = p3_last;
     incoming.slot = p3_slot;
-    incoming.base = p3_drain_base;
+    incoming.base = p3_base;
     incoming.len = p3_drain_len;
     incoming.fs = p3_fs;
     incoming.f = p3_f;
 
     for (int i = 0; i < LANES; i++) begin
       incoming.leader[i] = lane_on[i] & ~|(mate[i] & LANES'((1 << i) - 1));
-      incoming.row[i] = p3_addr[i][12:6];
+      incoming.row_low[i] = p3_addr[i][7:6];
       incoming.byte_index[i] = p3_addr[i][2:0];
       incoming.llr[i] = p3_llr[i];
-      incoming.bank[i] = lane_on[i] ? BANKS'(1 << bank_of(p3_addr[i][12:3])) : '0;
+      incoming_place.unmapped[i] = lane_on[i] & p3_unmapped[i];
+      incoming_place.unit[i] = p3_addr[i][12:8];
+      incoming_place.bank[i] = lane_on[i] ? BANKS'(1 << bank_of(p3_addr[i][12:3])) : '0;
     end
 
     // Leader of each lane is its lowest mate
@@ -177,8 +202,10 @@ module harq_lane_reg
       held.prev[i] = active_lane[i] ? buffer[1].prev[i] : buffer[0].prev[i];
       held.mask[i] = active_lane[i] ? buffer[1].mask[i] : buffer[0].mask[i];
       held.lead[i] = active_lane[i] ? buffer[1].lead[i] : buffer[0].lead[i];
-      held.bank[i] = active_lane[i] ? buffer[1].bank[i] : buffer[0].bank[i];
-      held.row[i] = active_lane[i] ? buffer[1].row[i] : buffer[0].row[i];
+      held.row_low[i] = active_lane[i] ? buffer[1].row_low[i] : buffer[0].row_low[i];
+      held_place.unmapped[i] = active_lane[i] ? place[1].unmapped[i] : place[0].unmapped[i];
+      held_place.unit[i] = active_lane[i] ? place[1].unit[i] : place[0].unit[i];
+      held_place.bank[i] = active_lane[i] ? place[1].bank[i] : place[0].bank[i];
       held.byte_index[i] = active_lane[i] ? buffer[1].byte_index[i] : buffer[0].byte_index[i];
       held.llr[i] = active_lane[i] ? buffer[1].llr[i] : buffer[0].llr[i];
     end
@@ -186,16 +213,24 @@ module harq_lane_reg
 
   assign hold_last = held.last & drain_full;
 
+  // Offer only groups whose unit is known
+  // The mapped flops are the one addition to the grant loop.
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      group_req[i] = held_valid & pending[i] & ~(held.has_prev[i] & pending[held.prev[i]]);
+      group_req[i] = held_valid & pending[i] & mapped[i] & ~(held.has_prev[i] & pending[held.prev[i]]);
     end
   end
 
   assign group_mask = held.mask;
   assign lane_leader = held.lead;
-  assign lane_bank = held_valid ? held.bank : '0;
-  assign lane_row = held.row;
+  assign lane_bank = held_valid ? held_place.bank : '0;
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      lane_row[i] = {held_place.unit[i], held.row_low[i]};
+    end
+  end
+
   assign lane_byte = held.byte_index;
   assign lane_llr = held.llr;
 
@@ -224,6 +259,7 @@ module harq_lane_reg
       held_valid <= 1'b0;
       skid_valid <= 1'b0;
       pending <= '0;
+      mapped <= '0;
       adv <= 1'b0;
     end else begin
       active <= active ^ (load_from_skid | load_from_input);
@@ -233,10 +269,13 @@ module harq_lane_reg
       adv <= ~(held_next_valid & skid_next_valid) & ~ctx_stall_req;
       if (load_from_skid) begin
         pending <= active ? buffer[0].leader : buffer[1].leader;
+        mapped <= active ? ~moved[0].unmapped : ~moved[1].unmapped;
       end else if (load_from_input) begin
         pending <= incoming.leader;
+        mapped <= ~incoming_place.unmapped;
       end else begin
         pending <= pending & ~group_accept;
+        mapped <= active ? ~moved[1].unmapped : ~moved[0].unmapped;
       end
     end
   end
@@ -260,6 +299,94 @@ module harq_lane_reg
     assign buffer[b] = beat_q;
   end
 
+  // Give the answered unit to every unmapped lane of its slot and logical unit
+  // The fold is linear, so the bank moves by the fold of the two units' difference.
+  logic [2:0] answer_shift;
+
+  function automatic logic [BANKS-1:0] move_bank(input logic [BANKS-1:0] bank, input logic [2:0] shift);
+    logic [2:0] index;
+    index = '0;
+    for (int k = 0; k < BANKS; k++) begin
+      if (bank[k]) begin
+        index = index | 3'(k);
+      end
+    end
+    move_bank = BANKS'(1 << (index ^ shift));
+  endfunction
+
+  assign answer_shift = row_fold({answer_logical ^ answer_unit, 2'b00});
+
+  for (genvar b = 0; b < 2; b++) begin : g_place
+    logic             place_clk;
+    logic             arrive;
+    logic [LANES-1:0] hit;
+    place_t           place_q;
+
+    always_comb begin
+      moved[b] = place[b];
+      for (int i = 0; i < LANES; i++) begin
+        hit[i] = answer_valid & (buffer[b].slot == answer_slot) & place[b].unmapped[i]
+               & (place[b].unit[i] == answer_logical);
+        if (hit[i]) begin
+          moved[b].unmapped[i] = 1'b0;
+          moved[b].unit[i] = answer_unit;
+          moved[b].bank[i] = move_bank(place[b].bank[i], answer_shift);
+        end
+      end
+    end
+
+    assign arrive = adv & p3_valid & (active != 1'(b));
+
+    harq_clock_gate u_gate (
+      .clk     (clk),
+      .en      (arrive | (|hit) | rst),
+      .test_en (scan_en),
+      .gclk    (place_clk)
+    );
+
+    always_ff @(posedge place_clk) begin
+      place_q <= arrive ? incoming_place : moved[b];
+    end
+
+    assign place[b] = place_q;
+  end
+
+  // Ask for the lowest unmapped lane's unit, of the held beat first
+  // No request follows a taken one at once, because its answer is only applied on the next edge.
+  logic [LANES-1:0] held_unmapped;
+  logic [LANES-1:0] skid_unmapped;
+  logic [LANES-1:0] ask_lanes;
+  logic             ask_buffer;
+  logic [3:0]       ask_lane;
+  logic             asked;
+
+  assign held_unmapped = held_valid ? held_place.unmapped : '0;
+  assign skid_unmapped = skid_valid ? (active ? place[0].unmapped : place[1].unmapped) : '0;
+  assign ask_lanes = (|held_unmapped) ? held_unmapped : skid_unmapped;
+  assign ask_buffer = (|held_unmapped) ? active : ~active;
+
+  always_comb begin
+    ask_lane = '0;
+    for (int i = LANES - 1; i >= 0; i--) begin
+      if (ask_lanes[i]) begin
+        ask_lane = 4'(i);
+      end
+    end
+  end
+
+  assign lane_ask = (|ask_lanes) & ~asked;
+  assign lane_ask_slot = ask_buffer ? buffer[1].slot : buffer[0].slot;
+  assign lane_ask_logical = ask_buffer ? place[1].unit[ask_lane] : place[0].unit[ask_lane];
+  assign lane_ask_home = (ask_buffer ? buffer[1].base[6:2] : buffer[0].base[6:2]) + lane_ask_logical;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      asked <= 1'b0;
+    end else begin
+      asked <= lane_taken;
+    end
+  end
+
   // Announce the allocation end once its last beat has left
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -272,7 +399,6 @@ module harq_lane_reg
   always_ff @(posedge clk) begin
     if (leave & held.last) begin
       alloc_last_slot <= held.slot;
-      desc_base <= held.base;
       desc_len <= held.len;
       desc_fs <= held.fs;
       desc_f <= held.f;

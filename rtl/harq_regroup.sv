@@ -107,7 +107,7 @@ module harq_regroup
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       slot_active[s] = slot_state[s] == SLOT_ACTIVE;
-      slot_waits[s] = (slot_state[s] == SLOT_ARMING) | (slot_state[s] == SLOT_FILL);
+      slot_waits[s] = (slot_state[s] == SLOT_ARMING) | (slot_state[s] == SLOT_WAIT) | (slot_state[s] == SLOT_FILL);
       slot_single[s] = slot_nu[s] == 2'd0;
     end
   end
