@@ -1,6 +1,6 @@
 --- a/rtl/harq_ahb.sv
 +++ b/rtl/harq_ahb.sv
-@@ -80,6 +80,8 @@
+@@ -83,6 +83,8 @@
    logic [ERR_BITS-1:0] err_set;
    logic [ERR_BITS-1:0] err_clear;
    logic        ingress_en_q;
@@ -9,7 +9,7 @@
    logic [SLOTS-1:0] busy_sync;
    logic [31:0] read_data;
  
-@@ -149,7 +151,7 @@
+@@ -152,7 +154,7 @@
    assign stage1 = {1'b0, x2_q};
    assign stage2 = {1'b0, word2_q};
    assign stage3 = {3'b000, filler_start_q, 3'b000, ncb_m1_q};
@@ -18,7 +18,7 @@
    assign stage_slot = slot_q;
  
    // Count the quiet time after a fabric reset
-@@ -209,6 +211,24 @@
+@@ -212,6 +214,24 @@
  
    assign ingress_en = ingress_en_q;
  
@@ -43,7 +43,7 @@
    // Synchronize slot busy bits
    for (genvar i = 0; i < SLOTS; i++) begin : g_busy
      harq_sync2 u_sync (
-@@ -226,12 +246,12 @@
+@@ -238,12 +258,12 @@
        ADDR_STAGE1: read_data = stage1;
        ADDR_STAGE2: read_data = stage2;
        ADDR_STAGE3: read_data = stage3;
@@ -55,12 +55,12 @@
        ADDR_BUSY: read_data = busy_sync;
 -      ADDR_CTRL: read_data[0] = ingress_en_q;
 +      ADDR_CTRL: read_data[1:0] = {force_q, ingress_en_q};
+       ADDR_WAITING: read_data = waiting_sync;
        default: read_data = '0;
      endcase
-   end
 --- a/rtl/harq_pkg.sv
 +++ b/rtl/harq_pkg.sv
-@@ -13,7 +13,7 @@
+@@ -14,7 +14,7 @@
    localparam int QDEPTH = 6;
  
    // Ingress ready drops when a bank queue has fewer free entries than this

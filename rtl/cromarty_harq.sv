@@ -78,6 +78,8 @@ module cromarty_harq
   logic [SLOTS-1:0][2:0]       slot_qm;
   logic [SLOTS-1:0]            slot_busy;
   logic [SLOTS-1:0]            slot_busy_q;
+  logic [SLOTS-1:0]            slot_waiting;
+  logic [SLOTS-1:0]            slot_waiting_q;
 
   // Front pipeline
   logic                        adv;
@@ -363,6 +365,7 @@ module cromarty_harq
     .slot_nu          (slot_nu),
     .slot_qm          (slot_qm),
     .slot_busy        (slot_busy),
+    .slot_waiting     (slot_waiting),
     .slot_home        (slot_home),
     .slot_units       (slot_units),
     .ctx_read_en      (ctx_read_en),
@@ -823,38 +826,41 @@ module cromarty_harq
     .commit_ack    (commit_ack),
     .err_event     (err_event),
     .slot_busy     (slot_busy_q),
+    .slot_waiting  (slot_waiting_q),
     .ingress_en    (ingress_en_fab)
   );
 
   harq_commit_cdc u_commit_cdc (
-    .fab_clk     (fab_clk),
-    .stage0      (stage0),
-    .stage1      (stage1),
-    .stage2      (stage2),
-    .stage3      (stage3),
-    .stage4      (stage4),
-    .stage_slot  (stage_slot),
-    .commit_req  (commit_req),
-    .commit_ack  (commit_ack),
-    .core_clk    (core_clk),
-    .core_rst    (core_rst),
-    .scan_en     (scan_en),
-    .slot_busy   (slot_busy),
-    .slot_busy_q (slot_busy_q),
-    .busy        (commit_busy),
-    .cm_valid    (cm_valid),
-    .cm_slot     (cm_slot),
-    .cm_x1       (cm_x1),
-    .cm_x2       (cm_x2),
-    .cm_e        (cm_e),
-    .cm_k0       (cm_k0),
-    .cm_nu       (cm_nu),
-    .cm_ncb_m1   (cm_ncb_m1),
-    .cm_fs       (cm_fs),
-    .cm_f        (cm_f),
-    .cm_base     (cm_base),
-    .cm_qm       (cm_qm),
-    .cm_newtx    (cm_newtx)
+    .fab_clk        (fab_clk),
+    .stage0         (stage0),
+    .stage1         (stage1),
+    .stage2         (stage2),
+    .stage3         (stage3),
+    .stage4         (stage4),
+    .stage_slot     (stage_slot),
+    .commit_req     (commit_req),
+    .commit_ack     (commit_ack),
+    .core_clk       (core_clk),
+    .core_rst       (core_rst),
+    .scan_en        (scan_en),
+    .slot_busy      (slot_busy),
+    .slot_busy_q    (slot_busy_q),
+    .slot_waiting   (slot_waiting),
+    .slot_waiting_q (slot_waiting_q),
+    .busy           (commit_busy),
+    .cm_valid       (cm_valid),
+    .cm_slot        (cm_slot),
+    .cm_x1          (cm_x1),
+    .cm_x2          (cm_x2),
+    .cm_e           (cm_e),
+    .cm_k0          (cm_k0),
+    .cm_nu          (cm_nu),
+    .cm_ncb_m1      (cm_ncb_m1),
+    .cm_fs          (cm_fs),
+    .cm_f           (cm_f),
+    .cm_base        (cm_base),
+    .cm_qm          (cm_qm),
+    .cm_newtx       (cm_newtx)
   );
 
   harq_err_cdc u_err_cdc (

@@ -30,6 +30,7 @@ module harq_ahb
   // Status from the core
   input  logic [ERR_BITS-1:0] err_event,
   input  logic [SLOTS-1:0]    slot_busy,
+  input  logic [SLOTS-1:0]    slot_waiting,
 
   // Control to the core
   output logic                ingress_en
@@ -46,6 +47,7 @@ module harq_ahb
   localparam logic [5:0] ADDR_ERR = 6'h07;
   localparam logic [5:0] ADDR_BUSY = 6'h08;
   localparam logic [5:0] ADDR_CTRL = 6'h09;
+  localparam logic [5:0] ADDR_WAITING = 6'h0A;
 
   // Fabric cycles after a fabric reset before a request may rise. They cover the core
   // seeing the cut request fall, a late acknowledge pulse and its return through the
@@ -76,6 +78,7 @@ module harq_ahb
   logic        done_q;
   logic        launch;
   logic [2:0]  quiet_q;
+  logic [SLOTS-1:0] waiting_sync;
   logic [ERR_BITS-1:0] err_q;
   logic [ERR_BITS-1:0] err_set;
   logic [ERR_BITS-1:0] err_clear;
@@ -218,6 +221,15 @@ module harq_ahb
     );
   end
 
+  // Synchronize slot waiting bits
+  for (genvar i = 0; i < SLOTS; i++) begin : g_waiting
+    harq_sync2 u_sync (
+      .clk (fab_clk),
+      .d   (slot_waiting[i]),
+      .q   (waiting_sync[i])
+    );
+  end
+
   // Read data
   always_comb begin
     read_data = '0;
@@ -232,6 +244,7 @@ module harq_ahb
       ADDR_ERR: read_data[ERR_BITS-1:0] = err_q;
       ADDR_BUSY: read_data = busy_sync;
       ADDR_CTRL: read_data[0] = ingress_en_q;
+      ADDR_WAITING: read_data = waiting_sync;
       default: read_data = '0;
     endcase
   end

@@ -19,6 +19,8 @@ module harq_commit_cdc
   input  logic              scan_en,
   input  logic [SLOTS-1:0]  slot_busy,
   output logic [SLOTS-1:0]  slot_busy_q,
+  input  logic [SLOTS-1:0]  slot_waiting,
+  output logic [SLOTS-1:0]  slot_waiting_q,
   output logic              busy,
 
   // Commit to the slot table
@@ -103,12 +105,14 @@ module harq_commit_cdc
     .q   (commit_ack)
   );
 
-  // Register slot busy bits, which are decoded from the slot states, ahead of the fabric synchronizers
+  // Register slot busy and waiting bits, which are decoded from the slot states, ahead of the fabric synchronizers
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       slot_busy_q <= '0;
+      slot_waiting_q <= '0;
     end else begin
       slot_busy_q <= slot_busy;
+      slot_waiting_q <= slot_waiting;
     end
   end
 

@@ -45,6 +45,7 @@ module harq_ctx
   output logic [SLOTS-1:0][1:0] slot_nu,
   output logic [SLOTS-1:0][2:0] slot_qm,
   output logic [SLOTS-1:0]      slot_busy,
+  output logic [SLOTS-1:0]      slot_waiting,
   output logic [SLOTS-1:0][4:0] slot_home,
   output logic [SLOTS-1:0][4:0] slot_units,
 
@@ -336,6 +337,7 @@ module harq_ctx
     assign slot_nu[s] = nu;
     assign slot_qm[s] = qm;
     assign slot_busy[s] = state != SLOT_IDLE;
+    assign slot_waiting[s] = state == SLOT_WAIT;
     assign slot_home[s] = home;
     assign slot_units[s] = units;
     assign nprime_all[s] = nprime;
