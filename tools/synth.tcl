@@ -50,7 +50,7 @@ set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits 4
 # The lane register's descriptor loads when the last group of an allocation
 # is granted, late in the grant loop. A gate there sits high in the tree and
 # missed setup on its enable by 19 ps after routing, so these keep a mux.
-set_clock_gating -except {u_lane_reg.alloc_last_slot u_lane_reg.desc_base u_lane_reg.desc_len u_lane_reg.desc_fs u_lane_reg.desc_f}
+set_clock_gating -except {u_lane_reg.alloc_last_slot u_lane_reg.desc_len u_lane_reg.desc_fs u_lane_reg.desc_f}
 
 # Stages and register fates go beside the netlist as hints for the equivalence check
 synthesize -effort $effort -stages [file join [file dirname $netlist] stages]
