@@ -182,6 +182,8 @@ module cromarty_harq
   logic [4:0]                    fill_ask_home;
   logic                          fill_taken;
   logic                          answer_valid;
+  logic                          answer_lane;
+  logic                          answer_fill;
   logic [4:0]                    answer_slot;
   logic [4:0]                    answer_logical;
   logic [4:0]                    answer_unit;
@@ -465,6 +467,7 @@ module cromarty_harq
     .lane_ask_home    (lane_ask_home),
     .lane_taken       (lane_taken),
     .answer_valid     (answer_valid),
+    .answer_lane      (answer_lane),
     .answer_slot      (answer_slot),
     .answer_logical   (answer_logical),
     .answer_unit      (answer_unit),
@@ -747,6 +750,8 @@ module cromarty_harq
     .fill_ask_home    (fill_ask_home),
     .fill_taken       (fill_taken),
     .answer_valid     (answer_valid),
+    .answer_lane      (answer_lane),
+    .answer_fill      (answer_fill),
     .answer_slot      (answer_slot),
     .answer_logical   (answer_logical),
     .answer_unit      (answer_unit),
@@ -787,6 +792,7 @@ module cromarty_harq
     .fill_ask_logical (fill_ask_logical),
     .fill_ask_home    (fill_ask_home),
     .fill_taken       (fill_taken),
+    .answer_fill      (answer_fill),
     .fill_slot        (fill_slot),
     .fill_logical     (fill_logical),
     .fill_mapped      (fill_mapped),

@@ -27,6 +27,7 @@ module harq_fill
   output logic [4:0]                fill_ask_logical,
   output logic [4:0]                fill_ask_home,
   input  logic                      fill_taken,
+  input  logic                      answer_fill,
   output logic [4:0]                fill_slot,
   output logic [4:0]                fill_logical,
   input  logic                      fill_mapped,
@@ -141,7 +142,7 @@ module harq_fill
   assign head_pop = head_drop | head_skip | head_go;
 
   // Ask for a unit that is not yet mapped
-  // The answer is in the table by the next cycle, where the lookup finds it.
+  // The granted unit is in the table by the cycle of the answer, where the lookup finds it.
   assign fill_ask = head_filling & head_within & ~fill_mapped & ~asked;
   assign fill_ask_slot = head_slot;
   assign fill_ask_logical = beat_address[8:4];
@@ -151,7 +152,7 @@ module harq_fill
     if (rst) begin
       asked <= 1'b0;
     end else begin
-      asked <= fill_taken;
+      asked <= (asked & ~answer_fill) | fill_taken;
     end
   end
 

@@ -28,6 +28,7 @@ module harq_lane_reg
   output logic [4:0]                      lane_ask_home,
   input  logic                            lane_taken,
   input  logic                            answer_valid,
+  input  logic                            answer_lane,
   input  logic [4:0]                      answer_slot,
   input  logic [4:0]                      answer_logical,
   input  logic [4:0]                      answer_unit,
@@ -352,7 +353,7 @@ module harq_lane_reg
   end
 
   // Ask for the lowest unmapped lane's unit, of the held beat first
-  // No request follows a taken one at once, because its answer is only applied on the next edge.
+  // A new request waits until the answer to the last one has been applied.
   logic [LANES-1:0] held_unmapped;
   logic [LANES-1:0] skid_unmapped;
   logic [LANES-1:0] ask_lanes;
@@ -383,7 +384,7 @@ module harq_lane_reg
     if (rst) begin
       asked <= 1'b0;
     end else begin
-      asked <= lane_taken;
+      asked <= (asked & ~answer_lane) | lane_taken;
     end
   end
 

@@ -30,8 +30,10 @@ module harq_pool
   input  logic [4:0]                  fill_ask_home,
   output logic                        fill_taken,
 
-  // Answer to last cycle's request or background grant
+  // Answer to a request or a background grant, and whose request it answers
   output logic                        answer_valid,
+  output logic                        answer_lane,
+  output logic                        answer_fill,
   output logic [4:0]                  answer_slot,
   output logic [4:0]                  answer_logical,
   output logic [4:0]                  answer_unit,
@@ -106,25 +108,44 @@ module harq_pool
   logic [5:0]                         cursor;
   logic                               cursor_next;
   logic [5:0]                         count;
-  logic [4:0]                         head_slot;
-  logic [4:0]                         head_home;
-  logic [4:0]                         head_units;
-  logic                               head_valid;
-  logic                               head_fits;
-
-  assign head_valid = queue_write != queue_read;
-  assign head_slot = queue[queue_read[4:0]];
-  assign head_home = slot_home[head_slot];
-  assign head_units = slot_units[head_slot];
-  assign head_fits = {1'b0, count} + {2'b00, head_units} < 7'd32;
-  assign admit = head_valid & head_fits;
-  assign admit_slot = head_slot;
 
   always_ff @(posedge clk) begin
     if (wait_valid) begin
       queue[queue_write[4:0]] <= wait_slot;
     end
   end
+
+  // Register the queue head with its home range
+  // The head is read a cycle ahead to keep the queue and slot selects off the grant, so an
+  // admission leaves a bubble cycle and a slot that has just joined the queue waits one more.
+  logic                               head_valid;
+  logic [4:0]                         head_slot;
+  logic [4:0]                         head_home;
+  logic [4:0]                         head_units;
+  logic [UNITS-1:0]                   head_range;
+  logic [4:0]                         head_next;
+
+  assign head_next = queue[queue_read[4:0]];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid <= 1'b0;
+    end else begin
+      head_valid <= ~admit & (queue_write != queue_read);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_slot <= head_next;
+    head_home <= slot_home[head_next];
+    head_units <= slot_units[head_next];
+    for (int u = 0; u < UNITS; u++) begin
+      head_range[u] <= 5'(5'(u) - slot_home[head_next]) <= slot_units[head_next];
+    end
+  end
+
+  assign admit = head_valid & ({1'b0, count} + {2'b00, head_units} < 7'd32);
+  assign admit_slot = head_slot;
 
   // Count the units of admitted slots not yet in DRAIN
   logic [5:0] count_up;
@@ -154,30 +175,54 @@ module harq_pool
   always_comb begin
     for (int u = 0; u < UNITS; u++) begin
       admit_logical[u] = 5'(u) - head_home;
-      admit_grant[u] = admit & ~held[u] & (admit_logical[u] <= head_units);
+      admit_grant[u] = admit & ~held[u] & head_range[u];
     end
   end
 
-  // Take one request a cycle, in turns when both ask, from the units the admission left
+  // Hold one request, taken in turns when both ask
+  // The request is served from this register in the next cycle or later, among the units that
+  // the admission left, and answered in the cycle after it is served.
   logic [UNITS-1:0]                   free;
   logic [4:0]                         lowest_free;
   logic                               fill_first;
   logic                               lane_chosen;
-  logic                               asking;
-  logic [4:0]                         ask_slot;
-  logic [4:0]                         ask_logical;
-  logic [4:0]                         ask_home;
+  logic                               accept;
+  logic                               pending;
+  logic                               pending_lane;
+  logic [4:0]                         pending_slot;
+  logic [4:0]                         pending_logical;
+  logic [4:0]                         pending_home;
   logic [5:0]                         hit;
   logic [4:0]                         request_unit;
   logic                               serve;
 
   assign lane_chosen = lane_ask & (~fill_ask | ~fill_first);
-  assign asking = lane_ask | fill_ask;
-  assign ask_slot = lane_chosen ? lane_ask_slot : fill_ask_slot;
-  assign ask_logical = lane_chosen ? lane_ask_logical : fill_ask_logical;
-  assign ask_home = lane_chosen ? lane_ask_home : fill_ask_home;
+  assign accept = ~pending | serve;
+  assign lane_taken = accept & lane_chosen;
+  assign fill_taken = accept & fill_ask & ~lane_chosen;
 
-  assign hit = find_unit(held, holder, logical, ask_slot, ask_logical);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending <= 1'b0;
+      fill_first <= 1'b0;
+    end else begin
+      pending <= (pending & ~serve) | lane_taken | fill_taken;
+      if (lane_taken | fill_taken) begin
+        fill_first <= lane_taken;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lane_taken | fill_taken) begin
+      pending_lane <= lane_taken;
+      pending_slot <= lane_taken ? lane_ask_slot : fill_ask_slot;
+      pending_logical <= lane_taken ? lane_ask_logical : fill_ask_logical;
+      pending_home <= lane_taken ? lane_ask_home : fill_ask_home;
+    end
+  end
+
+  assign hit = find_unit(held, holder, logical, pending_slot, pending_logical);
   assign free = ~held & ~admit_grant;
 
   always_comb begin
@@ -190,33 +235,41 @@ module harq_pool
   end
 
   // Answer a known pair with its unit, else give the home unit or the lowest free one
-  assign request_unit = hit[5] ? hit[4:0] : (free[ask_home] ? ask_home : lowest_free);
-  assign serve = asking & (hit[5] | (|free));
-  assign lane_taken = serve & lane_chosen;
-  assign fill_taken = serve & ~lane_chosen;
+  assign request_unit = hit[5] ? hit[4:0] : (free[pending_home] ? pending_home : lowest_free);
+  assign serve = pending & (hit[5] | (|free));
 
   // Walk the admitted slots in admission order and map their units in the background
-  // Only a cycle without a request makes a background grant. A slot that has left FILL and
+  // Only a cycle without a held request makes a background grant. A slot that has left FILL and
   // ACTIVE, or whose last logical unit has been visited, passes the cursor on. So does the
   // cursor's entry when the queue would otherwise overwrite it, which costs only the background
-  // grants of that slot.
-  logic [4:0] seek;
-  logic [4:0] seek_slot;
+  // grants of that slot. The slot is read a cycle ahead, like the queue head.
   logic       seek_valid;
+  logic [4:0] seek_slot;
+  logic [4:0] seek_units;
+  logic [4:0] seek;
   logic       seek_live;
-  logic       seek_last;
   logic [5:0] seek_hit;
   logic       background;
   logic       seek_step;
 
-  assign seek_slot = queue[cursor[4:0]];
-  assign seek_valid = cursor != queue_read;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      seek_valid <= 1'b0;
+    end else begin
+      seek_valid <= ~cursor_next & (cursor != queue_read);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    seek_slot <= queue[cursor[4:0]];
+    seek_units <= slot_units[queue[cursor[4:0]]];
+  end
+
   assign seek_live = (slot_state[seek_slot] == SLOT_FILL) | (slot_state[seek_slot] == SLOT_ACTIVE);
-  assign seek_last = seek == slot_units[seek_slot];
   assign seek_hit = find_unit(held, holder, logical, seek_slot, seek);
-  assign background = seek_valid & seek_live & ~seek_hit[5] & ~asking & (|free);
+  assign background = seek_valid & seek_live & ~seek_hit[5] & ~pending & (|free);
   assign seek_step = seek_valid & seek_live & (seek_hit[5] | background);
-  assign cursor_next = (seek_valid & ~seek_live) | (seek_step & seek_last)
+  assign cursor_next = (seek_valid & ~seek_live) | (seek_step & (seek == seek_units))
                      | (wait_valid & (queue_write - cursor == 6'd32));
 
   always_ff @(posedge clk) begin
@@ -235,21 +288,21 @@ module harq_pool
 
   assign fresh = (serve & ~hit[5]) | background;
   assign fresh_unit = serve ? request_unit : lowest_free;
-  assign fresh_slot = serve ? ask_slot : seek_slot;
-  assign fresh_logical = serve ? ask_logical : seek;
+  assign fresh_slot = serve ? pending_slot : seek_slot;
+  assign fresh_logical = serve ? pending_logical : seek;
 
   // Announce every answer and background grant
   // The map in front of P3 and the lane register take any grant for their slot from here.
   always_ff @(posedge clk) begin
     if (rst) begin
-      fill_first <= 1'b0;
       answer_valid <= 1'b0;
+      answer_lane <= 1'b0;
+      answer_fill <= 1'b0;
       clear_units <= '0;
     end else begin
-      if (serve) begin
-        fill_first <= lane_chosen;
-      end
       answer_valid <= serve | background;
+      answer_lane <= serve & pending_lane;
+      answer_fill <= serve & ~pending_lane;
       clear_units <= admit_grant | (fresh ? UNITS'(1) << fresh_unit : '0);
     end
   end
