@@ -453,6 +453,7 @@ module cromarty_harq
     .p3_lane_valid    (p3_lane_valid),
     .p3_unmapped      (p3_unmapped),
     .p3_addr          (p3_addr),
+    .p3_bank          (p3_bank),
     .p3_llr           (p3_llr),
     .p3_same_word     (p3_same_word),
     .p3_same_val      (p3_same_val),

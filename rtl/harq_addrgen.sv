@@ -118,6 +118,16 @@ module harq_addrgen
       step_mod = value;
   endfunction
 
+  // Hold a unit as the fold terms of its row, {u4, u1, u2^u4, u0^u2^u3^u4, u2^u3^u4}
+  // The bank is then one XOR behind the P3 select instead of the three of the fold.
+  function automatic logic [4:0] unit_code(input logic [4:0] unit);
+    unit_code = {unit[4], unit[1], unit[2] ^ unit[4], unit[0] ^ unit[2] ^ unit[3] ^ unit[4], unit[2] ^ unit[3] ^ unit[4]};
+  endfunction
+
+  function automatic logic [4:0] code_unit(input logic [4:0] code);
+    code_unit = {code[4], code[0] ^ code[2], code[2] ^ code[4], code[3], code[0] ^ code[1]};
+  endfunction
+
   // Find the interleaver row and the symbol of a lane
   function automatic logic [5:0] lane_place(input int lane, input logic [2:0] qm);
     case (qm)
@@ -201,10 +211,10 @@ module harq_addrgen
   logic [30:0]                    written_x1;
   logic [30:0]                    written_x2;
   logic [UNITS-1:0]               s2_mapped;
-  logic [UNITS-1:0][4:0]          s2_unit;
+  logic [UNITS-1:0][4:0]          s2_code;
   logic                           answer_here;
   logic [UNITS-1:0]               now_mapped;
-  logic [UNITS-1:0][4:0]          now_unit;
+  logic [UNITS-1:0][4:0]          now_code;
   logic [UNITS-1:0][4:0]          target;
 
   logic [LANES-1:0][12:0]         position;
@@ -474,10 +484,12 @@ module harq_addrgen
   always_ff @(posedge gclk_map) begin
     if (adv) begin
       s2_mapped <= map_mapped;
-      s2_unit <= map_unit;
+      for (int l = 0; l < UNITS; l++) begin
+        s2_code[l] <= unit_code(map_unit[l]);
+      end
     end else begin
       s2_mapped <= now_mapped;
-      s2_unit <= now_unit;
+      s2_code <= now_code;
     end
   end
 
@@ -488,8 +500,8 @@ module harq_addrgen
   always_comb begin
     for (int l = 0; l < UNITS; l++) begin
       now_mapped[l] = s2_mapped[l] | (answer_here & (answer_logical == 5'(l)));
-      now_unit[l] = (answer_here & (answer_logical == 5'(l))) ? answer_unit : s2_unit[l];
-      target[l] = now_mapped[l] ? now_unit[l] : 5'(l);
+      now_code[l] = (answer_here & (answer_logical == 5'(l))) ? unit_code(answer_unit) : s2_code[l];
+      target[l] = now_mapped[l] ? now_code[l] : unit_code(5'(l));
     end
   end
 
@@ -497,11 +509,13 @@ module harq_addrgen
   // The lane register takes this stage's result on the edge that ends P3.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_addr
     logic [4:0] unit_logical;
+    logic [4:0] code;
 
     assign position[lane] = (s2_pos[lane] < s2_fs) ? s2_pos[lane] : s2_pos[lane] + {3'd0, s2_f};
     assign unit_logical = position[lane][12:8];
-    assign p3_addr[lane] = {target[unit_logical], position[lane][7:0]};
-    assign p3_bank[lane] = bank_of(p3_addr[lane][12:3]);
+    assign code = target[unit_logical];
+    assign p3_addr[lane] = {code_unit(code), position[lane][7:0]};
+    assign p3_bank[lane] = position[lane][5:3] ^ {code[2], position[lane][6] ^ code[1], code[0]};
     assign p3_unmapped[lane] = s2_lane_valid[lane] & ~now_mapped[unit_logical];
   end
 

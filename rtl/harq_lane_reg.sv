@@ -12,6 +12,7 @@ module harq_lane_reg
   input  logic [LANES-1:0]                p3_lane_valid,
   input  logic [LANES-1:0]                p3_unmapped,
   input  logic [LANES-1:0][ADDR_W-1:0]    p3_addr,
+  input  logic [LANES-1:0][2:0]           p3_bank,
   input  logic [LANES-1:0][LLR_W-1:0]     p3_llr,
   input  logic [LANES-1:0][LANES-1:0]     p3_same_word,
   input  logic [LANES-1:0][LANES-1:0]     p3_same_val,
@@ -157,7 +158,7 @@ module harq_lane_reg
       incoming.llr[i] = p3_llr[i];
       incoming_place.unmapped[i] = lane_on[i] & p3_unmapped[i];
       incoming_place.unit[i] = p3_addr[i][12:8];
-      incoming_place.bank[i] = lane_on[i] ? BANKS'(1 << bank_of(p3_addr[i][12:3])) : '0;
+      incoming_place.bank[i] = lane_on[i] ? BANKS'(1 << p3_bank[i]) : '0;
     end
 
     // Leader of each lane is its lowest mate
