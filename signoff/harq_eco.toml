@@ -77,8 +77,8 @@ reason = "the fabric reset pin is asynchronous and enters its two-flop synchroni
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb.req_q", "u_commit_cdc.ack_q", "u_commit_cdc.slot_busy_q", "u_ahb.ingress_en_q", "u_err_cdc.g_flag[*].g_core.req_q", "u_err_cdc.g_flag[*].g_core.u_req_sync.stage2_q"]
-reason = "the commit request and acknowledge, the slot busy bits, the ingress enable and the error-event request and acknowledge each cross through a two-flop synchronizer, one a bit"
+from = ["u_ahb.req_q", "u_commit_cdc.ack_q", "u_commit_cdc.slot_busy_q", "u_commit_cdc.slot_waiting_q", "u_ahb.ingress_en_q", "u_err_cdc.g_flag[*].g_core.req_q", "u_err_cdc.g_flag[*].g_core.u_req_sync.stage2_q"]
+reason = "the commit request and acknowledge, the slot busy and waiting bits, the ingress enable and the error-event request and acknowledge each cross through a two-flop synchronizer, one a bit"
 
 [[crossing]]
 scheme = "qualified"
