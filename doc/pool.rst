@@ -300,3 +300,59 @@ that is held, interleaved allocations that fit in 32 units, a core reset
 with units held and slots waiting, and a drain of units never written. The
 workload run commits one allocation ahead. The findings of the review of
 this specification are in the Design review document, each with its test.
+
+Implementation notes
+====================
+
+These decisions were taken in the RTL where this specification leaves the
+choice open or gives a more expensive structure:
+
+- The map register in front of P3 is loaded from the table as the beat
+  leaves P2. While the beat is in P3, the register takes every grant that
+  the pool announces for the beat's slot, which are the answers to requests
+  and the background grants, instead of being formed again every cycle.
+  Admission grants are not announced, because they come before the slot's
+  first beat leaves the port. The lane register takes the same
+  announcements, so a lane is unmapped only while its unit has not been
+  granted.
+- The map register holds each unit as the fold terms of its row, so that
+  P3 forms the bank one XOR behind the unit select.
+- The pool takes a request into a register of one entry and serves it from
+  there in the next cycle, which keeps the requester's own lookup off the
+  table write. The answer follows in the cycle after the grant, so an
+  unmapped unit costs the lane register about four cycles. A request that
+  finds no free unit is refused rather than held, and its requester asks
+  again, so the other requester can be taken meanwhile. A requester does not
+  ask again while its answer is due.
+- The queue head and the slot at the background cursor are read into
+  registers a cycle ahead. An admission is therefore followed by a cycle
+  without one, and a slot is admitted at the earliest in the second cycle
+  after it joined the queue.
+- Background grants follow a cursor through the admitted entries of the
+  queue, in admission order. It visits the logical units of a slot in
+  order, one a cycle, passing those already mapped, and moves on when the
+  slot leaves FILL and ACTIVE or its last logical unit below units(L) has
+  been visited. If the queue would overwrite the entry under the cursor,
+  the cursor moves on, and that slot only loses its background grants.
+- The per-slot size is held as units(L) - 1 in 5 bits.
+- The lane register asks for the logical unit of its lowest unmapped lane,
+  which maps every lane in the end as the lowest logical unit would, without
+  a 16-way minimum.
+- The drain looks up each logical unit in the table when it reaches it,
+  instead of copying the slot's map when it starts. No unit is granted to a
+  slot in DRAIN, and a unit returns only after the drain has passed it, so
+  the lookups find the same units as a copy would. The first drain beat
+  keeps its cycle.
+- The fill looks up the unit of its head beat in the table and asks only
+  when that unit is not mapped. A fill beat at or beyond units(L) is dropped
+  without an error, and still ends the fill when it carries ``fill_tlast``.
+  Positions from L to the end of the last unit are written, but only an
+  overlong fill reaches them, since L is Ncb for every retransmission, and
+  the drain never reads them.
+- The banks clear the valid bits of a granted unit one cycle after its
+  grant, from a register in the pool. The first write to the unit reaches
+  the bank's read stage later than that.
+- A unit is returned in the third cycle after the drain issues the read of
+  its last row, and the pool frees it at the end of that cycle. Both ports
+  take the last beat in that cycle at the earliest, so the last unit has
+  always returned by then, and IDLE needs no wait of its own.
