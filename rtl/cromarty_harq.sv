@@ -176,11 +176,13 @@ module cromarty_harq
   logic [4:0]                    lane_ask_logical;
   logic [4:0]                    lane_ask_home;
   logic                          lane_taken;
+  logic                          lane_refused;
   logic                          fill_ask;
   logic [4:0]                    fill_ask_slot;
   logic [4:0]                    fill_ask_logical;
   logic [4:0]                    fill_ask_home;
   logic                          fill_taken;
+  logic                          fill_refused;
   logic                          answer_valid;
   logic                          answer_lane;
   logic                          answer_fill;
@@ -467,6 +469,7 @@ module cromarty_harq
     .lane_ask_logical (lane_ask_logical),
     .lane_ask_home    (lane_ask_home),
     .lane_taken       (lane_taken),
+    .lane_refused     (lane_refused),
     .answer_valid     (answer_valid),
     .answer_lane      (answer_lane),
     .answer_slot      (answer_slot),
@@ -745,11 +748,13 @@ module cromarty_harq
     .lane_ask_logical (lane_ask_logical),
     .lane_ask_home    (lane_ask_home),
     .lane_taken       (lane_taken),
+    .lane_refused     (lane_refused),
     .fill_ask         (fill_ask),
     .fill_ask_slot    (fill_ask_slot),
     .fill_ask_logical (fill_ask_logical),
     .fill_ask_home    (fill_ask_home),
     .fill_taken       (fill_taken),
+    .fill_refused     (fill_refused),
     .answer_valid     (answer_valid),
     .answer_lane      (answer_lane),
     .answer_fill      (answer_fill),
@@ -793,6 +798,7 @@ module cromarty_harq
     .fill_ask_logical (fill_ask_logical),
     .fill_ask_home    (fill_ask_home),
     .fill_taken       (fill_taken),
+    .fill_refused     (fill_refused),
     .answer_fill      (answer_fill),
     .fill_slot        (fill_slot),
     .fill_logical     (fill_logical),

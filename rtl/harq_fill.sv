@@ -27,6 +27,7 @@ module harq_fill
   output logic [4:0]                fill_ask_logical,
   output logic [4:0]                fill_ask_home,
   input  logic                      fill_taken,
+  input  logic                      fill_refused,
   input  logic                      answer_fill,
   output logic [4:0]                fill_slot,
   output logic [4:0]                fill_logical,
@@ -152,7 +153,7 @@ module harq_fill
     if (rst) begin
       asked <= 1'b0;
     end else begin
-      asked <= (asked & ~answer_fill) | fill_taken;
+      asked <= (asked & ~answer_fill & ~fill_refused) | fill_taken;
     end
   end
 

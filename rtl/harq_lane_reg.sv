@@ -28,6 +28,7 @@ module harq_lane_reg
   output logic [4:0]                      lane_ask_logical,
   output logic [4:0]                      lane_ask_home,
   input  logic                            lane_taken,
+  input  logic                            lane_refused,
   input  logic                            answer_valid,
   input  logic                            answer_lane,
   input  logic [4:0]                      answer_slot,
@@ -354,7 +355,7 @@ module harq_lane_reg
   end
 
   // Ask for the lowest unmapped lane's unit, of the held beat first
-  // A new request waits until the answer to the last one has been applied.
+  // A new request waits until the answer to the last one has been applied, or it was refused.
   logic [LANES-1:0] held_unmapped;
   logic [LANES-1:0] skid_unmapped;
   logic [LANES-1:0] ask_lanes;
@@ -385,7 +386,7 @@ module harq_lane_reg
     if (rst) begin
       asked <= 1'b0;
     end else begin
-      asked <= (asked & ~answer_lane) | lane_taken;
+      asked <= (asked & ~answer_lane & ~lane_refused) | lane_taken;
     end
   end
 

@@ -24,11 +24,13 @@ module harq_pool
   input  logic [4:0]                  lane_ask_logical,
   input  logic [4:0]                  lane_ask_home,
   output logic                        lane_taken,
+  output logic                        lane_refused,
   input  logic                        fill_ask,
   input  logic [4:0]                  fill_ask_slot,
   input  logic [4:0]                  fill_ask_logical,
   input  logic [4:0]                  fill_ask_home,
   output logic                        fill_taken,
+  output logic                        fill_refused,
 
   // Answer to a request or a background grant, and whose request it answers
   output logic                        answer_valid,
@@ -180,13 +182,13 @@ module harq_pool
   end
 
   // Hold one request, taken in turns when both ask
-  // The request is served from this register in the next cycle or later, among the units that
-  // the admission left, and answered in the cycle after it is served.
+  // The request is served from this register in the next cycle, among the units that the
+  // admission left, and answered in the cycle after. One that finds no free unit is refused
+  // rather than held, so that it never keeps the other requester from the pool.
   logic [UNITS-1:0]                   free;
   logic [4:0]                         lowest_free;
   logic                               fill_first;
   logic                               lane_chosen;
-  logic                               accept;
   logic                               pending;
   logic                               pending_lane;
   logic [4:0]                         pending_slot;
@@ -197,16 +199,15 @@ module harq_pool
   logic                               serve;
 
   assign lane_chosen = lane_ask & (~fill_ask | ~fill_first);
-  assign accept = ~pending | serve;
-  assign lane_taken = accept & lane_chosen;
-  assign fill_taken = accept & fill_ask & ~lane_chosen;
+  assign lane_taken = lane_chosen;
+  assign fill_taken = fill_ask & ~lane_chosen;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pending <= 1'b0;
       fill_first <= 1'b0;
     end else begin
-      pending <= (pending & ~serve) | lane_taken | fill_taken;
+      pending <= lane_taken | fill_taken;
       if (lane_taken | fill_taken) begin
         fill_first <= lane_taken;
       end
@@ -237,6 +238,8 @@ module harq_pool
   // Answer a known pair with its unit, else give the home unit or the lowest free one
   assign request_unit = hit[5] ? hit[4:0] : (free[pending_home] ? pending_home : lowest_free);
   assign serve = pending & (hit[5] | (|free));
+  assign lane_refused = pending & ~serve & pending_lane;
+  assign fill_refused = pending & ~serve & ~pending_lane;
 
   // Walk the admitted slots in admission order and map their units in the background
   // Only a cycle without a held request makes a background grant. A slot that has left FILL and
