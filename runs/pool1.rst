@@ -2,8 +2,8 @@ Placement of the unit pool RTL (pool1)
 ======================================
 
 The RTL of the soft-buffer unit pool was synthesized and placed with
-``make place``, in the present outline and with the flow as it stands, three
-times as the pool and P3 changed. The base revision (commit ``c774aef``) was
+``make place``, in the present outline and with the flow as it stands, four
+times as the pool and P3 changed. The base revision (commit ``76d82cf``) was
 placed again in the same way for comparison. Figures are from
 ``3_place_slow.rpt`` and the flow's placement log, at SS with ideal clocks.
 
@@ -22,8 +22,8 @@ grant, the fill's lookup raised its request, the request's own lookup ran
 on the table and the granted unit enabled the table write. The fix holds a
 request in a register of one entry and serves it from there, and reads the
 queue head with its home range, and the slot at the background cursor, a
-cycle ahead (commit ``085f5e7``). The worst pool endpoint then had 27.0 ps,
-and 26.3 ps in the last placement.
+cycle ahead. The worst pool endpoint then had 27.0 ps, and 59.3 ps in the
+last placement.
 
 P3 and the lane register
 ------------------------
@@ -31,14 +31,16 @@ P3 and the lane register
 In the second placement the P3 paths into the lane register's unit and bank
 flops had 21.7 ps, with the filler skip, the five-level unit select and the
 three levels of the bank fold in series. The map register now holds each
-unit as the fold terms of its row, so the bank is one XOR behind the select
-(commit ``8c7c0a8``). Those paths then had 30.4 ps.
+unit as the fold terms of its row, so the bank is one XOR behind the select.
+Those paths then had 30.4 ps, and 75.5 ps in the last placement.
 
 The grant loop keeps its structure and gains only the mapped flop at each
-group request. Its worst endpoint (``u_lane_reg.pending``) has 24.1 ps,
-against 59.7 ps in the base placement. The worst path of the loop passes
-about as many gates as before (28 against 30), and the loss is in wire and
-buffer delay, since the block carries 13% more cells in the same outline.
+group request. Its worst endpoints (``u_lane_reg.mapped`` and
+``u_lane_reg.pending``) have 25.4 and 26.7 ps in the last placement,
+against 59.7 ps for ``pending`` in the base placement. In the second
+placement the worst path of the loop passed about as many gates as in the
+base (28 against 30), and the loss was in wire and buffer delay, since the
+block carries 13% more cells in the same outline.
 
 Results
 -------
@@ -51,7 +53,7 @@ Results
      - Design area (um2)
      - Worst slack (ps)
      - Worst endpoints
-   * - base, ``c774aef``
+   * - base, ``76d82cf``
      - 117,241
      - 22,206 (46%)
      - +33.4
@@ -71,9 +73,16 @@ Results
      - 24,593 (51%)
      - +18.4
      - P1 stride, drain queue count, grant loop
+   * - request refused when no unit is free
+     - 132,352
+     - 24,331 (50%)
+     - +20.5
+     - P2 lane positions, grant loop
 
 WNS and TNS were 0 in every run, and hold slack at SS stayed positive
-(+11.5 ps in the last run).
+(+14.4 ps in the last run). The worst slack moves by a few picoseconds from
+run to run with unchanged logic (P1 and P2 lead in turn), so only the
+changes of tens of picoseconds above are read as effects of the RTL.
 
 Open
 ----

@@ -44,7 +44,7 @@ signoff1  5313a0c make signoff from a        final      +37.9     0         +9.2
           clean clone, the ir1 layout again
 signoff1  the same run, the respin           respin     +38.0     0         +9.2      not       0         22,200      signoff1.rst
                                                                                       measured
-pool1     8c7c0a8 unit pool, P3 fold terms   placement  +18.4     0         +11.5     not       not       24,593      pool1.rst
+pool1     324aff1 unit pool                  placement  +20.5     0         +14.4     not       not       24,331      pool1.rst
                                                                                       measured  measured
 ========  =================================  =========  ========  ========  ========  ========  ========  ==========  =====================
 
