@@ -25,11 +25,9 @@ fi
 mkdir -p "$build/logs"
 
 # Build one binary for all runs
-# Modules that the file list does not name are found beside the top's source.
-rtl_dir=$(dirname "$(grep -m 1 'cromarty_harq\.sv$' "$filelist")")
 echo "building harq_tb from $filelist"
 if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-     --top-module harq_tb -f "$filelist" -y "$rtl_dir" -Mdir "$build/obj" -o harq_tb > "$build/logs/build.log" 2>&1; then
+     --top-module harq_tb -f "$filelist" -Mdir "$build/obj" -o harq_tb > "$build/logs/build.log" 2>&1; then
   tail -30 "$build/logs/build.log"
   echo "0 passed, ${#tests[@]} failed"
   exit 1

@@ -16,6 +16,7 @@ rtl/harq_bank_queue.sv
 rtl/harq_bank.sv
 rtl/harq_drain.sv
 rtl/harq_fill.sv
+rtl/harq_pool.sv
 rtl/harq_ahb.sv
 rtl/harq_commit_cdc.sv
 rtl/harq_err_cdc.sv
