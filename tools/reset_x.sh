@@ -28,12 +28,6 @@ grep -v -E "(^|/)tb/harq_tb(_pkg)?\.sv$" "$filelist" | grep -v '^\s*$' > "$out/f
 while read -r file; do
   [ -s "$file" ] || fail "missing $file"
 done < "$out/files.f"
-
-# Add the units beside the top's source that the list does not name
-rtl_dir=$(dirname "$(grep -m 1 'cromarty_harq\.sv$' "$out/files.f")")
-for file in "$rtl_dir"/*.sv; do
-  grep -qxF "$file" "$out/files.f" || echo "$file" >> "$out/files.f"
-done
 echo tb/reset_x_tb.sv >> "$out/files.f"
 echo "files: $(wc -l < "$out/files.f") from $filelist"
 
