@@ -142,7 +142,8 @@ module harq_tb;
   harq_alloc allocs[int];
   int next_id = 1;
   int free_slots[$];
-  bit block_used[BLOCKS];
+  int block_users[BLOCKS];
+  int commit_count = 0;
 
   function automatic void fail(string message);
     errors++;
@@ -159,16 +160,17 @@ module harq_tb;
     return alloc;
   endfunction
 
+  // Find rows that no live allocation covers. Homes may overlap, but runs that keep them apart stay legal
+  // for the base revision and find their home ranges free at admission.
   function automatic int take_region(int blocks);
     bit clear;
     for (int start = 0; start < BLOCKS; start++) begin
       clear = 1'b1;
       for (int b = 0; b < blocks; b++)
-        if (block_used[(start + b) % BLOCKS])
+        if (block_users[(start + b) % BLOCKS] != 0)
           clear = 1'b0;
       if (clear) begin
-        for (int b = 0; b < blocks; b++)
-          block_used[(start + b) % BLOCKS] = 1'b1;
+        mark_region(start, blocks);
         return start;
       end
     end
@@ -176,16 +178,17 @@ module harq_tb;
   endfunction
 
   function automatic void mark_region(int base, int blocks);
-    for (int b = 0; b < blocks; b++) begin
-      if (block_used[(base + b) % BLOCKS])
-        fail($sformatf("bench placed two live regions on block %0d", (base + b) % BLOCKS));
-      block_used[(base + b) % BLOCKS] = 1'b1;
-    end
+    for (int b = 0; b < blocks; b++)
+      block_users[(base + b) % BLOCKS]++;
   endfunction
 
   function automatic void release_alloc(harq_alloc alloc);
-    for (int b = 0; b < alloc.blocks(); b++)
-      block_used[(alloc.base + b) % BLOCKS] = 1'b0;
+    for (int b = 0; b < alloc.blocks(); b++) begin
+      if (block_users[(alloc.base + b) % BLOCKS] == 0)
+        fail($sformatf("bench released row %0d twice", (alloc.base + b) % BLOCKS));
+      else
+        block_users[(alloc.base + b) % BLOCKS]--;
+    end
     free_slots.push_back(alloc.slot);
   endfunction
 
@@ -198,6 +201,60 @@ module harq_tb;
       end
     end
     fail($sformatf("bench reused live slot %0d", slot));
+  endfunction
+
+  // Record the commit order, which admission follows
+  function automatic void note_commit(harq_alloc alloc);
+    alloc.armed = 1'b1;
+    alloc.commit_order = commit_count;
+    commit_count++;
+  endfunction
+
+  // Units that admission may still count for the allocations committed up to this one. The bench cannot
+  // see DRAIN, so an allocation counts until its first drain beat is offered, which is later than the block.
+  function automatic int units_committed(harq_alloc alloc);
+    int total;
+    total = 0;
+    foreach (allocs[id])
+      if (allocs[id].armed && !allocs[id].done && !allocs[id].abandoned && allocs[id].first_valid_cycle < 0
+          && allocs[id].commit_order <= alloc.commit_order)
+        total += allocs[id].units();
+    return total;
+  endfunction
+
+  // Earliest allocation committed before this one whose last detector beat has not been taken
+  function automatic int open_before(harq_alloc alloc);
+    int open;
+    open = -1;
+    foreach (allocs[id])
+      if (allocs[id].armed && !allocs[id].done && !allocs[id].abandoned && allocs[id].last_beat_cycle < 0
+          && allocs[id].commit_order < alloc.commit_order
+          && (open < 0 || allocs[id].commit_order < allocs[open].commit_order))
+        open = id;
+    return open;
+  endfunction
+
+  // A beat may pass the remaining beats of an earlier commit only while everything committed up to it fits
+  // in the pool, or it could wait at the port for an admission that those beats hold back.
+  function automatic bit may_send(harq_alloc alloc);
+    return open_before(alloc) < 0 || units_committed(alloc) <= UNITS;
+  endfunction
+
+  // Whether a queued detector or fill beat belongs to a live allocation that the rule holds back
+  function automatic bit held_back(beat_t beat);
+    harq_alloc alloc;
+    if (!allocs.exists(beat.alloc))
+      return 1'b0;
+    alloc = allocs[beat.alloc];
+    if (!alloc.armed || alloc.done || alloc.abandoned || beat.user[4:0] != 5'(alloc.slot))
+      return 1'b0;
+    return !may_send(alloc);
+  endfunction
+
+  function automatic void check_send_order(beat_t beat, string port);
+    if (held_back(beat))
+      fail($sformatf("bench sent a %s beat of alloc %0d ahead of alloc %0d with %0d units committed", port,
+                     beat.alloc, open_before(allocs[beat.alloc]), units_committed(allocs[beat.alloc])));
   endfunction
 
   function automatic int live_count();
@@ -244,6 +301,7 @@ module harq_tb;
     end
     if (det_tvalid && det_tready === 1'b1) begin
       det_handshakes++;
+      check_send_order(det_current, "detector");
       measure_llrs += det_current.llrs;
       if (measure_first < 0)
         measure_first = core_cycle;
@@ -276,11 +334,15 @@ module harq_tb;
   always @(posedge core_clk) begin
     if (fill_tvalid && fill_tready === 1'b1) begin
       fill_handshakes++;
+      check_send_order(fill_current, "fill");
       if (fill_current.last && allocs.exists(fill_current.alloc))
         allocs[fill_current.alloc].fill_sent = 1'b1;
       fill_loaded = 1'b0;
     end
-    if (!fill_loaded && fill_queue.size() > 0 && $urandom_range(99) >= fill_gap_percent) begin
+    // Hold a fill back by the detector-order rule too, since a fill beat that waits for admission holds
+    // back the fills behind it
+    if (!fill_loaded && fill_queue.size() > 0 && !held_back(fill_queue[0])
+        && $urandom_range(99) >= fill_gap_percent) begin
       fill_current = fill_queue.pop_front();
       fill_loaded = 1'b1;
     end
@@ -528,7 +590,7 @@ module harq_tb;
       fail($sformatf("bench E %0d is not a multiple of Qm times layers", alloc.e_len));
     alloc.expect_soft();
     expect_drain(alloc);
-    alloc.armed = 1'b1;
+    note_commit(alloc);
     write_stage(alloc);
     if (read_back)
       check_stage(alloc);
@@ -579,7 +641,7 @@ module harq_tb;
       base = $urandom_range(BLOCKS - 1);
       clear = 1'b1;
       for (int b = 0; b < alloc.blocks(); b++)
-        if (block_used[(base + b) % BLOCKS])
+        if (block_users[(base + b) % BLOCKS] != 0)
           clear = 1'b0;
       if (clear) begin
         alloc.base = base;
@@ -595,7 +657,7 @@ module harq_tb;
   function automatic void expect_armed(harq_alloc alloc);
     alloc.expect_soft();
     expect_drain(alloc);
-    alloc.armed = 1'b1;
+    note_commit(alloc);
     if (alloc.new_tx)
       alloc.fill_sent = 1'b1;
     else
@@ -653,7 +715,7 @@ module harq_tb;
           if (det_queue.size() < 4 && feeding.size() > 0) begin
             pick = -1;
             for (int i = 0; i < feeding.size() && pick < 0; i++)
-              if (feeding[(turn + i) % feeding.size()].fill_sent)
+              if (feeding[(turn + i) % feeding.size()].fill_sent && may_send(feeding[(turn + i) % feeding.size()]))
                 pick = (turn + i) % feeding.size();
             if (pick >= 0) begin
               alloc = feeding[pick];
@@ -1720,7 +1782,7 @@ module harq_tb;
     place(live, 8);
     live.expect_soft();
     expect_drain(live);
-    live.armed = 1'b1;
+    note_commit(live);
     live.fill_sent = 1'b1;
     write_stage(live);
     ahb_write(REG_CMD, 32'(live.slot));
@@ -1958,7 +2020,7 @@ module harq_tb;
     place(pending, 8);
     pending.expect_soft();
     expect_drain(pending);
-    pending.armed = 1'b1;
+    note_commit(pending);
     pending.fill_sent = 1'b1;
     write_stage(pending);
     ahb_write(REG_CMD, 32'(pending.slot));

@@ -3,6 +3,8 @@ package harq_tb_pkg;
 
   localparam int POSITIONS = 8192;
   localparam int BLOCKS = 128;
+  localparam int UNITS = 32;
+  localparam int UNIT_POSITIONS = 256;
 
   typedef struct {
     logic [127:0] data;
@@ -68,6 +70,7 @@ package harq_tb_pkg;
     int drain_len;
     int first_valid_cycle;
     int last_beat_cycle;
+    int commit_order;
     int taken[2];
     bit armed;
     bit fill_sent;
@@ -92,6 +95,7 @@ package harq_tb_pkg;
       drain_len = 0;
       first_valid_cycle = -1;
       last_beat_cycle = -1;
+      commit_order = -1;
       taken = '{0, 0};
       armed = 0;
       fill_sent = 0;
@@ -167,6 +171,11 @@ package harq_tb_pkg;
 
     function int blocks();
       return (ncb + 63) / 64;
+    endfunction
+
+    // Pool units that the drain length covers, as admission counts them
+    function int units();
+      return (drain_len + UNIT_POSITIONS - 1) / UNIT_POSITIONS;
     endfunction
 
     // Register values as written over AHB
