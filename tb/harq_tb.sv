@@ -1263,7 +1263,7 @@ module harq_tb;
       qm = random_qm();
       size = 16 + $urandom_range(300);
       alloc = small_alloc(qm, layers, size, $urandom_range(size / 8), symbols_per_beat(qm) * layers, 1'b0);
-      alloc.base = $urandom_range(BLOCKS - alloc.blocks());
+      alloc.base = 4 * $urandom_range((BLOCKS - alloc.blocks()) / 4);
       mark_region(alloc.base, alloc.blocks());
       take_slot(alloc, free_slots[0]);
       one = '{alloc};
@@ -1290,15 +1290,18 @@ module harq_tb;
 
   // Rows whose fold puts word 1, 1, 2, 2, 3 and 3 of the region in bank 4
   // The fold is that of harq_pkg::bank_of (row bits 4 to 6 and 0 and 2), not r[2:0] ^ r[5:3].
-  int lane9_bases[6] = '{17, 19, 49, 51, 16, 18};
+  // Each base is a multiple of 4 whose row folds as the base revision's rows 17, 19, 49, 51, 16 and 18 did,
+  // so the home unit keeps the bank of every word.
+  int lane9_bases[6] = '{20, 28, 52, 60, 16, 24};
 
-  // N', symbols and base row of the 256QAM merge cases
-  int merge_cases[12][3] = '{'{347, 1012, 43}, '{396, 1076, 113}, '{392, 1007, 103}, '{370, 1081, 9},
-                             '{393, 1012, 120}, '{381, 1035, 24}, '{304, 853, 29}, '{342, 795, 54},
-                             '{327, 945, 0}, '{385, 1120, 100}, '{346, 965, 36}, '{379, 908, 69}};
+  // N', symbols and base row of the 256QAM merge cases. Bases that were not a multiple of 4 are rounded
+  // down to one, which is the row that the home unit gives them.
+  int merge_cases[12][3] = '{'{347, 1012, 40}, '{396, 1076, 112}, '{392, 1007, 100}, '{370, 1081, 8},
+                             '{393, 1012, 120}, '{381, 1035, 24}, '{304, 853, 28}, '{342, 795, 52},
+                             '{327, 945, 0}, '{385, 1120, 100}, '{346, 965, 36}, '{379, 908, 68}};
 
   // N' and base row of the 256QAM cases whose rows sit a block apart
-  int block_rows[6][2] = '{'{512, 17}, '{536, 65}, '{560, 17}, '{576, 49}, '{584, 33}, '{600, 65}};
+  int block_rows[6][2] = '{'{512, 16}, '{536, 64}, '{560, 16}, '{576, 48}, '{584, 32}, '{600, 64}};
 
   // Repetition, saturation and ordering within a beat
   task automatic test_repetition();
@@ -2396,11 +2399,13 @@ module harq_tb;
   end
 
   // Repetition streams where rows meet queued words, whose merges keep every queue short
-  // Each row gives Qm, E, Ncb, filler start and length, and cache base.
-  int merge_streams[7][6] = '{'{8, 5488, 182, 100, 17, 5}, '{8, 5160, 189, 105, 15, 66},
-                              '{6, 4464, 192, 146, 24, 30}, '{6, 4584, 172, 12, 10, 60},
-                              '{8, 5672, 147, 53, 2, 87}, '{8, 5256, 136, 66, 2, 35},
-                              '{8, 6248, 168, 161, 3, 21}};
+  // Each row gives Qm, E, Ncb, filler start and length, and cache base. Bases 0 and 16 fold as the base
+  // revision's 5 and 21 did, and the others are rounded down to a multiple of 4, as the home unit takes them.
+  // The fifth stream drops its two filler bits, because with them no base that is a multiple of 4 keeps pace.
+  int merge_streams[7][6] = '{'{8, 5488, 182, 100, 17, 0}, '{8, 5160, 189, 105, 15, 64},
+                              '{6, 4464, 192, 146, 24, 28}, '{6, 4584, 172, 12, 10, 60},
+                              '{8, 5672, 147, 53, 0, 84}, '{8, 5256, 136, 66, 2, 32},
+                              '{8, 6248, 168, 161, 3, 16}};
 
   // Run each stream alone and hold it to one beat a cycle
   task automatic peak_with_merges();

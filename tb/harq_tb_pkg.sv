@@ -178,6 +178,14 @@ package harq_tb_pkg;
       return (drain_len + UNIT_POSITIONS - 1) / UNIT_POSITIONS;
     endfunction
 
+    // Buffer address of position k when the home range was free at admission. The home unit drops the
+    // two low bits of the cache base, so only a base that is a multiple of 4 keeps the base revision's rows.
+    function int buffer_address(int k);
+      int unit;
+      unit = (base / 4 + k / UNIT_POSITIONS) % UNITS;
+      return unit * UNIT_POSITIONS + k % UNIT_POSITIONS;
+    endfunction
+
     // Register values as written over AHB
     function logic [31:0] stage(int index);
       case (index)
@@ -403,7 +411,7 @@ package harq_tb_pkg;
           n = first + b * count * qm + lane;
           if (n >= e_len)
             continue;
-          address = (64 * base + position(n)) % POSITIONS;
+          address = buffer_address(position(n));
           word = address / 8;
           if (!hits.exists(word) || !hits[word].exists(address))
             hits[word][address] = 0;
@@ -472,7 +480,7 @@ package harq_tb_pkg;
         bytes.delete();
         lane_words = '{};
         for (int lane = 0; lane < count * qm; lane++) begin
-          address = (64 * base + position(b * per_beat * qm + lane)) % POSITIONS;
+          address = buffer_address(position(b * per_beat * qm + lane));
           word = address / 8;
           if (!bytes.exists(word)) begin
             bytes[word] = 0;
