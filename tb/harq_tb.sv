@@ -275,6 +275,7 @@ module harq_tb;
   longint measure_llrs = 0;
   int measure_first = -1;
   int measure_last = -1;
+  int measure_beats = 0;
   int det_handshakes = 0;
   int idle_cycles = 0;
   int idle_at_last = 0;
@@ -286,6 +287,7 @@ module harq_tb;
     measure_llrs = 0;
     measure_first = -1;
     measure_last = -1;
+    measure_beats = 0;
     idle_cycles = 0;
     idle_at_last = 0;
     starved_cycles = 0;
@@ -306,6 +308,7 @@ module harq_tb;
       if (measure_first < 0)
         measure_first = core_cycle;
       measure_last = core_cycle;
+      measure_beats++;
       idle_at_last = idle_cycles;
       starved_at_last = starved_cycles;
       if (det_current.last && allocs.exists(det_current.alloc)) begin
@@ -867,23 +870,39 @@ module harq_tb;
     $display("phase: reset released");
   endtask
 
-  // Workload feed as a DU drives the block. Commits run ahead over AHB while traffic flows, each
-  // taking the first free slot and the first region that fits once one drains. Beats go out in
-  // arming order, preferring allocations whose fill is complete.
+  // Whether the detector has taken every beat of the plan's allocations before index last
+  function automatic bit sent_before(harq_alloc plan[$], int last);
+    for (int i = 0; i < last; i++)
+      if (plan[i].last_beat_cycle < 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Workload feed as a DU drives the block. Software commits one allocation ahead of the one that the
+  // detector is sending, to the first free slot, with the home ranges laid out as a ring over the pool.
+  // Beats go out in commit order, and a later allocation whose fill is complete may go first only
+  // where the detector-order rule allows it.
   task automatic run_stream(harq_alloc plan[$]);
     harq_alloc armed_list[$];
     harq_alloc current;
     int next_group;
     int queued;
     int pick;
+    int home;
     current = null;
     next_group = 0;
     queued = 0;
+    home = 0;
     fork
       begin
         foreach (plan[i]) begin
-          place(plan[i], 32);
+          while (!sent_before(plan, i - 1) || free_slots.size() == 0)
+            @(posedge core_clk);
+          plan[i].slot = free_slots.pop_front();
+          plan[i].base = home;
+          mark_region(plan[i].base, plan[i].blocks());
           arm(plan[i]);
+          home = (home + 4 * plan[i].units()) % BLOCKS;
           armed_list.push_back(plan[i]);
         end
       end
@@ -894,7 +913,7 @@ module harq_tb;
             if (current == null) begin
               pick = 0;
               foreach (armed_list[i])
-                if (armed_list[i].fill_sent) begin
+                if (armed_list[i].fill_sent && (i == 0 || may_send(armed_list[i]))) begin
                   pick = i;
                   break;
                 end
@@ -1127,6 +1146,11 @@ module harq_tb;
     $display("phase: %0.2f LLRs a cycle while a beat was offered", real'(llrs) / real'(window - idle_at_last));
     $display("FIGURE llr_per_cycle %0.2f", figure);
     $display("FIGURE cycles %0d", core_cycle);
+
+    // Check that the figure rests on a window of at most one beat a cycle
+    if (window < measure_beats || figure <= 0.0 || figure > 16.0)
+      fail($sformatf("workload figure %0.2f from %0d LLRs and %0d beats in a window of %0d cycles", figure, llrs,
+                     measure_beats, window));
     // The rate is judged against its limit by sign-off's goal on this figure
     if (figure < 10.0)
       $display("phase: workload rate %0.2f is below the specification's 10 LLRs a cycle", figure);
