@@ -304,6 +304,8 @@ module harq_tb;
     if (det_tvalid && det_tready === 1'b1) begin
       det_handshakes++;
       check_send_order(det_current, "detector");
+      if (allocs.exists(det_current.alloc))
+        allocs[det_current.alloc].beats_taken++;
       measure_llrs += det_current.llrs;
       if (measure_first < 0)
         measure_first = core_cycle;
@@ -419,6 +421,7 @@ module harq_tb;
     alloc.taken[port]++;
     if (alloc.taken[0] == alloc.drain_beat_count() && alloc.taken[1] == alloc.drain_beat_count()) begin
       alloc.done = 1'b1;
+      alloc.done_cycle = core_cycle;
       completed++;
       release_alloc(alloc);
     end
@@ -1204,6 +1207,7 @@ module harq_tb;
       fail($sformatf("peak rate %0.2f, expected one full beat a cycle", qpsk_rate));
     peak_with_commits();
     peak_with_merges();
+    full_behind_full();
   endtask
 
   // Commit other slots during a one-beat-a-cycle stream. Each commit holds the front stages for
@@ -1510,6 +1514,7 @@ module harq_tb;
         plan.push_back(random_alloc(cases[i][0], cases[i][1], cases[i][2], 3000, retx == 1));
     $display("phase: short last groups for every modulation");
     run_allocs(plan, 8);
+    home_unit_held();
   endtask
 
   // Slots interleaved beat by beat and group by group
@@ -1547,6 +1552,7 @@ module harq_tb;
     run_every_slot(1'b0);
     run_every_slot(1'b1);
     refill_every_slot();
+    two_fit_in_pool();
   endtask
 
   // Fill every slot twice in a row, so that each second fill follows one of its own slot
@@ -1718,6 +1724,7 @@ module harq_tb;
     spill_ready_percent = 100;
     det_gap_percent = 0;
     fill_gap_percent = 0;
+    fill_behind_drain();
   endtask
 
   // New transmissions that start past position 0 and regions that wrap the buffer
@@ -1764,6 +1771,7 @@ module harq_tb;
     plan.push_back(alloc);
     $display("phase: filler of 296 at %0d, rv2, shortened rv0 and rv3 retransmission", plan[0].filler_start);
     run_allocs(plan, 1);
+    unwritten_units();
   endtask
 
   // Error cases, each alone, with live traffic beside it
@@ -2157,6 +2165,7 @@ module harq_tb;
     end
     wait_done(plan);
     check_err(6'b000000, "commits around both resets");
+    reset_with_units_held();
   endtask
 
   task automatic test_reset_fab();
@@ -2355,6 +2364,242 @@ module harq_tb;
       run_allocs(one, 1);
       $display("phase: case %0d done (%s)", c, alloc.describe());
     end
+  endtask
+
+  // Unit pool cases
+
+  // Commit to the first free slot with the home at a chosen base, whoever else holds those units
+  task automatic commit_home(harq_alloc alloc, int base);
+    while (free_slots.size() == 0)
+      @(posedge core_clk);
+    alloc.slot = free_slots.pop_front();
+    alloc.base = base;
+    mark_region(alloc.base, alloc.blocks());
+    arm(alloc);
+  endtask
+
+  // Code block whose buffer is limited to 8,192 (BG1, Zc 128, 64 filler bits)
+  function automatic harq_alloc full_alloc(int qm, int layers, int e_len, bit retx);
+    harq_alloc alloc;
+    alloc = random_alloc(qm, layers, e_len, 8192, retx);
+    alloc.set_code(1, 128, retx ? 2 : 0, 64, 8192);
+    return alloc;
+  endfunction
+
+  function automatic void send_groups(harq_alloc alloc, int first, int last);
+    for (int g = first; g <= last && g < alloc.groups(); g++)
+      alloc.group_beats(g, det_queue);
+  endfunction
+
+  // Commit a full-size block while another is sent, and queue its beats as soon as the commit completes.
+  // It is admitted when the one in front enters DRAIN and must write behind that drain.
+  task automatic full_behind_full();
+    harq_alloc front;
+    harq_alloc behind;
+    harq_alloc plan[$];
+    int early;
+    $display("phase: full-size block admitted behind a full-size drain");
+    front = full_alloc(2, 1, 12288, 1'b0);
+    behind = full_alloc(2, 1, 12288, 1'b0);
+    commit_home(front, 0);
+    send_all(front);
+    commit_home(behind, 0);
+    send_all(behind);
+    if (front.units() != UNITS || behind.units() != UNITS)
+      fail($sformatf("bench case: blocks of %0d and %0d units", front.units(), behind.units()));
+    plan = '{front, behind};
+    early = 0;
+    fork
+      wait_done(plan);
+      begin
+        while (!front.done && !front.abandoned)
+          @(posedge core_clk);
+        early = behind.beats_taken;
+      end
+    join
+
+    // The drain returns a unit every 16 beats, so the block behind must be taken well before it ends
+    $display("phase: front drained from cycle %0d to %0d, %0d beats behind it taken by then", front.first_valid_cycle,
+             front.done_cycle, early);
+    $display("phase: last group of the block behind taken at %0d, latency %0d, bank slack %0d", behind.last_beat_cycle,
+             behind.first_valid_cycle - behind.last_beat_cycle - 2, behind.bank_slack(behind.groups() - 1));
+    if (early < 16)
+      fail($sformatf("full-size block took %0d beats before the full-size drain in front of it ended", early));
+  endtask
+
+  // Fill of a full-size retransmission committed behind a full-size block whose drain is held
+  task automatic fill_behind_drain();
+    harq_alloc held;
+    harq_alloc filled;
+    harq_alloc plan[$];
+    int fill_before;
+    int taken;
+    $display("phase: retransmission whose fill waits for units held by a drain");
+    held = full_alloc(4, 1, 9600, 1'b0);
+    filled = full_alloc(2, 1, 4000, 1'b1);
+    ldpc_ready_percent = 0;
+    commit_home(held, 0);
+    send_all(held);
+    fill_before = fill_handshakes;
+    commit_home(filled, 0);
+    while (held.first_valid_cycle < 0)
+      @(posedge core_clk);
+    wait_cycles(300);
+
+    // Every unit is held by the stalled drain, which may have read a unit ahead at most
+    taken = fill_handshakes - fill_before;
+    $display("phase: %0d of %0d fill beats taken while the drain was held", taken, (filled.fill_len + 15) / 16);
+    if (taken > 32)
+      fail($sformatf("%0d fill beats taken while a held drain kept every unit", taken));
+    ldpc_ready_percent = 100;
+    send_all(filled);
+    plan = '{held, filled};
+    wait_done(plan);
+  endtask
+
+  // Two busy slots hold units 0 and 1, and a third allocation with its home at unit 0 is filled and written
+  // while they wait for their last groups, so it must take the lowest free units
+  task automatic home_unit_held();
+    harq_alloc first;
+    harq_alloc second;
+    harq_alloc third;
+    harq_alloc plan[$];
+    $display("phase: allocation whose home units are held by busy slots");
+    first = small_alloc(2, 1, 250, 0, 200, 1'b0);
+    second = small_alloc(4, 1, 250, 8, 100, 1'b0);
+    third = small_alloc(8, 2, 700, 20, 200, 1'b1);
+    commit_home(first, 0);
+    commit_home(second, 4);
+    send_groups(first, 0, first.groups() - 2);
+    send_groups(second, 0, second.groups() - 2);
+    wait_det_empty();
+    commit_home(third, 0);
+    $display("phase: %s beside units of slots %0d and %0d", third.describe(), first.slot, second.slot);
+    send_all(third);
+    send_groups(first, first.groups() - 1, first.groups() - 1);
+    send_groups(second, second.groups() - 1, second.groups() - 1);
+    plan = '{first, second, third};
+    wait_done(plan);
+  endtask
+
+  // Two allocations on one home, 16 units each, with beats alternating
+  task automatic two_fit_in_pool();
+    harq_alloc a;
+    harq_alloc b;
+    harq_alloc plan[$];
+    $display("phase: two allocations on one home filling the pool, alternating by beat");
+    a = small_alloc(2, 1, 4096, 16, 2100, 1'b0);
+    b = small_alloc(4, 1, 4096, 32, 1000, 1'b1);
+    commit_home(a, 0);
+    commit_home(b, 0);
+    if (a.units() + b.units() != UNITS)
+      fail($sformatf("bench case: %0d and %0d units", a.units(), b.units()));
+    while (!b.fill_sent)
+      @(posedge core_clk);
+    wait_cycles(20);
+    for (int g = 0; g < a.groups() || g < b.groups(); g++) begin
+      send_groups(a, g, g);
+      send_groups(b, g, g);
+    end
+    plan = '{a, b};
+    wait_done(plan);
+  endtask
+
+  // Core reset with a full-size block holding units and two slots in WAIT behind it, one of them a
+  // retransmission whose fill is held back. Allocations after the release must start from zero on the same home.
+  task automatic reset_with_units_held();
+    harq_alloc front;
+    harq_alloc waiting;
+    harq_alloc third;
+    harq_alloc again;
+    harq_alloc fresh;
+    harq_alloc plan[$];
+    logic [31:0] value;
+    $display("phase: core reset with units held and slots waiting for admission");
+    front = full_alloc(2, 1, 12288, 1'b0);
+    waiting = full_alloc(4, 1, 4000, 1'b1);
+    third = small_alloc(4, 2, 600, 8, 200, 1'b0);
+    commit_home(front, 0);
+    send_all(front);
+    commit_home(waiting, 0);
+    commit_home(third, 64);
+    while (front.beats_taken < 200)
+      @(posedge core_clk);
+    ahb_read(REG_BUSY, value);
+    if (value[front.slot] !== 1'b1 || value[waiting.slot] !== 1'b1 || value[third.slot] !== 1'b1)
+      fail($sformatf("BUSY %h with slots %0d, %0d and %0d committed", value, front.slot, waiting.slot, third.slot));
+
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    drain_check = 1'b0;
+    wait_cycles(3);
+    abandon_live();
+
+    // Keep one detector beat and the fill of cleared slots at the ports, to be dropped after the release
+    if (!det_loaded)
+      det_queue.push_back(front.det_beat(0, 0, 1'b0));
+    if (!fill_loaded)
+      waiting.fill_beats(fill_queue);
+    expected_err = 6'b000101;
+    wait_cycles(20);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    drain_check = 1'b1;
+    $display("phase: core reset released with units held before it");
+    wait_det_empty();
+    while (fill_loaded || fill_queue.size() > 0)
+      @(posedge core_clk);
+    check_err(6'b000101, "beats of slots cleared by the core reset");
+    expected_err = 6'b0;
+    ahb_read(REG_BUSY, value);
+    if (value !== 32'h0)
+      fail($sformatf("BUSY %h after the core reset", value));
+
+    // A retransmission with a short fill, then a new transmission committed ahead, both on home 0
+    again = full_alloc(2, 2, 6000, 1'b1);
+    again.fill_len = 1000;
+    fresh = full_alloc(8, 1, 9600, 1'b0);
+    commit_home(again, 0);
+    send_all(again);
+    commit_home(fresh, 0);
+    send_all(fresh);
+    plan = '{again, fresh};
+    wait_done(plan);
+  endtask
+
+  // Drains through units that the allocation never took. The holder writes units 4 and 5 and keeps them
+  // while a new transmission with k0 > 0 is admitted on home 0, then drains, leaving its values in them.
+  task automatic unwritten_units();
+    harq_alloc holder;
+    harq_alloc sparse;
+    harq_alloc shortened;
+    harq_alloc plan[$];
+    $display("phase: drain of units never written, beside a slot that held them");
+    holder = small_alloc(2, 1, 512, 0, 600, 1'b0);
+    sparse = random_alloc(2, 1, 1600, 8192, 1'b0);
+    sparse.set_code(2, 120, 2, 300);
+    commit_home(holder, 16);
+    send_groups(holder, 0, holder.groups() - 2);
+    wait_det_empty();
+    commit_home(sparse, 0);
+    $display("phase: %s, positions %0d to %0d written", sparse.describe(), sparse.position(0),
+             sparse.position(sparse.e_len - 1));
+    wait_cycles(20);
+    send_groups(holder, holder.groups() - 1, holder.groups() - 1);
+    plan = '{holder};
+    wait_done(plan);
+    send_all(sparse);
+    plan = '{sparse};
+    wait_done(plan);
+
+    // Filler over three whole units of a shortened new transmission
+    shortened = small_alloc(2, 1, 4096, 768, 1200, 1'b0);
+    shortened.filler_start = 512;
+    commit_home(shortened, 36);
+    $display("phase: %s, drain of %0d with units 2 to 4 all filler", shortened.describe(), shortened.drain_len);
+    send_all(shortened);
+    plan = '{shortened};
+    wait_done(plan);
   endtask
 
   // Allocation timeline of the workload run, one RATE line per allocation for scripts/rate_breakdown.py
