@@ -10,6 +10,7 @@ module harq_tb;
   localparam logic [7:0] REG_ERR = 8'h1C;
   localparam logic [7:0] REG_BUSY = 8'h20;
   localparam logic [7:0] REG_CTRL = 8'h24;
+  localparam logic [7:0] REG_WAITING = 8'h28;
 
   localparam int ERR_BEAT_STATE = 0;
   localparam int ERR_BEYOND_E = 1;
@@ -2398,6 +2399,7 @@ module harq_tb;
     harq_alloc behind;
     harq_alloc plan[$];
     int early;
+    int latency;
     $display("phase: full-size block admitted behind a full-size drain");
     front = full_alloc(2, 1, 12288, 1'b0);
     behind = full_alloc(2, 1, 12288, 1'b0);
@@ -2407,6 +2409,7 @@ module harq_tb;
     send_all(behind);
     if (front.units() != UNITS || behind.units() != UNITS)
       fail($sformatf("bench case: blocks of %0d and %0d units", front.units(), behind.units()));
+    check_waiting(behind, 1'b1, "while the block in front is sent");
     plan = '{front, behind};
     early = 0;
     fork
@@ -2421,10 +2424,26 @@ module harq_tb;
     // The drain returns a unit every 16 beats, so the block behind must be taken well before it ends
     $display("phase: front drained from cycle %0d to %0d, %0d beats behind it taken by then", front.first_valid_cycle,
              front.done_cycle, early);
-    $display("phase: last group of the block behind taken at %0d, latency %0d, bank slack %0d", behind.last_beat_cycle,
-             behind.first_valid_cycle - behind.last_beat_cycle - 2, behind.bank_slack(behind.groups() - 1));
     if (early < 16)
       fail($sformatf("full-size block took %0d beats before the full-size drain in front of it ended", early));
+    check_waiting(behind, 1'b0, "after the drain in front of it");
+
+    // Units that returned 40 cycles or more before a group reaches P2 keep its bound, because background
+    // grants have mapped them by then
+    latency = behind.first_valid_cycle - behind.last_beat_cycle - 2;
+    $display("phase: last group of the block behind taken %0d cycles after the front drain ended, latency %0d",
+             behind.last_beat_cycle - front.done_cycle, latency);
+    if (behind.last_beat_cycle - front.done_cycle >= 45 && latency > LATENCY_BOUND)
+      fail($sformatf("latency %0d of a group behind a drain that ended %0d cycles before", latency,
+                     behind.last_beat_cycle - front.done_cycle));
+  endtask
+
+  // Read WAITING and require the bit of one slot, which shows admission two to three fabric cycles late
+  task automatic check_waiting(harq_alloc alloc, bit want, string when);
+    logic [31:0] value;
+    ahb_read(REG_WAITING, value);
+    if (value[alloc.slot] !== want)
+      fail($sformatf("WAITING %h %s, expected bit %0d at %b", value, when, alloc.slot, want));
   endtask
 
   // Fill of a full-size retransmission committed behind a full-size block whose drain is held
@@ -2528,6 +2547,15 @@ module harq_tb;
     ahb_read(REG_BUSY, value);
     if (value[front.slot] !== 1'b1 || value[waiting.slot] !== 1'b1 || value[third.slot] !== 1'b1)
       fail($sformatf("BUSY %h with slots %0d, %0d and %0d committed", value, front.slot, waiting.slot, third.slot));
+    check_waiting(front, 1'b0, "for the block holding units");
+    check_waiting(waiting, 1'b1, "behind a full-size block");
+    check_waiting(third, 1'b1, "behind a waiting slot");
+
+    // Commit again to the slot in WAIT, which must be dropped as for any busy slot
+    write_stage(third);
+    ahb_write(REG_CMD, 32'(waiting.slot));
+    wait_not_pending();
+    check_err(6'b001000, "a commit to a slot in WAIT");
 
     @(negedge core_clk);
     core_rst_n = 1'b0;
@@ -2554,6 +2582,9 @@ module harq_tb;
     ahb_read(REG_BUSY, value);
     if (value !== 32'h0)
       fail($sformatf("BUSY %h after the core reset", value));
+    ahb_read(REG_WAITING, value);
+    if (value !== 32'h0)
+      fail($sformatf("WAITING %h after the core reset", value));
 
     // A retransmission with a short fill, then a new transmission committed ahead, both on home 0
     again = full_alloc(2, 2, 6000, 1'b1);
@@ -2572,6 +2603,7 @@ module harq_tb;
   task automatic unwritten_units();
     harq_alloc holder;
     harq_alloc sparse;
+    harq_alloc front;
     harq_alloc shortened;
     harq_alloc plan[$];
     $display("phase: drain of units never written, beside a slot that held them");
@@ -2590,6 +2622,26 @@ module harq_tb;
     wait_done(plan);
     send_all(sparse);
     plan = '{sparse};
+    wait_done(plan);
+
+    // Admit a new transmission with k0 > 0 behind a held full-size drain, so that every unit it can take
+    // still holds the drained values, and it drains before background grants can map all of its units
+    $display("phase: drain of units never written, admitted behind a held full-size drain");
+    front = full_alloc(2, 1, 12288, 1'b0);
+    sparse = full_alloc(2, 1, 1600, 1'b0);
+    sparse.set_code(1, 128, 2, 700, 8192);
+    ldpc_ready_percent = 0;
+    commit_home(front, 0);
+    send_all(front);
+    while (front.first_valid_cycle < 0)
+      @(posedge core_clk);
+    commit_home(sparse, 0);
+    $display("phase: %s, positions %0d to %0d written", sparse.describe(), sparse.position(0),
+             sparse.position(sparse.e_len - 1));
+    send_all(sparse);
+    wait_cycles(100);
+    ldpc_ready_percent = 100;
+    plan = '{front, sparse};
     wait_done(plan);
 
     // Filler over three whole units of a shortened new transmission
