@@ -3,6 +3,8 @@ package harq_tb_pkg;
 
   localparam int POSITIONS = 8192;
   localparam int BLOCKS = 128;
+  localparam int UNITS = 32;
+  localparam int UNIT_POSITIONS = 256;
 
   typedef struct {
     logic [127:0] data;
@@ -68,6 +70,9 @@ package harq_tb_pkg;
     int drain_len;
     int first_valid_cycle;
     int last_beat_cycle;
+    int beats_taken;
+    int done_cycle;
+    int commit_order;
     int taken[2];
     bit armed;
     bit fill_sent;
@@ -92,6 +97,9 @@ package harq_tb_pkg;
       drain_len = 0;
       first_valid_cycle = -1;
       last_beat_cycle = -1;
+      beats_taken = 0;
+      done_cycle = -1;
+      commit_order = -1;
       taken = '{0, 0};
       armed = 0;
       fill_sent = 0;
@@ -167,6 +175,19 @@ package harq_tb_pkg;
 
     function int blocks();
       return (ncb + 63) / 64;
+    endfunction
+
+    // Pool units that the drain length covers, as admission counts them
+    function int units();
+      return (drain_len + UNIT_POSITIONS - 1) / UNIT_POSITIONS;
+    endfunction
+
+    // Buffer address of position k when the home range was free at admission. The home unit drops the
+    // two low bits of the cache base, so only a base that is a multiple of 4 keeps the base revision's rows.
+    function int buffer_address(int k);
+      int unit;
+      unit = (base / 4 + k / UNIT_POSITIONS) % UNITS;
+      return unit * UNIT_POSITIONS + k % UNIT_POSITIONS;
     endfunction
 
     // Register values as written over AHB
@@ -394,7 +415,7 @@ package harq_tb_pkg;
           n = first + b * count * qm + lane;
           if (n >= e_len)
             continue;
-          address = (64 * base + position(n)) % POSITIONS;
+          address = buffer_address(position(n));
           word = address / 8;
           if (!hits.exists(word) || !hits[word].exists(address))
             hits[word][address] = 0;
@@ -463,7 +484,7 @@ package harq_tb_pkg;
         bytes.delete();
         lane_words = '{};
         for (int lane = 0; lane < count * qm; lane++) begin
-          address = (64 * base + position(b * per_beat * qm + lane)) % POSITIONS;
+          address = buffer_address(position(b * per_beat * qm + lane));
           word = address / 8;
           if (!bytes.exists(word)) begin
             bytes[word] = 0;
