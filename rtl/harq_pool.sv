@@ -242,7 +242,8 @@ module harq_pool
   assign fill_refused = pending & ~serve & ~pending_lane;
 
   // Walk the admitted slots in admission order and map their units in the background
-  // Only a cycle without a held request makes a background grant. A slot that has left FILL and
+  // Only a cycle without a held request or a new one makes a background grant, so that a unit
+  // returned while a refused requester asks again goes to that requester. A slot that has left FILL and
   // ACTIVE, or whose last logical unit has been visited, passes the cursor on. So does the
   // cursor's entry when the queue would otherwise overwrite it, which costs only the background
   // grants of that slot. The slot is read a cycle ahead, like the queue head.
@@ -270,7 +271,7 @@ module harq_pool
 
   assign seek_live = (slot_state[seek_slot] == SLOT_FILL) | (slot_state[seek_slot] == SLOT_ACTIVE);
   assign seek_hit = find_unit(held, holder, logical, seek_slot, seek);
-  assign background = seek_valid & seek_live & ~seek_hit[5] & ~pending & (|free);
+  assign background = seek_valid & seek_live & ~seek_hit[5] & ~pending & ~lane_ask & ~fill_ask & (|free);
   assign seek_step = seek_valid & seek_live & (seek_hit[5] | background);
   assign cursor_next = (seek_valid & ~seek_live) | (seek_step & (seek == seek_units))
                      | (wait_valid & (queue_write - cursor == 6'd32));
