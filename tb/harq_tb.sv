@@ -2393,7 +2393,10 @@ module harq_tb;
   endfunction
 
   // Commit a full-size block while another is sent, and queue its beats as soon as the commit completes.
-  // It is admitted when the one in front enters DRAIN and must write behind that drain.
+  // It is admitted when the one in front enters DRAIN and must write behind that drain. BG2, Zc 160, rv1
+  // (k0 2,080) with E 5,936 on four QPSK layers first touches logical unit 0 in its last group, which is
+  // held until 50 cycles after the drain in front has ended, so that every unit was returned 40 cycles
+  // before it and the group keeps the latency bound.
   task automatic full_behind_full();
     harq_alloc front;
     harq_alloc behind;
@@ -2402,11 +2405,12 @@ module harq_tb;
     int latency;
     $display("phase: full-size block admitted behind a full-size drain");
     front = full_alloc(2, 1, 12288, 1'b0);
-    behind = full_alloc(2, 1, 12288, 1'b0);
+    behind = random_alloc(2, 4, 5936, 8192, 1'b0);
+    behind.set_code(2, 160, 1, 0);
     commit_home(front, 0);
     send_all(front);
     commit_home(behind, 0);
-    send_all(behind);
+    send_groups(behind, 0, behind.groups() - 2);
     if (front.units() != UNITS || behind.units() != UNITS)
       fail($sformatf("bench case: blocks of %0d and %0d units", front.units(), behind.units()));
     check_waiting(behind, 1'b1, "while the block in front is sent");
@@ -2418,6 +2422,8 @@ module harq_tb;
         while (!front.done && !front.abandoned)
           @(posedge core_clk);
         early = behind.beats_taken;
+        wait_cycles(50);
+        send_groups(behind, behind.groups() - 1, behind.groups() - 1);
       end
     join
 
@@ -2428,14 +2434,11 @@ module harq_tb;
       fail($sformatf("full-size block took %0d beats before the full-size drain in front of it ended", early));
     check_waiting(behind, 1'b0, "after the drain in front of it");
 
-    // Units that returned 40 cycles or more before a group reaches P2 keep its bound, because background
-    // grants have mapped them by then
     latency = behind.first_valid_cycle - behind.last_beat_cycle - 2;
     $display("phase: last group of the block behind taken %0d cycles after the front drain ended, latency %0d",
              behind.last_beat_cycle - front.done_cycle, latency);
-    if (behind.last_beat_cycle - front.done_cycle >= 45 && latency > LATENCY_BOUND)
-      fail($sformatf("latency %0d of a group behind a drain that ended %0d cycles before", latency,
-                     behind.last_beat_cycle - front.done_cycle));
+    if (latency > LATENCY_BOUND)
+      fail($sformatf("latency %0d of a group whose units returned at least 50 cycles before it", latency));
   endtask
 
   // Read WAITING and require the bit of one slot, which shows admission two to three fabric cycles late
