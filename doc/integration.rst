@@ -10,6 +10,12 @@ same outline and pins: the base revision ``harq`` and the metal-only respin
 Cromarty-HARQ interface specification. This guide gives what you need to
 place the block in the top level, feed it and time it.
 
+One rule of that specification (section Admission) constrains the top level
+itself. The readies of the LDPC decoder and the HARQ DMA at ``ldpc_tready``
+and ``spill_tready`` must never wait for the block to take a fill or
+detector beat, because such a beat can wait for soft-buffer units that only
+the drain returns.
+
 Unless a figure names another run, the figures below come from run
 signoff1, the ``make signoff`` of release 1.0 (commit ``5313a0c``) from a
 clean clone, recorded in the run record Sign-off of every level for
@@ -84,11 +90,12 @@ Streaming ports     Readies and valids 0. A drain in progress     Not affected
                     ends without ``tlast``, so the LDPC decoder
                     and the HARQ DMA must discard the partial
                     code block. A fill in progress is abandoned.
-Slots and buffer    Every slot IDLE, the soft buffer reads zero   Not affected
+Slots and buffer    Every slot IDLE and every unit free, the      Not affected
+                    soft buffer reads zero
 AHB                 Not affected                                  HREADYOUT 1, HRESP OKAY. Do not access the
                                                                   block while this reset is asserted.
-Registers           Keep their values. BUSY reads 0 within three  STATUS and ERR cleared, CTRL 0x1. CMD and
-                    ``fab_clk`` cycles.                           the staging registers keep their values.
+Registers           Keep their values. BUSY and WAITING read 0    STATUS and ERR cleared, CTRL 0x1. CMD and
+                    within three ``fab_clk`` cycles.              the staging registers keep their values.
 Commit in flight    Completes, or leaves the slot IDLE.           Taken or not. A new CMD waits for the old
                     Read BUSY.                                    acknowledge and six ``fab_clk`` cycles.
 ==================  ============================================  ============================================
@@ -355,8 +362,10 @@ These items stand against the base and therefore also against the respin:
   16 E / (E + Ncb) (the Cromarty-HARQ specification, section Throughput). In
   the cycle model only a free pool of buffer rows reaches 10 (11.55 on
   average and 11.05 on the lowest plan with four-row units, from the run
-  record Workload rate attempts). It needs an RTL and interface change that
-  has not been written.
+  record Workload rate attempts). That pool is now in the RTL and the
+  interface specification (Cromarty-HARQ soft-buffer unit pool), but no
+  sign-off run has been made on it. The figures of this guide are of
+  release 1.0, before the pool.
 - The SRAM macros have typical views only, so their power, the IR drop and
   every path through them are estimates at SS and FF.
 

@@ -311,15 +311,20 @@ an error flag's event follows one cycle after the decision:
    dropped and sets ERR[5], and the group stays open.
 #. With no group open, a beat whose layer is not 0 is dropped and sets ERR[5].
 #. A layer 0 beat with no group open is checked against its slot's state.
-   IDLE or DRAIN: dropped, ERR[0]. ARMING or FILL: held at the head until the
-   slot is ACTIVE, and every later beat waits behind it. ACTIVE: accepted,
-   and the group opens (and completes at once for one layer).
+   IDLE or DRAIN: dropped, ERR[0]. ARMING, WAIT or FILL: held at the head
+   until the slot is ACTIVE, and every later beat waits behind it. ACTIVE:
+   accepted, and the group opens (and completes at once for one layer).
 #. After regroup, LLRs whose codeword index is E or more are dropped and set
    ERR[1]. The beat that reaches E moves the slot to DRAIN.
 
 A beat of a group that starts after the one reaching E is dropped with ERR[1]
 if its group began before the slot entered DRAIN, and with ERR[0] otherwise.
 Both outcomes are correct, and the soft buffer is unchanged in either.
+
+A beat held for a slot in WAIT waits at the port for as long as the slot
+waits for admission, which has no time bound (section Admission). An
+accepted beat can also wait inside the block for a soft-buffer unit that a
+drain has not yet returned. Neither wait drops or reorders a beat.
 
 ``det_tready`` falls when the skid cannot take two more beats, when any bank
 queue has fewer than three free entries, when CTRL.ingress_en is 0 and in
@@ -352,17 +357,18 @@ positions.
 
    * - Slot state of ``fill_tuser``
      - Outcome
-   * - ARMING
-     - The beat waits at the port.
+   * - ARMING, WAIT
+     - The beat waits at the port, in WAIT with no time bound.
    * - FILL
-     - The beat is written.
+     - The beat is written. It can wait at the port for a soft-buffer unit
+       that a drain has not yet returned.
    * - IDLE, ACTIVE, DRAIN
      - The beat is dropped and sets ERR[2].
 
 After the beat with ``fill_tlast`` the slot moves to ACTIVE once every word of
 the fill has entered the bank pipeline. A further fill beat for the slot is
 dropped with ERR[2]. Fill beats of one slot must not interleave with those of
-another.
+another, and fills must be sent in commit order (section Admission).
 
 
 Drain to LDPC and spill
@@ -376,10 +382,12 @@ k0 = 0 that does not wrap) in ceil(L / 16) beats with ``tuser`` = slot and
 ``ldpc_`` and ``spill_`` present the same beat. A port that has taken the
 beat drops its valid for it, and the next beat is presented on both ports in
 the cycle after the second port has taken it. Either ready may be low for any
-time. Drains leave one allocation at a time, in the order in which the
+time, but it must not wait for a fill or detector beat to be taken (section
+Admission). Drains leave one allocation at a time, in the order in which the
 allocations' last beats reached the bank side, and beats of two allocations
 never interleave. The slot returns to IDLE when both ports have taken its last
-beat.
+beat. The drain returns the slot's soft-buffer units as it passes them, so
+the next allocation can write while it runs.
 
 
 Registers
@@ -419,8 +427,8 @@ address returns 0, and a write to it or to a read-only register has no effect.
      - none
    * - 0x10
      - STAGE4
-     - [9:0] filler length F, [16:10] cache base (units of 64), [19:17] qm,
-       [20] new transmission
+     - [9:0] filler length F, [16:10] cache base (units of 64, bits [16:12]
+       give the home unit), [19:17] qm, [20] new transmission
      - RW
      - none
    * - 0x14
@@ -449,20 +457,25 @@ address returns 0, and a write to it or to a read-only register has no effect.
      - [0] ingress enable
      - RW
      - 0x1
+   * - 0x28
+     - WAITING
+     - [31:0] slot waiting for admission, bit s for slot s
+     - RO
+     - follows the core
 
 Bits not listed read 0 and are ignored on write. The staging registers read
 back what was written. They have no reset, and a fabric reset keeps their
-values. BUSY passes through one synchronizer per bit, so it shows the slot
-states two to three ``fab_clk`` cycles late. In the respin, CTRL[1] forces a
-new transmission for every later commit (reset 0). In the base revision it
-reads 0.
+values. BUSY and WAITING pass through one synchronizer per bit, so they show
+the slot states two to three ``fab_clk`` cycles late. A slot in WAIT reads
+busy in BUSY. In the respin, CTRL[1] forces a new transmission for every
+later commit (reset 0). In the base revision it reads 0.
 
 The fields follow the definitions of the specification. Software must keep
 them in range: qm 1 to 4, E a multiple of Qm (nu + 1) and below 65,536,
 1 <= Ncb <= 8,192, Fs + F <= Ncb with F < Ncb and F <= 1,023, k0 < Ncb. The
-regions of slots that are not IDLE must not share a row (64 positions). The
 block does not check these rules, and a context that breaks one has no
-specified outcome.
+specified outcome. The cache base may take any value, and busy slots may
+have overlapping home ranges (section Admission).
 
 Commit
 ------
@@ -474,7 +487,8 @@ Commit
 #. Wait until STATUS[0] reads 0. The core has then taken the commit. BUSY
    shows the slot busy, unless the commit was dropped for a busy slot
    (ERR[3]).
-#. For a retransmission, start the fill. Then send the detector beats.
+#. For a retransmission, start the fill. Then send the detector beats. Both
+   must keep the order rules of section Admission.
 
 STATUS[0] is 1 while the command waits to raise its request, while the
 request is raised, and while the core's acknowledge has not yet fallen. After
@@ -484,8 +498,49 @@ release, so a stale acknowledge cannot complete it. Step 4 covers this wait.
 
 The DMA and the detector must not send beats for the slot before step 4 is
 complete, because a beat for an IDLE slot is dropped. Beats sent after it
-wait while the slot is ARMING or FILL. The slot stays in ARMING for at most
-64 ``core_clk`` cycles after the core takes the commit.
+wait while the slot is ARMING, WAIT or FILL. The slot stays in ARMING for at
+most 64 ``core_clk`` cycles after the core takes the commit and then enters
+WAIT, where it stays until it is admitted. WAIT has no time bound, and
+WAITING shows it.
+
+You may commit an allocation to any IDLE slot at any time, for example one
+code block ahead of the one that the detector is sending.
+
+Admission
+---------
+
+The soft buffer is divided into 32 units of four rows, 256 positions each.
+An allocation needs units(L) = ceil(L / 256) of them, and it takes them only
+after it is admitted. Slots are admitted one at a time in commit order. The
+slot at the head is admitted once its units(L) and those of every admitted
+allocation that has not yet entered DRAIN add up to at most 32. An allocation
+stops counting when it enters DRAIN, because its drain then returns every
+unit without further input.
+
+At admission the allocation takes every free unit of its home range, the
+units(L) units upward from the home unit (cache base / 4), modulo 32. It
+takes any other unit as it first writes it. Where its units go has no effect
+on the soft values or the drain, only on the time that a group can wait for
+a unit.
+
+A beat or fill beat of a waiting slot holds back the beats behind it, so
+you must keep these rules, or the ports can wait forever:
+
+- Before you send a detector beat of an allocation, that allocation and
+  every allocation committed before it whose detector beats you have not all
+  sent must count at most 32 units together. A count of ceil(Ncb / 256) for
+  an allocation is always safe. For example, after A and C of 16 units each
+  and B of 8, committed in that order, you must not send a beat of B before
+  the last beat of A or of C.
+- Fill beats follow the same rule, and fills must be sent in commit order.
+- ``ldpc_tready`` and ``spill_tready`` must never wait for a fill or
+  detector beat to be taken, because a fill or beat can wait for a unit that
+  only a drain returns.
+
+It follows that allocations whose beats you interleave must fit in 32 units
+together. A small code block still takes whole units (Ncb of 300 takes two,
+512 positions), so at most 16 such code blocks can be interleaved.
+Allocations sent one after another have no such limit.
 
 
 Error flags
@@ -556,8 +611,9 @@ behind it is 0.
        receiver must discard the partial code block.
      - Not affected
    * - Slots, queues, pipelines, soft buffer
-     - Slots IDLE, queues and pipelines empty, every valid bit cleared, so
-       the whole buffer reads zero. A fill in progress is abandoned.
+     - Slots IDLE, queues and pipelines empty, every unit free and no slot
+       waiting for admission, every valid bit cleared, so the whole buffer
+       reads zero. A fill in progress is abandoned.
      - Not affected
    * - AHB
      - Not affected. HREADYOUT stays 1 and accesses complete.
@@ -568,8 +624,8 @@ behind it is 0.
        access whose address phase is in the first cycle after release
        completes normally.
    * - Registers
-     - Keep their values. BUSY shows 0 within three ``fab_clk`` cycles after
-       the core reset asserts.
+     - Keep their values. BUSY and WAITING show 0 within three ``fab_clk``
+       cycles after the core reset asserts.
      - STATUS and ERR cleared, CTRL = 0x1. CMD and the staging registers
        keep their values (a CMD read returns the last slot written).
    * - Error flags
@@ -578,8 +634,9 @@ behind it is 0.
      - Cleared. Core events during the reset are lost.
    * - Commit in flight
      - Completes. If the core had not acknowledged it before the reset, it
-       arms the slot after release with the staged values. If it had, the
-       slot is IDLE after the reset. Read BUSY to find out.
+       arms the slot after release with the staged values, and the slot
+       waits for admission as usual. If it had, the slot is IDLE after the
+       reset. Read BUSY to find out.
      - Taken by the core or not, depending on how far the handshake got. Read
        BUSY to find out. A CMD whose data phase falls in the reset is
        ignored. A CMD written after release waits, with STATUS[0] = 1, until
@@ -610,6 +667,14 @@ The testbench measures
 which is the number of cycles from c0 to the last write inclusive. The bound
 is 13. The specification states how the busiest bank's load extends it.
 
+The bound also needs every soft-buffer unit that the group writes to be
+mapped when the group arrives. That is the case for a unit that was free
+when the allocation was admitted, and for one that a drain returned at least
+40 cycles before the group's first beat reached the address pipeline's P2
+stage (specification, section Pipeline). A group that writes a unit still
+held by another allocation, or returned later, waits about four cycles more
+for each such unit. This wait counts as contention.
+
 
 Throughput
 ==========
@@ -618,6 +683,14 @@ Throughput
 block takes 16 LLRs a cycle (12 for 64QAM), and on the testbench's workload it
 takes at least 10 LLRs a cycle on average. A drain beat a cycle leaves while
 both readies are high.
+
+The average rate needs the next allocation to write while the one in front
+drains. You get it when software commits one allocation ahead of the one that
+the detector is sending and gives successive allocations successive home
+ranges, as a ring over the 32 units (cache base advancing by 4 units(L) a
+time, modulo 128). A full-size code block is then admitted as the one in front
+enters DRAIN and takes each unit as that drain returns it. The testbench's
+workload drives the block in this way.
 
 
 Where requests meet
@@ -651,8 +724,15 @@ Where requests meet
    * - Commit and ingress at the context macros
      - The commit takes one write cycle while the ingress pipeline holds. The
        order is free, since the armed slot has no beat in flight.
-   * - Arming clear and writes of other slots
-     - Different rows, so the order is free.
+   * - Valid-bit clear of a granted unit and writes of other slots
+     - A unit is granted only after the drain of its previous holder has
+       passed it, so no write to it is in flight. The order is free.
+   * - Slots waiting for admission
+     - Admitted one at a time, in commit order.
+   * - Two allocations asking for units at once
+     - Served one a cycle. Every allocation gets its units, in no specified
+       order, and the soft values and drains do not depend on which it
+       gets.
    * - Commit while another is pending
      - Dropped, ERR[4]. The pending commit is not affected.
    * - Commit for a slot that is not IDLE

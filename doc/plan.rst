@@ -12,7 +12,7 @@ beats, for HARQ memory. The accelerator carries four instances, one for each
 
 The block is implemented flat in ASAP7 as one level, ``harq``, with top module
 ``cromarty_harq``. It runs at 1105.92 MHz (9 x 122.88 MHz) and holds about
-117,000 standard cells at synthesis and 11 SRAM macros. The metal-only respin
+132,000 standard cells at synthesis and 11 SRAM macros. The metal-only respin
 is a second level, ``harq_eco``, built from the routed ``harq`` database.
 
 The ports, the registers and every outcome that you can observe at them are
@@ -26,18 +26,23 @@ Function and data flow
 ======================
 
 An allocation is one code block in flight. It owns one of 32 context slots and
-a region of the soft buffer that starts at its cache base (a multiple of 64
-positions) and holds Ncb positions, at most 8,192. That covers BG1 up to
-Zc = 120 and BG2 up to Zc = 160 with a full buffer, and larger lifting sizes
-with limited-buffer rate matching.
+addresses Ncb positions of the soft buffer, at most 8,192. That covers BG1 up
+to Zc = 120 and BG2 up to Zc = 160 with a full buffer, and larger lifting
+sizes with limited-buffer rate matching. The buffer is divided into 32 units
+of four rows (256 positions), which allocations take from a free pool as they
+first write them and return as their drains read them. An allocation waits
+for admission until the pool can cover its drain length, and only then takes
+units. The Cromarty-HARQ soft-buffer unit pool specification gives the
+pool's rules in full.
 
 Software arms an allocation over AHB-Lite on the fabric clock. It writes five
 staging words and then the slot number to the command register. The commit
 crosses to the core clock by a four-phase handshake. The core derives the
 values that the address pipeline needs and writes them, with the part of the
 context that is read back per beat, into its three context macros and per-slot
-flops. A retransmission is then filled from HARQ memory through the ``fill_``
-port. A new transmission starts from a region that reads zero.
+flops. Once the slot is admitted, a retransmission is filled from HARQ memory
+through the ``fill_`` port. A new transmission starts from units that read
+zero.
 
 The detector sends one beat per layer for every group of modulation symbols.
 The data then flows through these units, all on the core clock:
@@ -47,15 +52,18 @@ The data then flows through these units, all on the core clock:
    buffer and sends them out in codeword order, one beat a cycle.
 #. The descrambler negates LLRs where the NR Gold sequence is 1, 16 bits a
    cycle (12 for 64QAM), from the state held for the slot.
-#. The de-rate-matching address generator gives each lane its soft-buffer
-   address. It undoes the bit interleaver, applies k0, skips the filler range
-   and wraps at Ncb.
+#. The de-rate-matching address generator gives each lane its position in
+   the code block. It undoes the bit interleaver, applies k0, skips the
+   filler range and wraps at Ncb, and then maps the position to a physical
+   row through the slot's units.
 #. The lane register and the write arbiter carry the 16 lanes to the eight
    banks. Lanes that hit one word are merged, the rest are queued, and every
-   bank takes one word a cycle from its queue.
+   bank takes one word a cycle from its queue. A lane whose unit is not yet
+   mapped asks the pool for it first.
 #. Each bank combines by read-modify-write with a saturating add.
 #. Once every write of the allocation has retired, the drain sends positions
-   0 to L - 1 to ``ldpc_`` and ``spill_`` together.
+   0 to L - 1 to ``ldpc_`` and ``spill_`` together and returns each unit to
+   the pool once it has passed it.
 
 Value format
 ------------
@@ -159,7 +167,9 @@ N' = Ncb - F positions remain. For codeword LLR n_cw (0 to E - 1):
 #. p0 is the number of non-filler positions below k0, that is k0 less the
    number of filler positions in [0, k0).
 #. nf = (p0 + e) mod N', and the position is k = nf if nf < Fs, else nf + F.
-#. The soft-buffer address is a = (64 base + k) mod 8192.
+#. The logical unit of position k is l = k[12:8]. With u the physical unit
+   that the allocation maps l to, the soft-buffer address is
+   a = 256 u + k[7:0], so the physical row is 4 u + k[7:6].
 
 Combining
 ---------
@@ -169,22 +179,25 @@ sat() holds the result to [-127, +127]. Saturation makes the order matter.
 Two LLRs for one position are added earlier beat first and, inside a beat,
 lower lane first. Repetition (E > N') and retransmission both combine.
 
-Every bank word (8 values) has a valid bit, 1,024 in all. Arming a slot clears
-the valid bits of every row of its region, rows base to
-base + ceil(Ncb / 64) - 1 (mod 128), in all eight banks in one cycle. A read
-of an invalid word returns zero, and the first write to it writes the whole
-word and sets the bit. A core reset clears every valid bit. A new
-transmission therefore starts from zero, and the first LLR at a position is
-stored as it is.
+Every bank word (8 values) has a valid bit, 1,024 in all. When a unit is
+granted to an allocation, the valid bits of its four rows are cleared in all
+eight banks at once, before the first write to it reaches a bank. Arming
+clears nothing, and a lookup that finds the unit already mapped grants and
+clears nothing. A read of an invalid word returns zero, and the first write
+to it writes the whole word and sets the bit. A core reset clears every
+valid bit. A new transmission therefore starts from zero, and the first LLR
+at a position is stored as it is.
 
 Fill
 ----
 
 A retransmission is filled before it combines. The fill writes positions 0,
 1, 2 and so on in order, 16 a beat, each value with -128 taken as -127.
-Positions after the beat with ``fill_tlast`` read zero. A fill of more than
-Ncb positions is a software error, and what the block does with the extra
-positions is not specified.
+Positions after the beat with ``fill_tlast`` read zero. The fill asks the
+pool for the unit of its next position before it writes the first beat of
+that unit, so it pauses once at the start of every unit that is not yet
+mapped. A fill of more than Ncb positions is a software error, and what the
+block does with the extra positions is not specified.
 
 Drain and spill content
 -----------------------
@@ -192,7 +205,13 @@ Drain and spill content
 The drain sends positions 0 to L - 1 in order, 16 a beat, with ``tkeep`` on
 the last beat covering its remaining positions from lane 0. A filler position
 drains as +127 whatever the buffer holds. Every other position drains as its
-soft value (zero where the word is invalid).
+soft value, which is zero where the word is invalid or where the allocation
+never took the position's unit. A unit that was never taken is not read.
+
+The drain reads through the slot's units and returns each one two cycles
+after it has passed the unit's last row below L, whether or not that row
+was read. It keeps every word that it has read until both ports have taken
+it and never reads a row twice, so a returned unit is never read again.
 
 L = Ncb, except for a new transmission with k0 = 0 whose E < N', which never
 wraps. Its drain stops at the end of the beat that holds its last position:
@@ -236,15 +255,18 @@ the cycle of the handshake of the beat that completes the group.
      - c3 to c6
      - Context read data, Gold generator (16 or 12 steps), descrambling
        (negation where c = 1) and every lane's position modulo N'. Lanes past
-       E are masked off.
+       E are masked off. The unit map of the beat's slot (a mapped bit and a
+       physical unit for each logical unit) is registered from the pool.
    * - P3
      - c4 to c7
-     - Filler skip, cache base, bank and word of every lane, same-word and
-       same-value matrices. P3 drives the lane register inputs directly.
+     - Filler skip, unit select from the map, bank and word of every lane,
+       same-word and same-value matrices. P3 drives the lane register inputs
+       directly.
    * - XA
      - c5 to c8
      - Lane register, write groups, arbiter grant. The row and byte mask of
-       each granted entry are written.
+       each granted entry are written. A group whose leader is unmapped
+       waits for the pool's answer and does not request.
    * - RD
      - c6 to c9
      - The granted entries' data is gathered. Each bank reads its queue
@@ -260,8 +282,10 @@ The last write of a group of nu + 1 layers happens in cycle c(nu + 8), so the
 latency counted from c0 to the cycle of the last write inclusive is nu + 9
 cycles: 9, 10, 11 and 12 cycles for one to four layers, against the
 specification's bound of 13. The latency run of the testbench measures 12 for
-four layers. A lane's address depends only on the slot's counters, so it is
-computed beside the data and the arbiter directly follows P3.
+four layers. A lane's address depends only on the slot's counters and its
+unit map, so it is computed beside the data and the arbiter directly follows
+P3. A lane whose unit is not mapped when its beat leaves P2 costs the lane
+register about four cycles, a request to the pool and its answer.
 
 The ingress decides take, drop or wait in the cycle after the handshake, from
 the registered tags, so no deep logic hangs on the detector port. The error
@@ -288,9 +312,9 @@ overflow.
 Bank mapping and write arbiter
 ==============================
 
-A soft-buffer address a[12:0] splits into the word W = a[12:3], the byte
-a[2:0] and the row W[9:3]. The bank is W[2:0] xor fold(W[9:3]), as
-``harq_pkg::bank_of``, where the fold is linear over GF(2):
+A soft-buffer address a[12:0], physical after the unit select, splits into the
+word W = a[12:3], the byte a[2:0] and the row W[9:3]. The bank is W[2:0] xor
+fold(W[9:3]), as ``harq_pkg::bank_of``, where the fold is linear over GF(2):
 
 - fold[0] = r[4] xor r[5] xor r[6]
 - fold[1] = r[0] xor r[2] xor r[4] xor r[5] xor r[6]
@@ -365,6 +389,10 @@ Ordering rules
   only into bytes that are free in the youngest entry of its word.
 * A fill and the ingress never meet on one word, because ingress beats for a
   slot in FILL wait at the port.
+* Two allocations never meet on one word. A unit is held by one slot at a
+  time, and it is granted again only after the drain of its previous holder
+  has passed it, which follows the retirement of every write of that
+  allocation.
 * An allocation drains only after every write of its last beat has retired.
   Each bank counts the entries and pipeline stages ahead of that beat when it
   leaves the lane register, and the drain waits for all eight counts to reach
@@ -399,10 +427,15 @@ for the drain. Each slot uses 106 of the 138 bits of the three 32x46 macros:
 The filler length is 10 bits. With BG1, K' 2,872 and Zc 144 it is 296, and
 it reaches 703 with BG1.
 
+The cache base no longer places a region. It gives the home unit, cache
+base / 4, and its two low bits have no effect on the placement. The lane
+register takes the home unit for its requests from the cache base that P2
+reads, and admission and the fill take it from the per-slot copy below.
+
 E, k0, Ncb - 1, qm, nu and the new-transmission bit are used at arming and are
 not stored in the macros. The per-slot flops, behind clock gates of their own
-for each slot, hold the state (3 bits), nu, qm and the values that the
-arm-time divider derives for the address pipeline:
+for each slot, hold the state (3 bits), nu, qm, the values that the arm-time
+divider derives for the address pipeline and the two values of the pool:
 
 .. list-table::
    :header-rows: 1
@@ -423,6 +456,12 @@ arm-time divider derives for the address pipeline:
      - 13
      - (p0 + j) mod N' of the next symbol j in interleaver row 0, from p0 at
        arming
+   * - Home unit
+     - 5
+     - Cache base / 4, from the commit
+   * - Units
+     - 5
+     - units(L) - 1, where units(L) = ceil(L / 256), once L is known
 
 The divider forms E / Qm by a shift and, for 64QAM, a division by 3 two bits a
 step. It reduces the quotient modulo N' one step behind, and finds p0 and the
@@ -447,29 +486,47 @@ Slot states
      - Meaning
    * - IDLE
      - At core reset, or when the last drain beat is taken by both ports
-     - The slot is free. Ingress beats and fill beats for it are dropped.
+     - The slot is free and holds no unit. Ingress beats and fill beats for
+       it are dropped.
    * - ARMING
      - When the core takes a commit for an IDLE slot, in the same cycle and
        before the acknowledge
-     - Valid bits of the region are cleared, the divider runs and the
-       context is written. Ingress and fill beats for the slot wait.
+     - The divider runs and the context is written. No valid bit is
+       cleared. Ingress and fill beats for the slot wait.
+   * - WAIT
+     - From ARMING, once the context is written and the derived values are
+       ready
+     - The slot waits in the admission queue. Ingress and fill beats for it
+       wait.
    * - FILL
-     - From ARMING for a retransmission, once the derived values are ready
-     - Fill beats are written. Ingress beats for the slot wait.
+     - From WAIT for a retransmission, when admitted
+     - Fill beats take units and are written. Ingress beats for the slot
+       wait.
    * - ACTIVE
-     - From ARMING for a new transmission, or from FILL once every word of
-       the fill up to ``fill_tlast`` has entered RD
-     - Ingress beats are combined.
+     - From WAIT for a new transmission, when admitted, or from FILL once
+       every word of the fill up to ``fill_tlast`` has entered RD
+     - Ingress beats take units and are combined.
    * - DRAIN
      - When the beat that reaches E leaves the lane register. That beat is
        held there while the drain queue is full.
-     - The drain waits for the fence, then sends L positions. Ingress and
-       fill beats for the slot are dropped.
+     - The slot leaves the admission count. The drain waits for the fence,
+       then sends L positions and returns the slot's units. Ingress and fill
+       beats for the slot are dropped.
 
 ARMING lasts at most 64 core cycles. It was added because beats arriving
 between the commit and the end of arming used to find the slot IDLE and were
 dropped. The core now enters ARMING before it sends the acknowledge, so the
 slot is never IDLE between a completed commit and its first beat.
+
+WAIT has no time bound. The admission queue holds the slots in the order in
+which they left ARMING, which is the commit order, and admits the head once
+its units(L) and those of the admitted slots not yet in DRAIN add up to at
+most 32. At admission the slot takes every free unit of its home range, the
+units(L) units upward from its home unit, and it takes the others on request
+or in the background. The Cromarty-HARQ soft-buffer unit pool specification
+gives the grants in its sections Admission and Grants, and the interface
+specification gives the order rules that keep the ports from waiting
+forever in its section Admission.
 
 Commit
 ------
@@ -493,8 +550,8 @@ so it clears once the four-phase handshake has returned to idle. Staging or
 command writes while it is set are dropped and flagged. Because the staging
 registers have no reset and cannot change while pending, a fabric reset
 during a commit cannot hand the core corrupted data. No AHB wait state
-depends on the core clock. Slot busy bits return through one synchronizer
-per bit.
+depends on the core clock. Slot busy and waiting bits return through one
+synchronizer per bit.
 
 A fabric reset clears the three flops, but the acknowledge of a handshake
 that it cut can still be high, or still on its way through the crossing. A
@@ -531,11 +588,12 @@ Clocks, resets and modes
      - 10 ns
 
 The clocks are asynchronous. The only crossings are the commit handshake (the
-request with its staging words, and the acknowledge), the slot busy bits, the
-ingress enable bit and the error events. Error events cross as toggles, one
-per flag. A toggle is held for at least eight core cycles (more than three
-fabric cycles) before it may flip again, and events in between are merged, so
-every event sets its flag however close the events come.
+request with its staging words, and the acknowledge), the slot busy and
+waiting bits, the ingress enable bit and the error events. Error events cross
+as toggles, one per flag. A toggle is held for at least eight core cycles
+(more than three fabric cycles) before it may flip again, and events in
+between are merged, so every event sets its flag however close the events
+come.
 
 ``core_rst_n`` and ``fab_rst_n`` are active low and asynchronous at the pins.
 Each passes through a two-flop synchronizer in its own domain, so the internal
@@ -548,13 +606,14 @@ reset. The AHB address-phase registers have no reset, so an access in the
 first cycle after the fabric reset is released completes.
 
 A core reset alone clears the slots to IDLE, the queues, the valid bits, the
-pipelines, the drain and the fill. A drain or fill in progress is abandoned.
-The AHB registers and error flags keep their values. A pending commit that the
-core had not acknowledged completes after the release, because the request is
-still held by the fabric side. One that it had acknowledged completes at the
-fabric side, and its slot is IDLE after the reset. The error crossing must not
-report the reset of its core-side toggle flops as an event. A core reset alone
-never sets an error flag.
+pipelines, the drain and the fill, and in the pool the unit table, the
+admission queue and count and any request in flight. A drain or fill in
+progress is abandoned. The AHB registers and error flags keep their values. A
+pending commit that the core had not acknowledged completes after the release,
+because the request is still held by the fabric side. One that it had
+acknowledged completes at the fabric side, and its slot is IDLE after the
+reset. The error crossing must not report the reset of its core-side toggle
+flops as an event. A core reset alone never sets an error flag.
 
 A fabric reset alone clears the AHB registers, the pending bit and the error
 flags, and restores CTRL.ingress_en to 1. The staging registers keep their
@@ -606,6 +665,11 @@ from that layout by the same ratio.
 Utilization counts every standard cell except fill and decap, spare cells
 included, over the core less the macros. The first placed and routed design
 of this netlist sets the figure that is frozen.
+
+The outline was derived before the unit pool. Placed in it, the pool RTL
+reached 50% utilization (24,331 um2, run pool1), against 46% for the
+revision before it in the same run. The die area goal allows an outline of
+up to 51,800 um2 (287.9 x 179.9 um at 1.6:1), which has not been tried.
 
 Macros and regions
 ------------------
@@ -840,29 +904,37 @@ Budgets
 
    * - Item
      - First estimate
-     - Planned, corrected at first synthesis
+     - Corrected at first synthesis
+     - With the unit pool (run pool1)
    * - Standard cells
      - about 50,000
      - about 117,000
+     - 132,352
    * - Flops
      - about 13,100 (D = 5)
      - about 17,100
+     - not recorded
    * - Standard-cell area
      - 7,500 um2
      - 18,800 um2
+     - not recorded at synthesis, 24,331 um2 placed
 
 The first estimate of 50,000 cells was corrected at the first synthesis of
-the full RTL, and about 117,000 cells is the planned size of this
-architecture. The estimate counted a crossbar of one port a bank. The
+the full RTL, and with the unit pool about 132,000 cells is the planned size
+of this architecture. The estimate counted a crossbar of one port a bank. The
 arbiter that holds the sustained rate has four ports a bank (two merges and
 two new entries, see Queue depth), and every port selects its group's mask,
 row and data from all 16 lanes. Queues of six entries, the lane register's
 two buffers of 754 bits, and the per-slot state of 32 slots, which is
 selected by slot at ingress and in P1, add the rest. The first synthesis of
 the four-port arbiter gave 149,000 cells, and taking the queue data out of
-the grant loop brought it to about 117,000 (117,241 in the synthesis of the
-current RTL). The size limit of the specification is met, and the layout is
-sized for this count (Floorplan).
+the grant loop brought it to about 117,000 (117,230 in the synthesis of run
+signoff1). The unit pool then added about 15,000, and synthesis of the pool
+RTL gave 132,352 cells in run pool1. Its unit table with four lookups and
+the P2 map take about 7,600 of them, the P3 selects and the map register
+about 3,400 and the lane register's unmapped lanes about 1,700. The size
+limit of the specification is met. The layout was sized for the count
+before the pool (Floorplan).
 
 The estimate of the flops was:
 
@@ -956,7 +1028,15 @@ Without contention means that, from the handshake of the group's first beat
 to its last write, the group is alone in the block: the layer buffer, the
 front stages, the lane register, the skid and every bank queue and bank
 pipeline hold nothing else, no fill word or drain read uses a bank, and no
-commit takes the context write cycle.
+commit takes the context write cycle. It also means that every unit that
+the group writes is mapped before the group reaches P2. That is the case
+for a unit that was free when the allocation was admitted, which the
+admission grant maps, and for one returned at least 40 cycles before the
+group's first beat reached P2, which a background grant has mapped by then
+(Cromarty-HARQ soft-buffer unit pool specification, section Address
+pipeline and lane register). A unit that is still held, or returned later,
+costs the group about four cycles of waiting, a request to the pool and its
+answer.
 
 For the bound, let N_k(t) be the number of queue entries that the last t
 beats of the group (in regroup order) open in bank k, counting each write
@@ -1000,25 +1080,28 @@ mixed allocations, must average at least 10 LLRs a cycle. It is limited by
 the bank load of 256QAM beats, by the drain's priority at the read ports and
 by the ready threshold.
 
-The soft buffer also bounds it. An allocation holds its region from arming
-until its drain ends, and the drain sends Ncb positions at 16 a cycle. Where
-the next allocation cannot fit beside the one that is draining, ingress waits
-for the drain, so an allocation of E LLRs costs at least (E + Ncb) / 16 cycles
-and arming. Code blocks that fill the whole buffer (Ncb of 8,192, which
+The soft buffer also bounds it, because the drain sends L positions at 16 a
+cycle. Code blocks that fill the whole buffer (Ncb of 8,192, which
 limited-buffer rate matching gives every BG1 code block with a lifting size
-above 120) are held below 16 E / (E + 8,192) LLRs a cycle, 9.6 for E of 1.5
-Ncb. The workload's figure therefore depends on its mix of code-block sizes,
-which the testbench states and prints.
+above 120) carry 95 to 100% of the LLRs on the frozen workload (nine plans,
+the sign-off seed among them). With regions, an allocation held its rows
+from arming until its drain ended and cost at least (E + Ncb) / 16 cycles,
+which bounded the workload at 8.97 to 9.91 LLRs a cycle (record Workload
+rate breakdown). The unit pool lets
+the next allocation write while the one in front drains. A full-size code
+block is admitted when the one in front enters DRAIN and takes each unit as
+that drain returns it. In the life-cycle model the pool as specified takes
+11.26 LLRs a cycle on average and 10.64 on the lowest plan (run life-pool,
+record Workload rate attempts). The testbench's workload run on the pool RTL
+(commit ``82a77ba``) gave 10.81 at its default seed, 10.97 at the sign-off
+seed 1 and 10.43 to 12.21 over seeds 1 to 8. The figure still depends on
+the mix of code-block sizes, which the testbench states and prints.
 
-On the frozen workload (nine plans, the sign-off seed among them) full-size
-code blocks carry 95 to 100% of the LLRs, and this bound is 8.97 to 9.91
-LLRs a cycle for any design in which an allocation holds its whole region.
-Drains that nothing overlaps take 32% of the window. A design reaches 10
-only if the next allocation writes while the previous one drains, and of
-the changes tried in the cycle model only a free pool of buffer rows, handed
-out on first write and returned by the drain, does so (11.55 on average,
-11.05 at the lowest plan). It replaces the cache base of the context and
-changes the slot protocol, and is not part of this revision.
+The rate needs software to keep the next allocation ready. It commits one
+allocation ahead of the one that the detector is sending and gives
+successive allocations successive home ranges, as a ring over the 32 units,
+so that each admission grant finds its units free unless a drain still
+holds them. The testbench's workload drives the block in this way.
 
 Idle power
 ----------
@@ -1083,33 +1166,39 @@ specification, not from the RTL. Its runs are selected by ``+test=``:
    * - Run
      - What it checks
    * - workload
-     - One OFDM symbol of a fully loaded cell, mixed allocations, content and
+     - One OFDM symbol of a fully loaded cell, mixed allocations committed one
+       ahead with their home ranges as a ring, content and
        ``FIGURE llr_per_cycle``
    * - peak
-     - Back-to-back full beats, ``FIGURE peak_llr_per_cycle``, and repetition
+     - Back-to-back full beats, ``FIGURE peak_llr_per_cycle``, repetition
        streams whose merges keep every queue at three entries or fewer, held
-       to one beat a cycle
+       to one beat a cycle, and a full-size block admitted behind a
+       full-size drain, with WAITING and its latency
    * - latency
      - Contention-free groups over every modulation and layer count,
        ``FIGURE latency_cycles``
    * - reset_core, reset_fab
      - Each reset alone in mid-traffic, with an access in the first cycle
-       after release, and commits cut by either reset followed at once by
-       another
+       after release, commits cut by either reset followed at once by
+       another, and a core reset with units held and slots waiting
    * - repetition
      - E > N', two LLRs for one value in one beat, saturation
    * - short
-     - Short last groups and E not a multiple of a beat
+     - Short last groups and E not a multiple of a beat, and an allocation
+       whose home units are held by busy slots
    * - interleave
-     - Slots A, B, A at one beat a cycle, scrambling checked
+     - Slots A, B, A at one beat a cycle, scrambling checked, and two
+       allocations on one home that fill the pool, alternating by beat
    * - errors
      - Every error flag and the drop rules, and beats past E that leave the
        front pipeline after every slot is IDLE, which must hold the core
        clock for 24 cycles
    * - backpressure
-     - ``ldpc_`` and ``spill_`` ready held low in turn, commits back to back
+     - ``ldpc_`` and ``spill_`` ready held low in turn, commits back to back,
+       and a retransmission whose fill waits for units held by a drain
    * - k0
-     - New transmissions with k0 > 0, drain length and content
+     - New transmissions with k0 > 0, drain length and content, and drains
+       through units never written
    * - xcheck
      - The allocations of ``tests/cases/xcheck.hex`` against the reference
        model
@@ -1118,8 +1207,10 @@ The slot protocol and the write path (queue, merge, bank pipeline and
 forwarding) are model-checked in Murphi at the smallest size at which requests
 collide: two slots with one commit in flight for the protocol, and one bank
 with two lanes on one word for the write path. The write-path model runs cycle
-by cycle with the stalls and forwards stated here and no others. Each
-counterexample becomes a testbench case.
+by cycle with the stalls and forwards stated here and no others. A third
+model holds the unit pool at two slots and three units, and the Cromarty-HARQ
+soft-buffer unit pool specification, section Verification, says what it
+checks and leaves out. Each counterexample becomes a testbench case.
 
 Three further checks run beside the testbench. A four-state simulation takes
 the block through both resets with unknown data inputs and requires every

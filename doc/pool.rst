@@ -2,12 +2,13 @@
 Cromarty-HARQ soft-buffer unit pool
 ===================================
 
-This is the specification of a change to the base revision. It replaces the
-regions of the soft buffer by units that are taken from a free pool as an
-allocation first writes them, and returned as its drain reads them. Where it
-says nothing, the Cromarty-HARQ specification and the interface
-specification stand. Until the change is built, those two documents describe
-the RTL, and this one describes the RTL that is to replace it.
+The soft buffer is shared out in units that an allocation takes from a free
+pool as it first writes them, and that its drain returns as it reads them.
+The pool is built in the RTL in place of the fixed regions that the block
+used before, and this document specifies it in full. The Cromarty-HARQ specification and the
+Cromarty-HARQ interface specification describe the block with the pool and
+refer here for its detail, and where this document says nothing, they
+stand.
 
 Why the regions go
 ==================
@@ -229,8 +230,9 @@ drain beat in the third cycle after the last write.
 Interface changes
 =================
 
-The register map gains one register. These rules of the interface
-specification change:
+The pool added one register and changed these rules of the interface
+specification, which now states them in its sections Registers, Admission,
+Fill, Latency and Throughput:
 
 - STAGE4[16:10], the cache base, now picks the home unit of the allocation's
   first 256 positions (cache base / 4), as described under Grants. Any value
@@ -278,7 +280,9 @@ behind the filler skip, replaces a 7-bit adder of about the same depth. The
 map's formation (32 slot compares and a 32-way encode for each logical
 unit) is the new path most likely to be long, and it can move one stage
 earlier. The mapped bit adds one input to each group request at the start
-of the grant loop. None of this has been synthesized.
+of the grant loop. These estimates were made before synthesis, which gave
+about 15,200 cells for the pool in run pool1 (Cromarty-HARQ specification,
+section Budgets).
 
 Verification
 ============
@@ -356,3 +360,9 @@ choice open or gives a more expensive structure:
   its last row, and the pool frees it at the end of that cycle. Both ports
   take the last beat in that cycle at the earliest, so the last unit has
   always returned by then, and IDLE needs no wait of its own.
+- A background grant is made only in a cycle in which no request is held
+  and neither requester asks. A unit that a drain returns while a refused
+  requester asks again then goes to that requester. Without this rule the
+  background took the returned units for logical units that no beat needed
+  yet, and the testbench's workload run at its default seed took 8.98 LLRs a
+  cycle instead of 10.81.
