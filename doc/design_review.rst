@@ -365,13 +365,14 @@ is to cover it. None of these tests has yet run on RTL with the pool.
      - The map in front of P3 stayed stale while ``adv`` was low, so the
        beats behind a waiting beat requested again for every unit.
      - medium
-     - The map is formed every cycle for the beat that P3 holds next.
+     - The map register takes every grant that the pool announces for its
+       slot while the beat waits in P3, and so does the lane register.
      - Cycle-by-cycle model (planned); testbench workload rate
    * - R37
      - The home unit and units(L) of a slot had no place, since the
        context macros are read only in P1.
      - medium
-     - Two per-slot values, 352 flops. The cache base stays in ``u_ctx1``.
+     - Two per-slot values, 320 flops. The cache base stays in ``u_ctx1``.
      - Testbench: home unit held
    * - R38
      - A protocol model alone does not cover a pipeline that reads the

@@ -37,12 +37,14 @@ drain's two banks a cycle stay as they are.
 The unit table holds, for each physical unit, a held bit, the slot that holds
 it and the logical unit that it stands for (11 bits, 352 flops). A unit is
 free when its held bit is 0. Every valid bit of a unit (four rows in all
-eight banks, 32 bits) is cleared in the cycle of its grant, so a unit always
-starts from zero, as a region did at arming. A lookup that finds its slot
+eight banks, 32 bits) is cleared at its grant (one cycle later, from a
+register, which is still before any write to it can reach a bank), so a unit
+always starts from zero, as a region did at arming. A lookup that finds its slot
 and logical unit already in the table grants nothing and clears nothing.
 
 Each slot gains two per-slot values, written at arming: its home unit
-(cache base / 4, 5 bits) and units(L) (6 bits), 352 flops in all. The cache
+(cache base / 4, 5 bits) and units(L) (held as units(L) - 1 in 5 bits),
+320 flops in all. The cache
 base itself stays in ``u_ctx1``, and STAGE4[11:10] have no effect on the
 placement.
 
@@ -141,9 +143,9 @@ free:
    both ask. A request names a slot and a logical unit. A hit in the table
    answers with its unit. Otherwise the pool grants the home unit (home unit
    plus logical unit, modulo 32) when it is free, else the lowest free unit.
-   When no unit is free the request waits, and it is answered in the cycle
-   after its grant.
-#. With no request waiting, one background grant of the lowest free unit to
+   When no unit is free the request is refused and its requester asks
+   again. A request is answered in the cycle after its grant.
+#. With no request held and neither requester asking, one background grant of the lowest free unit to
    the earliest-admitted slot not in DRAIN that has fewer than units(L)
    units, as its lowest unmapped logical unit.
 
@@ -171,17 +173,15 @@ skip, in place of the cache-base adder, and forms its row and bank. The
 same-word and same-value matrices compare logical addresses, which give the
 same answer inside one slot.
 
-The map register in front of P3 is formed every cycle, for the slot of the
-beat that P3 holds in the next cycle, so while ``adv`` is low it keeps
-following the table. A lane whose logical unit has no entry in it enters
-the lane register unmapped, and so does a lane whose unit was granted in
-the cycle in which the beat left P2. A write group whose leader is unmapped
+The map register in front of P3 is loaded from the table as the beat
+leaves P2, and then takes every grant that the pool announces for the
+beat's slot, so while ``adv`` is low it keeps following the table. A lane
+whose logical unit has no entry in it enters the lane register unmapped. A write group whose leader is unmapped
 does not request the arbiter. The lane register asks the pool for the
 lowest unmapped logical unit of the held beat, then of the beat behind it,
 with at most one request outstanding. A request that finds no free unit
-waits without holding the pool, and the other requester is answered
-meanwhile. When the answer arrives, every lane of
-those two beats with that slot and logical unit takes the physical unit and
+is refused, so it never holds the pool, and the other requester is
+answered meanwhile. When the answer arrives, every lane of those two beats with that slot and logical unit takes the physical unit and
 its bank, and can request in the following cycle.
 
 A lane that P3 finds mapped keeps today's latency, so the latency of a
@@ -193,7 +193,7 @@ unit that it touches was free at admission, or was returned at least 40
 cycles before the group's first beat reached P2 (32 background grants and
 the pipeline). A group that touches a unit still held by another
 allocation, or returned just before, waits for the request and the answer,
-about three cycles for each such unit. That wait is contention with the
+about four cycles for each such unit. That wait is contention with the
 allocation that held the unit, like a busy bank.
 
 A unit is never granted while a write to it is in flight, because its
