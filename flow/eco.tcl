@@ -217,6 +217,21 @@ proc collect {net depth} {
     }
 }
 
+# Table of leaf number index of count: bit m holds bit index of m
+proc leaf_table {index count} {
+    set mask [expr {(1 << (1 << $count)) - 1}]
+    set period [expr {(1 << (2 << $index)) - 1}]
+    set unit [expr {((1 << (1 << $index)) - 1) << (1 << $index)}]
+    return [expr {($mask / $period) * $unit}]
+}
+
+# Evaluate a Liberty function on tables given by pin name
+proc evaluate {function inputs mask} {
+    set text [string map {* & + | ! ~} $function]
+    regsub -all {[A-Za-z_][A-Za-z0-9_]*} $text {[dict get $inputs &]} text
+    return [expr "($text) & $mask"]
+}
+
 # Evaluate the nets of a cone that read only the given leaves
 proc tables {root depth leaf_nets} {
     global cone_seen cone_order cone_leaves cone_mask cone_values cone_support
@@ -236,9 +251,7 @@ proc tables {root depth leaf_nets} {
     set cone_support [dict create]
     set index 0
     foreach net $leaf_nets {
-        set period [expr {(1 << (2 << $index)) - 1}]
-        set unit [expr {((1 << (1 << $index)) - 1) << (1 << $index)}]
-        dict set cone_values $net [expr {($mask / $period) * $unit}]
+        dict set cone_values $net [leaf_table $index $count]
         incr index
     }
     foreach net $cone_leaves {
@@ -285,15 +298,13 @@ proc value_of {net} {
         return [dict get $values $net]
     }
     set output [driver $net]
-    set text [string map {* & + | ! ~} [function_of $output]]
     set inputs [dict create]
     foreach iterm [[$output getInst] getITerms] {
         if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
             dict set inputs [[$iterm getMTerm] getName] [value_of [$iterm getNet]]
         }
     }
-    regsub -all {[A-Za-z_][A-Za-z0-9_]*} $text {[dict get $inputs &]} text
-    set value [expr "($text) & $::cone_mask"]
+    set value [evaluate [function_of $output] $inputs $::cone_mask]
     dict set values $net $value
     return $value
 }
@@ -594,16 +605,81 @@ if {!$inverted} {
 }
 hook [register u_commit_cdc.cm_newtx] D $newtx
 
-# CTRL read-back: ahb_hrdata[1] = read & ~(A1 & A2) at an AOI21 whose B is ~read
-lassign [source_of [port_net ahb_hrdata\[1\]]] read_net inverted
-set read_gate [[driver $read_net] getInst]
-if {$inverted || ![string match AOI21x* [[$read_gate getMaster] getName]]} {
-    utl::error FLW 951 "ahb_hrdata\[1\] is not driven by an AOI21 through buffers"
+# CTRL read-back: the gate behind ahb_hrdata[1]'s buffers and inverters
+set read_port [port_net ahb_hrdata\[1\]]
+lassign [source_of $read_port] read_net inverted
+set read_output [driver $read_net]
+if {$read_output eq "" || ![combinational $read_output]} {
+    utl::error FLW 951 "ahb_hrdata\[1\] is not driven by a logic gate through buffers"
 }
-set not_read [find_function [[$read_gate findITerm B] getNet] 3 {access register u_ahb.access_q write register u_ahb.write_q} \
-    {~($access & ~$write)} [spot $read_gate]]
-if {[list [[$read_gate findITerm B] getNet] 0] ni $not_read} {
-    utl::error FLW 952 "the AOI21 at ahb_hrdata\[1\] does not take ~read on B"
+set read_gate [$read_output getInst]
+
+# Its output must reach nothing but the port, since a changed input changes every load
+set net $read_net
+while {$net ne $read_port} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] != 1 || [llength [$net getBTerms]] > 0 || ![is_buffer [[lindex $loads 0] getInst]]} {
+        utl::error FLW 957 "[$read_gate getName] at ahb_hrdata\[1\] drives more than the port"
+    }
+    set net [[driver_of_inst [[lindex $loads 0] getInst]] getNet]
+}
+
+# Tabulate the port over access_q, write_q and one free variable for each other input pin.
+# An input that reads only access_q and write_q gets its table, widened to all variables.
+set strobe_nets [list [leaf_net register u_ahb.access_q] [leaf_net register u_ahb.write_q]]
+set known [dict create]
+set free {}
+foreach iterm [$read_gate getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    set values [tables [$iterm getNet] 4 $strobe_nets]
+    if {[dict exists $values [$iterm getNet]]} {
+        dict set known $pin [dict get $values [$iterm getNet]]
+    } else {
+        lappend free $pin
+    }
+}
+set count [expr {2 + [llength $free]}]
+set mask [expr {(1 << (1 << $count)) - 1}]
+set inputs [dict create]
+dict for {pin table} $known {
+    dict set inputs $pin [expr {$table * ($mask / 15)}]
+}
+set index 2
+foreach pin $free {
+    dict set inputs $pin [leaf_table $index $count]
+    incr index
+}
+set port_table [evaluate [function_of $read_output] $inputs $mask]
+if {$inverted} {
+    set port_table [expr {~$port_table & $mask}]
+}
+set read_table [expr {[leaf_table 1 $count] & ~[leaf_table 0 $count] & $mask}]
+
+# A tap is a free pin that, held at 0 or 1, leaves the port reading the read strobe
+# whatever the other pins carry. Bit 1 of CTRL reads 0 in the base, so the pin is
+# then driven to that value while CTRL is selected and force_q is set.
+set taps {}
+set index 2
+foreach pin $free {
+    set high [leaf_table $index $count]
+    foreach level {0 1} {
+        set held [expr {$level ? $high : ~$high & $mask}]
+        if {(($port_table ^ $read_table) & $held) == 0 && $port_table != $read_table} {
+            lappend taps [list $pin $level]
+        }
+    }
+    incr index
+}
+if {[llength $taps] == 0} {
+    utl::error FLW 952 "no input of [$read_gate getName] gives the read strobe at ahb_hrdata\[1\]"
 }
 
 # Find the CTRL address decode in the read-back of bit 0, whole or as two terms of its complement
@@ -647,17 +723,37 @@ if {[llength $select] > 0} {
     set select_net [output_of $select_gate ctrl_select]
 }
 
-# A2 & ~(select & force_q) in place of A2
-set tap [$read_gate findITerm A2]
+# Take the tap nearest to the select and force_q nets
+set tap_order {}
+lassign [centroid [list $select_net $force]] x y
+foreach item $taps {
+    lassign [spot [$read_gate findITerm [lindex $item 0]]] tap_x tap_y
+    lappend tap_order [list [expr {abs($tap_x - $x) + abs($tap_y - $y)}] {*}$item]
+}
+lassign [lindex [lsort -real -index 0 [lsort -index 1 $tap_order]] 0] distance tap_pin tap_level
+set tap [$read_gate findITerm $tap_pin]
 set tap_net [$tap getNet]
-set mask_gate [take_spare NAND2x1_* "CTRL read force_q" [centroid [list $select_net $force $tap]]]
-hook $mask_gate A $select_net
-hook $mask_gate B $force
-set masked [output_of $mask_gate ctrl_read_force]
-set and_gate [take_spare AO22x1_* "CTRL read bit 1" [centroid [list $tap_net $mask_gate $tap]]]
-hook $and_gate A1 $tap_net
-hook $and_gate A2 $masked
-hook $read_gate A2 [output_of $and_gate ctrl_read_1]
+puts "eco: CTRL read-back at [$read_gate getName]/$tap_pin ([[$read_gate getMaster] getName]), held at $tap_level"
+
+# Pin held at 1: tap | (select & force_q) in one AO22
+if {$tap_level} {
+    set or_gate [take_spare AO22x1_* "CTRL read bit 1" [centroid [list $select_net $force $tap]]]
+    hook $or_gate A1 $select_net
+    hook $or_gate A2 $force
+    hook $or_gate B1 $tap_net
+    hook $or_gate B2 [tie_high $or_gate]
+    hook $read_gate $tap_pin [output_of $or_gate ctrl_read_1]
+} else {
+    # Pin held at 0: tap & ~(select & force_q)
+    set mask_gate [take_spare NAND2x1_* "CTRL read force_q" [centroid [list $select_net $force $tap]]]
+    hook $mask_gate A $select_net
+    hook $mask_gate B $force
+    set masked [output_of $mask_gate ctrl_read_force]
+    set and_gate [take_spare AO22x1_* "CTRL read bit 1" [centroid [list $tap_net $mask_gate $tap]]]
+    hook $and_gate A1 $tap_net
+    hook $and_gate A2 $masked
+    hook $read_gate $tap_pin [output_of $and_gate ctrl_read_1]
+}
 
 # Scan inputs and ports that a net reaches through buffers
 proc scan_loads {net depth} {
