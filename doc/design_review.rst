@@ -270,8 +270,9 @@ Unit pool
 The soft-buffer unit pool (Cromarty-HARQ soft-buffer unit pool) was read
 before its RTL by a reader who had only the requirements and the three
 specifications, and who worked cases through it. Each finding below is
-fixed in that specification. The last column names the test or model that
-is to cover it. None of these tests has yet run on RTL with the pool.
+fixed in that specification. The last column names the testbench run
+(``+test=``) and phase, or the model, that covers it. Each of these runs
+passes on the pool RTL (run pool2).
 
 .. list-table::
    :header-rows: 1
@@ -293,8 +294,10 @@ is to cover it. None of these tests has yet run on RTL with the pool.
        earliest-admitted slot not in DRAIN that lacks units. The bound is
        stated for groups whose units were free at admission or returned 40
        cycles before.
-     - Testbench: full-size block admitted behind a drain, with its
-       latency; latency run
+     - Peak run, phase with a full-size block admitted behind a full-size
+       drain, whose last group must keep the bound. With background grants
+       turned off this phase still passes (latency 13, at the bound), so it
+       does not show the fix.
    * - R28
      - The detector rule counted only the allocations in front of the one
        sent. After A and C (16 units each) and B (8), committed in that
@@ -314,8 +317,8 @@ is to cover it. None of these tests has yet run on RTL with the pool.
      - Fills go in commit order under the same rule. The readies of the
        drain ports must not wait for fill or detector beats.
      - Murphi unit-pool model, which found the fill case on its own
-       (counterexample 6, planted fault ``FILL_ORDER_RULE``); testbench:
-       retransmission whose fill waits for units
+       (counterexample 6, planted fault ``FILL_ORDER_RULE``); backpressure
+       run, phase with a full-size retransmission behind a held drain
    * - R30
      - Lanes that write nothing (64QAM lanes 12 to 15, lanes outside
        ``tkeep``, lanes past E) could request units outside units(L), which
@@ -323,8 +326,8 @@ is to cover it. None of these tests has yet run on RTL with the pool.
      - medium
      - Only lanes that will be written are looked up, only FILL and ACTIVE
        slots request, and only below units(L).
-     - Testbench: 64QAM and short groups in the workload, then a full-size
-       block
+     - Workload run (64QAM and short groups before full-size blocks, on
+       nine plans)
    * - R31
      - The admission grant and a request in the same cycle could both take
        one free unit. Two requests for one pair in successive cycles could
@@ -342,25 +345,25 @@ is to cover it. None of these tests has yet run on RTL with the pool.
      - A unit returns two cycles after the drain passes its last row, read
        or not. The drain keeps every word it has read until both ports take
        it and never reads twice.
-     - Testbench: drain of units never written
+     - k0 run, phases with units never written and units of filler only
    * - R33
      - A core reset with units held and slots waiting was not specified.
      - medium
      - A core reset clears the table, count, queue, requests and the
        drain's map.
-     - Testbench: core reset with units held
+     - Core reset run, phase with units held and two slots in WAIT
    * - R34
      - Interleaving small code blocks fits fewer of them than regions did
        (16 of Ncb 300, against 25).
      - medium
      - Stated in the interface as a limit of interleaved allocations. The
        workload sends allocations one after the other.
-     - Interface text
+     - Interleave run, phase with two allocations of 16 units alternating
    * - R35
      - Software could not see admission, and WAIT has no time bound.
      - medium
      - WAITING register (0x28), one synchronizer per bit.
-     - Testbench: reads of WAITING in the full-size case
+     - Peak and core reset runs (WAITING read while waiting and after)
    * - R36
      - The map in front of P3 stayed stale while ``adv`` was low, so the
        beats behind a waiting beat requested again for every unit.
@@ -373,7 +376,7 @@ is to cover it. None of these tests has yet run on RTL with the pool.
        context macros are read only in P1.
      - medium
      - Two per-slot values, 320 flops. The cache base stays in ``u_ctx1``.
-     - Testbench: home unit held
+     - Short run, phase with a home unit held by two active slots
    * - R38
      - A protocol model alone does not cover a pipeline that reads the
        table in P2 and writes it from the lane register, and the detector
