@@ -38,10 +38,12 @@ export GDS_ALLOW_EMPTY = fake.*
 # The first routed design (runs/route1.rst) held 18,907 um2 of standard
 # cells at 48% of the core less the 2,550 um2 of macros, from a netlist of
 # 16,780 um2. The netlist with the four-port write arbiter and the inferred
-# clock gates is 19,450 um2 at synthesis, 16% more, so its routed cell area
-# is expected at 21,900 um2 and the core at 21,900 / 0.48 + 2,550 = 48,175
-# um2. A die of 280.8 by 175.5 um (1.600:1) with a margin of 1.08 um gives a
-# core of 278.64 by 173.34 um (48,300 um2), 5,160 sites by 642 rows.
+# clock gates was 19,450 um2 at synthesis, 16% more, which set the core at
+# 21,900 / 0.48 + 2,550 = 48,175 um2. A die of 280.8 by 175.5 um (1.600:1)
+# with a margin of 1.08 um gives a core of 278.64 by 173.34 um (48,300 um2),
+# 5,160 sites by 642 rows. The die area goal keeps this outline. With the
+# unit pool the routed cell area is expected at 24,118 um2, as run pool2
+# routed it, which is 52.7% of the core less the macros.
 export DIE_AREA = 0 0 280.8 175.5
 export CORE_AREA = 1.08 1.08 279.72 174.42
 export PRE_FLOORPLAN_TCL = $(HARQ_ROOT)/flow/pre_floorplan.tcl
