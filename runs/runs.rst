@@ -46,6 +46,10 @@ signoff1  the same run, the respin           respin     +38.0     0         +9.2
                                                                                       measured
 pool1     324aff1 unit pool                  placement  +20.5     0         +14.4     not       not       24,331      pool1.rst
                                                                                       measured  measured
+pool2     82a77ba unit pool, background      final      +23.0     0         +10.9     189       0         24,118      pool2.rst
+          grants after refusals
+pool2     the same run, the respin           respin     +20.5     0         +10.9     not       0         24,118      pool2.rst
+          fff174d on the pool2 layout                   (flow)              (flow)    measured
 ========  =================================  =========  ========  ========  ========  ========  ========  ==========  =====================
 
 Overflow counts the tracks over the adjusted capacity that the flow's global
