@@ -134,11 +134,13 @@ a slot written at every accepted commit).
 The respin ``harq_eco`` on this layout was checked by the command in three
 partial runs (``--only``), since a full run would not have ended in the
 session. Together they passed lock, design, crossings, frozen, equivalence,
-size, placement, structure, grid, macros and bench. Its bench took 11.13
-LLRs a cycle. A further partial run of parasitics, slack, corners,
-electrical and goals was still running when this record was written, and
-drc, lvs, routing, ir, power, coverage, mutants and gatesim were not run on
-the respin.
+size, placement, structure, grid, macros, bench, electrical, parasitics,
+slack and corners. Its bench took 11.13 LLRs a cycle, and its worst slack is
++22.5 ps for setup at SS and +10.7 ps for hold at FF. The goals check of the
+partial run passed the rate, peak and latency goals and failed only on the
+die's width and area, which a run without the placement check does not
+measure. Drc, lvs, routing, ir, power, coverage, mutants, gatesim,
+exceptions, constrained, clocks and sdc were not run on the respin.
 
 Own checks
 ----------

@@ -48,8 +48,8 @@ pool1     324aff1 unit pool                  placement  +20.5     0         +14.
                                                                                       measured  measured
 pool2     82a77ba unit pool, background      final      +23.0     0         +10.9     189       0         24,118      pool2.rst
           grants after refusals
-pool2     the same run, the respin           respin     +20.5     0         +10.9     not       0         24,118      pool2.rst
-          fff174d on the pool2 layout                   (flow)              (flow)    measured
+pool2     the same run, the respin           respin     +22.5     0         +10.7     not       0         24,118      pool2.rst
+          fff174d on the pool2 layout                                                 measured
 ========  =================================  =========  ========  ========  ========  ========  ========  ==========  =====================
 
 Overflow counts the tracks over the adjusted capacity that the flow's global
