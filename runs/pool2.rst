@@ -100,10 +100,25 @@ them (started at 03:49, ``-j 8``)::
   PASS  drc          3 of 3 items passed, 3954 s
   PASS  mutants      2 of 2 items passed, 4688 s
   PASS  routing      6 of 6 items passed, 5105 s
+  ERROR sdc          0 of 1 items passed, 10455 s
+        error run: openroad had not finished after 120 minutes (patience = 3 triples every time-out); see .../timing/func/SS/audit.log
+  ERROR exceptions   0 of 1 items passed, 10455 s
+  ERROR constrained  0 of 1 items passed, 10455 s
+  ERROR clocks       0 of 1 items passed, 10455 s
+  FAIL  goals        7 of 8 items passed, 0 s
+        fail pending/bench_llr_per_cycle: nothing fails under the pending row harq:goals:bench_llr_per_cycle: remove the row
+  figures: bench_llr_per_cycle=10.97 ... power_mw=107.78 period_ns=0.9042 setup_slack_ns=0.023002 hold_slack_ns=0.010893
+  SIGNOFF FAIL harq (not signed off): 23 passed; failed: clocks, sdc, constrained, exceptions, goals
 
-The exceptions, constrained, clocks, sdc and goals checks were still running
-when this record was written, so the run had no verdict and had not yet
-written its figures to ``runs/signoff.csv``.
+The run failed on two causes. The constraint audit at func SS, which the
+sdc, exceptions, constrained and clocks checks share, had not finished
+after the command's 120 minutes, while the respin's partial runs and the
+hand-off ran beside it (in run signoff1 the same audit finished on the
+smaller design). It must run again, alone. The goals check failed only
+because the run read the pending list of its commit, which still listed the
+workload rate that it now meets. The row is gone from the list since
+commit ``ae7bd59``. The run wrote its figures to ``runs/signoff.csv``
+(power 107.8 mW on the workload, 23,942 um2 of cells).
 
 The bench's workload run gives ``FIGURE llr_per_cycle 10.97`` at the
 command's seed, and the latency run 12 cycles. Worst slack of each mode and

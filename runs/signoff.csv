@@ -1,22 +1,18 @@
 name,figure,value
 harq,aspect_ratio,1.6
-harq,bench_cycles,24560
+harq,bench_cycles,17742
 harq,bench_latency_cycles,12
-harq,bench_llr_per_cycle,7.85
+harq,bench_llr_per_cycle,10.97
 harq,bench_peak_llr_per_cycle,16
-harq,cell_area_um2,22025.2
+harq,cell_area_um2,23942.4
 harq,core_area_um2,48299.5
 harq,die_area_um2,49280.4
-harq,excepted_endpoints,6224
-harq,exceptions,16
-harq,hold_slack_ns,0.009152
-harq,max_delays_ns,10.9042
+harq,hold_slack_ns,0.010893
 harq,period_ns,0.9042
-harq,power_mw,97.1483
-harq,setup_slack_ns,0.037863
-harq,synth_cells,117230
-harq,timed_endpoints,72967
-harq,wire_length_um,1.38697e+06
+harq,power_mw,107.775
+harq,setup_slack_ns,0.023002
+harq,synth_cells,132555
+harq,wire_length_um,1.50645e+06
 harq_eco,aspect_ratio,1.6
 harq_eco,bench_cycles,24166
 harq_eco,bench_latency_cycles,12
