@@ -2,8 +2,11 @@
 include = "signoff/harq.limits.toml"
 design = "designs/harq.json"
 
-# The block is large for the default tool time-outs
-patience = 2
+# The block is large for the default tool time-outs: the constraint audit at
+# the slow corner took 114 min on release 1.0 (run signoff1) and more than
+# 120 min on the unit pool (run pool2), so every time-out is five times the
+# default
+patience = 5
 
 [files]
 synth = "build/flow/results/asap7/harq/base/1_2_yosys.v"

@@ -5,8 +5,10 @@ include = "signoff/harq_eco.limits.toml"
 # applied under build/eco/src, which make eco-src writes
 design = "designs/harq_eco.json"
 
-# The block is large for the default tool time-outs
-patience = 2
+# The block is large for the default tool time-outs: the constraint audit at
+# the slow corner took 110 min on release 1.0's respin (run signoff1), so
+# every time-out is five times the default
+patience = 5
 
 # Patched RTL synthesized as the base (make eco-synth), and the layout of the ECO stage
 [files]
