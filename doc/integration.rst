@@ -16,11 +16,11 @@ and ``spill_tready`` must never wait for the block to take a fill or
 detector beat, because such a beat can wait for soft-buffer units that only
 the drain returns.
 
-Unless a figure names another run, the figures below come from run
-signoff1, the ``make signoff`` of release 1.0 (commit ``5313a0c``) from a
-clean clone, recorded in the run record Sign-off of every level for
-release 1.0 (signoff1). It built both revisions from the committed files,
-ran the sign-off command on each and wrote the hand-off views.
+Unless a figure names another run, the figures below come from run pool2,
+recorded in the run record The unit pool laid out and signed off (pool2). It
+laid out the unit pool RTL of commit ``82a77ba`` with ``make final``, built the
+respin on it with ``make eco``, ran the project's own checks and wrote the
+hand-off views of both revisions with ``make handoff``.
 
 
 Outline and pins
@@ -30,7 +30,7 @@ The pins stand on all four edges, grouped by interface. Each 128-bit data bus
 is placed as a group in bit order. The pin placer keeps 2 um free at each
 corner and puts pins at least 0.2 um apart. It may use M4 or M6 on the west
 and east edges and M5 or M7 on the north and south edges. In the abstract of
-run signoff1 every pin landed on the lower of the two layers.
+run pool2 every pin landed on the lower of the two layers.
 
 =============================  ========================================================  ====  ==========  ==================
 Edge                           Ports                                                     Pins  Layers      Layer in abstract
@@ -45,7 +45,7 @@ North, 112.32 um to the end    ``core_clk``, ``core_rst_n``, ``scan_en``,       
 =============================  ========================================================  ====  ==========  ==================
 
 The fabric part of the north edge is the west 40% of the die width. The
-abstract of run signoff1 holds 712 signal pins (305 shapes on M4, 407 on M5)
+abstract of run pool2 holds 712 signal pins (305 shapes on M4, 407 on M5)
 and obstructs the whole die on M1 to M9. Route nothing over the block, and
 take the exact pin positions from the abstract.
 
@@ -64,10 +64,10 @@ Clock         Functional              Scan shift          Uncertainty (ps)
 ``fab_clk``   2,000 ps, 500 MHz       10 ns, 100 MHz      60 setup, 8 hold
 ============  ======================  ==================  ==================
 
-On the final layout of run signoff1 (``make clock_report`` with extracted
-parasitics) the core tree reaches the register clock pins at 329.3 ps on
-average at SS, within 36.5 ps, and the SRAM clock pins 32 to 49 ps ahead of
-that mean. When the block has no work, a gate at the root of the core tree
+On the final layout of run pool2 (``make clock_report`` with extracted
+parasitics) the core tree reaches the register clock pins at 334.6 ps on
+average at SS, within 40.4 ps, and the SRAM clock pins 22.6 to 45.7 ps ahead
+of that mean. When the block has no work, a gate at the root of the core tree
 stops the core clock, and ``det_tready`` and ``fill_tready`` are 0 while it
 is stopped. The gate is inside the block, so keep both clocks running at the
 pins. A valid at either input starts the core clock again, and the first
@@ -139,7 +139,7 @@ Supply and bump feed
 ====================
 
 The block's supply pins are VDD and VSS on M9, 95 shapes in the abstract of
-run signoff1. M8 and M9 carry power only, as straps of 1.8 um in VDD and VSS
+run pool2. M8 and M9 carry power only, as straps of 1.8 um in VDD and VSS
 pairs on a 6 um pitch. The static IR analysis assumes that the accelerator's
 core supply reaches the block through a micro-bump array over it, as the
 Cromarty-HARQ specification, section Power grid, requires:
@@ -177,12 +177,12 @@ slot active, the AHB idle and both clocks running.
 ================================================  =============  ==========================================
 Figure                                            Value          Run
 ================================================  =============  ==========================================
-Whole block, macros included                      97.1 mW        sign-off power check, run signoff1
-SRAM macros, from their Liberty views             66.75 mW       ``make check-idle-power``, run signoff1
-                                                  (6.07 each)
-Standard cells on the workload                    32.648 mW      the same
-Standard cells at idle                            3.391 mW       the same
-Idle against workload (at most 15%)               10.39%         the same
+Whole block, macros included                      107.78 mW      sign-off power check, run pool2
+SRAM macros, from their Liberty views             66.93 mW       ``make check-idle-power``, run pool2
+                                                  (6.08 each)
+Standard cells on the workload                    42.691 mW      the same
+Standard cells at idle                            3.610 mW       the same
+Idle against workload (at most 15%)               8.46%          the same
 ================================================  =============  ==========================================
 
 The macros' power comes from their typical-only views, so the first two rows
@@ -217,13 +217,13 @@ slow one is at 100 C:
 ======  ========  ========  ============  =================================
 Corner  Cell set  Supply    Parasitics    Minimum ``core_clk`` period (ps)
 ======  ========  ========  ============  =================================
-SS      WC        0.63 V    maximum RC    868.53
-TT      TC        0.70 V    nominal       668.67
-FF      BC        0.77 V    minimum RC    576.16
+SS      WC        0.63 V    maximum RC    878.29
+TT      TC        0.70 V    nominal       659.97
+FF      BC        0.77 V    minimum RC    570.45
 ======  ========  ========  ============  =================================
 
 The kit has one set of extraction rules, which sign-off also takes at every
-corner, so the three SPEF files are the same extraction (279.30 pF in all).
+corner, so the three SPEF files are the same extraction (300.80 pF in all).
 Note these points when you use the views:
 
 - The timing derates of the constraints (5% on cells and nets, 10% on the
@@ -240,35 +240,36 @@ The SRAM macros have a typical view only, which stands in at every corner.
 Every figure that rests on them is an estimate, and each timing view says so
 in its header. At each corner no port path passes through a macro, and the
 worst path through one has more setup slack than the block's worst path
-(62.4 against 35.7 ps at SS, 235.5 against 143.2 at TT, 328.0 against 193.2
+(85.1 against 25.9 ps at SS, 252.2 against 129.4 at TT, 333.7 against 179.6
 at FF). The port arcs and the minimum periods above therefore do not rest on
 them, but the macros' power and the IR drop do.
 
 ``make handoff`` reads each view back in a top with a port on each pin,
 propagated clocks, ideal input edges and 5 fF on the outputs. The figures of
-run signoff1 are in ps, late and early for the clock-to-output. Setup is
+run pool2 are in ps, late and early for the clock-to-output. Setup is
 small or negative at the core inputs because the block's own tree delays
 its capture registers, and hold is large for the same reason.
 
 =================  =================  =============  =============  =============
 Port               Figure             SS             TT             FF
 =================  =================  =============  =============  =============
-``det_tready``     clock-to-output    641.9 / 432.4  469.0 / 320.2  368.9 / 254.9
-``ldpc_tvalid``    clock-to-output    626.8 / 476.5  455.9 / 350.3  357.0 / 276.1
-``spill_tvalid``   clock-to-output    576.7 / 441.3  421.1 / 323.1  331.2 / 255.4
-``ahb_hrdata[0]``  clock-to-output    483.4 / 236.6  347.2 / 170.1  270.1 / 132.7
-``det_tvalid``     setup / hold       44.5 / 204.2   18.1 / 162.6   3.6 / 139.5
-``ldpc_tready``    setup / hold       57.3 / 228.4   35.4 / 174.1   25.9 / 141.6
-``fill_tvalid``    setup / hold       15.8 / 225.7   -2.3 / 175.4   -7.8 / 145.7
-``ahb_hwrite``     setup / hold       -0.6 / 49.8    -6.3 / 42.4    -7.4 / 39.0
+``det_tready``     clock-to-output    594.0 / 452.5  428.9 / 334.1  333.1 / 264.1
+``ldpc_tvalid``    clock-to-output    604.1 / 534.9  453.8 / 390.5  367.9 / 307.4
+``spill_tvalid``   clock-to-output    540.6 / 465.1  404.7 / 341.5  328.8 / 268.6
+``ahb_hrdata[0]``  clock-to-output    506.7 / 277.8  366.3 / 200.3  285.8 / 156.4
+``det_tvalid``     setup / hold       48.9 / 221.3   19.3 / 174.1   5.2 / 146.5
+``ldpc_tready``    setup / hold       83.9 / 175.1   46.0 / 136.9   37.8 / 114.3
+``fill_tvalid``    setup / hold       25.2 / 244.3   9.3 / 184.3    5.1 / 151.1
+``ahb_hwrite``     setup / hold       -5.7 / 57.8    -10.0 / 47.3   -11.0 / 43.0
 =================  =================  =============  =============  =============
 
 The respin's views differ from these by 0.2 ps at most, on ``ahb_hrdata[0]``
 and ``ahb_hwrite``. In the sessions that wrote the base's views, without the
-port drivers, the worst setup and hold slack were 35.7 and 4.6 ps at SS,
-143.2 and 4.0 at TT, and 193.2 and 5.0 at FF. The worst hold in each is on a
-scan input of a synchronizer flop on ``fab_clk``. Sign-off, with the
-drivers, gave +9.2 ps of hold at FF.
+port drivers, the worst setup and hold slack were 25.9 and 23.8 ps at SS,
+129.4 and 15.4 at TT, and 179.6 and 10.9 at FF. The worst hold at TT and FF
+is on a scan input of a synchronizer flop on ``fab_clk``, and at SS on a
+scan input of a bank register. Sign-off, with the drivers, gave +10.9 ps of
+hold at FF.
 
 
 The respin
@@ -342,13 +343,13 @@ The Cromarty-HARQ specification, section Spare cells, places the spares in
 36 clusters of scan flops (SDFHx1), NAND2, NOR2, XOR2, AO22, inverters and
 tie cells, with their inputs tied off and their flops scanned. The clusters
 near the AHB block are clocked by ``fab_clk`` and the rest by ``core_clk``.
-In the base, spares make up 2.31% of the standard-cell area, and every point
-of the core has a spare of every kind within 16.6 um. The respin uses 18
-gates (11 AO22, 3 inverters, 2 NAND2, 2 NOR2) and 2 flops, one of them sized
-up to SDFHx4. After the respin 3,116 spare cells are left in every region
-of the core: 381 AO22, 781 inverters, 390 NAND2, 390 NOR2, 392 XOR2 and 782
-scan flops, as ``make eco-checks`` reported them by type and by region of
-the core in run signoff1 (``build/flow/reports/asap7/harq/eco/spares.txt``).
+In the base, spares make up 2.13% of the standard-cell area, and every point
+of the core has a spare of every kind within 16.45 um. The respin uses 17
+gates (11 AO22, 2 inverters, 2 NAND2, 2 NOR2) and 2 scan flops. After the
+respin 3,117 spare cells are left in every region of the core: 381 AO22,
+782 inverters, 390 NAND2, 390 NOR2, 392 XOR2 and 782 scan flops, as
+``make eco-checks`` reported them by type and by region of the core in run
+pool2 (``build/flow/reports/asap7/harq/eco/spares.txt``).
 
 
 Open items
@@ -356,16 +357,9 @@ Open items
 
 These items stand against the base and therefore also against the respin:
 
-- The sustained rate on the workload is 7.85 LLRs a cycle against 10 (7.98
-  on the respin). With the port fed the block takes 12.1, but full-size code
-  blocks fill the 8,192-value soft buffer, which holds them below
-  16 E / (E + Ncb) (the Cromarty-HARQ specification, section Throughput). In
-  the cycle model only a free pool of buffer rows reaches 10 (11.55 on
-  average and 11.05 on the lowest plan with four-row units, from the run
-  record Workload rate attempts). That pool is now in the RTL and the
-  interface specification (Cromarty-HARQ soft-buffer unit pool), but no
-  sign-off run has been made on it. The figures of this guide are of
-  release 1.0, before the pool.
+- The closure figures below are still those of release 1.0 (run signoff1),
+  until a complete sign-off run of both revisions on the unit pool. The
+  figures of the other sections are of the pool (run pool2).
 - The SRAM macros have typical views only, so their power, the IR drop and
   every path through them are estimates at SS and FF.
 
