@@ -8,10 +8,16 @@ const
   RESETS: 1;
   -- the fill DMA keeps the detector's ordering rule
   FILL_ORDER_RULE: true;
+  -- grant any free unit at any time, in place of the home and lowest-free rules
+  ANY_FREE_UNIT: false;
+  -- forget the data tags and the transmission type where nothing reads them
+  DROP_DEAD_DATA: false;
   -- planted faults, all false in the design
   BUG_ADMIT_AT_ONCE: false;
   BUG_RETURN_BEFORE_READ: false;
   BUG_DETECTOR_ANY_ORDER: false;
+  -- the detector rule skips allocations between the oldest with beats left and the one sent
+  BUG_DETECTOR_FRONT_ONLY: false;
   BUG_REGRANT_HELD_PAIR: false;
   BUG_IDLE_BEFORE_RETURN: false;
 
@@ -134,6 +140,10 @@ begin
   if !BUG_REGRANT_HELD_PAIR & find(s, l) != UNITS then
     return find(s, l);
   endif;
+  -- Leave the grant to the rule for any free unit, which includes this one.
+  if ANY_FREE_UNIT & !BUG_REGRANT_HELD_PAIR then
+    return UNITS;
+  endif;
   return free_unit(s, l);
 end;
 
@@ -220,16 +230,23 @@ end;
 -- beats left only if every allocation up to s fits in the pool.
 function may_send(s: slot_t): boolean;
 var earlier: boolean;
+var sum: count_t;
 begin
   earlier := false;
+  sum := slots[s].size;
   for i: 0..SLOTS-1 do
     if i < position(commits, commit_len, s) then
-      if busy(commits[i]) & slots[commits[i]].sent < BEATS then
-        earlier := true;
+      if busy(commits[i]) then
+        if !(BUG_DETECTOR_FRONT_ONLY & earlier) then
+          sum := sum + slots[commits[i]].size;
+        endif;
+        if slots[commits[i]].sent < BEATS then
+          earlier := true;
+        endif;
       endif;
     endif;
   endfor;
-  return !earlier | units_up_to(s) <= UNITS;
+  return !earlier | sum <= UNITS;
 end;
 
 function may_fill(s: slot_t): boolean;
@@ -347,6 +364,7 @@ endstartstate;
 ruleset s: slot_t; size: size_t; home: unit_t; retx: boolean do
   rule "commit"
     slots[s].state = IDLE & !exists t: slot_t do slots[t].state = ARMING endexists
+    & (!ANY_FREE_UNIT | home = 0)
   ==>
     slots[s].state := ARMING;
     slots[s].size := size;
@@ -378,7 +396,7 @@ rule "admit"
   alias s: queue[0] do
     admitted := admitted + slots[s].size;
     for l: unit_t do
-      if l < slots[s].size then
+      if !ANY_FREE_UNIT & l < slots[s].size then
         if !table[(slots[s].home + l) % UNITS].held then
           grant((slots[s].home + l) % UNITS, s, l);
         endif;
@@ -392,6 +410,18 @@ rule "admit"
   endalias;
   remove(queue, queue_len, queue[0]);
 endrule;
+
+-- Grants of any free unit
+
+ruleset s: slot_t; l: unit_t; u: unit_t do
+  rule "pool grants a free unit"
+    ANY_FREE_UNIT
+    & (slots[s].state = FILL | slots[s].state = ACTIVE)
+    & l < slots[s].size & find(s, l) = UNITS & !table[u].held
+  ==>
+    grant(u, s, l);
+  endrule;
+endruleset;
 
 -- Detector sends one beat
 
@@ -540,6 +570,9 @@ rule "fill word written"
   issue(fill.slot, fill.next, fill.unit);
   if fill.next + 1 = slots[fill.slot].size then
     slots[fill.slot].state := ACTIVE;
+    if DROP_DEAD_DATA then
+      slots[fill.slot].retx := false;
+    endif;
     undefine fill;
     fill.busy := false;
   else
@@ -559,8 +592,10 @@ rule "write retires"
        | table[x.unit].logical != x.logical then
       error "write to a unit that its slot does not hold";
     endif;
-    tags[x.unit].valid := true;
-    tags[x.unit].slot := x.slot;
+    if !DROP_DEAD_DATA then
+      tags[x.unit].valid := true;
+      tags[x.unit].slot := x.slot;
+    endif;
   endalias;
   for w: 0..WRITES-2 do
     writes[w] := writes[w + 1];
