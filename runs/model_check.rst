@@ -5,8 +5,10 @@ Three Murphi models are checked with Rumur. ``model/murphi/slot_protocol.m``
 holds the messages of one slot and its commit crossing,
 ``model/murphi/write_path.m`` holds one bank write path cycle by cycle at the
 smallest size where requests collide, and ``model/murphi/unit_pool.m`` holds
-the unit pool of ``doc/pool.rst`` with admission, grants, ingress, fill and
-drain. You run them from the repository root with
+the unit pool as the Cromarty-HARQ soft-buffer unit pool specifies it, with
+admission, grants, ingress, fill and drain. The make file also generates a
+three-slot form of the unit pool model, ``unit_pool3``, so that three
+allocations can be live at once. You run them from the repository root with
 ``make -f model/model.mk model``, which builds them under ``build/model/`` and
 fails when any of them reports an error. ``make -f model/model.mk model-faults``
 rebuilds each model with one planted fault and fails if any of them is missed.
@@ -20,6 +22,7 @@ rebuilds each model with one planted fault and fails if any of them is missed.
    write_path, every address choice  805,874     7 s        No error found
    write_path, QPSK repetition case  11          1 s        No error found
    unit_pool                         7,992,620   67 s       No error found
+   unit_pool3 (run pool3-c)          17,018,996  192 s      No error found
    ================================  ==========  =========  ===============
 
 Slot protocol
@@ -164,6 +167,74 @@ The model leaves out the following:
   starvation. A liveness property (every slot can return to IDLE) made the
   run 2.8 times slower at 2 units and was dropped.
 
+Unit pool with three allocations
+--------------------------------
+
+The three-slot model is ``unit_pool.m`` with ``SLOTS`` set to 3 and the
+same 3 units. Every allocation takes at least one unit, so 3 units is the
+smallest pool in which three allocations are admitted together (1, 1 and
+1). With units(L) of 1 to 3, the third allocation can also wait for
+admission or for a unit behind the other two (1, 1 and 2, for example). It
+is also the smallest pool in which an allocation committed between two
+others matters to the detector rule: the allocation sent and the oldest one
+with beats left fit together, and the one between them does not fit beside
+them (1, 3 and 1 in counterexample 7). Three slots with 4 units were not
+run.
+
+The properties are those of the two-slot model: the errors raised in the
+rules, the three invariants and Rumur's default deadlock check. Neither
+model has a liveness property.
+
+At full detail the search did not finish (runs pool3-full and
+pool3-noreset below), so the generated file sets three more constants.
+Each one keeps every error, failed invariant and deadlock of the
+three-slot pool in the reduced model:
+
+* ``RESETS`` is 0. A core reset returns the model to its start state, so
+  the states reached after it are the states reached without it, and the
+  deadlock check only ever applied once the reset was used up. The reset
+  doubled the state count and checked nothing more.
+* ``ANY_FREE_UNIT`` replaces the home unit and lowest-free rules with one
+  rule that grants any free unit at any time to a slot in FILL or ACTIVE,
+  for a logical unit below its units(L) that it does not yet hold. The
+  admission grant and the grant behind an answer become steps of that rule
+  ahead of the original step, and the home unit, which no property reads, is
+  fixed at 0. The rule also covers the background grants of the pool, which
+  the two-slot model leaves out. A grant enables nothing but the answer to a
+  request that the pool could already have answered, so a deadlock of the
+  pool is still reached here once the extra grants have run out.
+* ``DROP_DEAD_DATA`` drops the data tags and clears the transmission type
+  when a fill ends. A tag is set only by a write to a unit that its slot
+  holds and is cleared at every grant and return, so the check that reads
+  it (drain reads data of another allocation) can never fire. The
+  transmission type is not read once a slot is ACTIVE.
+
+Which unit a grant picks is therefore checked at two slots only. Slots stay
+a scalarset. Units cannot be one, because the shared source adds home and
+logical unit numbers.
+
+.. table:: Three-slot runs (4 threads, beside other jobs at a load average of 10 to 15)
+
+   =============  =======================================  =============  ======  =======  ===============================
+   Run            Model                                    States         Time    Memory   Result
+   =============  =======================================  =============  ======  =======  ===============================
+   pool3-full     full detail                              55.5 million   632 s   3.2 GiB  stopped unfinished
+   pool3-noreset  no reset                                 100.7 million  985 s   4.3 GiB  out of memory, unfinished
+   pool3-anyunit  no reset, any free unit                  40,658,535     605 s   1.8 GiB  No error found
+   pool3-a        no reset, any free unit, no dead data    17,018,996     229 s   0.8 GiB  No error found
+   pool3-b        pool3-a with the seen set preallocated   17,018,996     182 s   1.2 GiB  No error found
+   pool3-c        pool3-b as built by ``make model``       17,018,996     192 s   1.2 GiB  No error found
+   =============  =======================================  =============  ======  =======  ===============================
+
+Memory is the largest resident set reported by ``/usr/bin/time -v``.
+Every checker runs under a virtual memory cap of 6,000,000 KiB (5.7 GiB), and
+pool3-noreset stopped there with ``out of memory`` while its queue still
+held about 3 million states a thread. pool3-full was stopped by hand. The
+three-slot model is generated with ``--set-capacity 268435456`` (a seen
+set for about 25 million states, so it is never rehashed) and
+``--pack-state off``, and its time limit is 600 s. It adds 202 s to
+``make model``, including the generation and the compile.
+
 Decisions
 ---------
 
@@ -271,6 +342,27 @@ Each of these must become a testbench case.
    must match the reference model. The testbench's fill driver must also flag
    any order that breaks the seventh decision.
 
+7. Beat of a later allocation ahead of an allocation committed between
+   (found by the three-slot model with the planted fault
+   ``BUG_DETECTOR_FRONT_ONLY``, which the rule of the interface
+   specification already excludes). The fault is the detector rule as
+   review item R28 found it: it counts the allocation sent and the oldest
+   one with beats left, with those committed before that one, but not the
+   allocations committed between them. Slots A, C and B were committed in
+   that order as new transmissions of 1, 3 and 1 units. A was admitted, and
+   C and B waited because 1 + 3 is more than 3. The detector sent a beat of
+   B ahead of A's beats, since A and B fit in 2 units. The beat waited at the port for B's admission, A's beats stayed behind it, A never
+   reached DRAIN and C and B were never admitted. The run ends in this
+   deadlock after 35,696 states (run pool3-faults), and the two-slot model
+   with the same fault finds no error in 7,992,620 states. In the block the
+   same holds with A of 8 units, C of 32 and B of 8. Test: commit slot 3 as a new
+   transmission of 8 units (L of 2,048), slot 4 as a full-size new
+   transmission (Ncb 8,192) and slot 5 as a new transmission of 8 units,
+   send slot 3's first beat, and offer slot 5's beats at once. The bench
+   must hold slot 5's beats until the last beats of slots 3 and 4 are sent,
+   all three must drain and match the reference model, and the bench's
+   order check must flag a beat of slot 5 sent before then.
+
 Planted faults
 --------------
 
@@ -278,23 +370,45 @@ Each planted fault is a constant in the model that ``model-faults`` flips.
 
 .. table:: Planted faults (``make -f model/model.mk model-faults``)
 
-   =============  ======================  ============================================
-   Model          Fault                   Error reported
-   =============  ======================  ============================================
-   slot_protocol  WAIT_ACK_LOW off        commit lost: pending cleared without a capture
-   slot_protocol  QUIET_AFTER_RESET off   commit lost: pending cleared without a capture
-   slot_protocol  ACK_HAS_RESET on        one commit captured twice
-   write_path     BUG_MERGE_TAKEN         drained value differs from the codeword-order sum
-   write_path     BUG_SAME_CYCLE_RANK     drained value differs from the codeword-order sum
-   write_path     BUG_FENCE_QUEUE_ONLY    drained value differs from the codeword-order sum
-   write_path     BUG_NO_WR_FORWARD       drained value differs from the codeword-order sum
-   unit_pool      FILL_ORDER_RULE off     deadlock (counterexample 6)
-   unit_pool      BUG_ADMIT_AT_ONCE       deadlock
-   unit_pool      BUG_RETURN_BEFORE_READ  drain reads a unit that its slot does not hold
-   unit_pool      BUG_DETECTOR_ANY_ORDER  deadlock
-   unit_pool      BUG_REGRANT_HELD_PAIR   a slot holds each logical unit at most once
-   unit_pool      BUG_IDLE_BEFORE_RETURN  an IDLE slot holds no unit
-   =============  ======================  ============================================
+   =============  =======================  =================================================
+   Model          Fault                    Error reported
+   =============  =======================  =================================================
+   slot_protocol  WAIT_ACK_LOW off         commit lost: pending cleared without a capture
+   slot_protocol  QUIET_AFTER_RESET off    commit lost: pending cleared without a capture
+   slot_protocol  ACK_HAS_RESET on         one commit captured twice
+   write_path     BUG_MERGE_TAKEN          drained value differs from the codeword-order sum
+   write_path     BUG_SAME_CYCLE_RANK      drained value differs from the codeword-order sum
+   write_path     BUG_FENCE_QUEUE_ONLY     drained value differs from the codeword-order sum
+   write_path     BUG_NO_WR_FORWARD        drained value differs from the codeword-order sum
+   unit_pool      FILL_ORDER_RULE off      deadlock (counterexample 6)
+   unit_pool      BUG_ADMIT_AT_ONCE        deadlock
+   unit_pool      BUG_RETURN_BEFORE_READ   drain reads a unit that its slot does not hold
+   unit_pool      BUG_DETECTOR_ANY_ORDER   deadlock
+   unit_pool      BUG_REGRANT_HELD_PAIR    a slot holds each logical unit at most once
+   unit_pool      BUG_IDLE_BEFORE_RETURN   an IDLE slot holds no unit
+   unit_pool3     BUG_DETECTOR_ANY_ORDER   deadlock
+   unit_pool3     BUG_DETECTOR_FRONT_ONLY  deadlock (counterexample 7)
+   =============  =======================  =================================================
+
+Every planted fault of the unit pool was also run once on the three-slot
+model, and each ends in an error. ``BUG_DETECTOR_FRONT_ONLY`` is the fault
+that needs the third allocation. At two slots it changes nothing, and the
+two-slot model finds no error with it. The states are those explored when
+the error was found.
+
+.. table:: Planted faults at three slots (run pool3-faults)
+
+   =======================  =======  ==============================================  ===============
+   Fault                    States   Error reported                                  In model-faults
+   =======================  =======  ==============================================  ===============
+   FILL_ORDER_RULE off      22,902   deadlock                                        no
+   BUG_ADMIT_AT_ONCE        37,417   deadlock                                        no
+   BUG_RETURN_BEFORE_READ   260,606  drain reads a unit that its slot does not hold  no
+   BUG_DETECTOR_ANY_ORDER   318,585  deadlock                                        yes
+   BUG_DETECTOR_FRONT_ONLY  35,696   deadlock (counterexample 7)                     yes
+   BUG_REGRANT_HELD_PAIR    599      a slot holds each logical unit at most once     no
+   BUG_IDLE_BEFORE_RETURN   872,631  an IDLE slot holds no unit                      no
+   =======================  =======  ==============================================  ===============
 
 Rumur was installed from the Debian package (``rumur`` 2025.02.02-1). The
 generated C is built with ``cc -O2 -mcx16`` and the checkers run on four
