@@ -306,8 +306,9 @@ passes on the pool RTL (run pool2).
      - high
      - The rule counts the allocation sent and every earlier-committed one
        whose beats are not all sent.
-     - Murphi unit-pool model, with the rule broken as a planted fault
-       (two-allocation form only)
+     - Murphi unit-pool model, with the rule broken as planted faults in
+       its two-allocation form and, at three slots, in its three-allocation
+       form
    * - R29
      - Fills had no order rule. With C (24 units) and then B (16) committed,
        a fill of B sent first waits for admission and holds C's fill, so C
@@ -382,11 +383,14 @@ passes on the pool RTL (run pool2).
        table in P2 and writes it from the lane register, and the detector
        rule's fault needs three allocations.
      - medium
-     - A cycle-by-cycle model of the map and the lane register, and a
-       protocol model with three allocations, are planned. The unit-pool
-       model runs at two slots and three units, because four units did not
-       finish in five minutes.
-     - Not yet covered
+     - The unit-pool model also runs at three slots and three units, so
+       three allocations are live at once. The home unit rule, the reset
+       and data that no property reads are abstracted away, and the search
+       covers 17,018,996 states in 192 s (run pool3-c). A cycle-by-cycle
+       model of the map and the lane register is planned.
+     - Murphi unit-pool model at three slots, which catches the detector
+       rule's three-allocation fault (counterexample 7) that the two-slot
+       model misses. The P2 and lane register pipeline is not yet covered.
    * - R39
      - About 9,000 more cells take utilization to 51% in the present
        outline, and the map's timing was not estimated.

@@ -294,16 +294,18 @@ detector rule allows. It checks that a unit is held by at most one slot,
 that writes reach only units that their slot holds, that an IDLE slot holds
 no unit, and that no state deadlocks (record Model checking of the slot
 protocol, the write path and the unit pool). It found that fills without an
-order rule can hang the pool, the case of R29, and it does not hold three
-allocations at once, which the three-allocation form of R28 needs. A second,
-cycle-by-cycle model of the map in front of P3, the lane register's two
-buffers and both requesters is planned and not yet written. The testbench
-keeps its runs and gains directed phases for a full-size code block admitted
-behind a drain, a retransmission whose fill waits for units, a home unit
-that is held, interleaved allocations that fit in 32 units, a core reset
-with units held and slots waiting, and a drain of units never written. The
-workload run commits one allocation ahead. The findings of the review of
-this specification are in the Design review document, each with its test.
+order rule can hang the pool, the case of R29. A form of it with three slots
+holds three allocations at once, with grants of any free unit in place of
+the home unit rule, and catches the three-allocation form of R28 as a
+planted fault. A second, cycle-by-cycle model of the map in front of P3, the
+lane register's two buffers and both requesters is planned and not yet
+written. The testbench keeps its runs and gains directed phases for a
+full-size code block admitted behind a drain, a retransmission whose fill
+waits for units, a home unit that is held, interleaved allocations that fit
+in 32 units, a core reset with units held and slots waiting, and a drain of
+units never written. The workload run commits one allocation ahead. The
+findings of the review of this specification are in the Design review
+document, each with its test.
 
 Implementation notes
 ====================

@@ -394,7 +394,8 @@ Every planted fault of the unit pool was also run once on the three-slot
 model, and each ends in an error. ``BUG_DETECTOR_FRONT_ONLY`` is the fault
 that needs the third allocation. At two slots it changes nothing, and the
 two-slot model finds no error with it. The states are those explored when
-the error was found.
+the error was found. The whole ``model-faults`` list of 15 variants, both
+three-slot ones included, was caught in 159 s.
 
 .. table:: Planted faults at three slots (run pool3-faults)
 
