@@ -233,7 +233,8 @@ held about 3 million states a thread. pool3-full was stopped by hand. The
 three-slot model is generated with ``--set-capacity 268435456`` (a seen
 set for about 25 million states, so it is never rehashed) and
 ``--pack-state off``, and its time limit is 600 s. It adds 202 s to
-``make model``, including the generation and the compile.
+``make model`` (run pool3-c, with the generation and the compile), and the
+whole target took 299 s from a clean model build in run pool3-d.
 
 Decisions
 ---------
