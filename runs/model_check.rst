@@ -210,8 +210,8 @@ three-slot pool in the reduced model:
   transmission type is not read once a slot is ACTIVE.
 
 Which unit a grant picks is therefore checked at two slots only. Slots stay
-a scalarset. Units cannot be one, because the shared source adds home and
-logical unit numbers.
+a scalarset. Units cannot be one, because the source that both forms are
+built from adds home and logical unit numbers.
 
 .. table:: Three-slot runs (4 threads, beside other jobs at a load average of 10 to 15)
 
