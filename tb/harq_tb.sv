@@ -2065,9 +2065,7 @@ module harq_tb;
       if (value[0] !== 1'b1)
         fail("commit not pending while the core is in reset");
     end
-    ahb_read(REG_BUSY, value);
-    if (value !== 32'h0)
-      fail($sformatf("BUSY %h while the core is in reset", value));
+    check_cleared_in_reset("with beats in flight");
     wait_cycles(20);
 
     // Release with the detector beat already valid in the first cycle
@@ -2527,6 +2525,19 @@ module harq_tb;
     wait_done(plan);
   endtask
 
+  // Read BUSY and WAITING while the core reset pin is held low, three fabric cycles after it asserts inside
+  task automatic check_cleared_in_reset(string when);
+    logic [31:0] value;
+    repeat (3) @(posedge fab_clk);
+    ahb_read(REG_BUSY, value);
+    if (value !== 32'h0)
+      fail($sformatf("BUSY %h in core reset %s", value, when));
+    ahb_read(REG_WAITING, value);
+    if (value !== 32'h0)
+      fail($sformatf("WAITING %h in core reset %s", value, when));
+    $display("phase: BUSY and WAITING read 0 in core reset %s", when);
+  endtask
+
   // Core reset with a full-size block holding units and two slots in WAIT behind it, one of them a
   // retransmission whose fill is held back. Allocations after the release must start from zero on the same home.
   task automatic reset_with_units_held();
@@ -2572,6 +2583,7 @@ module harq_tb;
     if (!fill_loaded)
       waiting.fill_beats(fill_queue);
     expected_err = 6'b000101;
+    check_cleared_in_reset("with slots waiting for admission");
     wait_cycles(20);
     @(negedge core_clk);
     core_rst_n = 1'b1;
