@@ -2391,10 +2391,11 @@ module harq_tb;
   endfunction
 
   // Commit a full-size block while another is sent, and queue its beats as soon as the commit completes.
-  // It is admitted when the one in front enters DRAIN and must write behind that drain. BG2, Zc 160, rv1
-  // (k0 2,080) with E 5,936 on four QPSK layers first touches logical unit 0 in its last group, which is
-  // held until 50 cycles after the drain in front has ended, so that every unit was returned 40 cycles
-  // before it and the group keeps the latency bound.
+  // It is admitted when the one in front enters DRAIN and must write behind that drain. BG1, Zc 144, rv1
+  // (k0 2,016) with Ncb limited to 7,940 and E 5,936 on four QPSK layers wraps in its last group, whose
+  // every layer first touches logical units 31 and 0. That group is held until 50 cycles after the drain
+  // in front has ended, so that every unit was returned 40 cycles before it and the group keeps the
+  // latency bound. Without background grants both units wait for a request in turn.
   task automatic full_behind_full();
     harq_alloc front;
     harq_alloc behind;
@@ -2404,7 +2405,7 @@ module harq_tb;
     $display("phase: full-size block admitted behind a full-size drain");
     front = full_alloc(2, 1, 12288, 1'b0);
     behind = random_alloc(2, 4, 5936, 8192, 1'b0);
-    behind.set_code(2, 160, 1, 0);
+    behind.set_code(1, 144, 1, 0, 7940);
     commit_home(front, 0);
     send_all(front);
     commit_home(behind, 0);
