@@ -213,12 +213,17 @@ module harq_tb;
 
   // Units that admission may still count for the allocations committed up to this one. The bench cannot
   // see DRAIN, so an allocation counts until its first drain beat is offered, which is later than the block.
+  // With send_rule_exact set, an allocation whose detector beats have all been taken no longer counts, as
+  // the interface rule allows.
+  bit send_rule_exact = 1'b0;
+
   function automatic int units_committed(harq_alloc alloc);
     int total;
     total = 0;
     foreach (allocs[id])
       if (allocs[id].armed && !allocs[id].done && !allocs[id].abandoned && allocs[id].first_valid_cycle < 0
-          && allocs[id].commit_order <= alloc.commit_order)
+          && allocs[id].commit_order <= alloc.commit_order
+          && (!send_rule_exact || allocs[id].last_beat_cycle < 0 || allocs[id] == alloc))
         total += allocs[id].units();
     return total;
   endfunction
@@ -1726,6 +1731,7 @@ module harq_tb;
     det_gap_percent = 0;
     fill_gap_percent = 0;
     fill_behind_drain();
+    fill_home_after_later_commits();
   endtask
 
   // New transmissions that start past position 0 and regions that wrap the buffer
@@ -2476,6 +2482,63 @@ module harq_tb;
     send_all(filled);
     plan = '{held, filled};
     wait_done(plan);
+  endtask
+
+  // A one-unit retransmission on slot 22 (home unit 8) waits for admission behind a block of 16 units on
+  // home 0, and two new transmissions are committed after it, the last on home unit 30. The block in front
+  // holds units 0 to 23 and enters DRAIN with its drain held. The four are then admitted two cycles apart,
+  // and the block of 16 takes the free units from unit 24 upward, one a cycle. The fill of slot 22 asks for
+  // a unit while its home unit is held, so it must get the lowest free unit, and units 30 and 31 are still
+  // free when the last allocation is admitted six cycles after the block. Its beats then need no unit from
+  // the held drain, and all of them must be taken while ldpc_tready stays low.
+  task automatic fill_home_after_later_commits();
+    harq_alloc front;
+    harq_alloc behind;
+    harq_alloc refill;
+    harq_alloc between;
+    harq_alloc last;
+    harq_alloc plan[$];
+    int taken_before;
+    int taken;
+    $display("phase: fill of slot 22 admitted after two later commits, beside a held drain");
+    front = small_alloc(2, 1, 6000, 0, 3000, 1'b0);
+    behind = small_alloc(2, 1, 4096, 0, 2048, 1'b0);
+    refill = small_alloc(2, 1, 200, 0, 100, 1'b1);
+    between = small_alloc(2, 1, 200, 0, 100, 1'b0);
+    last = small_alloc(2, 1, 512, 0, 400, 1'b0);
+    ldpc_ready_percent = 0;
+    take_slot(refill, 22);
+    commit_home(front, 0);
+    send_groups(front, 0, front.groups() - 2);
+    commit_home(behind, 0);
+    refill.base = 32;
+    mark_region(refill.base, refill.blocks());
+    arm(refill);
+    commit_home(between, 16);
+    commit_home(last, 120);
+    if (front.units() != 24 || behind.units() != 16 || refill.units() != 1 || last.units() != 2)
+      fail($sformatf("bench case: blocks of %0d, %0d, %0d and %0d units", front.units(), behind.units(),
+                     refill.units(), last.units()));
+    check_waiting(refill, 1'b1, "behind a block that waits for admission");
+
+    // Send the last group in front, then every beat of the last allocation, with the drain held
+    send_rule_exact = 1'b1;
+    taken_before = last.beats_taken;
+    send_groups(front, front.groups() - 1, front.groups() - 1);
+    send_all(last);
+    wait_cycles(400);
+    taken = last.beats_taken - taken_before;
+    $display("phase: %0d of %0d beats of slot %0d taken with the drain held", taken, last.groups(), last.slot);
+    if (taken != last.groups())
+      fail($sformatf("%0d of %0d beats taken for an allocation whose home units were free at admission", taken,
+                     last.groups()));
+    ldpc_ready_percent = 100;
+    send_all(behind);
+    send_all(refill);
+    send_all(between);
+    plan = '{front, behind, refill, between, last};
+    wait_done(plan);
+    send_rule_exact = 1'b0;
   endtask
 
   // Two busy slots hold units 0 and 1, and a third allocation with its home at unit 0 is filled and written
