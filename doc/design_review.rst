@@ -272,7 +272,8 @@ before its RTL by a reader who had only the requirements and the three
 specifications, and who worked cases through it. Each finding below is
 fixed in that specification. The last column names the testbench run
 (``+test=``) and phase, or the model, that covers it. Each of these runs
-passes on the pool RTL (run pool2).
+passes on the pool RTL (run pool2, and run mut4-rtl for the present case of
+R27).
 
 .. list-table::
    :header-rows: 1
@@ -295,9 +296,10 @@ passes on the pool RTL (run pool2).
        stated for groups whose units were free at admission or returned 40
        cycles before.
      - Peak run, phase with a full-size block admitted behind a full-size
-       drain, whose last group must keep the bound. With background grants
-       turned off this phase still passes (latency 13, at the bound), so it
-       does not show the fix.
+       drain, whose last group first touches two units (BG1, Zc 144, Ncb
+       7,940, E 5,936) and must keep the bound. With background grants
+       turned off the phase fails at 17 cycles (record Mutants: survivors of
+       run pool2).
    * - R28
      - The detector rule counted only the allocations in front of the one
        sent. After A and C (16 units each) and B (8), committed in that
