@@ -270,11 +270,27 @@ What stays open
 ---------------
 
 Survivor 107 is not caught (above). Survivors 31, 90 and 92 are argued
-equivalent from the RTL alone, and no proof tool was run on them. Whether
-the sign-off command's own mutant check now catches 15 and 108, and how it
-counts the other four, is not known until that check runs again, which was
-not done here. Its mutants are made in the netlist, so they may act
-differently from the hand-made changes to the RTL.
+equivalent from the RTL alone, and no proof tool was run on them.
+
+The sign-off command's mutant check was then run on the new bench, with the
+netlist of run pool2 and the same draw (run mut5, ``signoff run
+signoff/harq.toml --only mutants -j 4`` on commit ``6940a4f``). It catches
+15 in reset_core and 108 in backpressure, and 31, 90, 92 and 107 survive::
+
+  PASS  mutants      2 of 2 items passed, 1100 s
+  all      96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent)
+  control  85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+
+=========  ==============  ==============
+Draw       Run pool2       Run mut5
+=========  ==============  ==============
+all        28 of 30        29 of 30
+control    16 of 20        17 of 20
+=========  ==============  ==============
+
+Mutant 27 (the lane register's ``active_lane`` update), which the short run
+caught in run pool2, now hangs the reset_fab run, and the command counts a
+hung run as caught (28 caught and 1 hung in the draw of all modules).
 
 The slot 22 phase rests on margins of a few cycles and units (section
 Survivor 108 caught), and a later change to the pool's timing may move it
