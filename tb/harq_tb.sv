@@ -309,7 +309,8 @@ module harq_tb;
     end
     if (det_tvalid && det_tready === 1'b1) begin
       det_handshakes++;
-      check_send_order(det_current, "detector");
+      if (!send_rule_exact)
+        check_send_order(det_current, "detector");
       if (allocs.exists(det_current.alloc))
         allocs[det_current.alloc].beats_taken++;
       measure_llrs += det_current.llrs;
@@ -325,9 +326,14 @@ module harq_tb;
       end
       det_loaded = 1'b0;
     end
+    // Judge the interface's own rule as the beat is offered, because a beat that breaks it can wait at the
+    // port for good. The default count keeps an allocation until its drain starts, which can happen while
+    // a beat waits, so that rule is judged at the handshake.
     if (!det_loaded && det_queue.size() > 0 && $urandom_range(99) >= det_gap_percent) begin
       det_current = det_queue.pop_front();
       det_loaded = 1'b1;
+      if (send_rule_exact)
+        check_send_order(det_current, "detector");
     end
     det_tvalid <= det_loaded;
     det_tdata <= det_current.data;
@@ -1559,6 +1565,7 @@ module harq_tb;
     run_every_slot(1'b1);
     refill_every_slot();
     two_fit_in_pool();
+    later_beat_held();
   endtask
 
   // Fill every slot twice in a row, so that each second fill follows one of its own slot
@@ -2587,6 +2594,84 @@ module harq_tb;
     end
     plan = '{a, b};
     wait_done(plan);
+  endtask
+
+  // New transmissions of 8, 32 and 8 units on slots 3, 4 and 5, committed in that order, so that slots 4
+  // and 5 wait for admission. Slot 5's groups are offered from the first beat of slot 3 on and go first
+  // wherever the rule allows. With slot 3 open the three count 48 units, and with slot 4 open 40, so no
+  // beat of slot 5 may go before the last beat of slot 4, which itself waits for the last beat of slot 3.
+  // +early_beat sends one beat of slot 5 right after slot 3's first, which the order check must flag.
+  // That beat then waits at the port for an admission that the beats of slot 3 behind it hold back.
+  task automatic later_beat_held();
+    harq_alloc plan[$];
+    int bases[3] = '{0, 0, 32};
+    int order[3] = '{2, 0, 1};
+    int next[3] = '{0, 0, 0};
+    int pick;
+    int offered;
+    int first_taken;
+    $display("phase: beats of slot 5 held behind slots 3 and 4 committed before it");
+    plan.push_back(small_alloc(2, 1, 2048, 0, 1024, 1'b0));
+    plan.push_back(full_alloc(4, 1, 8192, 1'b0));
+    plan.push_back(small_alloc(8, 1, 2048, 0, 256, 1'b0));
+
+    // Commit slots 3, 4 and 5 in order
+    foreach (plan[i]) begin
+      take_slot(plan[i], 3 + i);
+      plan[i].base = bases[i];
+      mark_region(plan[i].base, plan[i].blocks());
+      arm(plan[i]);
+    end
+    if (plan[0].units() != 8 || plan[1].units() != UNITS || plan[2].units() != 8)
+      fail($sformatf("bench case: blocks of %0d, %0d and %0d units", plan[0].units(), plan[1].units(),
+                     plan[2].units()));
+    check_waiting(plan[1], 1'b1, "behind slot 3");
+    check_waiting(plan[2], 1'b1, "behind slot 4");
+
+    // Send the first beat of slot 3
+    send_rule_exact = 1'b1;
+    send_groups(plan[0], 0, 0);
+    next[0] = 1;
+    while (plan[0].beats_taken == 0)
+      @(posedge core_clk);
+
+    // Break the rule once, on request only
+    if ($test$plusargs("early_beat")) begin
+      $display("phase: one beat of slot %0d sent after the first beat of slot %0d (+early_beat)", plan[2].slot,
+               plan[0].slot);
+      send_groups(plan[2], 0, 0);
+      next[2] = 1;
+    end
+
+    // Offer slot 5 first, then slot 3, then slot 4, a group at a time where the rule allows
+    offered = core_cycle;
+    first_taken = -1;
+    fork
+      begin
+        while (next[0] < plan[0].groups() || next[1] < plan[1].groups() || next[2] < plan[2].groups()) begin
+          @(posedge core_clk);
+          if (det_queue.size() >= 4)
+            continue;
+          pick = -1;
+          foreach (order[i])
+            if (pick < 0 && next[order[i]] < plan[order[i]].groups() && may_send(plan[order[i]]))
+              pick = order[i];
+          if (pick >= 0) begin
+            send_groups(plan[pick], next[pick], next[pick]);
+            next[pick]++;
+          end
+        end
+      end
+      begin
+        while (plan[2].beats_taken == 0)
+          @(posedge core_clk);
+        first_taken = core_cycle;
+      end
+    join
+    wait_done(plan);
+    send_rule_exact = 1'b0;
+    $display("phase: last beats of slots 3 and 4 taken at cycles %0d and %0d, slot 5 offered from %0d, taken from %0d",
+             plan[0].last_beat_cycle, plan[1].last_beat_cycle, offered, first_taken);
   endtask
 
   // Read BUSY and WAITING while the core reset pin is held low, three fabric cycles after it asserts inside
