@@ -272,8 +272,8 @@ before its RTL by a reader who had only the requirements and the three
 specifications, and who worked cases through it. Each finding below is
 fixed in that specification. The last column names the testbench run
 (``+test=``) and phase, or the model, that covers it. Each of these runs
-passes on the pool RTL (run pool2, and run mut4-rtl for the present case of
-R27).
+passes on the pool RTL (run pool2, run mut4-rtl for the present case of
+R27, and run cx7-rtl for the interleave phase of R28 and R38).
 
 .. list-table::
    :header-rows: 1
@@ -310,7 +310,9 @@ R27).
        whose beats are not all sent.
      - Murphi unit-pool model, with the rule broken as planted faults in
        its two-allocation form and, at three slots, in its three-allocation
-       form
+       form; interleave run, phase with the beats of slot 5 held behind
+       slots 3 and 4 (8, 32 and 8 units, counterexample 7), where a beat of
+       slot 5 sent early fails the order check (run cx7-early)
    * - R29
      - Fills had no order rule. With C (24 units) and then B (16) committed,
        a fill of B sent first waits for admission and holds C's fill, so C
@@ -392,7 +394,9 @@ R27).
        model of the map and the lane register is planned.
      - Murphi unit-pool model at three slots, which catches the detector
        rule's three-allocation fault (counterexample 7) that the two-slot
-       model misses. The P2 and lane register pipeline is not yet covered.
+       model misses, and the interleave run's phase with the beats of slot 5
+       held behind slots 3 and 4, which takes that case to the block. The P2
+       and lane register pipeline is not yet covered.
    * - R39
      - About 9,000 more cells take utilization to 51% in the present
        outline, and the map's timing was not estimated.

@@ -362,7 +362,88 @@ Each of these must become a testbench case.
    send slot 3's first beat, and offer slot 5's beats at once. The bench
    must hold slot 5's beats until the last beats of slots 3 and 4 are sent,
    all three must drain and match the reference model, and the bench's
-   order check must flag a beat of slot 5 sent before then.
+   order check must flag a beat of slot 5 sent before then. The interleave
+   run holds this test (section Counterexample 7 in the testbench).
+
+Counterexample 7 in the testbench
+---------------------------------
+
+The interleave run (``+test=interleave``) ends with the phase that prints
+``beats of slot 5 held behind slots 3 and 4 committed before it``. Slots 3,
+4 and 5 are committed in that order as new transmissions of 2,048 positions
+(QPSK, E 2,048, home unit 0), 8,192 positions (BG1, Zc 128, 16QAM, E 8,192,
+home unit 0) and 2,048 positions (256QAM, E 2,048, home unit 8), which count
+8, 32 and 8 units. WAITING must then show slots 4 and 5. Once the port has
+taken the first beat of slot 3, the bench offers the groups of slot 5 ahead
+of those of slots 3 and 4 wherever the detector rule allows. The rule holds
+them while slot 3 has beats left (8 + 32 + 8 units) and while slot 4 has
+(32 + 8), and slot 4 in turn waits for the last beat of slot 3. Every drain
+beat of the three is compared with the bench's model.
+
+In this phase the bench counts an allocation until the port has taken its
+last detector beat, as the rule of the Cromarty-HARQ interface specification
+(section Admission) and of the Cromarty-HARQ soft-buffer unit pool (section
+Interface changes) reads. Its default count keeps an allocation until its
+first drain beat is offered. With the interface's count the order check now
+judges each detector beat as it is offered on the port, because a beat that
+breaks the rule can wait there for good and is then never taken. With the
+default count the check stays at the handshake, since that count can fall
+while a beat waits. The backpressure phase that admits slot 22's fill after
+two later commits also uses the interface's count, and its check moved with
+it.
+
+To see the check fail, you add ``+early_beat`` (off by default) to the
+interleave run. The phase then sends one group of slot 5 right after the
+first beat of slot 3. Run cx7-early, the cx7-rtl binary started as
+``build/bench/obj/harq_tb +test=interleave +period_ns=0.9042 +early_beat``,
+ends::
+
+    phase: one beat of slot 5 sent after the first beat of slot 3 (+early_beat)
+    [12941000] ERROR bench sent a detector beat of alloc 139 ahead of alloc 137 with 48 units committed
+    [90401000] ERROR watchdog after 100001 core cycles
+    2 errors
+    BENCH FAIL
+
+The phase does not finish after that beat, and the watchdog ends the run
+at 100,001 core cycles.
+
+.. table:: Bench runs of the case (default seed, core period 0.9042 ns)
+
+   ==========  ========================================  =========  ===========
+   Run         Sources and tests                         Result     interleave
+   ==========  ========================================  =========  ===========
+   cx7-before  RTL, bench before the phase, interleave   1 passed   1.7 s
+   cx7-rtl     RTL, bench with the phase, all 12 tests   12 passed  2.6 s
+   cx7-early   cx7-rtl's binary with ``+early_beat``     failed     12.8 s
+   cx7-eco     respin sources, all 17 tests              17 passed  2.0 s
+   ==========  ========================================  =========  ===========
+
+cx7-before was ``scripts/run_bench.sh --test interleave --out
+build/bench-before`` on the bench of ``6940a4f``, cx7-rtl was
+``scripts/run_bench.sh`` and cx7-eco was ``make eco-bench``, which applies
+the respin's bench patch unchanged (both hunks at an offset of 626 lines).
+
+The load average was about 7 during cx7-before and about 5 during cx7-rtl
+and cx7-eco, and building the bench took about 13, 18 and 19 minutes. The
+interleave run grew from 13 to 14 us of simulated time, from 3,447 to 4,215
+detector beats and from 3,982 to 5,518 drain beats (136 and 139
+allocations), and stays well inside the bench's 40 seconds. In cx7-rtl the
+phase gave these core cycles:
+
+=============================================  =======
+Event                                          Cycle
+=============================================  =======
+slot 5's groups offered                        14,315
+last beat of slot 3 taken                      14,443
+last beat of slot 4 taken                      14,978
+first beat of slot 5 taken                     14,981
+=============================================  =======
+
+The case was run at the default seed only. The bench takes a beat as sent
+when the port takes it, which is later than the interface requires, so it
+can hold slot 5 a few cycles longer than it must. A beat that breaks only
+the bench's default count and is never taken is caught by the watchdog
+alone.
 
 Planted faults
 --------------
