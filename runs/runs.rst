@@ -50,6 +50,8 @@ pool2     82a77ba unit pool, background      final      +23.0     0         +10.
           grants after refusals
 pool2     the same run, the respin           respin     +22.5     0         +10.7     not       0         24,118      pool2.rst
           fff174d on the pool2 layout                                                 measured
+signoff2  4cd8c57 sign-off of the pool2      final      +23.0     0         +10.9     189       0         24,118      signoff2.rst
+          layout, SIGNOFF PASS
 ========  =================================  =========  ========  ========  ========  ========  ========  ==========  =====================
 
 Overflow counts the tracks over the adjusted capacity that the flow's global
