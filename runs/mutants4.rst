@@ -297,3 +297,14 @@ Survivor 108 caught), and a later change to the pool's timing may move it
 past them without either run failing. The new phases ran only at the default
 seed and only in the two-state simulator. The gate-level, coverage and
 four-state runs were not repeated with them.
+
+The bench with these phases and the case of counterexample 7 of the unit
+pool model (commit ``9855fce``) then passed the command's bench, coverage
+and gate-level checks on the netlists of run pool2 (run tb6, ``signoff run
+signoff/harq.toml --only bench,coverage,gatesim -j 4``)::
+
+  PASS  bench        16 of 16 items passed, 567 s
+  PASS  coverage     3 of 3 items passed, 620 s
+  PASS  gatesim      24 of 24 items passed, 1730 s
+  lines     99.788 % (at least 90), 1412 of 1415 covered
+  branches  98.895 % (at least 90), 537 of 543 covered
