@@ -307,33 +307,37 @@ and via layers alone. Its result goes in the closure table.
 Closure figures
 ===============
 
-Both columns come from run signoff1. The rate, peak and latency rest on the
-RTL alone. Setup is at SS and hold at FF, in the functional mode unless
-named.
+The ``harq`` column comes from run signoff2, the recorded sign-off of the
+pool2 layout, which gave SIGNOFF PASS (record Sign-off of the unit pool base).
+The ``harq_eco`` column comes from the respin's partial sign-off runs
+(record Sign-off of the respin on the unit pool), so the respin is not signed
+off. The rate, peak and latency rest on the RTL alone. Setup is at SS and hold
+at FF, in the functional mode unless named.
 
 ==============================  ===============  ======================  ======================
 Figure                          Limit            ``harq``                ``harq_eco``
 ==============================  ===============  ======================  ======================
-Setup, func, SS                 >= 0             +37.9 ps                +38.0 ps
-Hold, func, FF                  >= 0             +9.2 ps                 +9.2 ps
-Setup, shift, SS                >= 0             +1,267.8 ps             +1,267.9 ps
-Hold, shift, FF                 >= 0             +9.2 ps                 +9.2 ps
-Static IR drop, VDD             <= 2.5%          1.72%, 12 mV            1.72%, 12 mV
-Static IR drop, VSS             <= 2.5%          1.72%, 12 mV            1.72%, 12 mV
-Power on the workload                            97.1 mW                 97.4 mW
-Idle against workload           <= 15%           10.39%                  not measured
-Sustained rate (LLR/cycle)      >= 10            7.85, missed            7.98, missed
+Setup, func, SS                 >= 0             +23.0 ps                +22.5 ps
+Hold, func, FF                  >= 0             +10.9 ps                +10.7 ps
+Setup, shift, SS                >= 0             +1,311.5 ps             +1,311.0 ps
+Hold, shift, FF                 >= 0             +10.9 ps                +10.7 ps
+Static IR drop, VDD             <= 2.5%          1.81%, 12.7 mV          1.82%, 12.7 mV
+Static IR drop, VSS             <= 2.5%          1.75%, 12.3 mV          1.75%, 12.3 mV
+Power on the workload                            107.8 mW                108.2 mW
+Idle against workload           <= 15%           8.46% (pool2)           not measured
+Sustained rate (LLR/cycle)      >= 10            10.97                   11.13
 Peak rate (LLR/cycle)           16               16                      16
 Latency, isolated group         <= 13 cycles     12                      12
 Routing, DRC, LVS               clean            pass                    pass
 Equivalence to the RTL          proved           pass                    pass
-Spare cells                     >= 2%, 20 um     2.31%, 16.6 um          18 gates, 2 flops used
+Constraint audit                passes           pass                    not run
+Spare cells                     >= 2%, 20 um     2.13%, 16.45 um         17 gates, 2 flops used
 GDS XOR with the base           none below M1    (reference)             0 differences
 ==============================  ===============  ======================  ======================
 
-The spare figures of the base are from ``make check-cells`` and the respin's
-from ``make eco-checks``, both in run signoff1. The respin's equivalence is
-to the patched RTL.
+The spare figures of the base are from ``make check-cells`` and the respin's from
+``make eco-checks``, both in run pool2, and so is the idle figure
+(``make check-idle-power``). The respin's equivalence is to the patched RTL.
 
 
 Spare cells
@@ -355,13 +359,14 @@ pool2 (``build/flow/reports/asap7/harq/eco/spares.txt``).
 Open items
 ==========
 
-These items stand against the base and therefore also against the respin:
+These items are open:
 
-- The closure figures below are still those of release 1.0 (run signoff1),
-  until a complete sign-off run of both revisions on the unit pool. The
-  figures of the other sections are of the pool (run pool2).
 - The SRAM macros have typical views only, so their power, the IR drop and
-  every path through them are estimates at SS and FF.
+  every path through them are estimates at SS and FF. This stands against
+  both revisions.
+- The respin is not signed off. Every check of the sign-off command but
+  the constraint audit passed on it, in partial runs and not in one full
+  run, and one mutant survives on it that the base's bench catches.
 
 Run handoff1 also left these unchecked at a top:
 
