@@ -1,4 +1,4 @@
-# Murphi models of the slot protocol, the bank write path and the unit pool
+# Murphi models of the slot protocol, the bank write path, the unit pool and the unit map
 
 MODEL_OUT := build/model
 MURPHI_SRC := model/murphi
@@ -8,6 +8,7 @@ CHECK_LIMIT := 300
 CHECK_MEMORY := 6000000
 # A seen set sized for the three-slot run, so it is never rehashed
 POOL3_FLAGS := --set-capacity 268435456 --pack-state off
+MAP_FLAGS := --pack-state off
 
 # Planted faults: each variant must end in an error
 MODEL_FAULTS := \
@@ -25,12 +26,24 @@ MODEL_FAULTS := \
 	unit_pool:BUG_REGRANT_HELD_PAIR \
 	unit_pool:BUG_IDLE_BEFORE_RETURN \
 	unit_pool3:BUG_DETECTOR_ANY_ORDER \
-	unit_pool3:BUG_DETECTOR_FRONT_ONLY
+	unit_pool3:BUG_DETECTOR_FRONT_ONLY \
+	unit_map:BUG_NO_P3_ANSWER \
+	unit_map:BUG_P3_ANY_SLOT \
+	unit_map:BUG_LANE_ANY_SLOT \
+	unit_map:BUG_TABLE_WRITE_LATE \
+	unit_map:BUG_ADMIT_SHARES_FREE \
+	unit_map:BUG_HIT_GRANTS \
+	unit_map:BUG_REFUSAL_KEEPS_ASKED \
+	unit_map:BUG_SKID_FIRST \
+	unit_map:BUG_GRANT_TO_DRAIN \
+	unit_map:BUG_NO_BACKPRESSURE \
+	unit_map:BUG_RETURN_FREES_EARLY \
+	unit_map:BUG_ANSWER_ONE_LANE
 
 .PHONY: model model-faults
 
 model: $(MODEL_OUT)/slot_protocol.ok $(MODEL_OUT)/write_path.ok $(MODEL_OUT)/write_path_pattern1.ok \
-	$(MODEL_OUT)/unit_pool.ok $(MODEL_OUT)/unit_pool3.ok
+	$(MODEL_OUT)/unit_pool.ok $(MODEL_OUT)/unit_pool3.ok $(MODEL_OUT)/unit_map.ok
 
 $(MODEL_OUT)/write_path_pattern1.m: $(MURPHI_SRC)/write_path.m
 	@mkdir -p $(MODEL_OUT)
@@ -51,6 +64,7 @@ $(MODEL_OUT)/%.m: $(MURPHI_SRC)/%.m
 $(MODEL_OUT)/write_path.c $(MODEL_OUT)/write_path_pattern1.c: RUMUR_EXTRA = --deadlock-detection stuck
 $(MODEL_OUT)/unit_pool3.c: RUMUR_EXTRA = $(POOL3_FLAGS)
 $(MODEL_OUT)/unit_pool3.ok: CHECK_LIMIT = 600
+$(MODEL_OUT)/unit_map.c: RUMUR_EXTRA = $(MAP_FLAGS)
 
 $(MODEL_OUT)/%.c: $(MODEL_OUT)/%.m
 	rumur $(RUMUR_FLAGS) $(RUMUR_EXTRA) $< --output $@
@@ -70,12 +84,13 @@ $(MODEL_OUT)/%.ok: $(MODEL_OUT)/%.bin
 
 # Each variant is made from the model as checked, so a three-slot fault keeps the three-slot settings
 model-faults: $(MODEL_OUT)/slot_protocol.m $(MODEL_OUT)/write_path.m $(MODEL_OUT)/unit_pool.m \
-	$(MODEL_OUT)/unit_pool3.m
+	$(MODEL_OUT)/unit_pool3.m $(MODEL_OUT)/unit_map.m
 	@mkdir -p $(MODEL_OUT)/faults
 	@for fault in $(MODEL_FAULTS); do \
 	  name=$${fault%%:*}; flag=$${fault#*:}; out=$(MODEL_OUT)/faults/$$name-$$flag; \
 	  extra=""; [ $$name = write_path ] && extra="--deadlock-detection stuck"; \
 	  [ $$name = unit_pool3 ] && extra="$(POOL3_FLAGS)"; \
+	  [ $$name = unit_map ] && extra="$(MAP_FLAGS)"; \
 	  sed -e "s/^  $$flag: true;/  $$flag: false;/;t" -e "s/^  $$flag: false;/  $$flag: true;/" \
 	    $(MODEL_OUT)/$$name.m > $$out.m; \
 	  rumur $(RUMUR_FLAGS) $$extra $$out.m --output $$out.c > /dev/null && \
