@@ -375,7 +375,8 @@ R27, and run cx7-rtl for the interleave phase of R28 and R38).
      - medium
      - The map register takes every grant that the pool announces for its
        slot while the beat waits in P3, and so does the lane register.
-     - Cycle-by-cycle model (planned); testbench workload rate
+     - Cycle model of the unit map, where a map register that drops the
+       announced grants is a planted fault; testbench workload rate
    * - R37
      - The home unit and units(L) of a slot had no place, since the
        context macros are read only in P1.
@@ -390,13 +391,19 @@ R27, and run cx7-rtl for the interleave phase of R28 and R38).
      - The unit-pool model also runs at three slots and three units, so
        three allocations are live at once. The home unit rule, the reset
        and data that no property reads are abstracted away, and the search
-       covers 17,018,996 states in 192 s (run pool3-c). A cycle-by-cycle
-       model of the map and the lane register is planned.
+       covers 17,018,996 states in 192 s (run pool3-c). A second Murphi
+       model holds the P2 read, the map register in front of P3, both lane
+       buffers and the pool's request and answer registers cycle by cycle,
+       at two slots, three units and three beats an allocation, and finds
+       no error in 5,110,528 states (run map4).
      - Murphi unit-pool model at three slots, which catches the detector
        rule's three-allocation fault (counterexample 7) that the two-slot
        model misses, and the interleave run's phase with the beats of slot 5
-       held behind slots 3 and 4, which takes that case to the block. The P2
-       and lane register pipeline is not yet covered.
+       held behind slots 3 and 4, which takes that case to the block. The
+       cycle model of the unit map covers the P2 and lane register
+       pipeline, and catches a map register that drops announced grants
+       and a table written a cycle late among its twelve planted faults
+       (record Cycle model of the unit map and the lane register).
    * - R39
      - About 9,000 more cells take utilization to 51% in the present
        outline, and the map's timing was not estimated.

@@ -297,9 +297,12 @@ protocol, the write path and the unit pool). It found that fills without an
 order rule can hang the pool, the case of R29. A form of it with three slots
 holds three allocations at once, with grants of any free unit in place of
 the home unit rule, and catches the three-allocation form of R28 as a
-planted fault. A second, cycle-by-cycle model of the map in front of P3, the
-lane register's two buffers and both requesters is planned and not yet
-written. The testbench keeps its runs and gains directed phases for a
+planted fault. A second, cycle-by-cycle model
+(``model/murphi/unit_map.m``) holds the map in front of P3, the lane
+register's two buffers and both requesters. It checks that every beat
+leaving P3 and every write has the unit that its allocation was granted,
+that no unit is mapped twice and that no grant is lost (record Cycle model
+of the unit map and the lane register). The testbench keeps its runs and gains directed phases for a
 full-size code block admitted behind a drain, a retransmission whose fill
 waits for units, a home unit that is held, interleaved allocations that fit
 in 32 units, a core reset with units held and slots waiting, and a drain of

@@ -12,6 +12,9 @@ allocations can be live at once. You run them from the repository root with
 ``make -f model/model.mk model``, which builds them under ``build/model/`` and
 fails when any of them reports an error. ``make -f model/model.mk model-faults``
 rebuilds each model with one planted fault and fails if any of them is missed.
+Both targets also run a fourth model, of the unit map in front of P3 and the
+lane register, which has a record of its own (Cycle model of the unit map
+and the lane register).
 
 .. table:: Results
 
