@@ -341,7 +341,9 @@ R27, and run cx7-rtl for the interleave phase of R28 and R38).
      - The pool decides admission, then one request, then one background
        grant, each among the units left. A lookup sees every earlier grant.
        A hit grants and clears nothing.
-     - Murphi unit-pool model; testbench workload
+     - Murphi unit-pool model; cycle model of the unit map, where a request
+       that takes an admission grant of its cycle and a hit that grants a
+       new unit are planted faults; testbench workload
    * - R32
      - A unit of filler only (Fs 1,000, F 700: logical units 4 and 5) is
        never read, so a return tied to the drain's read never came. A
