@@ -79,9 +79,12 @@ behaviour of the RTL that a property can see:
 * The map register holds only the logical units that the beat's lanes use.
   The RTL holds all 32, and no lane reads the others.
 * A grant takes any free unit, which covers the home unit and the lowest
-  free unit. A free unit is referenced nowhere in a state that has passed
-  every check, so all free units are interchangeable under the unit
-  symmetry and the model takes the first one. The admission grant takes a
+  free unit. The table, the answer and the drain name only held units, a
+  lane or map entry names a unit only once a lookup or an answer found it
+  held, and a unit returns only from a slot with no beats left. A free unit
+  is then referenced nowhere, so all free units are interchangeable under
+  the unit symmetry and the model takes the first one. This is argued, not
+  checked by an invariant of its own. The admission grant takes a
   free unit for any subset of the admitted slot's logical units, which covers
   every home range and which of its units are held.
 * Background grants go to the lowest unmapped logical unit of any slot in
