@@ -1343,6 +1343,79 @@ module harq_tb;
   // N' and base row of the 256QAM cases whose rows sit a block apart
   int block_rows[6][2] = '{'{512, 16}, '{536, 64}, '{560, 16}, '{576, 48}, '{584, 32}, '{600, 64}};
 
+  // Row whose word 0 is in bank 4
+  localparam int BANK4_ROW = 48;
+
+  // Lane 9 on the earlier group of its word in every place of bank 4's queue
+  // Each round starts from a core reset, so both rounds open the same entries, and the one-word
+  // allocation of the second moves bank 4's later entries one place on. The first round meets the
+  // earlier group in five of the six places, the second in the other five. Every LLR of the lane 9
+  // blocks descrambles to 2, so a group merged into a byte that is already taken shows as 2 where the
+  // sum is 4.
+  task automatic lane9_every_place();
+    harq_alloc plan[$];
+    harq_alloc alloc;
+    int groups;
+    if (row_fold(BANK4_ROW) != 4)
+      fail("bench case: the one-word allocation is not in bank 4");
+    for (int round = 0; round < 2; round++) begin
+      $display("phase: lane 9 on a queued entry of its word after a core reset, bank 4 moved by %0d", round);
+
+      // Empty the queues
+      @(negedge core_clk);
+      core_rst_n = 1'b0;
+      drain_check = 1'b0;
+      wait_cycles(6);
+      @(negedge core_clk);
+      core_rst_n = 1'b1;
+      drain_check = 1'b1;
+      wait_cycles(10);
+
+      // Open one entry in bank 4
+      if (round > 0) begin
+        alloc = small_alloc(2, 1, 8, 0, 4, 1'b0);
+        alloc.small_values(3, 0);
+        alloc.base = BANK4_ROW;
+        mark_region(alloc.base, 1);
+        take_slot(alloc, free_slots[0]);
+        plan = '{alloc};
+        run_allocs(plan, 1);
+      end
+
+      // Lane 9 blocks and two 256QAM blocks of fixed size
+      plan = '{};
+      for (int i = 0; i < 6; i++) begin
+        alloc = small_alloc(4, 1, 16 + 8 * i, 0, 89 + 44 * i, 1'b0);
+        alloc.make_scramble();
+        foreach (alloc.llr[n])
+          alloc.llr[n] = alloc.scramble[n] ? -2 : 2;
+        alloc.base = lane9_bases[i];
+        mark_region(alloc.base, 1);
+        take_slot(alloc, free_slots[0]);
+        plan.push_back(alloc);
+      end
+      for (int i = 0; i < 2; i++) begin
+        alloc = small_alloc(8, 1, 600 + 100 * i, 0, 664 + 100 * i, 1'b0);
+        alloc.small_values(3, 0);
+        claim(alloc, free_slots[0]);
+        plan.push_back(alloc);
+      end
+
+      // Arm all, then send group by group in plan order
+      foreach (plan[i])
+        arm(plan[i]);
+      groups = 0;
+      foreach (plan[i])
+        if (plan[i].groups() > groups)
+          groups = plan[i].groups();
+      for (int g = 0; g < groups; g++)
+        foreach (plan[i])
+          if (g < plan[i].groups())
+            plan[i].group_beats(g, det_queue);
+      wait_done(plan);
+    end
+  endtask
+
   // Repetition, saturation and ordering within a beat
   task automatic test_repetition();
     harq_alloc plan[$];
@@ -1495,6 +1568,8 @@ module harq_tb;
         send_all(plan[i]);
       wait_done(plan);
     end
+
+    lane9_every_place();
   endtask
 
   // Short last groups and two back-to-back QPSK blocks
