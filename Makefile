@@ -17,9 +17,10 @@ include eco/eco.mk
 include flow/eco.mk
 -include model/model.mk
 
-# Bench on the RTL
+# Bench on the RTL, at the default seed or at each of SEEDS
+SEEDS ?=
 bench:
-	scripts/run_bench.sh
+	scripts/run_bench.sh $(foreach seed,$(SEEDS),--seed $(seed))
 
 # Checks run on every landing
 ci test:
