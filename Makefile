@@ -4,7 +4,7 @@ SHELL := /bin/bash
 export ROOT := $(CURDIR)
 BUILD ?= build
 
-.PHONY: all ci test bench lint model synth floorplan place cts route final signoff early check handoff clean
+.PHONY: all ci test bench mutant-proofs lint model synth floorplan place cts route final signoff early check handoff clean
 
 all: final
 
@@ -21,6 +21,20 @@ include flow/eco.mk
 SEEDS ?=
 bench:
 	scripts/run_bench.sh $(foreach seed,$(SEEDS),--seed $(seed))
+
+# Formal checks of the surviving mutants, each wrapper against itself and a control first,
+# and the traces that show 92 and 107 at the wrapper's outputs
+mutant-proofs:
+	scripts/mutant_proof.py lanes --engine registers
+	scripts/mutant_proof.py 31z --engine registers --expect different
+	scripts/mutant_proof.py 31 --engine registers
+	scripts/mutant_proof.py 31i --engine registers
+	scripts/mutant_proof.py 31j --engine registers
+	scripts/mutant_proof.py bank
+	scripts/mutant_proof.py pool_fill
+	scripts/mutant_proof.py 92n --expect different
+	scripts/mutant_trace.sh 92
+	scripts/mutant_trace.sh 107
 
 # Checks run on every landing
 ci test:
