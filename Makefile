@@ -31,6 +31,8 @@ mutant-proofs:
 	scripts/mutant_proof.py 31i --engine registers
 	scripts/mutant_proof.py 31j --engine registers
 	scripts/mutant_proof.py bank
+	scripts/mutant_proof.py 90z --expect different
+	scripts/mutant_proof.py 90 --seconds 900
 	scripts/mutant_proof.py pool_fill
 	scripts/mutant_proof.py 92n --expect different
 	scripts/mutant_trace.sh 92

@@ -151,6 +151,7 @@ def build_pairs(work, design, mutant, top, unpaired):
 hierarchy -top {top}
 proc
 flatten
+memory_map
 opt_clean
 rename {top} {name}
 design -stash {name}
@@ -161,7 +162,6 @@ design -stash {name}
 design -copy-from gate -as gate gate
 equiv_make -blacklist {work}/unpaired.txt gold gate equiv
 hierarchy -top equiv
-memory_map
 equiv_simple -seq 1
 equiv_status -assert
 """)
@@ -215,6 +215,8 @@ def main():
     parser.add_argument("mutant", choices=sorted(MUTANTS))
     parser.add_argument("--seconds", type=int, default=600)
     parser.add_argument("--frames", type=int, default=8)
+    parser.add_argument("--bmc-frames", type=int, default=40)
+    parser.add_argument("--bmc-seconds", type=int, default=120)
     parser.add_argument("--out", default=str(ROOT / "build" / "proof"))
     parser.add_argument("--expect", choices=["equivalent", "different"], default="equivalent")
     parser.add_argument("--engine", choices=["sequential", "registers"], default="sequential",
@@ -266,11 +268,27 @@ def main():
             print(f"EQUIVALENT after {seconds:.0f} s, every paired register and output proved")
             return 0 if args.expect == "equivalent" else 1
         unproven = re.findall(r"Found (\d+) unproven", text)
-        print(f"NOT PROVED after {seconds:.0f} s, {unproven[-1] if unproven else 'no'} unproven pairs")
+        if not unproven:
+            print("yosys failed: " + " ".join(l for l in text.splitlines() if l.startswith("ERROR"))[:300])
+            return 1
+        print(f"NOT PROVED after {seconds:.0f} s, {unproven[-1]} unproven pairs")
         for line in [l for l in text.splitlines() if "Unproven $equiv" in l][:6]:
             print("  " + line.split(": ", 1)[-1])
         return 0 if args.expect == "different" else 1
     start = time.time()
+
+    # Look for a short counterexample first, which dprove's own bounded run can miss on a large miter
+    bmc = f"read {work}/miter.aig; strash; bmc3 -F {args.bmc_frames} -T {args.bmc_seconds}"
+    print(f"running abc: {bmc}")
+    with open(work / "bmc.log", "w") as log:
+        subprocess.run(["yosys-abc", "-c", bmc], stdout=log, stderr=subprocess.STDOUT,
+                       timeout=args.bmc_seconds + 120)
+    text = (work / "bmc.log").read_text()
+    if "was asserted in frame" in text:
+        print(f"NOT EQUIVALENT after {time.time() - start:.0f} s")
+        print("\n".join(l for l in text.splitlines() if "asserted" in l))
+        return 0 if args.expect == "different" else 1
+
     print(f"running abc: {command}")
     with open(work / "abc.log", "w") as log:
         try:
