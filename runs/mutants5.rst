@@ -205,7 +205,9 @@ Survivor 107 has no test
 
 ``scripts/mutant_trace.sh 107`` shows the mutant at work: the fill asks in
 every cycle in which its head beat is in FILL and unmapped, instead of every
-other cycle while refused (from cycle 615 of the same bench). Two things
+other cycle while refused (from cycle 615 of the same bench). In that trace
+the fill beats are taken in the same cycles as in the design, and only the
+requests and two repeated announcements of a granted unit differ. Two things
 change at the pool:
 
 - After a refusal the fill asks again in the next cycle, so a fill that
@@ -245,7 +247,7 @@ bench SEEDS="..."``. A seed is passed to the simulator as
 ``+verilator+seed+N``, as the sign-off command does with seed 1, and without
 one the simulator's default stream is used. Seed 1 gives 10.97 LLRs a cycle,
 the sign-off figure, and seeds 1 to 8 give the 10.43 to 12.21 of the
-specification, so the seeds take effect. The whole bench was built once from
+specification (section Throughput), so the seeds take effect. The whole bench was built once from
 ``tb/harq_tb.f`` and run at the default seed (run tb7) and at seeds 1 to 10
 (run seeds1), both in ``build/bench-rtl``. All 132 runs passed.
 
@@ -270,8 +272,8 @@ default   12      10.81      12           50 of 50      3 cycles        2 of 2
 The R27 group is taken 55 cycles after the front drain ends at every seed,
 since that phase draws nothing at random that moves its timing. The slot 22
 and counterexample 7 phases start at seed-dependent cycles (slot 5's first
-beat is taken at cycle 14,981 at the default seed and at 13,886 to 15,866
-over the others) and keep the same order and margins.
+beat is taken at cycle 14,981 at the default seed and at 14,552 to 15,866
+at the others) and keep the same order and margins.
 
 The new phases were also run on a scratch copy of ``rtl/`` with the mutants
 that they were written for, each behind a plusarg, so that one build served
@@ -304,10 +306,12 @@ What stays open
 - No directed bench case was written for a group behind a drain with fills
   served beside it. Such a case would only show the design's order of
   grants, so it was not added.
-- The register engine models the clock gates open, which is exact only for
-  mutants that, like 31, change no register. The sequential engine models
-  them exactly, but took 1,536 s on survivor 90 against a limit of 2,760 s
-  in ``make mutant-proofs``, and did not decide survivor 92 within 1,860 s.
+- The register engine models the clock gates open. A proof with it holds
+  for the real gates, but it cannot prove a mutant whose registers differ
+  only while their gate is closed, nor one that needs an invariant, as 90
+  does. The sequential engine models the gates exactly, but took 1,536 s on
+  survivor 90 against a limit of 2,760 s in ``make mutant-proofs``, and did
+  not decide survivor 92 within 1,860 s.
 - ``make mutant-proofs`` was not run as one target. Each of its steps was
   run alone, the proof of 90 with an earlier form of the script that had no
   bounded search first and a limit of 1,860 s.
