@@ -17,7 +17,7 @@ Run mut_base
 The command's lock and mutant checks were run again on the files of
 ``fc757f5`` (``signoff run signoff/harq.toml --only lock,mutants -j 3 --out
 build/signoff/mut_base``). It read only the sources and needed no netlist.
-It draws the same mutants as run mut5 and gives the same result::
+It gives the same result as run mut5, with the same four survivors::
 
   PASS  mutants      2 of 2 items passed, 1008 s
   all      96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent)
