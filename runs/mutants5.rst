@@ -313,5 +313,7 @@ What stays open
   survivor 90 against a limit of 2,760 s in ``make mutant-proofs``, and did
   not decide survivor 92 within 1,860 s.
 - ``make mutant-proofs`` was not run as one target. Each of its steps was
-  run alone, the proof of 90 with an earlier form of the script that had no
-  bounded search first and a limit of 1,860 s.
+  run alone. The proof of 90 in the table ran with an earlier form of the
+  script, with no bounded search first and a limit of 1,860 s, and was
+  repeated with the final script and the target's options
+  (``--seconds 900``), which proved it again in 1,664 s.
