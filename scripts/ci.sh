@@ -74,9 +74,9 @@ started=$SECONDS
 
 # The lanes share the machine's 15 cores. While synthesis and placement take
 # 4, the base's function checks take 7 and the respin 4. The early checks
-# take 8 once both placement and the function checks have ended, and the
-# other placed checks 4 beside them, which leaves 3 for the respin's early
-# checks.
+# take 6 as soon as placement ends, one for each mode and corner, beside the
+# gate and equivalence with 4 for a few minutes. Waiting for the function
+# checks to free their cores put the early checks on the longest path.
 
 # Specification's limits, design description, bench and mutants
 (
@@ -100,12 +100,7 @@ lanes+=($!)
   run place make place
 
   # Constraints and taps on the placed design
-  (
-    while [ ! -f "$status_dir/function" ] && kill -0 $function_lane 2> /dev/null; do
-      sleep 5
-    done
-    after_place early signoff run signoff/harq.toml --early $results/3_place.def -j 8 --out build/ci/early
-  ) &
+  after_place early signoff run signoff/harq.toml --early $results/3_place.def -j 6 --out build/ci/early &
 
   # Placement gate and placed netlist against the RTL
   after_place gate make gate
