@@ -309,9 +309,9 @@ Closure figures
 
 The ``harq`` column comes from run signoff2, the recorded sign-off of the
 pool2 layout, which gave SIGNOFF PASS (record Sign-off of the unit pool base).
-The ``harq_eco`` column comes from the respin's partial sign-off runs
-(record Sign-off of the respin on the unit pool), so the respin is not signed
-off. The rate, peak and latency rest on the RTL alone. Setup is at SS and hold
+The ``harq_eco`` column comes from run signoff3, the recorded sign-off of
+the respin rebuilt from committed files, which gave SIGNOFF PASS (record
+Sign-off of the respin on the unit pool, signoff3). The rate, peak and latency rest on the RTL alone. Setup is at SS and hold
 at FF, in the functional mode unless named.
 
 ==============================  ===============  ======================  ======================
@@ -319,7 +319,7 @@ Figure                          Limit            ``harq``                ``harq_
 ==============================  ===============  ======================  ======================
 Setup, func, SS                 >= 0             +23.0 ps                +22.5 ps
 Hold, func, FF                  >= 0             +10.9 ps                +10.7 ps
-Setup, shift, SS                >= 0             +1,311.5 ps             +1,311.0 ps
+Setup, shift, SS                >= 0             +1,311.5 ps             +4,923.7 ps (1)
 Hold, shift, FF                 >= 0             +10.9 ps                +10.7 ps
 Static IR drop, VDD             <= 2.5%          1.81%, 12.7 mV          1.82%, 12.7 mV
 Static IR drop, VSS             <= 2.5%          1.75%, 12.3 mV          1.75%, 12.3 mV
@@ -330,7 +330,7 @@ Peak rate (LLR/cycle)           16               16                      16
 Latency, isolated group         <= 13 cycles     12                      12
 Routing, DRC, LVS               clean            pass                    pass
 Equivalence to the RTL          proved           pass                    pass
-Constraint audit                passes           pass                    not run
+Constraint audit                passes           pass                    pass
 Spare cells                     >= 2%, 20 um     2.13%, 16.45 um         17 gates, 2 flops used
 GDS XOR with the base           none below M1    (reference)             0 differences
 ==============================  ===============  ======================  ======================
@@ -338,6 +338,10 @@ GDS XOR with the base           none below M1    (reference)             0 diffe
 The spare figures of the base are from ``make check-cells`` and the respin's from
 ``make eco-checks``, both in run pool2, and so is the idle figure
 (``make check-idle-power``). The respin's equivalence is to the patched RTL.
+
+(1) In run signoff3 the worst shift path at SS runs from ``core_rst_n``
+to a bank queue register. The base's figure from run signoff2 is of another
+path, whose report no longer exists, and the difference was not traced.
 
 
 Spare cells
@@ -364,9 +368,6 @@ These items are open:
 - The SRAM macros have typical views only, so their power, the IR drop and
   every path through them are estimates at SS and FF. This stands against
   both revisions.
-- The respin is not signed off. Every check of the sign-off command but
-  the constraint audit passed on it, in partial runs and not in one full
-  run, and one mutant survives on it that the base's bench catches.
 
 Run handoff1 also left these unchecked at a top:
 

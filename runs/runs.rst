@@ -52,6 +52,9 @@ pool2     the same run, the respin           respin     +22.5     0         +10.
           fff174d on the pool2 layout                                                 measured
 signoff2  4cd8c57 sign-off of the pool2      final      +23.0     0         +10.9     189       0         24,118      signoff2.rst
           layout, SIGNOFF PASS
+signoff3  fc757f5 layout rebuilt from       respin     +22.5     0         +10.7     189       0         24,118      signoff3.rst
+          committed files, sign-off of the                                            (base)
+          respin, SIGNOFF PASS
 ========  =================================  =========  ========  ========  ========  ========  ========  ==========  =====================
 
 Overflow counts the tracks over the adjusted capacity that the flow's global
@@ -87,6 +90,11 @@ From gate1 on, WNS and hold are the sign-off command's at SS and FF: gate1
 from run full1, which was stopped by the machine before its DRC, gatesim and
 clock checks ended, wake1 from a slack check alone, and wake2 from run
 full2.
+For signoff3 the overflow is the base's global route on the rebuild, the
+same as pool2's, and DRC is zero in the base's and the respin's router logs.
+Its cell area is pool2's figure. Slack, power and overflow equal pool2's,
+so the rebuild is taken to repeat that layout, but the DEFs were not
+compared.
 eco1's WNS and hold are from the flow's final report of the respin (the base
 read +28.35 and +12.35 ps there), since sign-off ran only its frozen and
 layout checks on it, and eco2's WNS from the same report.
