@@ -101,8 +101,13 @@ value = "die_width_um / die_height_um"
 min = 1.59
 max = 1.61
 
-# Outline that 48% utilization gives at RTL freeze: 280.8 x 175.5 um, within 5%
+# Outline that 48% utilization gives with the soft-buffer unit pool: 24,118 um2
+# of routed standard cells (spares included) at 48% of the core less about
+# 2,550 um2 of macros, with the 1.08 um core margin, is about 293.5 x 183.4 um
+# (53,800 um2). The band, 52,200 to 55,400 um2, holds about 49.6% to 46.6% at
+# that cell area. It replaces the outline of the design with regions at RTL
+# freeze (280.8 x 175.5 um), which the unit pool outgrew.
 [[goal]]
 figure = "die_area_um2"
-min = 46800.0
-max = 51800.0
+min = 52200.0
+max = 55400.0
