@@ -35,17 +35,19 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(HARQ_MACRO_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
-# The first routed design (runs/route1.rst) held 18,907 um2 of standard
-# cells at 48% of the core less the 2,550 um2 of macros, from a netlist of
-# 16,780 um2. The netlist with the four-port write arbiter and the inferred
-# clock gates was 19,450 um2 at synthesis, 16% more, which set the core at
-# 21,900 / 0.48 + 2,550 = 48,175 um2. A die of 280.8 by 175.5 um (1.600:1)
-# with a margin of 1.08 um gives a core of 278.64 by 173.34 um (48,300 um2),
-# 5,160 sites by 642 rows. The die area goal keeps this outline. With the
-# unit pool the routed cell area is expected at 24,118 um2, as run pool2
-# routed it, which is 52.7% of the core less the macros.
-export DIE_AREA = 0 0 280.8 175.5
-export CORE_AREA = 1.08 1.08 279.72 174.42
+# The outline is set from the cell area of the unit pool. Run pool2 routed
+# 24,118 um2 of standard cells with the spares, and the macros take about
+# 2,554 um2 of the core (eight banks and three context macros). At 48% the
+# core is 24,118 / 0.48 + 2,554 = 52,800 um2. At 1.6:1 with the 1.08 um
+# margin this is a die of 293.4 by 183.4 um. Snapped to the grid, a die of
+# 679 rows (183.33 um) by 5,432 sites (293.328 um), 1.6000:1 and
+# 53,776 um2, gives a core of 291.168 by 181.17 um (52,751 um2), 5,392
+# sites by 671 rows. With the unit pool the routed cell area is expected at
+# 24,118 um2, as run pool2 routed it, which is 48.0% of the core less the
+# macros. The earlier outline, 280.8 by 175.5 um, was set at RTL freeze from
+# the design with regions, and the pool outgrew it (52.7% in run pool2).
+export DIE_AREA = 0 0 293.328 183.33
+export CORE_AREA = 1.08 1.08 292.248 182.25
 export PRE_FLOORPLAN_TCL = $(HARQ_ROOT)/flow/pre_floorplan.tcl
 export FOOTPRINT_TCL = $(HARQ_ROOT)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(HARQ_ROOT)/flow/scan_swap.tcl
