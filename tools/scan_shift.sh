@@ -64,7 +64,7 @@ flops = {name for name, master in masters.items() if master.startswith("SDFH")}
 if not flops:
     sys.exit("no scan flops")
 
-# Repair may put buffers or inverters on a chain net
+# Repair may put buffers or inverters on a chain net, clock inverters too
 def endpoints(net, inverted, depth=0):
     found = []
     if outputs.get(net, "").startswith("scan_out[") or net.startswith("scan_out["):
@@ -72,8 +72,9 @@ def endpoints(net, inverted, depth=0):
     for name, pin in loads.get(net, []):
         if pin == "SI":
             found.append((name, pin, inverted))
-        elif pin == "A" and masters[name].startswith(("BUF", "HB", "INV")) and depth < 16:
-            found += endpoints(drivers.get((name, "Y"), ""), inverted ^ masters[name].startswith("INV"), depth + 1)
+        elif pin == "A" and masters[name].startswith(("BUF", "HB", "INV", "CKINV")) and depth < 16:
+            flips = masters[name].startswith(("INV", "CKINV"))
+            found += endpoints(drivers.get((name, "Y"), ""), inverted ^ flips, depth + 1)
     return found
 
 
