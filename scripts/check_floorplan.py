@@ -330,8 +330,8 @@ def main():
             master = masters.get(instance, "")
             if (instance == "PIN" or pin == "SI") and not inverted:
                 found.append((instance, pin))
-            elif pin == "A" and master.startswith(("BUF", "HB", "INV")) and depth < 16:
-                flips = master.startswith("INV")
+            elif pin == "A" and master.startswith(("BUF", "HB", "INV", "CKINV")) and depth < 16:
+                flips = master.startswith(("INV", "CKINV"))
                 found += endpoints(net_of_pin.get((instance, "Y")), depth + 1, inverted != flips)
         return found
 
