@@ -30,7 +30,7 @@ eco: eco-route
 eco-finish:
 	$(HARQ_FLOW) do-6_report do-gds
 
-.PHONY: eco-check eco-spares eco-xor eco-equiv eco-scan eco-checks
+.PHONY: eco-check eco-spares eco-xor eco-equiv eco-scan eco-idle-power eco-checks
 
 # Spares used against the allowance, and the base's cells unchanged
 eco-check:
@@ -55,9 +55,14 @@ eco-equiv: $(ECO_NETLIST)
 eco-scan:
 	$(MAKE) --no-print-directory check-scan HARQ_VARIANT=eco CHECKS_BUILD=$(HARQ_ROOT)/build/checks/eco
 
+# Idle power of the respin against its workload power, on the patched bench
+eco-idle-power: $(ECO_SRC)/.patched
+	$(MAKE) --no-print-directory check-idle-power HARQ_VARIANT=eco CHECKS_BUILD=$(HARQ_ROOT)/build/checks/eco \
+		CHECKS_FILELIST=$(ECO_SRC)/harq_tb.f
+
 eco-checks:
 	@failed=""; \
-	for target in eco-check eco-spares eco-xor eco-equiv eco-scan; do \
+	for target in eco-check eco-spares eco-xor eco-equiv eco-scan eco-idle-power; do \
 	  echo "== $$target"; \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \

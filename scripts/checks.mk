@@ -6,6 +6,7 @@ CHECKS_BUILD = $(HARQ_ROOT)/build/checks
 CHECKS_NETLIST = $(CHECKS_BUILD)/$(CHECKS_STAGE).v
 CHECKS_DEF = $(HARQ_RESULTS)/$(CHECKS_STAGE).def
 CHECKS_SPEF = $(wildcard $(HARQ_RESULTS)/$(CHECKS_STAGE).spef)
+CHECKS_FILELIST ?= tb/harq_tb.f
 
 .PHONY: checks check-cells check-reset-x check-scan check-idle-power
 
@@ -37,4 +38,4 @@ check-scan: $(CHECKS_NETLIST)
 
 check-idle-power: $(CHECKS_NETLIST)
 	HARQ_POWER_SPEF=$(CHECKS_SPEF) $(HARQ_ROOT)/tools/idle_power.sh $(CHECKS_NETLIST) $(CHECKS_DEF) \
-		tb/harq_tb.f $(CHECKS_BUILD)/idle_power
+		$(CHECKS_FILELIST) $(CHECKS_BUILD)/idle_power
