@@ -52,11 +52,14 @@ step() {
   summary+=("$(printf '%-16s %-48s %4d min' "$name" "$verdict" "$minutes")")
 }
 
-# Run the sign-off command on a level and keep its verdict line
+# Run the sign-off command on a level, keep its verdict line and its peak memory.
+# One level at a time at 4 jobs, since the command alone took 19 GB in run signoff3.
 level() {
   local name=$1
-  signoff run signoff/$name.toml --record -j 4 --out build/signoff/$name > build/signoff/$name.log 2>&1
+  scripts/peak_memory.sh build/signoff/$name.memory \
+    signoff run signoff/$name.toml --record -j 4 --out build/signoff/$name > build/signoff/$name.log 2>&1
   tail -40 build/signoff/$name.log
+  tail -1 build/signoff/$name.memory
   grep -q "^SIGNOFF PASS" build/signoff/$name.log && return 0
   grep -q "^SIGNOFF OPEN" build/signoff/$name.log && return 10
   return 1
