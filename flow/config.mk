@@ -62,7 +62,11 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
 # Placement
-export PLACE_DENSITY = 0.60
+# The target density is 0.56 on the 48% outline. At 0.60 the cells packed into
+# a few dense blocks and left the east and south-west of the core empty, and
+# 237 gcell edges overflowed after global route. At 0.56 103 did, with setup
+# at +30 ps against +23 and 1% less cell area after repair.
+export PLACE_DENSITY = 0.56
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(HARQ_ROOT)/flow/post_place.tcl
