@@ -52,9 +52,15 @@ pool2     the same run, the respin           respin     +22.5     0         +10.
           fff174d on the pool2 layout                                                 measured
 signoff2  4cd8c57 sign-off of the pool2      final      +23.0     0         +10.9     189       0         24,118      signoff2.rst
           layout, SIGNOFF PASS
-signoff3  fc757f5 layout rebuilt from       respin     +22.5     0         +10.7     189       0         24,118      signoff3.rst
+signoff3  fc757f5 layout rebuilt from        respin     +22.5     0         +10.7     189       0         24,118      signoff3.rst
           committed files, sign-off of the                                            (base)
           respin, SIGNOFF PASS
+out48a    c0cb2bb 293.3 x 183.3 um die,      final      +23.1     0         +13.3     237       0         24,783      outline48.rst
+          density 0.60 (flow figures)
+out48c    the same at density 0.52           final      +25.6     0         not       133       not       24,647      outline48.rst
+          (flow figures)                                          read                read
+out48b    4a8c76c density 0.56               final      +30.1     0         +12.4     103       0         24,529      outline48.rst
+          (flow figures)
 ========  =================================  =========  ========  ========  ========  ========  ========  ==========  =====================
 
 Overflow counts the tracks over the adjusted capacity that the flow's global
@@ -98,3 +104,6 @@ compared.
 eco1's WNS and hold are from the flow's final report of the respin (the base
 read +28.35 and +12.35 ps there), since sign-off ran only its frozen and
 layout checks on it, and eco2's WNS from the same report.
+For out48a, out48b and out48c, slack is from the flow's final report (SS and
+FF), not from the sign-off command, and cell area from the floorplan check
+on the final DEF (for out48c from the flow's design area less the macros).
