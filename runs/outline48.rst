@@ -91,6 +91,15 @@ only ``BUF``, ``HB`` and ``INV`` cells. Both now follow ``CKINV`` too, and the
 shift check passed on out48a (9 chains, 0 mismatches), as the floorplan
 check does on the final DEF of both layouts.
 
+Rebuild from the committed files
+--------------------------------
+
+Layout out48b was built with the density given on the command line. The
+same layout was built again by ``make final`` on commit ``4a8c76c``, which
+holds that density in the flow settings, in a build folder of its own. Its
+final DEF has the same MD5 sum as out48b's (``e5929390...``), and the two
+GDS files differ only in the header bytes that hold the time of writing.
+
 Not run
 -------
 
