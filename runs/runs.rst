@@ -52,9 +52,11 @@ pool2     the same run, the respin           respin     +22.5     0         +10.
           fff174d on the pool2 layout                                                 measured
 signoff2  4cd8c57 sign-off of the pool2      final      +23.0     0         +10.9     189       0         24,118      signoff2.rst
           layout, SIGNOFF PASS
-signoff3  fc757f5 layout rebuilt from       respin     +22.5     0         +10.7     189       0         24,118      signoff3.rst
+signoff3  fc757f5 layout rebuilt from        respin     +22.5     0         +10.7     189       0         24,118      signoff3.rst
           committed files, sign-off of the                                            (base)
           respin, SIGNOFF PASS
+shift1    fc757f5 rebuild of signoff3,       final      +23.0     0         +10.9     not       not       not         shift_setup.rst
+          the base, slack check alone                                                 measured  measured  measured
 ========  =================================  =========  ========  ========  ========  ========  ========  ==========  =====================
 
 Overflow counts the tracks over the adjusted capacity that the flow's global
@@ -95,6 +97,10 @@ same as pool2's, and DRC is zero in the base's and the respin's router logs.
 Its cell area is pool2's figure. Slack, power and overflow equal pool2's,
 so the rebuild is taken to repeat that layout, but the DEFs were not
 compared.
+shift1's WNS and hold are read from the session tables of its slack check,
+which ended in error because its shift session at TT was stopped for memory.
+Its shift-mode setup at SS is +1,311.5 ps at an output port and +4,924.4 ps at
+a register (record Shift-mode setup of the base and the respin).
 eco1's WNS and hold are from the flow's final report of the respin (the base
 read +28.35 and +12.35 ps there), since sign-off ran only its frozen and
 layout checks on it, and eco2's WNS from the same report.
