@@ -319,7 +319,7 @@ Figure                          Limit            ``harq``                ``harq_
 ==============================  ===============  ======================  ======================
 Setup, func, SS                 >= 0             +23.0 ps                +22.5 ps
 Hold, func, FF                  >= 0             +10.9 ps                +10.7 ps
-Setup, shift, SS                >= 0             +1,311.5 ps             +4,923.7 ps (1)
+Setup, shift, SS                >= 0             +1,311.5 ps (1)         +1,311.0 ps (1)
 Hold, shift, FF                 >= 0             +10.9 ps                +10.7 ps
 Static IR drop, VDD             <= 2.5%          1.81%, 12.7 mV          1.82%, 12.7 mV
 Static IR drop, VSS             <= 2.5%          1.75%, 12.3 mV          1.75%, 12.3 mV
@@ -339,9 +339,12 @@ The spare figures of the base are from ``make check-cells`` and the respin's fro
 ``make eco-checks``, both in run pool2, and so is the idle figure
 (``make check-idle-power``). The respin's equivalence is to the patched RTL.
 
-(1) In run signoff3 the worst shift path at SS runs from ``core_rst_n``
-to a bank queue register. The base's figure from run signoff2 is of another
-path, whose report no longer exists, and the difference was not traced.
+(1) The worst shift path at SS runs from ``core_rst_n`` through the
+``test_mode`` bypass of the reset synchronizer to the output ``ldpc_tvalid``,
+in run signoff3 and in run shift1 on the base of the same build, which gives
+the base's figure again. The worst path to a register is +4,923.7 ps in
+signoff3 and +4,924.4 ps in shift1 (record Shift-mode setup of the base and
+the respin).
 
 
 Spare cells

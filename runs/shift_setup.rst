@@ -78,7 +78,8 @@ Fix
 
 No fault of the design or of the constraints was found, and no constraint
 change is proposed. The ``harq_eco`` entry of the closure table must read
-+1,311.0 ps, the figure over all endpoints, as the ``harq`` entry does.
++1,311.0 ps, the figure over all endpoints, as the ``harq`` entry does, and
+the integration notes now give it so.
 
 Note that the reset bound is pessimistic by about 0.36 ns on both paths.
 ``-ignore_clock_latency`` drops the clock latency at the capture side, but the
