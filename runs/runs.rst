@@ -55,6 +55,8 @@ signoff2  4cd8c57 sign-off of the pool2      final      +23.0     0         +10.
 signoff3  fc757f5 layout rebuilt from        respin     +22.5     0         +10.7     189       0         24,118      signoff3.rst
           committed files, sign-off of the                                            (base)
           respin, SIGNOFF PASS
+shift1    fc757f5 rebuild of signoff3,       final      +23.0     0         +10.9     not       not       not         shift_setup.rst
+          the base, slack check alone                                                 measured  measured  measured
 out48a    c0cb2bb 293.3 x 183.3 um die,      final      +23.1     0         +13.3     237       0         24,783      outline48.rst
           density 0.60 (flow figures)
 out48c    the same at density 0.52           final      +25.6     0         not       133       not       24,647      outline48.rst
@@ -101,6 +103,10 @@ same as pool2's, and DRC is zero in the base's and the respin's router logs.
 Its cell area is pool2's figure. Slack, power and overflow equal pool2's,
 so the rebuild is taken to repeat that layout, but the DEFs were not
 compared.
+shift1's WNS and hold are read from the session tables of its slack check,
+which ended in error because its shift session at TT was stopped for memory.
+Its shift-mode setup at SS is +1,311.5 ps at an output port and +4,924.4 ps at
+a register (record Shift-mode setup of the base and the respin).
 eco1's WNS and hold are from the flow's final report of the respin (the base
 read +28.35 and +12.35 ps there), since sign-off ran only its frozen and
 layout checks on it, and eco2's WNS from the same report.
