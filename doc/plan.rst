@@ -666,10 +666,25 @@ Utilization counts every standard cell except fill and decap, spare cells
 included, over the core less the macros. The first placed and routed design
 of this netlist sets the figure that is frozen.
 
-The outline was derived before the unit pool. Placed in it, the pool RTL
-reached 50% utilization (24,331 um2, run pool1), against 46% for the
-revision before it in the same run. The die area goal allows an outline of
-up to 51,800 um2 (287.9 x 179.9 um at 1.6:1), which has not been tried.
+The outline above was derived before the unit pool. The pool routed
+24,118 um2 of standard cells with spares in run pool2, 52.7% of that core,
+and the outline was set again from that figure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Standard cells routed with the unit pool, spares included (run pool2)
+     - 24,118 um2
+   * - Core at 48% utilization
+     - 24,118 / 0.48 + 2,554 = 52,800 um2
+   * - Die, 1.6:1, with 1.08 um from die to core, on the site and row grid
+     - 293.328 x 183.33 um, 53,776 um2 (core 291.168 x 181.17 um, 52,751 um2)
+
+The bank row keeps its length and is centred in the wider core, so about
+76 um of logic stand at each end. The pool's layout on this outline routed
+24,529 um2, 48.9% (run out48b).
 
 Macros and regions
 ------------------
@@ -681,7 +696,7 @@ mirrored pairs (the west bank of a pair flipped, MY, the east one R0), so that
 the pins of each pair face a shared channel of 18 um. The channel holds both
 banks' RD, CB and WR stages. Neighbouring pairs abut back to back. The row is
 8 x 8.36 + 4 x 18 = 138.9 um long and is centred, leaving about 70 um of
-logic at each end.
+logic at each end (76 um on the outline of the unit pool).
 
 The regions above the row follow the data flow from west to east:
 
