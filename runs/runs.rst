@@ -64,7 +64,7 @@ out48c    the same at density 0.52           final      +25.6     0         not 
 out48b    4a8c76c density 0.56               final      +30.1     0         +12.4     103       0         24,529      outline48.rst
           (flow figures)
 respin48  eco/rtl.patch on the routed        respin     not       not       not       not       0         24,529      respin48.rst
-          out48b layout, 19 spares rewired                timed     timed     timed     measured
+          out48b layout, 19 spares rewired              timed     timed     timed     measured
 ========  =================================  =========  ========  ========  ========  ========  ========  ==========  =====================
 
 Overflow counts the tracks over the adjusted capacity that the flow's global
