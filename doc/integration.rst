@@ -3,8 +3,9 @@ Cromarty-HARQ integration notes
 ===============================
 
 Cromarty-HARQ (top module ``cromarty_harq``) is delivered to the accelerator
-as a flat hard block in ASAP7, 280.8 by 175.5 um, with its own clock trees,
-power grid up to M9 and 11 SRAM macros. It comes in two revisions with the
+as a flat hard block in ASAP7, 293.328 by 183.33 um, with its own clock
+trees, power grid up to M9 and 11 SRAM macros. The core is 291.168 by
+181.17 um, 1.08 um inside each edge. It comes in two revisions with the
 same outline and pins: the base revision ``harq`` and the metal-only respin
 ``harq_eco``. The ports, registers and protocols are defined in the
 Cromarty-HARQ interface specification. This guide gives what you need to
@@ -16,38 +17,47 @@ and ``spill_tready`` must never wait for the block to take a fill or
 detector beat, because such a beat can wait for soft-buffer units that only
 the drain returns.
 
-Unless a figure names another run, the figures below come from run pool2,
-recorded in the run record The unit pool laid out and signed off (pool2). It
-laid out the unit pool RTL of commit ``82a77ba`` with ``make final``, built the
-respin on it with ``make eco``, ran the project's own checks and wrote the
-hand-off views of both revisions with ``make handoff``.
+Unless a figure names another run, the figures below come from layout
+out48b, recorded in the run record Floorplan at 48% for the unit pool
+(out48), and from its respin. The layout holds the unit pool RTL of run pool2
+on the 48% outline. The build that these notes read has the final DEF of
+out48b (MD5 ``e5929390...``). The respin was built on it with ``make eco``,
+the project's own checks were run with ``make checks`` and
+``make eco-checks``, and the hand-off views of both revisions were written
+with ``make handoff``. The sign-off figures of out48b are not in this
+revision of the notes.
 
 
 Outline and pins
 ================
 
 The pins stand on all four edges, grouped by interface. Each 128-bit data bus
-is placed as a group in bit order. The pin placer keeps 2 um free at each
-corner and puts pins at least 0.2 um apart. It may use M4 or M6 on the west
-and east edges and M5 or M7 on the north and south edges. In the abstract of
-run pool2 every pin landed on the lower of the two layers.
+is placed as a group in bit order. The pins are placed on M4 on the west and
+east edges and on M5 on the north and south edges. In the abstract of
+out48b the closest pins are two tracks (0.096 um) apart, and the outermost
+pins on the west, east and north edges stand 0.78 um from a corner. The
+span below is the range of pin centres along each edge, measured from the
+south or west end.
 
-=============================  ========================================================  ====  ==========  ==================
-Edge                           Ports                                                     Pins  Layers      Layer in abstract
-=============================  ========================================================  ====  ==========  ==================
-West                           ``det_``                                                  153   M4, M6      M4
-East                           ``ldpc_``                                                 152   M4, M6      M4
-South                          ``fill_``, ``spill_``                                     304   M5, M7      M5
-North, 0 to 112.32 um          ``ahb_``, ``fab_clk``, ``fab_rst_n``, ``scan_in[8]``,     83    M5, M7      M5
+=============================  ========================================================  ====  =====  ===================
+Edge                           Ports                                                     Pins  Layer  Span (um)
+=============================  ========================================================  ====  =====  ===================
+West                           ``det_``                                                  153   M4     0.78 to 182.51
+East                           ``ldpc_``                                                 152   M4     0.78 to 15.28
+South                          ``fill_``, ``spill_``                                     304   M5     77.10 to 221.96
+North, 0 to 117.33 um          ``ahb_``, ``fab_clk``, ``fab_rst_n``, ``scan_in[8]``,     83    M5     0.78 to 117.32
                                ``scan_out[8]``
-North, 112.32 um to the end    ``core_clk``, ``core_rst_n``, ``scan_en``,                20    M5, M7      M5
+North, 117.33 um to the end    ``core_clk``, ``core_rst_n``, ``scan_en``,                20    M5     117.42 to 292.52
                                ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
-=============================  ========================================================  ====  ==========  ==================
+=============================  ========================================================  ====  =====  ===================
 
 The fabric part of the north edge is the west 40% of the die width. The
-abstract of run pool2 holds 712 signal pins (305 shapes on M4, 407 on M5)
-and obstructs the whole die on M1 to M9. Route nothing over the block, and
-take the exact pin positions from the abstract.
+east pins are packed at two-track pitch into the lowest 15.3 um of that
+edge, so plan the top's LDPC wiring for that corner. The abstract of out48b
+has a ``SIZE`` of 293.328 by 183.33 um, holds 712 signal pins (305 shapes on
+M4, 407 on M5) and obstructs the whole die on the implant layers and M1 to
+M9. Route nothing over the block, and take the exact pin positions from the
+abstract.
 
 
 Clocks and resets
@@ -64,10 +74,11 @@ Clock         Functional              Scan shift          Uncertainty (ps)
 ``fab_clk``   2,000 ps, 500 MHz       10 ns, 100 MHz      60 setup, 8 hold
 ============  ======================  ==================  ==================
 
-On the final layout of run pool2 (``make clock_report`` with extracted
-parasitics) the core tree reaches the register clock pins at 334.6 ps on
-average at SS, within 40.4 ps, and the SRAM clock pins 22.6 to 45.7 ps ahead
-of that mean. When the block has no work, a gate at the root of the core tree
+On the final layout of out48b (``make clock_report`` on the final stage
+with extracted parasitics) the core tree reaches the register clock pins at
+340.9 ps on average at SS, within 46.5 ps, and the SRAM clock pins 18.5 to
+42.8 ps ahead of that mean. The respin's final layout gives the same figures
+to 0.1 ps. When the block has no work, a gate at the root of the core tree
 stops the core clock, and ``det_tready`` and ``fill_tready`` are 0 while it
 is stopped. The gate is inside the block, so keep both clocks running at the
 pins. A valid at either input starts the core clock again, and the first
@@ -138,11 +149,11 @@ the pin.
 Supply and bump feed
 ====================
 
-The block's supply pins are VDD and VSS on M9, 95 shapes in the abstract of
-run pool2. M8 and M9 carry power only, as straps of 1.8 um in VDD and VSS
-pairs on a 6 um pitch. The static IR analysis assumes that the accelerator's
-core supply reaches the block through a micro-bump array over it, as the
-Cromarty-HARQ specification, section Power grid, requires:
+The block's supply pins are VDD and VSS on M9, 97 shapes in the abstract of
+out48b (48 VDD, 49 VSS). M8 and M9 carry power only, as straps of 1.8 um in
+VDD and VSS pairs on a 6 um pitch. The static IR analysis assumes that the
+accelerator's core supply reaches the block through a micro-bump array over
+it, as the Cromarty-HARQ specification, section Power grid, requires:
 
 ==========================  ====================================================
 Item                        Value
@@ -161,8 +172,11 @@ Static IR drop              See the closure table
 
 ``scripts/bump_sources.py`` writes the feed points from the final DEF into
 the sign-off configuration, and ``make test`` checks them against the grid.
-The floorplan also centres the three context macros under the VDD bump at
-x = 60.4 um of the top row. If your array differs in pitch, pattern or
+The 48% outline gives the same 126 points of each rail as the earlier one,
+because the next bump column (x = 300.4 um) and row (y = 187.75 um) lie
+outside the die (record Floorplan at 48% for the unit pool, section Feed
+points). The floorplan also centres the three context macros under the VDD
+bump at x = 60.4 um of the top row. If your array differs in pitch, pattern or
 offset, the IR figure does not hold. The floorplan and the feed points must
 then follow the new array, and the IR analysis must be run again on the new
 layout (``signoff run signoff/harq.toml --only ir``).
@@ -177,12 +191,15 @@ slot active, the AHB idle and both clocks running.
 ================================================  =============  ==========================================
 Figure                                            Value          Run
 ================================================  =============  ==========================================
-Whole block, macros included                      107.78 mW      sign-off power check, run pool2
-SRAM macros, from their Liberty views             66.93 mW       ``make check-idle-power``, run pool2
+Whole block, macros included                      not in this    sign-off power check of out48b
+                                                  revision
+SRAM macros, from their Liberty views             66.93 mW       ``make check-idle-power``, out48b
                                                   (6.08 each)
-Standard cells on the workload                    42.691 mW      the same
-Standard cells at idle                            3.610 mW       the same
-Idle against workload (at most 15%)               8.46%          the same
+Standard cells on the workload                    43.535 mW      the same
+Standard cells at idle                            3.899 mW       the same
+Idle against workload (at most 15%)               8.96%          the same
+Idle against workload, respin                     8.91%          ``make eco-idle-power``, respin of out48b,
+                                                                 3.901 mW idle against 43.780 mW
 ================================================  =============  ==========================================
 
 The macros' power comes from their typical-only views, so the first two rows
@@ -194,7 +211,8 @@ Timing views
 ============
 
 ``make handoff`` writes every view of each revision into
-``build/handoff/base`` and ``build/handoff/eco`` and then checks them:
+``build/handoff/base`` and ``build/handoff/eco`` and then checks them. On
+out48b and its respin the check gave ``HANDOFF PASSED`` for both:
 
 ==================================  ==============================================
 File                                Contents
@@ -217,13 +235,14 @@ slow one is at 100 C:
 ======  ========  ========  ============  =================================
 Corner  Cell set  Supply    Parasitics    Minimum ``core_clk`` period (ps)
 ======  ========  ========  ============  =================================
-SS      WC        0.63 V    maximum RC    878.29
-TT      TC        0.70 V    nominal       659.97
-FF      BC        0.77 V    minimum RC    570.45
+SS      WC        0.63 V    maximum RC    880.41
+TT      TC        0.70 V    nominal       663.14
+FF      BC        0.77 V    minimum RC    574.21
 ======  ========  ========  ============  =================================
 
 The kit has one set of extraction rules, which sign-off also takes at every
-corner, so the three SPEF files are the same extraction (300.80 pF in all).
+corner, so the three SPEF files are the same extraction (178,836 nets and
+316.49 pF in all on out48b).
 Note these points when you use the views:
 
 - The timing derates of the constraints (5% on cells and nets, 10% on the
@@ -240,36 +259,45 @@ The SRAM macros have a typical view only, which stands in at every corner.
 Every figure that rests on them is an estimate, and each timing view says so
 in its header. At each corner no port path passes through a macro, and the
 worst path through one has more setup slack than the block's worst path
-(85.1 against 25.9 ps at SS, 252.2 against 129.4 at TT, 333.7 against 179.6
-at FF). The port arcs and the minimum periods above therefore do not rest on
-them, but the macros' power and the IR drop do.
+(73.4 against 30.1 ps at SS, 241.1 against 143.1 at TT, 330.0 against 192.5
+at FF on out48b). The port arcs and the minimum periods above therefore do
+not rest on them, but the macros' power and the IR drop do.
 
 ``make handoff`` reads each view back in a top with a port on each pin,
 propagated clocks, ideal input edges and 5 fF on the outputs. The figures of
-run pool2 are in ps, late and early for the clock-to-output. Setup is
-small or negative at the core inputs because the block's own tree delays
-its capture registers, and hold is large for the same reason.
+out48b are in ps, late and early for the clock-to-output. Setup is small or
+negative at the inputs because the block's own tree delays its capture
+registers, and hold is large for the same reason.
 
 =================  =================  =============  =============  =============
 Port               Figure             SS             TT             FF
 =================  =================  =============  =============  =============
-``det_tready``     clock-to-output    594.0 / 452.5  428.9 / 334.1  333.1 / 264.1
-``ldpc_tvalid``    clock-to-output    604.1 / 534.9  453.8 / 390.5  367.9 / 307.4
-``spill_tvalid``   clock-to-output    540.6 / 465.1  404.7 / 341.5  328.8 / 268.6
-``ahb_hrdata[0]``  clock-to-output    506.7 / 277.8  366.3 / 200.3  285.8 / 156.4
-``det_tvalid``     setup / hold       48.9 / 221.3   19.3 / 174.1   5.2 / 146.5
-``ldpc_tready``    setup / hold       83.9 / 175.1   46.0 / 136.9   37.8 / 114.3
-``fill_tvalid``    setup / hold       25.2 / 244.3   9.3 / 184.3    5.1 / 151.1
-``ahb_hwrite``     setup / hold       -5.7 / 57.8    -10.0 / 47.3   -11.0 / 43.0
+``det_tready``     clock-to-output    595.6 / 465.9  427.1 / 341.4  330.9 / 268.1
+``ldpc_tvalid``    clock-to-output    605.5 / 556.4  447.9 / 409.2  358.2 / 323.1
+``spill_tvalid``   clock-to-output    555.2 / 510.2  411.5 / 372.0  329.6 / 293.6
+``ahb_hrdata[0]``  clock-to-output    543.3 / 308.9  396.2 / 223.3  312.2 / 174.8
+``det_tvalid``     setup / hold       44.5 / 217.4   18.7 / 171.1   2.7 / 146.5
+``ldpc_tready``    setup / hold       29.4 / 219.7   18.4 / 161.6   15.9 / 126.4
+``fill_tvalid``    setup / hold       -3.4 / 249.6   -12.5 / 187.2  -14.4 / 151.9
+``ahb_hwrite``     setup / hold       -19.6 / 77.7   -26.8 / 67.0   -23.6 / 62.1
 =================  =================  =============  =============  =============
 
-The respin's views differ from these by 0.2 ps at most, on ``ahb_hrdata[0]``
-and ``ahb_hwrite``. In the sessions that wrote the base's views, without the
-port drivers, the worst setup and hold slack were 25.9 and 23.8 ps at SS,
-129.4 and 15.4 at TT, and 179.6 and 10.9 at FF. The worst hold at TT and FF
-is on a scan input of a synchronizer flop on ``fab_clk``, and at SS on a
-scan input of a bank register. Sign-off, with the drivers, gave +10.9 ps of
-hold at FF.
+In the sessions that wrote the base's views, without the port drivers, the
+worst setup and hold slack were 30.1 and 15.4 ps at SS, 143.1 and 13.3 at
+TT, and 192.5 and 9.4 at FF. The worst hold at TT and FF is on a scan input
+of a synchronizer flop on ``fab_clk``, and at SS on a scan input of a bank
+register. The sign-off hold figure of out48b, with the drivers, is not in
+this revision of the notes.
+
+The respin's views differ from the base's by 0.03 ps at most, except on
+``ahb_hrdata[0]``, whose clock-to-output is 2.1 to 4.9 ps shorter (538.5 /
+304.0 ps at SS, 393.1 / 220.0 at TT, 310.1 / 172.7 at FF). Its minimum
+``core_clk`` period is the same to 0.01 ps. The minimum ``fab_clk`` period
+is longer in the respin, 598.6 ps against 559.2 at SS, 433.9 against 407.1
+at TT and 343.5 against 323.9 at FF, which is still far inside the 2,000 ps
+period. In the respin's sessions the worst setup and hold slack were 29.6
+and 15.5 ps at SS, 143.9 and 13.3 at TT, and 192.7 and 9.4 at FF, and its
+SPEF holds 178,860 nets and 316.62 pF.
 
 
 The respin
@@ -307,60 +335,84 @@ and via layers alone. Its result goes in the closure table.
 Closure figures
 ===============
 
-The ``harq`` column comes from run signoff2, the recorded sign-off of the
-pool2 layout, which gave SIGNOFF PASS (record Sign-off of the unit pool base).
-The ``harq_eco`` column comes from run signoff3, the recorded sign-off of
-the respin rebuilt from committed files, which gave SIGNOFF PASS (record
-Sign-off of the respin on the unit pool, signoff3). The rate, peak and latency rest on the RTL alone. Setup is at SS and hold
-at FF, in the functional mode unless named.
+The sign-off run of layout out48b had not finished for this revision of the
+notes, so the ``harq`` column gives none of its figures. No sign-off run of
+the respin on out48b has been made. The rows that the project's own checks
+give are filled in from ``make checks`` and ``make eco-checks`` on out48b.
+Setup is at SS and hold at FF, in the functional mode unless named.
 
 ==============================  ===============  ======================  ======================
 Figure                          Limit            ``harq``                ``harq_eco``
 ==============================  ===============  ======================  ======================
-Setup, func, SS                 >= 0             +23.0 ps                +22.5 ps
-Hold, func, FF                  >= 0             +10.9 ps                +10.7 ps
-Setup, shift, SS                >= 0             +1,311.5 ps (1)         +1,311.0 ps (1)
-Hold, shift, FF                 >= 0             +10.9 ps                +10.7 ps
-Static IR drop, VDD             <= 2.5%          1.81%, 12.7 mV          1.82%, 12.7 mV
-Static IR drop, VSS             <= 2.5%          1.75%, 12.3 mV          1.75%, 12.3 mV
-Power on the workload                            107.8 mW                108.2 mW
-Idle against workload           <= 15%           8.46% (pool2)           not measured
-Sustained rate (LLR/cycle)      >= 10            10.97                   11.13
-Peak rate (LLR/cycle)           16               16                      16
-Latency, isolated group         <= 13 cycles     12                      12
-Routing, DRC, LVS               clean            pass                    pass
-Equivalence to the RTL          proved           pass                    pass
-Constraint audit                passes           pass                    pass
-Spare cells                     >= 2%, 20 um     2.13%, 16.45 um         17 gates, 2 flops used
+Setup, func, SS                 >= 0             not in this revision    not run
+Hold, func, FF                  >= 0             not in this revision    not run
+Setup, shift, SS                >= 0             not in this revision    not run (1)
+                                                 (1)
+Hold, shift, FF                 >= 0             not in this revision    not run
+Static IR drop, VDD             <= 2.5%          not in this revision    not run
+Static IR drop, VSS             <= 2.5%          not in this revision    not run
+Power on the workload                            not in this revision    not run
+Idle against workload           <= 15%           8.96%                   8.91%
+Sustained rate (LLR/cycle)      >= 10            not in this revision    not run
+Peak rate (LLR/cycle)           16               not in this revision    not run
+Latency, isolated group         <= 13 cycles     not in this revision    not run
+Routing, DRC, LVS               clean            not in this revision    not run
+Equivalence to the RTL          proved           not in this revision    pass
+Constraint audit                passes           not in this revision    not run
+Spare cells                     >= 2%, 20 um     2.25%, 16.12 um         17 gates, 2 flops used
 GDS XOR with the base           none below M1    (reference)             0 differences
 ==============================  ===============  ======================  ======================
 
-The spare figures of the base are from ``make check-cells`` and the respin's from
-``make eco-checks``, both in run pool2, and so is the idle figure
-(``make check-idle-power``). The respin's equivalence is to the patched RTL.
+The spare figures of the base are from ``make check-cells`` and the respin's
+from ``make eco-checks``, and so are the idle figures
+(``make check-idle-power`` and ``make eco-idle-power``). The respin's
+equivalence is to the patched RTL, proved by ``make eco-checks``, and its
+XOR compares 15 layers below M1.
 
-(1) The worst shift path at SS runs from ``core_rst_n`` through the
-``test_mode`` bypass of the reset synchronizer to the output ``ldpc_tvalid``,
-in run signoff3 and in run shift1 on the base of the same build, which gives
-the base's figure again. The worst path to a register is +4,923.7 ps in
-signoff3 and +4,924.4 ps in shift1 (record Shift-mode setup of the base and
-the respin).
+(1) Sign-off reports shift setup in two items, one over register and macro
+pins and one over output ports, and its figure is the lower of the two. On
+the earlier outline the worst shift path at SS of both revisions ran from
+``core_rst_n`` through the ``test_mode`` bypass of the reset synchronizer to
+the output ``ldpc_tvalid``, and both gave about +1,311 ps on it (+1,311.5 ps
+for the base in run shift1, +1,311.0 ps for the respin in run signoff3). The
++4,923.7 ps once given for the respin was the register-only item (record
+Shift-mode setup of the base and the respin). Compare the revisions of
+out48b over all endpoints in the same way.
 
 
 Spare cells
 ===========
 
 The Cromarty-HARQ specification, section Spare cells, places the spares in
-36 clusters of scan flops (SDFHx1), NAND2, NOR2, XOR2, AO22, inverters and
-tie cells, with their inputs tied off and their flops scanned. The clusters
+clusters of scan flops (SDFHx1), NAND2, NOR2, XOR2, AO22, inverters and tie
+cells, with their inputs tied off and their flops scanned. The clusters
 near the AHB block are clocked by ``fab_clk`` and the rest by ``core_clk``.
-In the base, spares make up 2.13% of the standard-cell area, and every point
-of the core has a spare of every kind within 16.45 um. The respin uses 17
-gates (11 AO22, 2 inverters, 2 NAND2, 2 NOR2) and 2 scan flops. After the
-respin 3,117 spare cells are left in every region of the core: 381 AO22,
-782 inverters, 390 NAND2, 390 NOR2, 392 XOR2 and 782 scan flops, as
-``make eco-checks`` reported them by type and by region of the core in run
-pool2 (``build/flow/reports/asap7/harq/eco/spares.txt``).
+The 48% outline has 105 clusters, each of 8 scan flops, 8 inverters, 4 each
+of NAND2, NOR2, XOR2 and AO22 and 2 tie cells, 3,360 spares in all besides
+the tie cells. In the
+base of out48b, spares make up 2.25% of the standard-cell area (547.1 of
+24,342.3 um2), and every point of the core has a spare of every kind within
+16.12 um (``scripts/check_cells.py`` on the final DEF). Of the spare flops,
+24 are SDFHx4 and 2 are SDFHx2 on the final layout, most of them in four
+clusters in the north-west.
+
+The respin uses 17 gates (11 AO22, 2 inverters, 2 NAND2, 2 NOR2) and 2 scan
+flops, which are two of the SDFHx4. After the respin 3,341 spare cells are
+left, and every region of the core keeps some of every type:
+
+==============  =====  =====
+Type            Used   Left
+==============  =====  =====
+AO22            11     409
+Inverter        2      838
+NAND2           2      418
+NOR2            2      418
+XOR2            0      420
+Scan flop       2      838
+==============  =====  =====
+
+``make eco-checks`` writes this count by type and by region of the core
+into ``build/flow/reports/asap7/harq/eco/spares.txt``.
 
 
 Open items
@@ -371,6 +423,14 @@ These items are open:
 - The SRAM macros have typical views only, so their power, the IR drop and
   every path through them are estimates at SS and FF. This stands against
   both revisions.
+- The sign-off figures of out48b (timing, IR drop, power, rate, routing and
+  the constraint audit) are not in this revision, and the respin on out48b
+  has not been through sign-off.
+- The floorplan asks the pin placer for 2 um free at each corner, at least
+  0.2 um between pins and M4 or M6 (west, east) and M5 or M7 (north, south).
+  The placement stage places the pins again on M4 and M5 alone, with its
+  default spacing of two tracks and no corner margin, so neither the corner
+  margin nor the 0.2 um spacing holds in the abstract of out48b.
 
 Run handoff1 also left these unchecked at a top:
 
