@@ -91,6 +91,23 @@ only ``BUF``, ``HB`` and ``INV`` cells. Both now follow ``CKINV`` too, and the
 shift check passed on out48a (9 chains, 0 mismatches), as the floorplan
 check does on the final DEF of both layouts.
 
+Pins
+----
+
+The placement step places the pins a second time after global placement,
+with M4 and M5 only and none of the floorplan's spacing or corner margin.
+The edge regions and bus order are kept, so every pin is on its edge, but
+in out48b the pins stand two tracks (0.096 um) apart and 0.78 um from the
+corners, and the 152 east pins fill only the lowest 15.3 um of that edge.
+A trial (pins1) gave the placement step the floorplan's layers (M4 and M6,
+M5 and M7), 0.2 um spacing and 2 um corner margin through its settings
+(``IO_PLACER_H``, ``IO_PLACER_V``, ``PLACE_PINS_ARGS``). It was run through
+placement only. The pins then use all four layers, start 2.03 um from each
+corner and the east pins spread over 30.5 um, with setup at +34.9 ps after
+placement against +28.2 for out48b. It is not taken in this layout, because
+it changes the layout that was signed off, and needs a new layout and
+sign-off of both revisions.
+
 Rebuild from the committed files
 --------------------------------
 
