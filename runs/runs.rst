@@ -65,6 +65,8 @@ out48b    4a8c76c density 0.56               final      +30.1     0         +12.
           (flow figures)
 respin48  eco/rtl.patch on the routed        respin     not       not       not       not       0         24,529      respin48.rst
           out48b layout, 19 spares rewired              timed     timed     timed     measured
+signoff4  4a8c76c sign-off of the out48b     final      +33.4     0         +11.4     103       0         24,342      signoff4.rst
+          layout, SIGNOFF PASS
 ========  =================================  =========  ========  ========  ========  ========  ========  ==========  =====================
 
 Overflow counts the tracks over the adjusted capacity that the flow's global
@@ -115,3 +117,5 @@ layout checks on it, and eco2's WNS from the same report.
 For out48a, out48b and out48c, slack is from the flow's final report (SS and
 FF), not from the sign-off command, and cell area from the floorplan check
 on the final DEF (for out48c from the flow's design area less the macros).
+For signoff4 the cell area is the command's figure, which leaves out the tap
+cells that the floorplan check counts (24,529 um2 with them, out48b).
