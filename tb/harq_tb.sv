@@ -373,6 +373,7 @@ module harq_tb;
   // Drain scoreboard
   beat_t expect_queue[2][32][$];
   int ldpc_ready_percent = 100;
+  int ldpc_pulse_cycle = -1;
   int spill_ready_percent = 100;
   logic [1:0] core_pin_history = 2'b00;
   logic [1:0] fab_pin_history = 2'b00;
@@ -494,7 +495,7 @@ module harq_tb;
       held[1] = 1'b0;
     end
 
-    ldpc_tready <= $urandom_range(99) < ldpc_ready_percent;
+    ldpc_tready <= $urandom_range(99) < ldpc_ready_percent || core_cycle + 1 == ldpc_pulse_cycle;
     spill_tready <= $urandom_range(99) < spill_ready_percent;
   end
 
@@ -1814,6 +1815,7 @@ module harq_tb;
     fill_gap_percent = 0;
     fill_behind_drain();
     fill_home_after_later_commits();
+    fill_asks_again();
   endtask
 
   // New transmissions that start past position 0 and regions that wrap the buffer
@@ -2621,6 +2623,106 @@ module harq_tb;
     plan = '{front, behind, refill, between, last};
     wait_done(plan);
     send_rule_exact = 1'b0;
+  endtask
+
+  // Handshake cycles of the fill and ldpc ports while a phase traces them
+  bit port_trace = 1'b0;
+  int fill_taken_at[$];
+  int ldpc_taken_at[$];
+
+  always @(posedge core_clk) begin
+    if (port_trace) begin
+      if (fill_tvalid && fill_tready === 1'b1)
+        fill_taken_at.push_back(core_cycle);
+      if (ldpc_tvalid === 1'b1 && ldpc_tready)
+        ldpc_taken_at.push_back(core_cycle);
+    end
+  end
+
+  // Let a held drain hand over one beat, in a chosen cycle at least two cycles ahead
+  task automatic pass_drain_beat(int at);
+    int count;
+    count = ldpc_taken_at.size();
+    ldpc_pulse_cycle = at;
+    while (core_cycle <= at)
+      @(posedge core_clk);
+    if (ldpc_taken_at.size() != count + 1 || ldpc_taken_at[count] != at)
+      fail($sformatf("ldpc ready in cycle %0d alone did not hand over one beat", at));
+  endtask
+
+  // Cycle in which a fill beat that waits for a unit is written, by the request rule of the fill: the first
+  // request in the cycle after the beat reaches the head, each further one two cycles after a refused one,
+  // and the beat written two cycles after the request that finds a unit free
+  function automatic int fill_written(int first_request, int unit_free);
+    int ask;
+    ask = first_request;
+    while (ask + 1 < unit_free)
+      ask += 2;
+    return ask + 2;
+  endfunction
+
+  // A retransmission's fill waits for each of its first four units behind a held full-size drain, which
+  // returns them one at a time. The port holds two beats while the first beat of a unit waits, so the beat
+  // behind them is taken in the cycle after that first beat is written. In every second round the unit is
+  // free two cycles after a request, where a fill that asked in every cycle would take it a cycle sooner.
+  task automatic fill_asks_again();
+    harq_alloc front;
+    harq_alloc filled;
+    harq_alloc plan[$];
+    int first;
+    int first_request;
+    int returned;
+    int want;
+    $display("phase: fill whose units a held drain returns one at a time");
+    front = full_alloc(4, 1, 9600, 1'b0);
+    filled = full_alloc(2, 1, 4000, 1'b1);
+    filled.fill_len = 1024;
+    ldpc_ready_percent = 0;
+    commit_home(front, 0);
+    send_all(front);
+    while (front.first_valid_cycle < 0)
+      @(posedge core_clk);
+
+    // Hold the fill back until its slot is admitted, so that its first beat asks in the cycle after it is taken
+    fill_gap_percent = 100;
+    commit_home(filled, 0);
+    wait_cycles(100);
+    check_waiting(filled, 1'b0, "behind a held drain that holds every unit");
+    fill_taken_at.delete();
+    ldpc_taken_at.delete();
+    port_trace = 1'b1;
+    fill_gap_percent = 0;
+
+    for (int unit = 0; unit < 4; unit++) begin
+      first = 16 * unit;
+      while (fill_taken_at.size() < first + 2)
+        @(posedge core_clk);
+      wait_cycles(8);
+      if (fill_taken_at.size() != first + 2)
+        fail($sformatf("%0d fill beats taken while unit %0d of the fill was held", fill_taken_at.size(), unit));
+      first_request = fill_taken_at[first] + 1;
+
+      // Pass the drain up to the beat three before the last row of the unit, then return it
+      while (ldpc_taken_at.size() < first + 12)
+        pass_drain_beat(core_cycle + 2);
+      returned = core_cycle + 4;
+      if ((returned + 3 - first_request) % 2 != unit % 2)
+        returned++;
+      pass_drain_beat(returned);
+      want = fill_written(first_request, returned + 4) + 1;
+      while (fill_taken_at.size() < first + 3)
+        @(posedge core_clk);
+      $display("phase: unit %0d asked for from cycle %0d, returned after cycle %0d, fill beat %0d taken in %0d",
+               unit, first_request, returned, first + 2, fill_taken_at[first + 2]);
+      if (fill_taken_at[first + 2] != want)
+        fail($sformatf("fill beat %0d taken in cycle %0d, expected %0d: first request in %0d, unit free from %0d",
+                       first + 2, fill_taken_at[first + 2], want, first_request, returned + 4));
+    end
+    port_trace = 1'b0;
+    ldpc_ready_percent = 100;
+    send_all(filled);
+    plan = '{front, filled};
+    wait_done(plan);
   endtask
 
   // Two busy slots hold units 0 and 1, and a third allocation with its home at unit 0 is filled and written
