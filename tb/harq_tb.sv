@@ -278,6 +278,7 @@ module harq_tb;
   beat_t det_current;
   bit det_loaded = 1'b0;
   int det_gap_percent = 0;
+  int det_start_cycle = 0;
   longint measure_llrs = 0;
   int measure_first = -1;
   int measure_last = -1;
@@ -329,7 +330,8 @@ module harq_tb;
     // Judge the interface's own rule as the beat is offered, because a beat that breaks it can wait at the
     // port for good. The default count keeps an allocation until its drain starts, which can happen while
     // a beat waits, so that rule is judged at the handshake.
-    if (!det_loaded && det_queue.size() > 0 && $urandom_range(99) >= det_gap_percent) begin
+    if (!det_loaded && det_queue.size() > 0 && core_cycle + 1 >= det_start_cycle
+        && $urandom_range(99) >= det_gap_percent) begin
       det_current = det_queue.pop_front();
       det_loaded = 1'b1;
       if (send_rule_exact)
@@ -373,7 +375,8 @@ module harq_tb;
   // Drain scoreboard
   beat_t expect_queue[2][32][$];
   int ldpc_ready_percent = 100;
-  int ldpc_pulse_cycle = -1;
+  int ldpc_pulse_first = -1;
+  int ldpc_pulse_last = -1;
   int spill_ready_percent = 100;
   logic [1:0] core_pin_history = 2'b00;
   logic [1:0] fab_pin_history = 2'b00;
@@ -495,7 +498,8 @@ module harq_tb;
       held[1] = 1'b0;
     end
 
-    ldpc_tready <= $urandom_range(99) < ldpc_ready_percent || core_cycle + 1 == ldpc_pulse_cycle;
+    ldpc_tready <= $urandom_range(99) < ldpc_ready_percent
+                   || (core_cycle + 1 >= ldpc_pulse_first && core_cycle + 1 <= ldpc_pulse_last);
     spill_tready <= $urandom_range(99) < spill_ready_percent;
   end
 
@@ -1816,6 +1820,7 @@ module harq_tb;
     fill_behind_drain();
     fill_home_after_later_commits();
     fill_asks_again();
+    fill_after_dropped_beat();
   endtask
 
   // New transmissions that start past position 0 and regions that wrap the buffer
@@ -2625,10 +2630,11 @@ module harq_tb;
     send_rule_exact = 1'b0;
   endtask
 
-  // Handshake cycles of the fill and ldpc ports while a phase traces them
+  // Handshake cycles of the ports while a phase traces them
   bit port_trace = 1'b0;
   int fill_taken_at[$];
   int ldpc_taken_at[$];
+  int det_taken_at[$];
 
   always @(posedge core_clk) begin
     if (port_trace) begin
@@ -2636,18 +2642,22 @@ module harq_tb;
         fill_taken_at.push_back(core_cycle);
       if (ldpc_tvalid === 1'b1 && ldpc_tready)
         ldpc_taken_at.push_back(core_cycle);
+      if (det_tvalid && det_tready === 1'b1)
+        det_taken_at.push_back(core_cycle);
     end
   end
 
-  // Let a held drain hand over one beat, in a chosen cycle at least two cycles ahead
-  task automatic pass_drain_beat(int at);
-    int count;
-    count = ldpc_taken_at.size();
-    ldpc_pulse_cycle = at;
-    while (core_cycle <= at)
+  // Let a held drain hand over beats one a cycle, from a chosen cycle at least two cycles ahead
+  task automatic pass_drain_beats(int at, int count);
+    int taken;
+    taken = ldpc_taken_at.size();
+    ldpc_pulse_first = at;
+    ldpc_pulse_last = at + count - 1;
+    while (core_cycle < at + count)
       @(posedge core_clk);
-    if (ldpc_taken_at.size() != count + 1 || ldpc_taken_at[count] != at)
-      fail($sformatf("ldpc ready in cycle %0d alone did not hand over one beat", at));
+    if (ldpc_taken_at.size() != taken + count || ldpc_taken_at[taken] != at)
+      fail($sformatf("ldpc ready in cycles %0d to %0d alone did not hand over %0d beats", at, at + count - 1,
+                     count));
   endtask
 
   // Cycle in which a fill beat that waits for a unit is written, by the request rule of the fill: the first
@@ -2704,11 +2714,11 @@ module harq_tb;
 
       // Pass the drain up to the beat three before the last row of the unit, then return it
       while (ldpc_taken_at.size() < first + 12)
-        pass_drain_beat(core_cycle + 2);
+        pass_drain_beats(core_cycle + 2, 1);
       returned = core_cycle + 4;
       if ((returned + 3 - first_request) % 2 != unit % 2)
         returned++;
-      pass_drain_beat(returned);
+      pass_drain_beats(returned, 1);
       want = fill_written(first_request, returned + 4) + 1;
       while (fill_taken_at.size() < first + 3)
         @(posedge core_clk);
@@ -2723,6 +2733,129 @@ module harq_tb;
     send_all(filled);
     plan = '{front, filled};
     wait_done(plan);
+  endtask
+
+  // A fill beat sent after its slot's fill_tlast is dropped, and the fill of another slot follows it. Every unit
+  // is held: 28 by a retransmission whose detector beats are kept back, and four by three drains that the held
+  // ldpc port lets return one unit at a time. The extra beat needs its slot's second unit and asks for it in
+  // the cycle after the last beat is written, while the slot is still in FILL. A lane request of a third
+  // slot's beat is taken in that cycle, because the fill was taken last, so the extra beat's request is taken
+  // a cycle later and served in the cycle in which the beat is dropped. The next slot's first beat then asks
+  // only after that answer, and its unit is freed in a cycle where asking one cycle sooner would gain a cycle.
+  task automatic fill_after_dropped_beat();
+    harq_alloc holder;
+    harq_alloc drains[3];
+    harq_alloc dropped;
+    harq_alloc next;
+    harq_alloc lane;
+    harq_alloc plan[$];
+    beat_t extra;
+    int first_request;
+    int returned;
+    int written;
+    int last_written;
+    int want;
+    $display("phase: fill beat after its slot's fill_tlast, then another slot's fill, with every unit held");
+    holder = small_alloc(2, 1, 7168, 0, 200, 1'b1);
+    holder.fill_len = 16;
+    drains[0] = small_alloc(2, 1, 272, 0, 136, 1'b0);
+    drains[1] = small_alloc(2, 1, 16, 0, 8, 1'b0);
+    drains[2] = small_alloc(2, 1, 16, 0, 8, 1'b0);
+    dropped = small_alloc(2, 1, 512, 0, 100, 1'b1);
+    dropped.fill_len = 256;
+    next = small_alloc(2, 1, 48, 0, 24, 1'b1);
+    lane = small_alloc(2, 1, 256, 0, 8, 1'b0);
+    send_rule_exact = 1'b1;
+    ldpc_ready_percent = 0;
+    fill_gap_percent = 100;
+    commit_home(holder, 0);
+    commit_home(drains[0], 112);
+    commit_home(drains[1], 120);
+    commit_home(drains[2], 124);
+    foreach (drains[i])
+      send_all(drains[i]);
+    fill_gap_percent = 0;
+    while (!holder.fill_sent || drains[2].last_beat_cycle < 0 || drains[0].first_valid_cycle < 0)
+      @(posedge core_clk);
+    wait_cycles(20);
+
+    // Queue the extra beat between the two fills, and keep both back until their slots are admitted
+    fill_gap_percent = 100;
+    commit_home(dropped, 32);
+    extra.data = {4{32'h5a3c7f11}};
+    extra.keep = '1;
+    extra.user = 7'(dropped.slot);
+    extra.last = 1'b0;
+    extra.alloc = 0;
+    extra.llrs = 0;
+    fill_queue.push_back(extra);
+    commit_home(next, 48);
+    commit_home(lane, 64);
+    if (holder.units() != 28 || drains[0].units() != 2 || drains[0].drain_beat_count() != 17
+        || drains[1].drain_beat_count() != 1 || drains[2].drain_beat_count() != 1 || dropped.units() != 2
+        || next.units() != 1 || lane.units() != 1 || lane.groups() != 1)
+      fail("bench case: units or beats of the dropped-beat case");
+
+    // Pass the first drain up to the beat three before the last row of its first unit
+    fill_taken_at.delete();
+    ldpc_taken_at.delete();
+    det_taken_at.delete();
+    port_trace = 1'b1;
+    for (int beat = 0; beat < 12; beat++)
+      pass_drain_beats(core_cycle + 2, 1);
+    wait_cycles(100);
+    check_waiting(dropped, 1'b0, "with every unit held");
+    check_waiting(next, 1'b0, "with every unit held");
+    check_waiting(lane, 1'b0, "with every unit held");
+
+    // Return the dropped slot's first unit to its waiting first beat
+    fill_gap_percent = 0;
+    while (fill_taken_at.size() < 2)
+      @(posedge core_clk);
+    wait_cycles(8);
+    if (fill_taken_at.size() != 2)
+      fail($sformatf("%0d fill beats taken while every unit was held", fill_taken_at.size()));
+    first_request = fill_taken_at[0] + 1;
+    returned = core_cycle + 4;
+    pass_drain_beats(returned, 1);
+    written = fill_written(first_request, returned + 4);
+    last_written = written + 15;
+
+    // Hand the lane's beat over five cycles ahead of the extra beat's first request, which puts it in the lane
+    // register then, and free two units in the two cycles after
+    det_start_cycle = last_written - 4;
+    send_all(lane);
+    pass_drain_beats(last_written - 2, 2);
+
+    // Free the next slot's unit two cycles after the first cycle in which its first beat may ask
+    returned = last_written + 3;
+    pass_drain_beats(returned, 1);
+    want = fill_written(last_written + 5, returned + 4) + 1;
+    while (fill_taken_at.size() < 20)
+      @(posedge core_clk);
+    $display("phase: last fill beat written in %0d, extra beat taken in %0d, lane beat in %0d, next fill's third beat in %0d",
+             last_written, fill_taken_at[16], det_taken_at.size() > 0 ? det_taken_at[0] : -1, fill_taken_at[19]);
+    if (fill_taken_at[2] != written + 1 || fill_taken_at[16] != last_written)
+      fail($sformatf("fill beats 2 and 16 taken in %0d and %0d, expected %0d and %0d", fill_taken_at[2],
+                     fill_taken_at[16], written + 1, last_written));
+    if (det_taken_at.size() != 1 || det_taken_at[0] != last_written - 4)
+      fail($sformatf("lane beat not taken alone in cycle %0d", last_written - 4));
+    if (fill_taken_at[18] != last_written + 4)
+      fail($sformatf("fill beat 18 taken in %0d, expected %0d after the extra beat was dropped", fill_taken_at[18],
+                     last_written + 4));
+    if (fill_taken_at[19] != want)
+      fail($sformatf("fill beat 19 taken in cycle %0d, expected %0d: the dropped beat's request answered in %0d, unit free from %0d",
+                     fill_taken_at[19], want, last_written + 4, returned + 4));
+    port_trace = 1'b0;
+    det_start_cycle = 0;
+    ldpc_ready_percent = 100;
+    send_all(holder);
+    send_all(dropped);
+    send_all(next);
+    plan = '{holder, drains[0], drains[1], drains[2], dropped, next, lane};
+    wait_done(plan);
+    check_err(6'b000100, "a fill beat after its slot's fill_tlast");
+    send_rule_exact = 1'b0;
   endtask
 
   // Two busy slots hold units 0 and 1, and a third allocation with its home at unit 0 is filled and written
