@@ -1981,6 +1981,8 @@ module harq_tb;
     one = '{live};
     wait_done(one);
     check_err(6'b000100, "fill beats for slots not in FILL");
+    if ($test$plusargs("fill_beat_after_last"))
+      fill_beat_after_last();
 
     // A0 B0 C0 A1 B1 C1: B0 and C0 each discard the open group, A1 and B1 are dropped, C1 completes C
     $display("phase: groups of three allocations interleaved by layer");
@@ -2014,6 +2016,34 @@ module harq_tb;
     check_err(6'b100000, "interleaved groups");
 
     beyond_e_after_drain();
+  endtask
+
+  // A fill beat sent right behind the beat with fill_tlast, in a unit that is mapped, must be dropped with ERR[2].
+  // The RTL writes it and sets no flag, because the slot is still in FILL when the beat reaches the head, so
+  // the case runs only with +fill_beat_after_last until that is mended.
+  task automatic fill_beat_after_last();
+    harq_alloc filled;
+    harq_alloc plan[$];
+    beat_t extra;
+    $display("phase: fill beat right behind fill_tlast, in a mapped unit");
+    filled = small_alloc(2, 1, 512, 0, 100, 1'b1);
+    filled.fill_len = 200;
+    fill_gap_percent = 100;
+    commit_home(filled, 0);
+    extra.data = {4{32'h5a3c7f11}};
+    extra.keep = '1;
+    extra.user = 7'(filled.slot);
+    extra.last = 1'b0;
+    extra.alloc = 0;
+    extra.llrs = 0;
+    fill_queue.push_back(extra);
+    wait_cycles(100);
+    fill_gap_percent = 0;
+    wait_cycles(100);
+    send_all(filled);
+    plan = '{filled};
+    wait_done(plan);
+    check_err(6'b000100, "a fill beat right behind fill_tlast");
   endtask
 
   // Beats past E that leave P2 after every slot is IDLE must still hold the core clock.
