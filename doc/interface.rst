@@ -370,6 +370,47 @@ the fill has entered the bank pipeline. A further fill beat for the slot is
 dropped with ERR[2]. Fill beats of one slot must not interleave with those of
 another, and fills must be sent in commit order (section Admission).
 
+Waiting for a unit
+------------------
+
+The beat at the head of the fill port asks the unit pool for its unit when
+that unit is not mapped. It asks in the cycle after it reaches the head, that
+is, the cycle after its handshake when the port held no other beat, or else
+the cycle after the beat ahead of it was written or dropped. The pool answers
+each request in the next cycle, and the fill makes no other request until
+the answer has arrived.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Answer to a request in cycle t
+     - What follows
+   * - Refused in t + 1, no unit free
+     - The beat asks again in t + 2, so a waiting beat asks in every second
+       cycle.
+   * - Served in t + 1
+     - The beat is written in t + 2, later only while a drain read keeps a
+       word of the beat ahead of it from its bank. The next request of the
+       fill is made in t + 3 at the earliest, also when the beat that asked
+       was dropped meanwhile.
+   * - Not taken in t, because the pool took a request of the detector path
+     - The beat asks again in t + 1. The two requesters take turns.
+
+A drain returns a unit in the third cycle after it reads the unit's last row,
+and a request answered in the cycle after that return gets it. While its
+beats wait at the ports, the drain holds three of them, and it reads the row
+of beat b + 3 in the cycle in which the later of the two ports takes beat b.
+For example, when the later port takes beat 12 of an allocation in cycle r,
+the drain reads the last row of the allocation's first unit in r and returns
+the unit in r + 3. A fill beat that first asked in cycle a asks in a, a + 2,
+a + 4 and so on. The first of these requests at or after r + 3 is served, and
+the beat is written two cycles after it.
+
+The port holds two beats. While it holds two and the first of them waits,
+``fill_tready`` is low, and it rises in the cycle after the waiting beat is
+written.
+
 
 Drain to LDPC and spill
 =======================
