@@ -55,6 +55,9 @@ signoff2  4cd8c57 sign-off of the pool2      final      +23.0     0         +10.
 signoff3  fc757f5 layout rebuilt from       respin     +22.5     0         +10.7     189       0         24,118      signoff3.rst
           committed files, sign-off of the                                            (base)
           respin, SIGNOFF PASS
+mut6      8c4b4a9 bench phases for           function   not       not       not       not       not       not         mutants6.rst
+          survivors 92 and 107, RTL of                  measured  measured  measured  measured  measured  measured
+          82a77ba
 ========  =================================  =========  ========  ========  ========  ========  ========  ==========  =====================
 
 Overflow counts the tracks over the adjusted capacity that the flow's global
@@ -95,6 +98,8 @@ same as pool2's, and DRC is zero in the base's and the respin's router logs.
 Its cell area is pool2's figure. Slack, power and overflow equal pool2's,
 so the rebuild is taken to repeat that layout, but the DEFs were not
 compared.
+mut6 ran the sign-off command's lock, bench, coverage and mutant checks
+alone, on the sources, so it has no layout figures.
 eco1's WNS and hold are from the flow's final report of the respin (the base
 read +28.35 and +12.35 ps there), since sign-off ran only its frozen and
 layout checks on it, and eco2's WNS from the same report.
