@@ -150,7 +150,10 @@ the copy's file list points at the bench in ``tb/``. Each run is::
 
   build/scratch/bench/obj/harq_tb +test=backpressure +period_ns=0.9042 +m92
 
-All runs are at the default seed, with the bench of this record.
+The runs below are at the default seed, with the bench of this record. The
+backpressure run was then repeated with each mutant at seeds 1 to 10. Every
+one of those 20 runs failed in the same checks as at the default seed (fill
+beats 18, 50 and 19 with ``+m107``, fill beat 19 with ``+m92``).
 
 ==========================  ==============  ===========================================
 Run                         Result          Failing check
@@ -230,6 +233,5 @@ What stays open
 - A fill beat right behind ``fill_tlast`` in a mapped unit is written and
   sets no ERR[2] (section A fill beat right behind fill_tlast). The case runs
   only with ``+fill_beat_after_last``.
-- The mutants were run in the scratch copy at the default seed only, and the
-  new phases at the other seeds on the RTL only. The gate-level check was not
-  run with the new phases.
+- The gate-level check was not run with the new phases, and the scratch
+  copy ran only the backpressure and errors runs with the mutants.
