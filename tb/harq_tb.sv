@@ -2705,6 +2705,7 @@ module harq_tb;
   // returns them one at a time. The port holds two beats while the first beat of a unit waits, so the beat
   // behind them is taken in the cycle after that first beat is written. In every second round the unit is
   // free two cycles after a request, where a fill that asked in every cycle would take it a cycle sooner.
+  // Seen failing in rounds 1 and 3 on a copy of the RTL with the fill's asked flag held at 0 (mutant 107).
   task automatic fill_asks_again();
     harq_alloc front;
     harq_alloc filled;
@@ -2772,6 +2773,7 @@ module harq_tb;
   // slot's beat is taken in that cycle, because the fill was taken last, so the extra beat's request is taken
   // a cycle later and served in the cycle in which the beat is dropped. The next slot's first beat then asks
   // only after that answer, and its unit is freed in a cycle where asking one cycle sooner would gain a cycle.
+  // Seen failing on a copy of the RTL whose lane answers also clear the fill's asked flag (mutant 92).
   task automatic fill_after_dropped_beat();
     harq_alloc holder;
     harq_alloc drains[3];
