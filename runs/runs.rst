@@ -65,6 +65,9 @@ out48b    4a8c76c density 0.56               final      +30.1     0         +12.
           (flow figures)
 respin48  eco/rtl.patch on the routed        respin     not       not       not       not       0         24,529      respin48.rst
           out48b layout, 19 spares rewired              timed     timed     timed     measured
+mut6      8c4b4a9 bench phases for           function   not       not       not       not       not       not         mutants6.rst
+          survivors 92 and 107, RTL of                  measured  measured  measured  measured  measured  measured
+          82a77ba
 ========  =================================  =========  ========  ========  ========  ========  ========  ==========  =====================
 
 Overflow counts the tracks over the adjusted capacity that the flow's global
@@ -109,6 +112,8 @@ shift1's WNS and hold are read from the session tables of its slack check,
 which ended in error because its shift session at TT was stopped for memory.
 Its shift-mode setup at SS is +1,311.5 ps at an output port and +4,924.4 ps at
 a register (record Shift-mode setup of the base and the respin).
+mut6 ran the sign-off command's lock, bench, coverage and mutant checks
+alone, on the sources, so it has no layout figures.
 eco1's WNS and hold are from the flow's final report of the respin (the base
 read +28.35 and +12.35 ps there), since sign-off ran only its frozen and
 layout checks on it, and eco2's WNS from the same report.
