@@ -191,8 +191,7 @@ slot active, the AHB idle and both clocks running.
 ================================================  =============  ==========================================
 Figure                                            Value          Run
 ================================================  =============  ==========================================
-Whole block, macros included                      not in this    sign-off power check of out48b
-                                                  revision
+Whole block, macros included                      108.64 mW      sign-off power check, run signoff4
 SRAM macros, from their Liberty views             66.93 mW       ``make check-idle-power``, out48b
                                                   (6.08 each)
 Standard cells on the workload                    43.535 mW      the same
@@ -286,8 +285,8 @@ In the sessions that wrote the base's views, without the port drivers, the
 worst setup and hold slack were 30.1 and 15.4 ps at SS, 143.1 and 13.3 at
 TT, and 192.5 and 9.4 at FF. The worst hold at TT and FF is on a scan input
 of a synchronizer flop on ``fab_clk``, and at SS on a scan input of a bank
-register. The sign-off hold figure of out48b, with the drivers, is not in
-this revision of the notes.
+register. Sign-off, with the drivers, gave +11.4 ps of hold at FF and
++33.4 ps of setup at SS (run signoff4).
 
 The respin's views differ from the base's by 0.03 ps at most, except on
 ``ahb_hrdata[0]``, whose clock-to-output is 2.1 to 4.9 ps shorter (538.5 /
@@ -335,30 +334,31 @@ and via layers alone. Its result goes in the closure table.
 Closure figures
 ===============
 
-The sign-off run of layout out48b had not finished for this revision of the
-notes, so the ``harq`` column gives none of its figures. No sign-off run of
-the respin on out48b has been made. The rows that the project's own checks
-give are filled in from ``make checks`` and ``make eco-checks`` on out48b.
+The ``harq`` column comes from run signoff4, the recorded sign-off of layout
+out48b, which gave SIGNOFF PASS (record Sign-off of the base on the 48%
+outline). No completed sign-off run of the respin on out48b is in this
+revision, so its column gives only the rows that the project's own checks
+give, from ``make eco-checks`` on out48b. The rate, peak and latency rest
+on the RTL alone.
 Setup is at SS and hold at FF, in the functional mode unless named.
 
 ==============================  ===============  ======================  ======================
 Figure                          Limit            ``harq``                ``harq_eco``
 ==============================  ===============  ======================  ======================
-Setup, func, SS                 >= 0             not in this revision    not run
-Hold, func, FF                  >= 0             not in this revision    not run
-Setup, shift, SS                >= 0             not in this revision    not run (1)
-                                                 (1)
-Hold, shift, FF                 >= 0             not in this revision    not run
-Static IR drop, VDD             <= 2.5%          not in this revision    not run
-Static IR drop, VSS             <= 2.5%          not in this revision    not run
-Power on the workload                            not in this revision    not run
+Setup, func, SS                 >= 0             +33.4 ps                not run
+Hold, func, FF                  >= 0             +11.4 ps                not run
+Setup, shift, SS                >= 0             +1,303.3 ps (1)         not run (1)
+Hold, shift, FF                 >= 0             +11.4 ps                not run
+Static IR drop, VDD             <= 2.5%          1.92%, 13.4 mV          not run
+Static IR drop, VSS             <= 2.5%          1.93%, 13.5 mV          not run
+Power on the workload                            108.6 mW                not run
 Idle against workload           <= 15%           8.96%                   8.91%
-Sustained rate (LLR/cycle)      >= 10            not in this revision    not run
-Peak rate (LLR/cycle)           16               not in this revision    not run
-Latency, isolated group         <= 13 cycles     not in this revision    not run
-Routing, DRC, LVS               clean            not in this revision    not run
-Equivalence to the RTL          proved           not in this revision    pass
-Constraint audit                passes           not in this revision    not run
+Sustained rate (LLR/cycle)      >= 10            10.97                   not run
+Peak rate (LLR/cycle)           16               16                      not run
+Latency, isolated group         <= 13 cycles     12                      not run
+Routing, DRC, LVS               clean            pass                    not run
+Equivalence to the RTL          proved           proved                  pass
+Constraint audit                passes           pass                    not run
 Spare cells                     >= 2%, 20 um     2.25%, 16.12 um         17 gates, 2 flops used
 GDS XOR with the base           none below M1    (reference)             0 differences
 ==============================  ===============  ======================  ======================
@@ -376,8 +376,8 @@ the earlier outline the worst shift path at SS of both revisions ran from
 the output ``ldpc_tvalid``, and both gave about +1,311 ps on it (+1,311.5 ps
 for the base in run shift1, +1,311.0 ps for the respin in run signoff3). The
 +4,923.7 ps once given for the respin was the register-only item (record
-Shift-mode setup of the base and the respin). Compare the revisions of
-out48b over all endpoints in the same way.
+Shift-mode setup of the base and the respin). On out48b the base's port
+path gives +1,303.3 ps and its register item +4,856.9 ps (run signoff4).
 
 
 Spare cells
@@ -423,9 +423,8 @@ These items are open:
 - The SRAM macros have typical views only, so their power, the IR drop and
   every path through them are estimates at SS and FF. This stands against
   both revisions.
-- The sign-off figures of out48b (timing, IR drop, power, rate, routing and
-  the constraint audit) are not in this revision, and the respin on out48b
-  has not been through sign-off.
+- The respin on out48b has not been through a completed sign-off run in
+  this revision of the notes.
 - The floorplan asks the pin placer for 2 um free at each corner, at least
   0.2 um between pins and M4 or M6 (west, east) and M5 or M7 (north, south).
   The placement stage places the pins again on M4 and M5 alone, with its
