@@ -46,6 +46,24 @@ signoff3 did not measure the respin's idle power. On the respin of the
 earlier outline (the build of commit ``fc757f5``) it gave 3.611 mW idle
 against 42.932 mW under the workload, 8.41%.
 
+Crossing list
+-------------
+
+The respin's sign-off configuration names, in its crossing entry for the
+AHB staging words, the spare flop that stands for ``u_ahb.force_commit_q``.
+On the earlier outline that was ``spare_6_0_sdfhx1_3``. In the respin of
+out48b it is ``spare_6_2_sdfhx1_19``, as ``eco_registers.txt`` lists it. A
+first start of the respin's sign-off failed its crossing check on the old
+name::
+
+  FAIL  crossings    4 of 6 items passed, 876 s
+        fail unlisted/func: 1 crossings with no [[crossing]] entry: spare_6_2_sdfhx1_19 (fab_clk) to u_commit_cdc.cm_newtx (core_clk).
+
+With the new name the crossing check alone passes (``signoff run
+signoff/harq_eco.toml --only lock,crossings``, 6 of 6 items). The name
+changes whenever the ECO stage picks another spare, so check the entry
+against ``eco_registers.txt`` after every new base layout.
+
 Not run
 -------
 
