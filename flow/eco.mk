@@ -30,7 +30,7 @@ eco: eco-route
 eco-finish:
 	$(HARQ_FLOW) do-6_report do-gds
 
-.PHONY: eco-check eco-spares eco-xor eco-equiv eco-scan eco-idle-power eco-checks
+.PHONY: eco-check eco-spares eco-names eco-xor eco-equiv eco-scan eco-idle-power eco-checks
 
 # Spares used against the allowance, and the base's cells unchanged
 eco-check:
@@ -39,6 +39,10 @@ eco-check:
 # Spares used and left by type and region
 eco-spares:
 	python3 $(HARQ_ROOT)/scripts/eco_spares.py $(HARQ_ECO_RESULTS)/6_final.def -o $(HARQ_ECO_REPORTS)/spares.txt
+
+# Spare names in the respin's sign-off configuration against those the ECO stage used
+eco-names:
+	python3 $(HARQ_ROOT)/scripts/eco_names.py $(HARQ_ECO_RESULTS)/eco_registers.txt $(HARQ_ROOT)/signoff/harq_eco.toml
 
 # Layers below M1 of the respin's GDS against the base's
 eco-xor:
@@ -62,7 +66,7 @@ eco-idle-power: $(ECO_SRC)/.patched
 
 eco-checks:
 	@failed=""; \
-	for target in eco-check eco-spares eco-xor eco-equiv eco-scan eco-idle-power; do \
+	for target in eco-check eco-spares eco-names eco-xor eco-equiv eco-scan eco-idle-power; do \
 	  echo "== $$target"; \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
