@@ -61,8 +61,10 @@ name::
 
 With the new name the crossing check alone passes (``signoff run
 signoff/harq_eco.toml --only lock,crossings``, 6 of 6 items). The name
-changes whenever the ECO stage picks another spare, so check the entry
-against ``eco_registers.txt`` after every new base layout.
+changes whenever the ECO stage picks another spare, so ``make eco-checks``
+now compares every spare name in the configuration with
+``eco_registers.txt`` (``make eco-names``). It passes on respin48 and fails
+on the configuration of the earlier outline.
 
 Not run
 -------
