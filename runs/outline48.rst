@@ -101,12 +101,26 @@ in out48b the pins stand two tracks (0.096 um) apart and 0.78 um from the
 corners, and the 152 east pins fill only the lowest 15.3 um of that edge.
 A trial (pins1) gave the placement step the floorplan's layers (M4 and M6,
 M5 and M7), 0.2 um spacing and 2 um corner margin through its settings
-(``IO_PLACER_H``, ``IO_PLACER_V``, ``PLACE_PINS_ARGS``). It was run through
-placement only. The pins then use all four layers, start 2.03 um from each
-corner and the east pins spread over 30.5 um, with setup at +34.9 ps after
-placement against +28.2 for out48b. It is not taken in this layout, because
-it changes the layout that was signed off, and needs a new layout and
-sign-off of both revisions.
+(``IO_PLACER_H``, ``IO_PLACER_V``, ``PLACE_PINS_ARGS``). The pins then use all
+four layers, start 2.03 um from each corner and the east pins spread over
+30.5 um. Laid out to the end in a build of its own, it compares with out48b
+as follows (flow figures):
+
+=============================  ==============  ==============
+Item                           out48b          pins1
+=============================  ==============  ==============
+Setup at SS after placement    +28.2 ps        +34.9 ps
+Setup at SS, final             +30.1 ps        +24.7 ps
+Hold at FF, final              +12.4 ps        +12.2 ps
+Overflow after global route    103 tracks      188 tracks
+DRC after detailed route       0               0
+Cell area routed               24,529 um2      24,367 um2
+=============================  ==============  ==============
+
+The worst setup path of pins1 runs from the ``fill_tvalid`` port into the
+fill's head register. The congestion of pins1 was not read. It is not taken
+in this layout, because it changes the layout that was signed off, and
+needs a new layout and sign-off of both revisions.
 
 Rebuild from the committed files
 --------------------------------
