@@ -105,6 +105,11 @@ Not in this run
 
 The bench phases for survivors 92 and 107 came after this commit. The
 command's bench, coverage and mutant checks ran them in run mut6 (29 of 30,
-19 of 20), but the gate-level check has not run them. The project's own
+19 of 20). Run gs92, ``signoff run signoff/harq.toml --only
+lock,bench,gatesim -j 2`` on commit ``385a356`` with the netlists of this
+layout, ran them in the gate-level check as well::
+
+  PASS  bench        16 of 16 items passed, 1309 s
+  PASS  gatesim      24 of 24 items passed, 1784 s The project's own
 checks of out48b (``make checks``) passed on the same build before the run
 (record Floorplan at 48% for the unit pool).
