@@ -110,6 +110,7 @@ lock,bench,gatesim -j 2`` on commit ``385a356`` with the netlists of this
 layout, ran them in the gate-level check as well::
 
   PASS  bench        16 of 16 items passed, 1309 s
-  PASS  gatesim      24 of 24 items passed, 1784 s The project's own
-checks of out48b (``make checks``) passed on the same build before the run
-(record Floorplan at 48% for the unit pool).
+  PASS  gatesim      24 of 24 items passed, 1784 s
+
+The project's own checks of out48b (``make checks``) passed on the same
+build before the run (record Floorplan at 48% for the unit pool).
