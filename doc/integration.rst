@@ -336,29 +336,29 @@ Closure figures
 
 The ``harq`` column comes from run signoff4, the recorded sign-off of layout
 out48b, which gave SIGNOFF PASS (record Sign-off of the base on the 48%
-outline). No completed sign-off run of the respin on out48b is in this
-revision, so its column gives only the rows that the project's own checks
-give, from ``make eco-checks`` on out48b. The rate, peak and latency rest
+outline). The ``harq_eco`` column comes from run signoff5, the recorded
+sign-off of the respin on out48b, which gave SIGNOFF PASS as well (record
+Sign-off of the respin on the 48% outline). The rate, peak and latency rest
 on the RTL alone.
 Setup is at SS and hold at FF, in the functional mode unless named.
 
 ==============================  ===============  ======================  ======================
 Figure                          Limit            ``harq``                ``harq_eco``
 ==============================  ===============  ======================  ======================
-Setup, func, SS                 >= 0             +33.4 ps                not run
-Hold, func, FF                  >= 0             +11.4 ps                not run
-Setup, shift, SS                >= 0             +1,303.3 ps (1)         not run (1)
-Hold, shift, FF                 >= 0             +11.4 ps                not run
-Static IR drop, VDD             <= 2.5%          1.92%, 13.4 mV          not run
-Static IR drop, VSS             <= 2.5%          1.93%, 13.5 mV          not run
-Power on the workload                            108.6 mW                not run
+Setup, func, SS                 >= 0             +33.4 ps                +33.3 ps
+Hold, func, FF                  >= 0             +11.4 ps                +11.4 ps
+Setup, shift, SS                >= 0             +1,303.3 ps (1)         +1,303.2 ps (1)
+Hold, shift, FF                 >= 0             +11.4 ps                +11.4 ps
+Static IR drop, VDD             <= 2.5%          1.92%, 13.4 mV          1.92%, 13.4 mV
+Static IR drop, VSS             <= 2.5%          1.93%, 13.5 mV          1.93%, 13.5 mV
+Power on the workload                            108.6 mW                109.0 mW
 Idle against workload           <= 15%           8.96%                   8.91%
-Sustained rate (LLR/cycle)      >= 10            10.97                   not run
-Peak rate (LLR/cycle)           16               16                      not run
-Latency, isolated group         <= 13 cycles     12                      not run
-Routing, DRC, LVS               clean            pass                    not run
-Equivalence to the RTL          proved           proved                  pass
-Constraint audit                passes           pass                    not run
+Sustained rate (LLR/cycle)      >= 10            10.97                   11.13
+Peak rate (LLR/cycle)           16               16                      16
+Latency, isolated group         <= 13 cycles     12                      12
+Routing, DRC, LVS               clean            pass                    pass
+Equivalence to the RTL          proved           proved                  proved
+Constraint audit                passes           pass                    pass
 Spare cells                     >= 2%, 20 um     2.25%, 16.12 um         17 gates, 2 flops used
 GDS XOR with the base           none below M1    (reference)             0 differences
 ==============================  ===============  ======================  ======================
@@ -423,8 +423,6 @@ These items are open:
 - The SRAM macros have typical views only, so their power, the IR drop and
   every path through them are estimates at SS and FF. This stands against
   both revisions.
-- The respin on out48b has not been through a completed sign-off run in
-  this revision of the notes.
 - The floorplan asks the pin placer for 2 um free at each corner, at least
   0.2 um between pins and M4 or M6 (west, east) and M5 or M7 (north, south).
   The placement stage places the pins again on M4 and M5 alone, with its

@@ -67,6 +67,8 @@ respin48  eco/rtl.patch on the routed        respin     not       not       not 
           out48b layout, 19 spares rewired              timed     timed     timed     measured
 signoff4  4a8c76c sign-off of the out48b     final      +33.4     0         +11.4     103       0         24,342      signoff4.rst
           layout, SIGNOFF PASS
+signoff5  99132ac sign-off of respin48,      respin     +33.3     0         +11.4     103       0         24,342      signoff5.rst
+          SIGNOFF PASS                                                                (base)
 mut6      8c4b4a9 bench phases for           function   not       not       not       not       not       not         mutants6.rst
           survivors 92 and 107, RTL of                  measured  measured  measured  measured  measured  measured
           82a77ba

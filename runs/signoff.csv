@@ -22,16 +22,16 @@ harq_eco,bench_cycles,17503
 harq_eco,bench_latency_cycles,12
 harq_eco,bench_llr_per_cycle,11.13
 harq_eco,bench_peak_llr_per_cycle,16
-harq_eco,cell_area_um2,23942.4
-harq_eco,core_area_um2,48299.5
-harq_eco,die_area_um2,49280.4
+harq_eco,cell_area_um2,24342.3
+harq_eco,core_area_um2,52750.9
+harq_eco,die_area_um2,53775.8
 harq_eco,excepted_endpoints,7374
 harq_eco,exceptions,16
-harq_eco,hold_slack_ns,0.010714
+harq_eco,hold_slack_ns,0.011396
 harq_eco,max_delays_ns,10.9042
 harq_eco,period_ns,0.9042
-harq_eco,power_mw,108.153
-harq_eco,setup_slack_ns,0.022473
+harq_eco,power_mw,109.023
+harq_eco,setup_slack_ns,0.033299
 harq_eco,synth_cells,134126
-harq_eco,timed_endpoints,78552
-harq_eco,wire_length_um,1.50703e+06
+harq_eco,timed_endpoints,78664
+harq_eco,wire_length_um,1.58393e+06
