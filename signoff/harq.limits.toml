@@ -111,3 +111,12 @@ max = 1.61
 figure = "die_area_um2"
 min = 52200.0
 max = 55400.0
+
+# Utilization 48% including spare cells: every standard cell but fill and
+# decap (taps and spares included) over the core less the macros, measured on
+# the routed layout
+[[goal]]
+figure = "std_cell_utilisation_pct"
+value = "(utilisation_pct * core_area_um2 / 100.0 - macro_area_um2) / (core_area_um2 - macro_area_um2) * 100.0"
+min = 47.0
+max = 49.0
