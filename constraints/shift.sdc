@@ -30,8 +30,9 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_*}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_*}]
 
 # Mode: shift
-# Select the scan inputs, open the clock gates and bypass the reset synchronizers
-set_case_analysis 1 [get_ports scan_en]
+# Bypass the reset synchronizers. scan_en is left free and timed as a data
+# input at the shift period, so that its tree to the scan flops and the test
+# pins of the clock gates is checked in this mode.
 set_case_analysis 1 [get_ports test_mode]
 
 # Port drivers and loads
