@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 """Cromarty-HARQ floorplan and scan check."""
 
-# Run on a placed design, for example:
-#   scripts/check_floorplan.py build/flow/results/asap7/harq/base/3_place.def
-# Seen to fail on a copy of 3_place.def in which the PLACED point of
-# det_tdata[5] was edited to the north edge: "FAIL pin edges", exit 1.
+# Run on the placed design or on the final layout, for example:
+#   scripts/check_floorplan.py build/flow/results/asap7/harq/base/6_final.def
+# A DEF with filler cells is taken as routed, and its utilization is held to
+# the routed band, fill and decap left out. Seen to fail on a copy of
+# 3_place.def in which the PLACED point of det_tdata[5] was edited to the
+# north edge: "FAIL pin edges", exit 1.
 
 import argparse
 import gzip
@@ -19,7 +21,7 @@ PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "
 
 # Accepted windows
 UTILIZATION_PLACED = (0.38, 0.50)
-UTILIZATION_PLANNED = (0.47, 0.49)
+UTILIZATION_ROUTED = (0.47, 0.49)
 ASPECT = (1.59, 1.61)
 CHANNEL = (17.0, 19.0)
 SCAN_CHAINS = 9
@@ -190,6 +192,7 @@ def main():
     macros = []
     cell_area = 0.0
     unplaced = 0
+    fillers = 0
     for name, (master, place) in design["components"].items():
         if master not in sizes:
             raise SystemExit(f"FAIL  cells: no LEF size for {master}")
@@ -200,28 +203,22 @@ def main():
             macros.append((name, master, place))
             continue
         if master.startswith(("FILLER", "DECAP")):
+            fillers += master.startswith("FILLER")
             continue
         width, height = sizes[master]
         cell_area += width * height
     macro_area = sum(sizes[master][0] * sizes[master][1] for _, master, _ in macros)
     check("placed", unplaced == 0, f"{unplaced} components unplaced")
 
-    # Utilization
+    # Utilization of the core less the macros, spares and taps included
     free = core_area - macro_area
     utilization = cell_area / free
-    check("utilization", UTILIZATION_PLACED[0] <= utilization <= UTILIZATION_PLACED[1],
+    routed = fillers > 0
+    window = UTILIZATION_ROUTED if routed else UTILIZATION_PLACED
+    stage = "routed, fill and decap left out" if routed else "placed, before the clock tree and hold repair"
+    check("utilization", window[0] <= utilization <= window[1],
           f"{cell_area:.0f} um2 of cells over {free:.0f} um2 (core {core_area:.0f} less macros {macro_area:.0f}) "
-          f"= {100 * utilization:.1f}%, accepted {100 * UTILIZATION_PLACED[0]:.0f} to {100 * UTILIZATION_PLACED[1]:.0f}% "
-          "before the clock tree and hold repair")
-    comments = re.sub(r"\n#\s*", " ", Path(arguments.config).read_text())
-    planned = re.search(r"routed cell area is expected at ([\d,]+) um2", comments)
-    if planned:
-        expected = float(planned.group(1).replace(",", ""))
-        share = expected / free
-        check("planned utilization", UTILIZATION_PLANNED[0] <= share <= UTILIZATION_PLANNED[1],
-              f"expected routed area {expected:.0f} um2 = {100 * share:.1f}% of the free core")
-    else:
-        check("planned utilization", False, "no expected routed area in the flow settings")
+          f"= {100 * utilization:.2f}%, accepted {100 * window[0]:.0f} to {100 * window[1]:.0f}% {stage}")
 
     # Macros and their keep-outs
     banks = sorted([item for item in macros if item[1] == BANK], key=lambda item: item[0])

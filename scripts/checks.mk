@@ -8,12 +8,12 @@ CHECKS_DEF = $(HARQ_RESULTS)/$(CHECKS_STAGE).def
 CHECKS_SPEF = $(wildcard $(HARQ_RESULTS)/$(CHECKS_STAGE).spef)
 CHECKS_FILELIST ?= tb/harq_tb.f
 
-.PHONY: checks check-cells check-reset-x check-scan check-idle-power
+.PHONY: checks check-floorplan check-cells check-reset-x check-scan check-idle-power
 
 # Run every check, and fail at the end if any failed
 checks:
 	@failed=""; \
-	for target in check-cells check-reset-x check-scan check-idle-power; do \
+	for target in check-floorplan check-cells check-reset-x check-scan check-idle-power; do \
 	  echo "== $$target"; \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
@@ -26,6 +26,9 @@ $(CHECKS_BUILD)/%.v: $(HARQ_RESULTS)/%.odb
 	echo "read_db $<" > $@.tcl
 	echo "write_verilog $@" >> $@.tcl
 	$(OPENROAD_EXE) -exit -no_init -threads 4 $@.tcl > $@.log 2>&1 || (tail -5 $@.log; exit 1)
+
+check-floorplan:
+	python3 $(HARQ_ROOT)/scripts/check_floorplan.py $(CHECKS_DEF)
 
 check-cells:
 	python3 $(HARQ_ROOT)/scripts/check_cells.py $(CHECKS_DEF)
