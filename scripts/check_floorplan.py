@@ -6,7 +6,9 @@
 # A DEF with filler cells is taken as routed, and its utilization is held to
 # the routed band, fill and decap left out. Seen to fail on a copy of
 # 3_place.def in which the PLACED point of det_tdata[5] was edited to the
-# north edge: "FAIL pin edges", exit 1.
+# north edge ("FAIL pin edges", exit 1), and on a copy of the placed DEF of
+# 41906f1 given one filler cell, so read as routed at 43.55% ("FAIL
+# utilization", exit 1).
 
 import argparse
 import gzip
