@@ -91,8 +91,12 @@ rising edge after the pin falls and releases at the second (or third) after
 it rises. The block bounds the path from each reset pin to its synchronizer
 to one core period and checks no hold on it.
 
-Either reset can be applied alone. The Cromarty-HARQ interface
-specification, section Resets, gives the full table, summarized here:
+At power-up, assert both resets together, with both clocks running, for at
+least six ``fab_clk`` cycles (14 ``core_clk`` cycles), then release them in
+either order. If the core is released while the fabric domain has not been
+reset, the core can take a random commit. After that, either reset can be
+applied alone. The Cromarty-HARQ interface specification, section Resets,
+gives the full table, summarized here:
 
 ==================  ============================================  ============================================
 Item                Core reset alone                              Fabric reset alone
@@ -355,7 +359,7 @@ Power on the workload                            108.6 mW                109.0 m
 Idle against workload           <= 15%           8.96%                   8.91%
 Sustained rate (LLR/cycle)      >= 10            10.97                   11.13
 Peak rate (LLR/cycle)           16               16                      16
-Latency, isolated group         <= 13 cycles     12                      12
+Latency, group, s <= 4 - nu     <= 13 cycles     12                      12
 Routing, DRC, LVS               clean            pass                    pass
 Equivalence to the RTL          proved           proved                  proved
 Constraint audit                passes           pass                    pass

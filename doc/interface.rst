@@ -283,8 +283,9 @@ Symbol groups
 -------------
 
 For every group of symbols the detector sends one beat per layer of the
-allocation, nu + 1 beats in layer order 0 to nu, back to back, with no beat
-of any other group between them. A full beat carries S whole symbols (8 for
+allocation, nu + 1 beats in layer order 0 to nu, with no beat of any other group
+between them. Idle cycles (``det_tvalid`` low) may fall between the beats of
+a group. A full beat carries S whole symbols (8 for
 QPSK, 4 for 16QAM, 2 for 64QAM in lanes 0 to 11, 2 for 256QAM). The last
 group of an allocation may be short, with ``det_tkeep`` covering the same
 number of whole symbols from lane 0 on every layer. Every allocation starts
@@ -318,7 +319,8 @@ an error flag's event follows one cycle after the decision:
    ERR[1]. The beat that reaches E moves the slot to DRAIN.
 
 A beat of a group that starts after the one reaching E is dropped with ERR[1]
-if its group began before the slot entered DRAIN, and with ERR[0] otherwise.
+if its group began before the slot entered DRAIN, and otherwise as rules 2
+and 3 give (ERR[0] for its layer 0 beat, ERR[5] for the others).
 Both outcomes are correct, and the soft buffer is unchanged in either.
 
 A beat held for a slot in WAIT waits at the port for as long as the slot
@@ -335,8 +337,8 @@ are processed.
 When the block is idle, its core clock stops, and ``det_tready`` and
 ``fill_tready`` are 0 while it is stopped. With no commit pending and every
 slot IDLE, the readies fall between the 25th and the 40th cycle after the
-later of the last cycle in which ``det_tvalid`` or ``fill_tvalid`` was high
-and the last drain handshake. A beat dropped with an error keeps the clock
+later of the last cycle in which ``det_tvalid`` or ``fill_tvalid`` was high,
+the last drain handshake and the last cycle of a core reset. A beat dropped with an error keeps the clock
 running until its error flag is set. A ``det_tvalid`` or ``fill_tvalid``
 starts the clock again, so the first beat after an idle stretch is taken one
 cycle later than it would be otherwise. A commit starts it too.
@@ -508,7 +510,8 @@ Bits not listed read 0 and are ignored on write. The staging registers read
 back what was written. They have no reset, and a fabric reset keeps their
 values. BUSY and WAITING pass through one synchronizer per bit, so they show
 the slot states two to three ``fab_clk`` cycles late. A slot in WAIT reads
-busy in BUSY. In the respin, CTRL[1] forces a new transmission for every
+busy in BUSY. A read whose address phase is in the data phase of a write to
+the same register returns the new value. In the respin, CTRL[1] forces a new transmission for every
 later commit (reset 0). In the base revision it reads 0.
 
 The fields follow the definitions of the specification. Software must keep
@@ -526,8 +529,8 @@ Commit
 #. Write the slot number to CMD. STATUS[0] reads 1 from the data phase of
    this write.
 #. Wait until STATUS[0] reads 0. The core has then taken the commit. BUSY
-   shows the slot busy, unless the commit was dropped for a busy slot
-   (ERR[3]).
+   shows the slot busy, unless the commit was dropped for a busy slot. A
+   dropped commit has set ERR[3] by the time STATUS[0] reads 0.
 #. For a retransmission, start the fill. Then send the detector beats. Both
    must keep the order rules of section Admission.
 
@@ -573,7 +576,8 @@ you must keep these rules, or the ports can wait forever:
   an allocation is always safe. For example, after A and C of 16 units each
   and B of 8, committed in that order, you must not send a beat of B before
   the last beat of A or of C.
-- Fill beats follow the same rule, and fills must be sent in commit order.
+- Fills must be sent in commit order. A fill beat needs no unit count beyond
+  that.
 - ``ldpc_tready`` and ``spill_tready`` must never wait for a fill or
   detector beat to be taken, because a fill or beat can wait for a unit that
   only a drain returns.
@@ -684,6 +688,14 @@ behind it is 0.
        the earlier acknowledge has fallen and six ``fab_clk`` cycles have
        passed since the release.
 
+At power-up neither domain has been reset. Assert both resets together, with
+both clocks running, for at least six ``fab_clk`` cycles (14 ``core_clk``
+cycles), then release them in either order. That covers the three edges that
+each synchronizer can take to assert, the clearing of the fabric's commit
+request and its two-flop path into the core. If the core is released while
+the fabric domain has not been reset, the core can take a commit from the
+random state of the request and staging flops.
+
 In shift mode (``test_mode`` = 1) the synchronizers are bypassed and the pins
 reset the logic directly.
 
@@ -720,10 +732,24 @@ for each such unit. This wait counts as contention.
 Throughput
 ==========
 
-``det_tready`` can stay high for one beat a cycle. Without contention the
-block takes 16 LLRs a cycle (12 for 64QAM), and on the testbench's workload it
-takes at least 10 LLRs a cycle on average. A drain beat a cycle leaves while
-both readies are high.
+``det_tready`` can stay high for one beat a cycle. A one-layer QPSK stream
+keeps one beat a cycle, 16 LLRs. Streams of the other modulations are limited
+by bank load. In the testbench's peak run a four-layer 16QAM stream took 14.70
+LLRs a cycle and a two-layer 256QAM stream 13.50. No general figure exists for
+64QAM, whose full beats carry 12 LLRs. A drain beat a cycle leaves while both
+readies are high.
+
+The testbench's workload is one OFDM symbol of a 16-layer, 273-PRB cell. Users
+of one to four layers (drawn evenly) share the 16 layers. In each layer group
+91 PRBs go to small users of 2 to 16 PRBs and 182 to large users of at least
+24 PRBs. Each user draws a modulation evenly from QPSK to 256QAM and a code
+rate from that modulation's MCS range, and its transport block is segmented
+as in TS 38.212, section 5.2.2. A slot has 12 data symbols, so the symbol
+carries about a twelfth of each user's code blocks. Every tenth code block is
+a retransmission with rv2, filled before its beats, and Ncb is limited to
+8,192. Software commits one allocation ahead, with home ranges on a ring. On
+this workload the block takes at least 10 LLRs a cycle on every frozen plan,
+10.43 on the lowest of the nine.
 
 The average rate needs the next allocation to write while the one in front
 drains. You get it when software commits one allocation ahead of the one that

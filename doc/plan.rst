@@ -589,11 +589,13 @@ Clocks, resets and modes
 
 The clocks are asynchronous. The only crossings are the commit handshake (the
 request with its staging words, and the acknowledge), the slot busy and
-waiting bits, the ingress enable bit and the error events. Error events cross
-as toggles, one per flag. A toggle is held for at least eight core cycles
-(more than three fabric cycles) before it may flip again, and events in
-between are merged, so every event sets its flag however close the events
-come.
+waiting bits, the ingress enable bit and the error events. Each error flag
+crosses as a level request with an acknowledge (``harq_err_cdc``). The core
+raises the request for an event once the previous request and its
+acknowledge have both fallen, and events that arrive while a request is out
+are merged into one pending event. The fabric side sets the flag on the
+rising edge of the synchronized request, so every event sets its flag however
+close the events come.
 
 ``core_rst_n`` and ``fab_rst_n`` are active low and asynchronous at the pins.
 Each passes through a two-flop synchronizer in its own domain, so the internal
@@ -769,9 +771,10 @@ The block needs the accelerator's core supply on a micro-bump array over it,
 at a 40 um pitch in both directions, with VDD and VSS alternating in a
 checkerboard and 20 um pads. The first bump is 20.4 um from the west edge and
 27.75 um from the south edge, which centres seven columns of four bumps over
-the block, 14 for each rail. The block draws about 55 mW at full load over
-0.049 mm2, about 1.1 W/mm2, so each bump of a rail feeds about 3,500 um2 and
-4 mW. At the pitch of C4 bumps (about 150 um), only one or two bumps of each
+the block, 14 for each rail. The grid was planned for an estimated 55 mW at full
+load over 0.049 mm2, about 1.1 W/mm2, so each bump of a rail feeds about
+3,500 um2 and 4 mW. The sign-off power check of layout out48b (run signoff4)
+measured 108.6 mW for the whole block, 43.5 mW of it in standard cells. At the pitch of C4 bumps (about 150 um), only one or two bumps of each
 rail would lie over the block, and the M9 mesh, at 0.4 ohm a square, would
 carry the whole block's current sideways. If chip integration moves the array, the
 analysis must be run again with the new points. The static IR analysis takes
@@ -794,7 +797,7 @@ drop and counts from the bump sites over the block. The loads are:
    * - Context macros, 3 x 0.4 mW
      - 1.2 mW
      -
-   * - Standard cells at full load (estimate)
+   * - Standard cells at full load (planning estimate)
      - about 12 mW
      - about 0.7 mW per 1,000 um2
 
@@ -843,12 +846,11 @@ Spare cells
 -----------
 
 Spare cells are placed in clusters so that no point of the core is more than
-20 um from one. Over the logic the clusters stand on a grid of six columns
-(pitch about 30 um) in three rows above the bank row (pitch about 22 um), which
-keeps every point within about 19 um. A point over a bank is up to 17.4 um
-from the nearest channel, so the bank row takes clusters at three heights in
-each of the four channels and at both ends of the row instead of grid rows.
-That makes 36 clusters, each holding:
+20 um from one. The clusters stand on a grid of about 24 um pitch (13 columns
+by 8 rows over the core of the 48% outline), with each centre moved out of
+the macros. Clusters are then added until every point of the core is within
+17 um of a centre, which leaves 3 um for legalization. The 48% outline has
+105 clusters, each holding:
 
 .. list-table::
    :header-rows: 1
@@ -856,44 +858,48 @@ That makes 36 clusters, each holding:
    * - Cell
      - Count
      - Area (um2)
-   * - SDFHx1 (scan flop, in chain-adjacent pairs)
-     - 6
-     - 2.19
+   * - SDFHx1 (scan flop)
+     - 8
+     - 2.92
    * - NAND2x1
-     - 12
-     - 1.05
+     - 4
+     - 0.35
    * - NOR2x1
-     - 12
-     - 1.05
+     - 4
+     - 0.35
    * - XOR2x1
-     - 6
-     - 1.05
+     - 4
+     - 0.70
    * - AO22x1 (the mux, with an inverter for its select)
-     - 6
-     - 0.79
-   * - INVx1
-     - 12
+     - 4
      - 0.52
+   * - INVx1
+     - 8
+     - 0.35
    * - TIEHIx1, TIELOx1
-     - 2 + 2
-     - 0.17
+     - 1 + 1
+     - 0.09
    * - Total
-     - 58
-     - 6.82
+     - 34
+     - 5.28
 
-The 36 clusters take 2,088 cells and 246 um2, 2.9% of 8,400 um2 and 2.6% of
-9,300 um2, against at least 2%. Inputs are tied off, and the flops are scanned. The
+The 105 clusters hold 3,360 spares besides the tie cells. On the final layout
+of out48b, where timing repair has upsized some spare flops, they take
+547.1 um2, 2.25% of 24,342.3 um2 of standard cells, against at least 2%. Inputs are tied off, and the flops are scanned. The
 clusters near the AHB block are clocked by fab_clk, the rest by core_clk, and
 a spare flop joins its nearest clock leaf.
 
 Scan
 ----
 
-Chains 0 to 7 run on core_clk and chain 8 on fab_clk. The core chains are
-balanced, at about 1,600 flops each. Chain 8 holds the AHB block, the fabric
+Chains 0 to 7 run on core_clk and chain 8 on fab_clk. The stitching splits
+the core_clk flops into eight chains of equal length. The layout holds about
+18,900 scan flops (18,046 registers of the netlist and 840 spare flops), so
+a core chain holds about 2,330 flops. The chain lengths of out48b are not
+recorded, and these figures are derived from the counts. Chain 8 holds the AHB block, the fabric
 side of the crossings and the fabric spare flops. No chain crosses a clock
 domain, and none ends on a synchronizer's first stage. At the 100 MHz shift
-clock one load of the longest chain takes about 16 us.
+clock one load of the longest chain takes about 23 us.
 
 
 Sizes and margins
@@ -1043,7 +1049,9 @@ Without contention means that, from the handshake of the group's first beat
 to its last write, the group is alone in the block: the layer buffer, the
 front stages, the lane register, the skid and every bank queue and bank
 pipeline hold nothing else, no fill word or drain read uses a bank, and no
-commit takes the context write cycle. It also means that every unit that
+commit takes the context write cycle. The group's own bank load counts as
+contention too: a value twice in a beat, or more than two entries of a beat
+in one bank, delays it as the formula below gives. It also means that every unit that
 the group writes is mapped before the group reaches P2. That is the case
 for a unit that was free when the allocation was admitted, which the
 admission grant maps, and for one returned at least 40 cycles before the
