@@ -511,7 +511,8 @@ back what was written. They have no reset, and a fabric reset keeps their
 values. BUSY and WAITING pass through one synchronizer per bit, so they show
 the slot states two to three ``fab_clk`` cycles late. A slot in WAIT reads
 busy in BUSY. A read whose address phase is in the data phase of a write to
-the same register returns the new value. In the respin, CTRL[1] forces a new transmission for every
+the same register returns the new value (a write dropped with ERR[4] leaves
+the old one). In the respin, CTRL[1] forces a new transmission for every
 later commit (reset 0). In the base revision it reads 0.
 
 The fields follow the definitions of the specification. Software must keep
