@@ -1272,34 +1272,37 @@ module harq_tb;
   // Isolated single-group allocations for every modulation and layer count
   task automatic test_latency();
     harq_alloc alloc;
-    harq_alloc one[$];
     int latency;
     int worst;
+    int counted;
     int layers;
     int qm;
     int size;
     worst = 0;
+    counted = 0;
     for (int qm = 2; qm <= 8; qm += 2) begin
       for (int layers = 1; layers <= 4; layers++) begin
         alloc = random_alloc(qm, layers, symbols_per_beat(qm) * qm * layers, 8192, 1'b0);
         alloc.set_code(2, 40, 0, 16);
-        one = '{alloc};
         place(alloc, 1);
-        arm(alloc);
-        wait_cycles(40);
-        alloc.group_beats(0, det_queue);
-        wait_done(one);
-        latency = alloc.first_valid_cycle - alloc.last_beat_cycle - 2;
+        run_lone_group(alloc, latency);
         $display("phase: latency Qm %0d, %0d layers: %0d cycles", qm, layers, latency);
-        if (latency > worst)
-          worst = latency;
         if (latency > LATENCY_BOUND || latency < 1)
           fail($sformatf("latency %0d for Qm %0d, %0d layers", latency, qm, layers));
-        check_group_latency(alloc, latency);
-        wait_cycles(30);
+        check_group_latency(alloc, latency, worst, counted);
       end
     end
-    $display("FIGURE latency_cycles %0d", worst);
+
+    // Short last groups with E > N'
+    $display("phase: short groups that wrap a small buffer");
+    for (int i = 0; i < 3; i++) begin
+      alloc = short_group(short_cases[i]);
+      run_lone_group(alloc, latency);
+      $display("phase: short group Qm %0d, %0d layers of %0d symbols, Ncb %0d, k0 %0d at %0d: latency %0d, bank slack %0d",
+               alloc.qm, alloc.layers, alloc.layer_symbols(), alloc.ncb, alloc.k0, alloc.base, latency,
+               alloc.bank_slack(0));
+      check_group_latency(alloc, latency, worst, counted);
+    end
 
     // Single groups on small buffers at random bases
     $display("phase: single groups against the bound from their bank load");
@@ -1311,25 +1314,68 @@ module harq_tb;
       alloc.base = 4 * $urandom_range((BLOCKS - alloc.blocks()) / 4);
       mark_region(alloc.base, alloc.blocks());
       take_slot(alloc, free_slots[0]);
-      one = '{alloc};
-      arm(alloc);
-      wait_cycles(40);
-      alloc.group_beats(0, det_queue);
-      wait_done(one);
-      latency = alloc.first_valid_cycle - alloc.last_beat_cycle - 2;
+      run_lone_group(alloc, latency);
       $display("phase: Qm %0d, %0d layers, Ncb %0d at %0d: latency %0d, bank slack %0d", qm, layers, size,
                alloc.base, latency, alloc.bank_slack(0));
-      check_group_latency(alloc, latency);
-      wait_cycles(30);
+      check_group_latency(alloc, latency, worst, counted);
     end
+
+    $display("phase: %0d lone groups within the 13-cycle bound by their bank slack", counted);
+    $display("FIGURE latency_cycles %0d", worst);
   endtask
 
-  // Hold a lone group to nu + 9 cycles plus the slack of its bank load and lane register holds
-  function automatic void check_group_latency(harq_alloc alloc, int latency);
+  // Qm, layers, symbols a layer, Ncb, filler start, k0 and base of the short groups. Every one is a new
+  // transmission without filler, and the formula gives it a bank slack of 0.
+  int short_cases[3][7] = '{'{4, 4, 3, 21, 0, 0, 0}, '{2, 4, 6, 31, 11, 18, 108}, '{4, 4, 3, 21, 0, 7, 0}};
+
+  function automatic harq_alloc short_group(int fields[7]);
+    harq_alloc alloc;
+    alloc = new_alloc();
+    alloc.slot = -1;
+    alloc.qm = fields[0];
+    alloc.layers = fields[1];
+    alloc.e_len = fields[0] * fields[1] * fields[2];
+    alloc.new_tx = 1'b1;
+    alloc.x1 = 31'($urandom);
+    alloc.x2 = 31'($urandom);
+    alloc.ncb = fields[3];
+    alloc.filler_start = fields[4];
+    alloc.filler_len = 0;
+    alloc.k0 = fields[5];
+    alloc.base = fields[6];
+    alloc.random_data();
+    mark_region(alloc.base, alloc.blocks());
+    take_slot(alloc, free_slots[0]);
+    return alloc;
+  endfunction
+
+  // Arm an allocation of one group, send the group alone and measure it
+  task automatic run_lone_group(harq_alloc alloc, output int latency);
+    harq_alloc one[$];
+    one = '{alloc};
+    arm(alloc);
+    wait_cycles(40);
+    alloc.group_beats(0, det_queue);
+    wait_done(one);
+    latency = alloc.first_valid_cycle - alloc.last_beat_cycle - 2;
+    wait_cycles(30);
+  endtask
+
+  // Hold a lone group to nu + 9 cycles plus the slack of its bank load and lane register holds.
+  // A group whose slack leaves it within 13 cycles is also held to 13 and counts for the figure.
+  function automatic void check_group_latency(harq_alloc alloc, int latency, ref int worst, ref int counted);
     int slack;
     slack = alloc.bank_slack(0);
     if (latency > alloc.layers + 8 + slack)
       fail($sformatf("latency %0d, bound %0d + %0d for the bank load and holds (%s)", latency, alloc.layers + 8, slack,
+                     alloc.describe()));
+    if (slack > 5 - alloc.layers)
+      return;
+    counted++;
+    if (latency > worst)
+      worst = latency;
+    if (latency > LATENCY_BOUND)
+      fail($sformatf("latency %0d over %0d with bank slack %0d (%s)", latency, LATENCY_BOUND, slack,
                      alloc.describe()));
   endfunction
 
