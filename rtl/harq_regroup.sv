@@ -95,9 +95,6 @@ module harq_regroup
   logic                                     drain_step;
   logic [LANES-1:0][3:0][LANES-1:0]         lane_sel;
   logic [LANES-1:0][3:0][LANES-1:0]         row_sel;
-  logic [7:0][LANES-1:0]                    symbol_sel;
-  logic [LANES-1:0]                         next_sel;
-  logic [7:0]                               symbol_present;
   logic                                     next_present;
   logic [3:0]                               nsym;
   logic [LANES-1:0]                         lane_on;
@@ -287,39 +284,52 @@ module harq_regroup
   assign drain_qm = drain_new ? tag_qm : half_qm[drain_half];
   assign drain_base = drain_new ? fill_row : half_base[drain_half];
 
+  // Count whole symbols on a layer
+  // Every layer carries the keep of layer 0, so a layer symbol is present when
+  // its last lane is kept.
+  always_comb begin
+    nsym = 4'd0;
+    for (int qm = 1; qm <= 4; qm++) begin
+      if (drain_qm == 3'(qm)) begin
+        for (int j = 0; j < LANES / (2 * qm); j++) begin
+          if (drain_keep[j * 2 * qm + 2 * qm - 1]) begin
+            nsym = 4'(j + 1);
+          end
+        end
+      end
+    end
+  end
+
   // Decode the lane map of the current beat
   // Codeword symbol c sits on layer c mod nu as that layer's symbol c div nu.
+  // Each of the nu + 1 beats carries as many symbols as a layer, also in a
+  // short last group. Fuller beats would need fewer cycles, but their symbols
+  // wrap a small buffer more often and can hit one value twice in a beat.
   // Every loop bound is a constant, so the divisions fold away and only the
-  // comparisons on nu, Qm and the beat index remain.
+  // comparisons on nu, Qm, the symbol count and the beat index remain.
   always_comb begin
-    int per_beat;
     int symbol;
-    per_beat = 0;
     symbol = 0;
     lane_sel = '0;
-    symbol_sel = '0;
-    next_sel = '0;
     for (int layers = 1; layers <= 4; layers++) begin
       for (int qm = 1; qm <= 4; qm++) begin
-        per_beat = (qm == 1) ? 8 : (qm == 2) ? 4 : 2;
-        for (int b = 0; b < layers; b++) begin
-          if ((drain_nu == 2'(layers - 1)) && (drain_qm == 3'(qm)) && (beat == 2'(b))) begin
-            for (int j = 0; j < per_beat; j++) begin
-              symbol = b * per_beat + j;
-              for (int i = 0; i < 2 * qm; i++) begin
-                lane_sel[j * 2 * qm + i][symbol % layers][(symbol / layers) * 2 * qm + i] = 1'b1;
+        for (int n = 1; n <= LANES / (2 * qm); n++) begin
+          for (int b = 0; b < layers; b++) begin
+            if ((drain_nu == 2'(layers - 1)) && (drain_qm == 3'(qm)) && (nsym == 4'(n)) && (beat == 2'(b))) begin
+              for (int j = 0; j < n; j++) begin
+                symbol = b * n + j;
+                for (int i = 0; i < 2 * qm; i++) begin
+                  lane_sel[j * 2 * qm + i][symbol % layers][(symbol / layers) * 2 * qm + i] = 1'b1;
+                end
               end
-              symbol_sel[j][(symbol / layers) * 2 * qm + 2 * qm - 1] = 1'b1;
-            end
-            if (b + 1 < layers) begin
-              symbol = (b + 1) * per_beat;
-              next_sel[(symbol / layers) * 2 * qm + 2 * qm - 1] = 1'b1;
             end
           end
         end
       end
     end
   end
+
+  assign next_present = (nsym != 4'd0) & (beat < drain_nu);
 
   // Rotate layers onto the rows of the group
   always_comb begin
@@ -331,22 +341,6 @@ module harq_regroup
             row_sel[k][r] = row_sel[k][r] | lane_sel[k][l];
           end
         end
-      end
-    end
-  end
-
-  // Count whole symbols of this beat and look for a next one
-  // Every layer carries the keep of layer 0, so a symbol is present when the
-  // last lane of its layer-symbol is kept.
-  always_comb begin
-    for (int j = 0; j < 8; j++) begin
-      symbol_present[j] = |(symbol_sel[j] & drain_keep);
-    end
-    next_present = |(next_sel & drain_keep);
-    nsym = 4'd0;
-    for (int j = 0; j < 8; j++) begin
-      if (symbol_present[j]) begin
-        nsym = 4'(j + 1);
       end
     end
   end
@@ -415,7 +409,7 @@ module harq_regroup
     if (rst) begin
       rg_valid <= 1'b0;
     end else if (adv) begin
-      rg_valid <= drain_full & symbol_present[0];
+      rg_valid <= drain_full & (nsym != 4'd0);
     end
   end
 
