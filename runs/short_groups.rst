@@ -79,8 +79,8 @@ Item                               Old lane map     New lane map
 QPSK, n 6, Ncb 31, k0 18           14               12
 16QAM, n 3, Ncb 21, k0 7           14               12
 Latency figure (limit 13)          14               13
-Workload rate (at least 10)        10.81          10.80
-Workload cycles                    27,166         27,175
+Workload rate (at least 10)        10.81            10.80
+Workload cycles                    27,166           27,175
 =================================  ===============  ===============
 
 The bench change is ``755001a`` and the lane map is ``f88fc37``.
