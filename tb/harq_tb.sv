@@ -1880,6 +1880,8 @@ module harq_tb;
     int idle_slot;
     beat_t beat;
 
+    stray_beats();
+
     live = random_alloc(4, 2, 2400, 3000, 1'b0);
     place(live, 8);
     arm(live);
@@ -2114,6 +2116,134 @@ module harq_tb;
       fail($sformatf("readies fell %0d cycles after the last drain handshake, expected 25 to 40",
                      fall - last_drain_cycle));
     check_err(6'b000010, "LLRs beyond E leaving after every slot drains");
+  endtask
+
+  // Detector beat outside any allocation, with every lane kept
+  function automatic beat_t stray_beat(int slot, int layer);
+    beat_t beat;
+    beat.data = {4{32'h11223344}};
+    beat.keep = '1;
+    beat.user = {2'(layer), 5'(slot)};
+    beat.last = 1'b0;
+    beat.alloc = 0;
+    beat.llrs = 0;
+    return beat;
+  endfunction
+
+  // Wait for an allocation to drain, and stop the run if it has not within the bound, since the port is stuck
+  task automatic wait_done_within(harq_alloc alloc, int bound, string when);
+    int start;
+    start = core_cycle;
+    while (!alloc.done && core_cycle - start < bound)
+      @(posedge core_clk);
+    if (!alloc.done) begin
+      fail($sformatf("%s not drained %0d cycles %s, %0d of its detector beats taken, det_tready %b",
+                     alloc.describe(), bound, when, alloc.beats_taken, det_tready));
+      end_run();
+    end
+    $display("phase: %s drained %0d cycles %s", alloc.describe(), core_cycle - start, when);
+  endtask
+
+  // Beats that neither continue the open group nor start one. Every such beat is dropped with ERR[5] alone,
+  // whatever its slot's state, and a layer 0 beat is the only one held or dropped by that state.
+  task automatic stray_beats();
+    harq_alloc pair;
+    harq_alloc held;
+    harq_alloc target;
+    harq_alloc plan[$];
+    beat_t beat;
+
+    $display("phase: stray beats: layer 1 of an idle slot after reset");
+    det_queue.push_back(stray_beat(2, 1));
+    wait_det_empty();
+    check_err(6'b100000, "a layer 1 beat of an idle slot after reset");
+
+    $display("phase: stray beats: layer 1 of an idle slot inside another slot's group");
+    pair = random_alloc(4, 2, 4 * 2 * 24, 3000, 1'b0);
+    place(pair, 8);
+    arm(pair);
+    wait_cycles(70);
+    for (int g = 0; g < pair.groups(); g++)
+      for (int layer = 0; layer < pair.layers; layer++) begin
+        det_queue.push_back(pair.det_beat(g, layer, 1'b0));
+        if (g == 0 && layer == 0)
+          det_queue.push_back(stray_beat(free_slots[0], 1));
+      end
+    plan = '{pair};
+    wait_done(plan);
+    check_err(6'b100000, "a layer 1 beat of an idle slot inside another group");
+
+    // Hold the drain with ldpc_tready low, so the slot stays in DRAIN while the beat arrives
+    $display("phase: stray beats: layer 1 of a slot in DRAIN");
+    held = random_alloc(4, 2, 4 * 2 * 24, 3000, 1'b0);
+    place(held, 8);
+    ldpc_ready_percent = 0;
+    arm(held);
+    send_all(held);
+    while (held.first_valid_cycle < 0)
+      @(posedge core_clk);
+    det_queue.push_back(stray_beat(held.slot, 1));
+    wait_det_empty();
+    wait_cycles(20);
+    ldpc_ready_percent = 100;
+    plan = '{held};
+    wait_done(plan);
+    check_err(6'b100000, "a layer 1 beat of a slot in DRAIN");
+
+    // The fourth group starts while A is ACTIVE and continues once A is in DRAIN, so it is past E as a whole
+    $display("phase: stray beats: group past E that continues into DRAIN");
+    target = small_alloc(2, 4, 4096, 0, 96, 1'b0);
+    place(target, 8);
+    arm(target);
+    wait_cycles(40);
+    send_all(target);
+    det_queue.push_back(target.det_beat(3, 0, 1'b1));
+    wait_det_empty();
+    wait_cycles(39);
+    if (target.first_valid_cycle < 0)
+      fail("bench case: the slot is not draining when its layer 1 beat past E is sent");
+    for (int layer = 1; layer < 4; layer++)
+      det_queue.push_back(target.det_beat(3, layer, 1'b1));
+    plan = '{target};
+    wait_done(plan);
+    check_err(6'b000010, "a group past E begun before DRAIN");
+
+    stray_ahead_of_full(1'b0);
+    stray_ahead_of_full(1'b1);
+  endtask
+
+  // X holds all 32 units, so Y waits for admission until X drains. A layer 1 beat of Y must be dropped at
+  // once, or X's beats queue behind it and X never reaches DRAIN.
+  task automatic stray_ahead_of_full(bit mid_group);
+    harq_alloc front;
+    harq_alloc behind;
+    harq_alloc plan[$];
+
+    $display("phase: stray beats: layer 1 of a waiting slot %s a full-size group", mid_group ? "inside" : "ahead of");
+    front = full_alloc(2, 2, 64, 1'b0);
+    behind = small_alloc(2, 2, 512, 0, 32, 1'b0);
+    commit_home(front, 0);
+    wait_cycles(40);
+    commit_home(behind, 0);
+    if (front.units() != UNITS || behind.units() != 2)
+      fail($sformatf("bench case: blocks of %0d and %0d units", front.units(), behind.units()));
+    check_waiting(behind, 1'b1, "behind a full-size block");
+
+    // Send the stray beat first, or between X's layer 0 and layer 1 beats
+    if (!mid_group)
+      det_queue.push_back(stray_beat(behind.slot, 1));
+    for (int g = 0; g < front.groups(); g++)
+      for (int layer = 0; layer < front.layers; layer++) begin
+        det_queue.push_back(front.det_beat(g, layer, 1'b0));
+        if (mid_group && g == 0 && layer == 0)
+          det_queue.push_back(stray_beat(behind.slot, 1));
+      end
+    wait_done_within(front, 2000, "after its beats were queued");
+    check_waiting(behind, 1'b0, "after the block in front drained");
+    send_all(behind);
+    wait_done_within(behind, 500, "after its admission");
+    check_err(6'b100000, $sformatf("a layer 1 beat of a waiting slot %s a full-size group",
+                                   mid_group ? "inside" : "ahead of"));
   endtask
 
   // Abandon every live allocation after a core reset
