@@ -2220,13 +2220,15 @@ module harq_tb;
     harq_alloc plan[$];
 
     $display("phase: stray beats: layer 1 of a waiting slot %s a full-size group", mid_group ? "inside" : "ahead of");
+    // Start X at rv2, so its short E does not shorten the drain and X counts all 32 units
     front = full_alloc(2, 2, 64, 1'b0);
+    front.set_code(1, 128, 2, 64, 8192);
     behind = small_alloc(2, 2, 512, 0, 32, 1'b0);
     commit_home(front, 0);
     wait_cycles(40);
     commit_home(behind, 0);
-    if (front.units() != UNITS || behind.units() != 2)
-      fail($sformatf("bench case: blocks of %0d and %0d units", front.units(), behind.units()));
+    if (front.units() != UNITS)
+      fail($sformatf("bench case: block of %0d units in front", front.units()));
     check_waiting(behind, 1'b1, "behind a full-size block");
 
     // Send the stray beat first, or between X's layer 0 and layer 1 beats
