@@ -137,14 +137,18 @@ module harq_regroup
 
   // Decide take, drop or wait
   // A layer 0 beat on an open group abandons that group and starts a new one.
+  // Only a layer 0 beat is held or dropped by its slot state. A beat that
+  // continues the open group is taken in any state, because the slot can enter
+  // DRAIN part-way through a group past E, and any other beat is dropped at
+  // once, because a held stray beat can block the beats its slot waits for.
   assign start = tag_valid & tag_active & tag_first;
-  assign extend = tag_valid & tag_active & tag_next;
+  assign extend = tag_valid & tag_next;
   assign take = start | extend;
   assign restart = start & group_open;
   assign complete = (start & tag_single) | (extend & (next_layer == half_nu[fill_half]));
-  assign drop_state = tag_valid & ~tag_active & ~tag_waits;
-  assign drop_sequence = tag_valid & tag_active & ~tag_first & ~tag_next;
-  assign tag_hold = tag_valid & tag_waits;
+  assign drop_state = tag_valid & tag_first & ~tag_active & ~tag_waits;
+  assign drop_sequence = tag_valid & ~tag_first & ~tag_next;
+  assign tag_hold = tag_valid & tag_first & tag_waits;
 
   // Find the group state and the row of the next head beat
   assign fill_half_next = fill_half ^ complete;
