@@ -118,7 +118,9 @@ Commit in flight    Completes, or leaves the slot IDLE.           Taken or not. 
 In functional operation ``scan_en`` and ``test_mode`` must be 0. In shift
 mode both are 1, ``test_mode`` bypasses the reset synchronizers and
 ``scan_en`` opens every clock gate. Chains 0 to 7 run on ``core_clk`` and
-chain 8 on ``fab_clk``.
+chain 8 on ``fab_clk``. The shift mode times ``scan_en`` like any input of
+the shift clock (4 ns late, 0 early, on a 10 ns period), so you must drive it
+from the tester's shift clock domain within that budget.
 
 
 Port budgets

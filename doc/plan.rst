@@ -633,7 +633,13 @@ of every gate to ``scan_en``. Neither mode checks hold from the asynchronous
 reset pins, because the pins are held still while the tester shifts. In
 ``func``, ``scan_in`` and ``scan_out`` are timed with input and output
 delays of 360 ps on the core clock (800 ps on the fabric clock for chain 8),
-so that no exception is needed inside one clock.
+so that no exception is needed inside one clock. The ``func`` mode holds
+``scan_en`` at 0. The ``shift`` mode holds only ``test_mode`` at 1 and times
+``scan_en`` as a data input at the 10 ns shift period, with input delays of
+4 ns (late) and 0 (early) like the other ports, so the tree from
+``scan_en`` to the scan flops and to the test pins of the clock gates is
+checked for setup and hold. The tester must therefore change ``scan_en``
+within that budget of the shift clock.
 
 
 Floorplan
