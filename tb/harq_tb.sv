@@ -1981,8 +1981,10 @@ module harq_tb;
     one = '{live};
     wait_done(one);
     check_err(6'b000100, "fill beats for slots not in FILL");
-    if ($test$plusargs("fill_beat_after_last"))
-      fill_beat_after_last();
+    fill_beat_after_last(small_alloc(2, 1, 512, 0, 100, 1'b1), 200, 0, "in a mapped unit");
+    fill_beat_after_last(small_alloc(2, 1, 512, 0, 100, 1'b1), 200, 1, "in a mapped unit");
+    fill_beat_after_last(full_alloc(2, 1, 400, 1'b1), 8192, 0, "past position 8,191");
+    fill_beat_after_last(small_alloc(2, 1, 1536, 0, 100, 1'b1), 1536, 0, "past the last of six units");
 
     // A0 B0 C0 A1 B1 C1: B0 and C0 each discard the open group, A1 and B1 are dropped, C1 completes C
     $display("phase: groups of three allocations interleaved by layer");
@@ -2018,32 +2020,42 @@ module harq_tb;
     beyond_e_after_drain();
   endtask
 
-  // A fill beat sent right behind the beat with fill_tlast, in a unit that is mapped, must be dropped with ERR[2].
-  // The RTL writes it and sets no flag, because the slot is still in FILL when the beat reaches the head, so
-  // the case runs only with +fill_beat_after_last until that is mended.
-  task automatic fill_beat_after_last();
-    harq_alloc filled;
+  // A fill beat sent after the beat with fill_tlast must be dropped with ERR[2] and leave the buffer as it was.
+  // With no idle cycle or one, the slot is still in FILL when the beat reaches the head. Behind a fill of all
+  // 512 beats the beat counter has wrapped to unit 0, and behind a fill to the last of fewer units the beat is
+  // past the slot's units.
+  task automatic fill_beat_after_last(harq_alloc filled, int fill_len, int gap, string where);
     harq_alloc plan[$];
     beat_t extra;
-    $display("phase: fill beat right behind fill_tlast, in a mapped unit");
-    filled = small_alloc(2, 1, 512, 0, 100, 1'b1);
-    filled.fill_len = 200;
+    $display("phase: fill beat %0d idle cycles behind fill_tlast, Ncb %0d filled to %0d, %s", gap, filled.ncb,
+             fill_len, where);
+    filled.fill_len = fill_len;
     fill_gap_percent = 100;
     commit_home(filled, 0);
-    extra.data = {4{32'h5a3c7f11}};
+    extra.data = {16{8'd100}};
     extra.keep = '1;
     extra.user = 7'(filled.slot);
     extra.last = 1'b0;
     extra.alloc = 0;
     extra.llrs = 0;
-    fill_queue.push_back(extra);
-    wait_cycles(100);
+
+    // Queue the extra beat behind the fill, or once the fill's last beat is taken
+    if (gap == 0)
+      fill_queue.push_back(extra);
     fill_gap_percent = 0;
+    if (gap > 0) begin
+      do
+        @(negedge core_clk);
+      while (!filled.fill_sent);
+      repeat (gap - 1) @(negedge core_clk);
+      fill_queue.push_back(extra);
+    end
     wait_cycles(100);
+
     send_all(filled);
     plan = '{filled};
     wait_done(plan);
-    check_err(6'b000100, "a fill beat right behind fill_tlast");
+    check_err(6'b000100, $sformatf("a fill beat %0d idle cycles behind fill_tlast, %s", gap, where));
   endtask
 
   // Beats past E that leave P2 after every slot is IDLE must still hold the core clock.
