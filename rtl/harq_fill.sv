@@ -114,6 +114,7 @@ module harq_fill
   // A slot still arming or waiting for admission holds the beat, because the DMA may start as
   // soon as the commit is acknowledged.
   logic [2:0]   head_state;
+  logic         head_closed;
   logic         head_filling;
   logic         head_within;
   logic         head_drop;
@@ -123,6 +124,7 @@ module harq_fill
 
   // Next beat of each slot, counted from position 0 at commit
   logic [SLOTS-1:0][8:0] next_beat;
+  logic [SLOTS-1:0]      last_taken;
   logic [8:0]            beat_address;
   logic [9:0]            even_word_index;
 
@@ -130,14 +132,17 @@ module harq_fill
 
   assign head_state = slot_state[head_slot];
   assign beat_address = next_beat[head_slot];
-  assign head_filling = head_valid & (head_state == SLOT_FILL);
+  assign head_closed = last_taken[head_slot];
+  assign head_filling = head_valid & (head_state == SLOT_FILL) & ~head_closed;
   assign head_within = beat_address[8:4] <= slot_units[head_slot];
   assign fill_slot = head_slot;
   assign fill_logical = beat_address[8:4];
 
   // Drop beats of other states with an error, and beats past the slot's last unit quietly
-  // A skipped beat waits for the words in flight, so that its fill_done never meets another.
-  assign head_drop = head_valid & (head_state != SLOT_FILL) & (head_state != SLOT_ARMING) & (head_state != SLOT_WAIT);
+  // A skipped beat waits for the words in flight, so that its fill_done never meets another. A beat behind
+  // the slot's fill_tlast is dropped with an error too, because the slot stays in FILL until the fill's last
+  // words enter RD, and next_beat would wrap to unit 0 after 512 beats.
+  assign head_drop = head_valid & ~head_filling & (head_state != SLOT_ARMING) & (head_state != SLOT_WAIT);
   assign head_skip = head_filling & ~head_within & ~|fill_req;
   assign head_go = head_filling & head_within & fill_mapped & issue_free;
   assign head_pop = head_drop | head_skip | head_go;
@@ -165,6 +170,17 @@ module harq_fill
         next_beat[s] <= '0;
       end else if (head_go && head_slot == 5'(s)) begin
         next_beat[s] <= next_beat[s] + 9'd1;
+      end
+    end
+  end
+
+  // Close the slot once its fill_tlast beat is taken
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (cm_valid && cm_slot == 5'(s) && slot_state[s] == SLOT_IDLE) begin
+        last_taken[s] <= 1'b0;
+      end else if ((head_go | head_skip) && head_last && head_slot == 5'(s)) begin
+        last_taken[s] <= 1'b1;
       end
     end
   end
