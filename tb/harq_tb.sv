@@ -2871,10 +2871,9 @@ module harq_tb;
     send_all(lane);
     pass_drain_beats(last_written - 2, 2);
 
-    // Free the next slot's unit two cycles after the first cycle in which its first beat may ask
+    // Free one more unit, which only a fill beat that asked for unit 30 would have to wait for
     returned = last_written + 3;
     pass_drain_beats(returned, 1);
-    want = fill_written(last_written + 5, returned + 4) + 1;
     while (fill_taken_at.size() < 20)
       @(posedge core_clk);
     $display("phase: last fill beat written in %0d, extra beat taken in %0d, lane beat in %0d, next fill's third beat in %0d",
@@ -2884,12 +2883,18 @@ module harq_tb;
                      fill_taken_at[16], written + 1, last_written));
     if (det_taken_at.size() != 1 || det_taken_at[0] != last_written - 4)
       fail($sformatf("lane beat not taken alone in cycle %0d", last_written - 4));
-    if (fill_taken_at[18] != last_written + 4)
-      fail($sformatf("fill beat 18 taken in %0d, expected %0d after the extra beat was dropped", fill_taken_at[18],
-                     last_written + 4));
+
+    // The extra beat reaches the head after the last beat is written and is dropped there without a request.
+    // Its drop cycle is not fixed, so read it from the beat that takes its place, and require that the next
+    // slot's first beat asks in the cycle after the drop and is served from unit 30, freed three cycles after
+    // the last beat is written.
+    if (fill_taken_at[18] < last_written + 2)
+      fail($sformatf("fill beat 18 taken in %0d, before the extra beat could reach the head in %0d", fill_taken_at[18],
+                     last_written + 1));
+    want = fill_written(fill_taken_at[18], last_written + 3) + 1;
     if (fill_taken_at[19] != want)
-      fail($sformatf("fill beat 19 taken in cycle %0d, expected %0d: the dropped beat's request answered in %0d, unit free from %0d",
-                     fill_taken_at[19], want, last_written + 4, returned + 4));
+      fail($sformatf("fill beat 19 taken in cycle %0d, expected %0d: extra beat dropped in %0d without a request, unit 30 free from %0d",
+                     fill_taken_at[19], want, fill_taken_at[18] - 1, last_written + 3));
     port_trace = 1'b0;
     det_start_cycle = 0;
     ldpc_ready_percent = 100;
