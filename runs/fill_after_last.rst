@@ -87,23 +87,57 @@ beat into a unit that is not mapped. Its expected cycles assume that this
 beat asks the pool for a unit and is dropped only when the slot leaves
 FILL. With the fix it is dropped in the cycle after the last beat is
 written and makes no request, so fill beats 18 and 19 are taken 2 and 5
-cycles sooner. The phase was not changed here, and it stays a listed miss.
+cycles sooner. Its expected cycles were derived again, as below.
 
 Commits
 -------
 
 - ``7f1cfb4`` testbench cases of the errors run
 - ``741e2b6`` fill port fix
+- ``d8548ef`` expected cycles of the backpressure phase for survivor 92
+
+Backpressure phase for survivor 92
+----------------------------------
+
+The phase's expected cycles were taken again from the interface
+specification (section Fill, Waiting for a unit, and the Fill table). The
+extra beat reaches the head in g + 1, after the last beat is written in g,
+and is dropped there without a request. The specification does not fix the
+cycle of the drop, so the bench reads it from fill beat 18, which the port
+takes in the cycle after the drop, and requires beat 18 no sooner than
+g + 2. Slot B's first beat then asks in the cycle after the drop and is
+served from unit 30, freed in g + 3, so beat 19 is due in the cycle after
+the write that ``fill_written`` gives from those two cycles. A beat that had
+asked for unit 30 would have waited for unit 31, freed in g + 7. The rebuilt
+bench at the default seed prints::
+
+  phase: last fill beat written in 20563, extra beat taken in 20563, lane beat in 20559, next fill's third beat in 20568
+
+The whole default bench (``scripts/run_bench.sh``) then passed 12 of 12
+runs, with 10.81 LLRs a cycle, a peak of 16.00 and a latency of 12 cycles.
+
+Mutant 92 was applied to a copy of the RTL outside the worktree, by the
+replacement of the mutant script (``answer_fill <= serve;`` at
+``harq_pool.sv`` line 309), and the backpressure run was built on it. It
+passes::
+
+  phase: last fill beat written in 20563, extra beat taken in 20563, lane beat in 20559, next fill's third beat in 20568
+  BENCH PASS
+
+The phase therefore no longer kills mutant 92. The mutant shows only when a
+fill request is served in the cycle its beat is dropped, and with the fix a
+beat behind ``fill_tlast`` makes no request. No phase that kills it was
+derived in the time.
 
 What stays open
 ---------------
 
-- The backpressure run fails in the phase for survivor 92, as above. Its
-  expected cycles must be derived again for the fixed fill port. The phase
-  may also no longer catch mutant 92, because the extra beat no longer asks
-  for a unit. Neither was checked.
-- Only the default seed was run. Synthesis, the equivalence check, the
-  gate-level check and the layout were not run on the fixed RTL. The netlists
-  and the ECO of the current layout do not contain the fix.
+- Mutant 92 survives the backpressure run on the fixed RTL. It was not
+  checked whether any fill request can still meet a drop of its beat, that
+  is, whether the mutant is now equivalent.
+- The new checks were not run on the unfixed RTL, nor at seeds 1 to 10.
+- Synthesis, the equivalence check, the gate-level check and the layout were
+  not run on the fixed RTL. The netlists and the ECO of the current layout do
+  not contain the fix.
 - A fill longer than 512 beats with no ``fill_tlast`` breaks the interface
   rule on fill length. It still wraps the beat counter and was not tested.

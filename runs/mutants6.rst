@@ -155,6 +155,10 @@ backpressure run was then repeated with each mutant at seeds 1 to 10. Every
 one of those 20 runs failed in the same checks as at the default seed (fill
 beats 18, 50 and 19 with ``+m107``, fill beat 19 with ``+m92``).
 
+Since the fill port drops a beat behind ``fill_tlast`` without a request
+(record Fill beat after fill_tlast), the phase for survivor 92 no longer
+fails on mutant 92.
+
 ==========================  ==============  ===========================================
 Run                         Result          Failing check
 ==========================  ==============  ===========================================
