@@ -2029,8 +2029,10 @@ module harq_tb;
     one = '{live};
     wait_done(one);
     check_err(6'b000100, "fill beats for slots not in FILL");
-    if ($test$plusargs("fill_beat_after_last"))
-      fill_beat_after_last();
+    fill_beat_after_last(small_alloc(2, 1, 512, 0, 100, 1'b1), 200, 0, "in a mapped unit");
+    fill_beat_after_last(small_alloc(2, 1, 512, 0, 100, 1'b1), 200, 1, "in a mapped unit");
+    fill_beat_after_last(full_alloc(2, 1, 400, 1'b1), 8192, 0, "past position 8,191");
+    fill_beat_after_last(small_alloc(2, 1, 1536, 0, 100, 1'b1), 1536, 0, "past the last of six units");
 
     // A0 B0 C0 A1 B1 C1: B0 and C0 each discard the open group, A1 and B1 are dropped, C1 completes C
     $display("phase: groups of three allocations interleaved by layer");
@@ -2066,32 +2068,42 @@ module harq_tb;
     beyond_e_after_drain();
   endtask
 
-  // A fill beat sent right behind the beat with fill_tlast, in a unit that is mapped, must be dropped with ERR[2].
-  // The RTL writes it and sets no flag, because the slot is still in FILL when the beat reaches the head, so
-  // the case runs only with +fill_beat_after_last until that is mended.
-  task automatic fill_beat_after_last();
-    harq_alloc filled;
+  // A fill beat sent after the beat with fill_tlast must be dropped with ERR[2] and leave the buffer as it was.
+  // With no idle cycle or one, the slot is still in FILL when the beat reaches the head. Behind a fill of all
+  // 512 beats the beat counter has wrapped to unit 0, and behind a fill to the last of fewer units the beat is
+  // past the slot's units.
+  task automatic fill_beat_after_last(harq_alloc filled, int fill_len, int gap, string where);
     harq_alloc plan[$];
     beat_t extra;
-    $display("phase: fill beat right behind fill_tlast, in a mapped unit");
-    filled = small_alloc(2, 1, 512, 0, 100, 1'b1);
-    filled.fill_len = 200;
+    $display("phase: fill beat %0d idle cycles behind fill_tlast, Ncb %0d filled to %0d, %s", gap, filled.ncb,
+             fill_len, where);
+    filled.fill_len = fill_len;
     fill_gap_percent = 100;
     commit_home(filled, 0);
-    extra.data = {4{32'h5a3c7f11}};
+    extra.data = {16{8'd100}};
     extra.keep = '1;
     extra.user = 7'(filled.slot);
     extra.last = 1'b0;
     extra.alloc = 0;
     extra.llrs = 0;
-    fill_queue.push_back(extra);
-    wait_cycles(100);
+
+    // Queue the extra beat behind the fill, or once the fill's last beat is taken
+    if (gap == 0)
+      fill_queue.push_back(extra);
     fill_gap_percent = 0;
+    if (gap > 0) begin
+      do
+        @(negedge core_clk);
+      while (!filled.fill_sent);
+      repeat (gap - 1) @(negedge core_clk);
+      fill_queue.push_back(extra);
+    end
     wait_cycles(100);
+
     send_all(filled);
     plan = '{filled};
     wait_done(plan);
-    check_err(6'b000100, "a fill beat right behind fill_tlast");
+    check_err(6'b000100, $sformatf("a fill beat %0d idle cycles behind fill_tlast, %s", gap, where));
   endtask
 
   // Beats past E that leave P2 after every slot is IDLE must still hold the core clock.
@@ -3037,10 +3049,9 @@ module harq_tb;
     send_all(lane);
     pass_drain_beats(last_written - 2, 2);
 
-    // Free the next slot's unit two cycles after the first cycle in which its first beat may ask
+    // Free one more unit, which only a fill beat that asked for unit 30 would have to wait for
     returned = last_written + 3;
     pass_drain_beats(returned, 1);
-    want = fill_written(last_written + 5, returned + 4) + 1;
     while (fill_taken_at.size() < 20)
       @(posedge core_clk);
     $display("phase: last fill beat written in %0d, extra beat taken in %0d, lane beat in %0d, next fill's third beat in %0d",
@@ -3050,12 +3061,18 @@ module harq_tb;
                      fill_taken_at[16], written + 1, last_written));
     if (det_taken_at.size() != 1 || det_taken_at[0] != last_written - 4)
       fail($sformatf("lane beat not taken alone in cycle %0d", last_written - 4));
-    if (fill_taken_at[18] != last_written + 4)
-      fail($sformatf("fill beat 18 taken in %0d, expected %0d after the extra beat was dropped", fill_taken_at[18],
-                     last_written + 4));
+
+    // The extra beat reaches the head after the last beat is written and is dropped there without a request.
+    // Its drop cycle is not fixed, so read it from the beat that takes its place, and require that the next
+    // slot's first beat asks in the cycle after the drop and is served from unit 30, freed three cycles after
+    // the last beat is written.
+    if (fill_taken_at[18] < last_written + 2)
+      fail($sformatf("fill beat 18 taken in %0d, before the extra beat could reach the head in %0d", fill_taken_at[18],
+                     last_written + 1));
+    want = fill_written(fill_taken_at[18], last_written + 3) + 1;
     if (fill_taken_at[19] != want)
-      fail($sformatf("fill beat 19 taken in cycle %0d, expected %0d: the dropped beat's request answered in %0d, unit free from %0d",
-                     fill_taken_at[19], want, last_written + 4, returned + 4));
+      fail($sformatf("fill beat 19 taken in cycle %0d, expected %0d: extra beat dropped in %0d without a request, unit 30 free from %0d",
+                     fill_taken_at[19], want, fill_taken_at[18] - 1, last_written + 3));
     port_trace = 1'b0;
     det_start_cycle = 0;
     ldpc_ready_percent = 100;
