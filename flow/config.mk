@@ -35,19 +35,20 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(HARQ_MACRO_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
-# The outline is set from the cell area of the unit pool. Run pool2 routed
-# 24,118 um2 of standard cells with the spares, and the macros take about
-# 2,554 um2 of the core (eight banks and three context macros). At 48% the
-# core is 24,118 / 0.48 + 2,554 = 52,800 um2. At 1.6:1 with the 1.08 um
-# margin this is a die of 293.4 by 183.4 um. Snapped to the grid, a die of
-# 679 rows (183.33 um) by 5,432 sites (293.328 um), 1.6000:1 and
-# 53,776 um2, gives a core of 291.168 by 181.17 um (52,751 um2), 5,392
-# sites by 671 rows. With the unit pool the routed cell area is expected at
-# 24,118 um2, as run pool2 routed it, which is 48.0% of the core less the
-# macros. The earlier outline, 280.8 by 175.5 um, was set at RTL freeze from
-# the design with regions, and the pool outgrew it (52.7% in run pool2).
-export DIE_AREA = 0 0 293.328 183.33
-export CORE_AREA = 1.08 1.08 292.248 182.25
+# The outline is set from the routed cell area of the design. A layout of
+# the RTL with the stray-beat and short-group mends (run mend1) routed
+# 24,663 um2 of standard cells with the spares, and the fill mend adds 32
+# flops and their logic, so about 24,720 um2 is expected. The macros take
+# about 2,554 um2 of the core (eight banks and three context macros). At 48%
+# the core is 24,720 / 0.48 + 2,554 = 54,054 um2. At 1.6:1 with the 1.08 um
+# margin this is a die of about 296.9 by 185.6 um. Snapped to the grid, a
+# die of 687 rows (185.49 um) by 5,500 sites (297.0 um), 1.6012:1 and
+# 55,091 um2, gives a core of 294.84 by 183.33 um (54,053 um2), 5,460 sites
+# by 679 rows, of which 51,499 um2 is free of macros: 24,720 um2 there is
+# 48.0%. The earlier outline, 293.328 by 183.33 um, routed the mended lane
+# map at 49.13% (run mend1).
+export DIE_AREA = 0 0 297.0 185.49
+export CORE_AREA = 1.08 1.08 295.92 184.41
 export PRE_FLOORPLAN_TCL = $(HARQ_ROOT)/flow/pre_floorplan.tcl
 export FOOTPRINT_TCL = $(HARQ_ROOT)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(HARQ_ROOT)/flow/scan_swap.tcl
