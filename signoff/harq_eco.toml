@@ -78,6 +78,12 @@ modes = ["func"]
 reason = "the fabric reset pin is asynchronous and enters its two-flop synchronizer on fab_clk"
 
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fab_rst_n"]
+modes = ["shift"]
+reason = "in test mode the reset synchronizers are bypassed and each reset pin drives the synchronous resets of its domain directly; the tester holds it steady and changes it only between shift and capture cycles, and the shift SDC times it against its clock"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb.req_q", "u_commit_cdc.ack_q", "u_commit_cdc.slot_busy_q", "u_commit_cdc.slot_waiting_q", "u_ahb.ingress_en_q", "u_err_cdc.g_flag[*].g_core.req_q", "u_err_cdc.g_flag[*].g_core.u_req_sync.stage2_q"]
 reason = "the commit request and acknowledge, the slot busy and waiting bits, the ingress enable and the error-event request and acknowledge each cross through a two-flop synchronizer, one a bit"
