@@ -694,6 +694,25 @@ The bank row keeps its length and is centred in the wider core, so about
 76 um of logic stand at each end. The pool's layout on this outline routed
 24,529 um2, 48.9% (run out48b).
 
+The mends to the regroup's lane map and the fill added about 190 um2, and a
+layout with the lane map alone routed at 49.13% on that outline (run
+mend1), over the band of 47% to 49%. The outline was set again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Standard cells routed with the mends, spares included (run mend1 and
+       the fill mend's 32 flops)
+     - about 24,720 um2
+   * - Core at 48% utilization
+     - 24,720 / 0.48 + 2,554 = 54,054 um2
+   * - Die, 1.6:1, with 1.08 um from die to core, on the site and row grid
+     - 297.0 x 185.49 um, 55,091 um2 (core 294.84 x 183.33 um, 54,053 um2)
+
+The mended design routed 24,843 um2 on it, 48.24% (run mend2).
+
 Macros and regions
 ------------------
 
@@ -890,8 +909,8 @@ the macros. Clusters are then added until every point of the core is within
      - 5.28
 
 The 105 clusters hold 3,360 spares besides the tie cells. On the final layout
-of out48b, where timing repair has upsized some spare flops, they take
-547.1 um2, 2.25% of 24,342.3 um2 of standard cells, against at least 2%. Inputs are tied off, and the flops are scanned. The
+of mend2, where timing repair has upsized some spare flops, they take
+545.5 um2, 2.21% of 24,654.7 um2 of standard cells, against at least 2%. Inputs are tied off, and the flops are scanned. The
 clusters near the AHB block are clocked by fab_clk, the rest by core_clk, and
 a spare flop joins its nearest clock leaf.
 
@@ -899,9 +918,9 @@ Scan
 ----
 
 Chains 0 to 7 run on core_clk and chain 8 on fab_clk. The stitching splits
-the core_clk flops into eight chains of nearly equal length. In out48b (run mend1)
-chains 0 to 6 hold 2,318 flops, chain 7 holds 2,315 and chain 8 holds 345,
-18,886 scan flops in all with the spares. Chain 8 holds the AHB block, the fabric
+the core_clk flops into eight chains of nearly equal length. In mend2
+chains 0 to 6 hold 2,322 flops, chain 7 holds 2,319 and chain 8 holds 345,
+18,918 scan flops in all with the spares. Chain 8 holds the AHB block, the fabric
 side of the crossings and the fabric spare flops. No chain crosses a clock
 domain, and none ends on a synchronizer's first stage. At the 100 MHz shift
 clock one load of the longest chain takes 23.2 us.
