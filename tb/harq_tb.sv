@@ -1867,6 +1867,7 @@ module harq_tb;
     fill_home_after_later_commits();
     fill_asks_again();
     fill_after_dropped_beat();
+    beat_held_through_fill();
   endtask
 
   // New transmissions that start past position 0 and regions that wrap the buffer
@@ -3083,6 +3084,87 @@ module harq_tb;
     wait_done(plan);
     check_err(6'b000100, "a fill beat after its slot's fill_tlast");
     send_rule_exact = 1'b0;
+  endtask
+
+  // A layer 0 beat of a retransmission whose fill is paused part-way is held inside the block until the fill
+  // ends, and the beats of a second, active slot wait behind it. The held group's positions start at 2,048,
+  // past the paused fill, so a beat taken early is overwritten by the fill and the drain shows it.
+  task automatic beat_held_through_fill();
+    harq_alloc filled;
+    harq_alloc other;
+    harq_alloc plan[$];
+    int paused_at;
+    int held_count;
+    int fill_last;
+    int after_fill;
+    $display("phase: layer 0 beat of a slot in FILL held until its fill ends, another slot's beats behind it");
+    other = small_alloc(2, 1, 256, 0, 32, 1'b0);
+    filled = small_alloc(2, 2, 4096, 0, 400, 1'b1);
+    filled.k0 = 2048;
+    fill_gap_percent = 100;
+    commit_home(other, 0);
+    commit_home(filled, 4);
+    if (other.groups() != 4 || filled.position(0) != 2048)
+      fail("bench case: groups or first position of the held-beat case");
+
+    // Let eight fill beats in, which puts the slot in FILL, then pause the fill
+    fill_taken_at.delete();
+    det_taken_at.delete();
+    ldpc_taken_at.delete();
+    port_trace = 1'b1;
+    fill_gap_percent = 0;
+    while (fill_taken_at.size() < 8)
+      @(posedge core_clk);
+    fill_gap_percent = 100;
+    wait_cycles(20);
+    paused_at = fill_taken_at.size();
+
+    // Offer the first group of the filling slot and every beat of the other slot
+    send_groups(filled, 0, 0);
+    send_all(other);
+    wait_cycles(100);
+    held_count = det_taken_at.size();
+    for (int i = 0; i < 200; i++) begin
+      @(posedge core_clk);
+      if (det_tready !== 1'b0) begin
+        fail($sformatf("det_tready %b with a layer 0 beat held for a slot in FILL, %0d beats taken", det_tready,
+                       det_taken_at.size()));
+        break;
+      end
+    end
+    $display("phase: %0d fill beats taken, then %0d of %0d detector beats taken while the fill is paused",
+             paused_at, det_taken_at.size(), filled.layers + other.groups());
+    if (held_count == 0 || det_taken_at.size() != held_count || held_count >= filled.layers + other.groups())
+      fail($sformatf("%0d detector beats taken 100 cycles into the pause and %0d after 300, expected the port to stop",
+                     held_count, det_taken_at.size()));
+    if (other.first_valid_cycle >= 0)
+      fail($sformatf("slot %0d drained from cycle %0d behind a beat held for slot %0d in FILL", other.slot,
+                     other.first_valid_cycle, filled.slot));
+    check_err(6'b000000, "a layer 0 beat held for a slot in FILL");
+
+    // Resume the fill and require no further detector beat before its last beat
+    fill_gap_percent = 0;
+    while (!filled.fill_sent)
+      @(posedge core_clk);
+    fill_last = fill_taken_at[fill_taken_at.size() - 1];
+    while (other.first_valid_cycle < 0 && core_cycle < fill_last + 500)
+      @(posedge core_clk);
+    after_fill = -1;
+    foreach (det_taken_at[i])
+      if (i >= held_count && after_fill < 0)
+        after_fill = det_taken_at[i];
+    $display("phase: fill's last beat taken in %0d, next detector beat in %0d, slot %0d drains from %0d", fill_last,
+             after_fill, other.slot, other.first_valid_cycle);
+    if (after_fill >= 0 && after_fill <= fill_last)
+      fail($sformatf("detector beat taken in %0d, before the fill's last beat in %0d", after_fill, fill_last));
+    if (other.first_valid_cycle >= 0 && other.first_valid_cycle <= fill_last)
+      fail($sformatf("slot %0d drained from %0d, before the fill's last beat in %0d", other.slot,
+                     other.first_valid_cycle, fill_last));
+    port_trace = 1'b0;
+    send_groups(filled, 1, filled.groups() - 1);
+    plan = '{other, filled};
+    wait_done(plan);
+    check_err(6'b000000, "a layer 0 beat held through a fill");
   endtask
 
   // Two busy slots hold units 0 and 1, and a third allocation with its home at unit 0 is filled and written
