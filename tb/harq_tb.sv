@@ -2067,6 +2067,61 @@ module harq_tb;
     check_err(6'b100000, "interleaved groups");
 
     beyond_e_after_drain();
+    if ($test$plusargs("stale_group"))
+      stale_group_into_fill();
+  endtask
+
+  // A group past E is left open while its slot drains, and the slot is committed again as a retransmission.
+  // The group's later layers arrive while the new fill is under way. They belong to the old allocation, so
+  // they must be dropped with ERR[1] and leave the new buffer as filled. Run only with +stale_group, since
+  // the RTL writes the group into the new allocation.
+  task automatic stale_group_into_fill();
+    harq_alloc target;
+    harq_alloc filled;
+    harq_alloc plan[$];
+    beat_t beat;
+    $display("phase: group past E left open through a drain, continued while the slot fills again (+stale_group)");
+    target = small_alloc(2, 4, 4096, 0, 96, 1'b0);
+    claim(target, free_slots[0]);
+    arm(target);
+    wait_cycles(40);
+    send_all(target);
+    beat = target.det_beat(3, 0, 1'b1);
+    beat.alloc = 0;
+    beat.llrs = 0;
+    det_queue.push_back(beat);
+    plan = '{target};
+    wait_done(plan);
+
+    // Commit the slot again and send the open group's other layers once its fill has begun
+    filled = small_alloc(2, 1, 512, 0, 100, 1'b1);
+    filled.k0 = 0;
+    take_slot(filled, target.slot);
+    filled.base = take_region(filled.blocks());
+    fill_gap_percent = 100;
+    fill_taken_at.delete();
+    det_taken_at.delete();
+    port_trace = 1'b1;
+    arm(filled);
+    fill_gap_percent = 0;
+    while (fill_taken_at.size() < 4)
+      @(posedge core_clk);
+    for (int layer = 1; layer < 4; layer++) begin
+      beat = target.det_beat(3, layer, 1'b1);
+      beat.alloc = 0;
+      beat.llrs = 0;
+      det_queue.push_back(beat);
+    end
+    while (!filled.fill_sent)
+      @(posedge core_clk);
+    $display("phase: layers 1 to 3 of the open group taken from cycle %0d, fill from %0d to %0d", det_taken_at[0],
+             fill_taken_at[0], fill_taken_at[fill_taken_at.size() - 1]);
+    port_trace = 1'b0;
+    wait_cycles(40);
+    send_all(filled);
+    plan = '{filled};
+    wait_done(plan);
+    check_err(6'b000010, "a group past E continued while its slot fills again");
   endtask
 
   // A fill beat sent after the beat with fill_tlast must be dropped with ERR[2] and leave the buffer as it was.
