@@ -1,22 +1,23 @@
 name,figure,value
-harq,aspect_ratio,1.6
-harq,bench_cycles,17742
-harq,bench_latency_cycles,12
+harq,aspect_ratio,1.60116
+harq,bench_cycles,17750
+harq,bench_latency_cycles,13
 harq,bench_llr_per_cycle,10.97
 harq,bench_peak_llr_per_cycle,16
-harq,cell_area_um2,24342.3
-harq,core_area_um2,52750.9
-harq,die_area_um2,53775.8
-harq,excepted_endpoints,7370
-harq,exceptions,16
-harq,hold_slack_ns,0.011396
+harq,cell_area_um2,24654.7
+harq,core_area_um2,54053
+harq,die_area_um2,55090.5
+harq,excepted_endpoints,8070
+harq,exceptions,15
+harq,hold_slack_ns,0.010454
 harq,max_delays_ns,10.9042
 harq,period_ns,0.9042
-harq,power_mw,108.639
-harq,setup_slack_ns,0.033432
-harq,synth_cells,132555
-harq,timed_endpoints,78660
-harq,wire_length_um,1.58333e+06
+harq,power_mw,110.575
+harq,setup_slack_ns,0.030499
+harq,std_cell_utilisation_pct,48.2391
+harq,synth_cells,133415
+harq,timed_endpoints,98481
+harq,wire_length_um,1.59707e+06
 harq_eco,aspect_ratio,1.6
 harq_eco,bench_cycles,17503
 harq_eco,bench_latency_cycles,12
