@@ -3,9 +3,9 @@ Cromarty-HARQ integration notes
 ===============================
 
 Cromarty-HARQ (top module ``cromarty_harq``) is delivered to the accelerator
-as a flat hard block in ASAP7, 293.328 by 183.33 um, with its own clock
-trees, power grid up to M9 and 11 SRAM macros. The core is 291.168 by
-181.17 um, 1.08 um inside each edge. It comes in two revisions with the
+as a flat hard block in ASAP7, 297.0 by 185.49 um, with its own clock
+trees, power grid up to M9 and 11 SRAM macros. The core is 294.84 by
+183.33 um, 1.08 um inside each edge. It comes in two revisions with the
 same outline and pins: the base revision ``harq`` and the metal-only respin
 ``harq_eco``. The ports, registers and protocols are defined in the
 Cromarty-HARQ interface specification. This guide gives what you need to
@@ -18,14 +18,17 @@ detector beat, because such a beat can wait for soft-buffer units that only
 the drain returns.
 
 Unless a figure names another run, the figures below come from layout
-out48b, recorded in the run record Floorplan at 48% for the unit pool
-(out48), and from its respin. The layout holds the unit pool RTL of run pool2
-on the 48% outline. The build that these notes read has the final DEF of
-out48b (MD5 ``e5929390...``). The respin was built on it with ``make eco``,
-the project's own checks were run with ``make checks`` and
-``make eco-checks``, and the hand-off views of both revisions were written
-with ``make handoff``. The sign-off figures of out48b are not in this
-revision of the notes.
+mend2, recorded in the run record Layout of the mended RTL on the grown
+outline, and from its respin. The layout holds the RTL with the three mends
+of that record (fill beat after ``fill_tlast``, stray detector beats, short
+groups) on an outline grown from the 293.328 by 183.33 um of layout out48b.
+The build that these notes read has the final DEF of mend2 (MD5
+``8eb2f7fa...``). The respin was built on it with ``make eco``, the
+project's own checks were run with ``make checks`` and ``make eco-checks``,
+and the hand-off views of both revisions were written with
+``make handoff``. Sign-off has not been recorded on mend2 in this revision
+of the notes, so every sign-off figure below is still that of out48b and
+names its run.
 
 
 Outline and pins
@@ -34,7 +37,7 @@ Outline and pins
 The pins stand on all four edges, grouped by interface. Each 128-bit data bus
 is placed as a group in bit order. The pins are placed on M4 on the west and
 east edges and on M5 on the north and south edges. In the abstract of
-out48b the closest pins are two tracks (0.096 um) apart, and the outermost
+mend2 the closest pins are two tracks (0.096 um) apart, and the outermost
 pins on the west, east and north edges stand 0.78 um from a corner. The
 span below is the range of pin centres along each edge, measured from the
 south or west end.
@@ -42,19 +45,19 @@ south or west end.
 =============================  ========================================================  ====  =====  ===================
 Edge                           Ports                                                     Pins  Layer  Span (um)
 =============================  ========================================================  ====  =====  ===================
-West                           ``det_``                                                  153   M4     0.78 to 182.51
+West                           ``det_``                                                  153   M4     0.78 to 184.24
 East                           ``ldpc_``                                                 152   M4     0.78 to 15.28
-South                          ``fill_``, ``spill_``                                     304   M5     77.10 to 221.96
-North, 0 to 117.33 um          ``ahb_``, ``fab_clk``, ``fab_rst_n``, ``scan_in[8]``,     83    M5     0.78 to 117.32
+South                          ``fill_``, ``spill_``                                     304   M5     96.97 to 238.96
+North, 0 to 118.8 um           ``ahb_``, ``fab_clk``, ``fab_rst_n``, ``scan_in[8]``,     83    M5     0.78 to 118.67
                                ``scan_out[8]``
-North, 117.33 um to the end    ``core_clk``, ``core_rst_n``, ``scan_en``,                20    M5     117.42 to 292.52
+North, 118.8 um to the end     ``core_clk``, ``core_rst_n``, ``scan_en``,                20    M5     118.86 to 294.92
                                ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
 =============================  ========================================================  ====  =====  ===================
 
 The fabric part of the north edge is the west 40% of the die width. The
 east pins are packed at two-track pitch into the lowest 15.3 um of that
-edge, so plan the top's LDPC wiring for that corner. The abstract of out48b
-has a ``SIZE`` of 293.328 by 183.33 um, holds 712 signal pins (305 shapes on
+edge, so plan the top's LDPC wiring for that corner. The abstract of mend2
+has a ``SIZE`` of 297 by 185.49 um, holds 712 signal pins (305 shapes on
 M4, 407 on M5) and obstructs the whole die on the implant layers and M1 to
 M9. Route nothing over the block, and take the exact pin positions from the
 abstract.
@@ -74,10 +77,10 @@ Clock         Functional              Scan shift          Uncertainty (ps)
 ``fab_clk``   2,000 ps, 500 MHz       10 ns, 100 MHz      60 setup, 8 hold
 ============  ======================  ==================  ==================
 
-On the final layout of out48b (``make clock_report`` on the final stage
+On the final layout of mend2 (``make clock_report`` on the final stage
 with extracted parasitics) the core tree reaches the register clock pins at
-340.9 ps on average at SS, within 46.5 ps, and the SRAM clock pins 18.5 to
-42.8 ps ahead of that mean. The respin's final layout gives the same figures
+359.9 ps on average at SS, within 39.3 ps, and the SRAM clock pins 27.5 to
+54.7 ps ahead of that mean. The respin's final layout gives the same figures
 to 0.1 ps. When the block has no work, a gate at the root of the core tree
 stops the core clock, and ``det_tready`` and ``fill_tready`` are 0 while it
 is stopped. The gate is inside the block, so keep both clocks running at the
@@ -155,8 +158,8 @@ the pin.
 Supply and bump feed
 ====================
 
-The block's supply pins are VDD and VSS on M9, 97 shapes in the abstract of
-out48b (48 VDD, 49 VSS). M8 and M9 carry power only, as straps of 1.8 um in
+The block's supply pins are VDD and VSS on M9, 98 shapes in the abstract of
+mend2 (49 of each rail). M8 and M9 carry power only, as straps of 1.8 um in
 VDD and VSS pairs on a 6 um pitch. The static IR analysis assumes that the
 accelerator's core supply reaches the block through a micro-bump array over
 it, as the Cromarty-HARQ specification, section Power grid, requires:
@@ -178,14 +181,14 @@ Static IR drop              See the closure table
 
 ``scripts/bump_sources.py`` writes the feed points from the final DEF into
 the sign-off configuration, and ``make test`` checks them against the grid.
-The 48% outline gives the same 126 points of each rail as the earlier one,
-because the next bump column (x = 300.4 um) and row (y = 187.75 um) lie
-outside the die (record Floorplan at 48% for the unit pool, section Feed
-points). The floorplan also centres the three context macros under the VDD
-bump at x = 60.4 um of the top row. If your array differs in pitch, pattern or
-offset, the IR figure does not hold. The floorplan and the feed points must
-then follow the new array, and the IR analysis must be run again on the new
-layout (``signoff run signoff/harq.toml --only ir``).
+The outline of mend2 gives the same 126 points of each rail as the 48%
+outline, because the next bump column (x = 300.4 um) and row
+(y = 187.75 um) still lie outside the die (record Layout of the mended RTL
+on the grown outline). The floorplan also centres the three context macros
+under the VDD bump at x = 60.4 um of the top row. If your array differs in
+pitch, pattern or offset, the IR figure does not hold. The floorplan and
+the feed points must then follow the new array, and the IR analysis must be
+run again on the new layout (``signoff run signoff/harq.toml --only ir``).
 
 
 Power
@@ -198,13 +201,14 @@ slot active, the AHB idle and both clocks running.
 Figure                                            Value          Run
 ================================================  =============  ==========================================
 Whole block, macros included                      108.64 mW      sign-off power check, run signoff4
-SRAM macros, from their Liberty views             66.93 mW       ``make check-idle-power``, out48b
+                                                                 on out48b, not measured on mend2
+SRAM macros, from their Liberty views             66.92 mW       ``make check-idle-power``, mend2
                                                   (6.08 each)
-Standard cells on the workload                    43.535 mW      the same
-Standard cells at idle                            3.899 mW       the same
-Idle against workload (at most 15%)               8.96%          the same
-Idle against workload, respin                     8.91%          ``make eco-idle-power``, respin of out48b,
-                                                                 3.901 mW idle against 43.780 mW
+Standard cells on the workload                    45.690 mW      the same
+Standard cells at idle                            4.091 mW       the same
+Idle against workload (at most 15%)               8.95%          the same
+Idle against workload, respin                     8.82%          ``make eco-idle-power``, respin of mend2,
+                                                                 4.091 mW idle against 46.354 mW
 ================================================  =============  ==========================================
 
 The macros' power comes from their typical-only views, so the first two rows
@@ -217,7 +221,7 @@ Timing views
 
 ``make handoff`` writes every view of each revision into
 ``build/handoff/base`` and ``build/handoff/eco`` and then checks them. On
-out48b and its respin the check gave ``HANDOFF PASSED`` for both:
+mend2 and its respin the check gave ``HANDOFF PASSED`` for both:
 
 ==================================  ==============================================
 File                                Contents
@@ -240,14 +244,14 @@ slow one is at 100 C:
 ======  ========  ========  ============  =================================
 Corner  Cell set  Supply    Parasitics    Minimum ``core_clk`` period (ps)
 ======  ========  ========  ============  =================================
-SS      WC        0.63 V    maximum RC    880.41
-TT      TC        0.70 V    nominal       663.14
-FF      BC        0.77 V    minimum RC    574.21
+SS      WC        0.63 V    maximum RC    866.64
+TT      TC        0.70 V    nominal       652.56
+FF      BC        0.77 V    minimum RC    574.91
 ======  ========  ========  ============  =================================
 
 The kit has one set of extraction rules, which sign-off also takes at every
-corner, so the three SPEF files are the same extraction (178,836 nets and
-316.49 pF in all on out48b).
+corner, so the three SPEF files are the same extraction (180,997 nets and
+317.31 pF in all on mend2).
 Note these points when you use the views:
 
 - The timing derates of the constraints (5% on cells and nets, 10% on the
@@ -264,45 +268,45 @@ The SRAM macros have a typical view only, which stands in at every corner.
 Every figure that rests on them is an estimate, and each timing view says so
 in its header. At each corner no port path passes through a macro, and the
 worst path through one has more setup slack than the block's worst path
-(73.4 against 30.1 ps at SS, 241.1 against 143.1 at TT, 330.0 against 192.5
-at FF on out48b). The port arcs and the minimum periods above therefore do
+(96.2 against 35.7 ps at SS, 251.6 against 135.3 at TT, 329.3 against 185.3
+at FF on mend2). The port arcs and the minimum periods above therefore do
 not rest on them, but the macros' power and the IR drop do.
 
 ``make handoff`` reads each view back in a top with a port on each pin,
 propagated clocks, ideal input edges and 5 fF on the outputs. The figures of
-out48b are in ps, late and early for the clock-to-output. Setup is small or
+mend2 are in ps, late and early for the clock-to-output. Setup is small or
 negative at the inputs because the block's own tree delays its capture
 registers, and hold is large for the same reason.
 
 =================  =================  =============  =============  =============
 Port               Figure             SS             TT             FF
 =================  =================  =============  =============  =============
-``det_tready``     clock-to-output    595.6 / 465.9  427.1 / 341.4  330.9 / 268.1
-``ldpc_tvalid``    clock-to-output    605.5 / 556.4  447.9 / 409.2  358.2 / 323.1
-``spill_tvalid``   clock-to-output    555.2 / 510.2  411.5 / 372.0  329.6 / 293.6
-``ahb_hrdata[0]``  clock-to-output    543.3 / 308.9  396.2 / 223.3  312.2 / 174.8
-``det_tvalid``     setup / hold       44.5 / 217.4   18.7 / 171.1   2.7 / 146.5
-``ldpc_tready``    setup / hold       29.4 / 219.7   18.4 / 161.6   15.9 / 126.4
-``fill_tvalid``    setup / hold       -3.4 / 249.6   -12.5 / 187.2  -14.4 / 151.9
-``ahb_hwrite``     setup / hold       -19.6 / 77.7   -26.8 / 67.0   -23.6 / 62.1
+``det_tready``     clock-to-output    640.1 / 568.4  464.3 / 415.0  362.6 / 324.5
+``ldpc_tvalid``    clock-to-output    621.2 / 522.3  467.2 / 386.5  378.0 / 307.3
+``spill_tvalid``   clock-to-output    588.6 / 482.1  442.2 / 353.8  358.1 / 280.5
+``ahb_hrdata[0]``  clock-to-output    497.5 / 280.9  359.1 / 201.1  279.0 / 155.4
+``det_tvalid``     setup / hold       50.2 / 230.9   20.8 / 178.2   8.5 / 150.7
+``ldpc_tready``    setup / hold       46.4 / 219.8   25.0 / 170.4   15.0 / 141.9
+``fill_tvalid``    setup / hold       -6.9 / 243.3   -16.0 / 184.3  -16.9 / 151.1
+``ahb_hwrite``     setup / hold       -1.5 / 53.3    -9.2 / 45.8    -9.4 / 41.8
 =================  =================  =============  =============  =============
 
 In the sessions that wrote the base's views, without the port drivers, the
-worst setup and hold slack were 30.1 and 15.4 ps at SS, 143.1 and 13.3 at
-TT, and 192.5 and 9.4 at FF. The worst hold at TT and FF is on a scan input
-of a synchronizer flop on ``fab_clk``, and at SS on a scan input of a bank
-register. Sign-off, with the drivers, gave +11.4 ps of hold at FF and
-+33.4 ps of setup at SS (run signoff4).
+worst setup and hold slack were 35.7 and 19.8 ps at SS, 135.3 and 12.8 at
+TT, and 185.3 and 8.0 at FF. The worst setup path ends at the fill's skid
+register at every corner. The worst hold at TT and FF is on the scan input
+of a spare flop on ``fab_clk``, and at SS on a scan input of a drain
+descriptor register. With the drivers, sign-off gave +11.4 ps of hold at
+FF and +33.4 ps of setup at SS on out48b (run signoff4). It has not been
+recorded on mend2.
 
-The respin's views differ from the base's by 0.03 ps at most, except on
-``ahb_hrdata[0]``, whose clock-to-output is 2.1 to 4.9 ps shorter (538.5 /
-304.0 ps at SS, 393.1 / 220.0 at TT, 310.1 / 172.7 at FF). Its minimum
-``core_clk`` period is the same to 0.01 ps. The minimum ``fab_clk`` period
-is longer in the respin, 598.6 ps against 559.2 at SS, 433.9 against 407.1
-at TT and 343.5 against 323.9 at FF, which is still far inside the 2,000 ps
-period. In the respin's sessions the worst setup and hold slack were 29.6
-and 15.5 ps at SS, 143.9 and 13.3 at TT, and 192.7 and 9.4 at FF, and its
-SPEF holds 178,860 nets and 316.62 pF.
+The respin's views differ from the base's by 0.05 ps at most, and its
+minimum ``core_clk`` period is the same to 0.01 ps. The minimum ``fab_clk``
+period is longer in the respin, 487.5 ps against 446.8 at SS, 361.4 against
+334.8 at TT and 291.5 against 275.7 at FF, which is still far inside the
+2,000 ps period. In the respin's sessions the worst setup and hold slack
+were 35.6 and 19.8 ps at SS, 132.6 and 12.8 at TT, and 185.0 and 8.0 at FF,
+and its SPEF holds 181,027 nets and 317.43 pF.
 
 
 The respin
@@ -340,16 +344,16 @@ and via layers alone. Its result goes in the closure table.
 Closure figures
 ===============
 
-The ``harq`` column comes from run signoff4, the recorded sign-off of layout
+The sign-off figures come from run signoff4, the recorded sign-off of layout
 out48b, which gave SIGNOFF PASS (record Sign-off of the base on the 48%
-outline). The ``harq_eco`` column comes from run signoff5, the recorded
-sign-off of the respin on out48b, which gave SIGNOFF PASS as well (record
-Sign-off of the respin on the 48% outline). The rate, peak and latency rest
-on the RTL alone.
+outline), and from run signoff5, the recorded sign-off of its respin, which
+gave SIGNOFF PASS as well (record Sign-off of the respin on the 48%
+outline). They were not measured on mend2. The rate, peak and latency rest
+on the RTL alone, and the RTL of out48b does not hold the three mends.
 Setup is at SS and hold at FF, in the functional mode unless named.
 
 ==============================  ===============  ======================  ======================
-Figure                          Limit            ``harq``                ``harq_eco``
+Figure                          Limit            ``harq``, signoff4      ``harq_eco``, signoff5
 ==============================  ===============  ======================  ======================
 Setup, func, SS                 >= 0             +33.4 ps                +33.3 ps
 Hold, func, FF                  >= 0             +11.4 ps                +11.4 ps
@@ -358,14 +362,22 @@ Hold, shift, FF                 >= 0             +11.4 ps                +11.4 p
 Static IR drop, VDD             <= 2.5%          1.92%, 13.4 mV          1.92%, 13.4 mV
 Static IR drop, VSS             <= 2.5%          1.93%, 13.5 mV          1.93%, 13.5 mV
 Power on the workload                            108.6 mW                109.0 mW
-Idle against workload           <= 15%           8.96%                   8.91%
 Sustained rate (LLR/cycle)      >= 10            10.97                   11.13
 Peak rate (LLR/cycle)           16               16                      16
 Latency, group, s <= 4 - nu     <= 13 cycles     12                      12
 Routing, DRC, LVS               clean            pass                    pass
 Equivalence to the RTL          proved           proved                  proved
 Constraint audit                passes           pass                    pass
-Spare cells                     >= 2%, 20 um     2.25%, 16.12 um         17 gates, 2 flops used
+==============================  ===============  ======================  ======================
+
+The project's own checks give these figures on mend2 and its respin:
+
+==============================  ===============  ======================  ======================
+Figure                          Limit            ``harq``, mend2         ``harq_eco``, mend2
+==============================  ===============  ======================  ======================
+Idle against workload           <= 15%           8.95%                   8.82%
+Spare cells                     >= 2%, 20 um     2.21%, 16.20 um         26 gates, 2 flops used
+Equivalence to the RTL          proved           (sign-off only)         proved
 GDS XOR with the base           none below M1    (reference)             0 differences
 ==============================  ===============  ======================  ======================
 
@@ -393,24 +405,25 @@ The Cromarty-HARQ specification, section Spare cells, places the spares in
 clusters of scan flops (SDFHx1), NAND2, NOR2, XOR2, AO22, inverters and tie
 cells, with their inputs tied off and their flops scanned. The clusters
 near the AHB block are clocked by ``fab_clk`` and the rest by ``core_clk``.
-The 48% outline has 105 clusters, each of 8 scan flops, 8 inverters, 4 each
-of NAND2, NOR2, XOR2 and AO22 and 2 tie cells, 3,360 spares in all besides
-the tie cells. In the
-base of out48b, spares make up 2.25% of the standard-cell area (547.1 of
-24,342.3 um2), and every point of the core has a spare of every kind within
-16.12 um (``scripts/check_cells.py`` on the final DEF). Of the spare flops,
-24 are SDFHx4 and 2 are SDFHx2 on the final layout, most of them in four
-clusters in the north-west.
+The outline of mend2 has 105 clusters, each of 8 scan flops, 8 inverters,
+4 each of NAND2, NOR2, XOR2 and AO22 and 2 tie cells, 3,360 spares in all
+besides the tie cells. In the base of mend2, spares make up 2.21% of the
+standard-cell area (545.5 of 24,654.7 um2), and every point of the core has
+a spare of every kind within 16.20 um (``make check-cells`` on the final
+DEF). Of the spare flops, 6 are SDFHx4 on the final layout, all in two
+clusters in the north-west, and the rest are SDFHx1.
 
-The respin uses 17 gates (11 AO22, 2 inverters, 2 NAND2, 2 NOR2) and 2 scan
-flops, which are two of the SDFHx4. After the respin 3,341 spare cells are
+The respin uses 26 gates (11 AO22, 11 inverters, 2 NAND2, 2 NOR2) and 2 scan
+flops, both SDFHx1. It takes nine more inverters than on out48b, because
+in the base netlist of mend2 the nets that the ECO stage finds for most bank
+counters have the other polarity. After the respin 3,332 spare cells are
 left, and every region of the core keeps some of every type:
 
 ==============  =====  =====
 Type            Used   Left
 ==============  =====  =====
 AO22            11     409
-Inverter        2      838
+Inverter        11     829
 NAND2           2      418
 NOR2            2      418
 XOR2            0      420
@@ -433,7 +446,10 @@ These items are open:
   0.2 um between pins and M4 or M6 (west, east) and M5 or M7 (north, south).
   The placement stage places the pins again on M4 and M5 alone, with its
   default spacing of two tracks and no corner margin, so neither the corner
-  margin nor the 0.2 um spacing holds in the abstract of out48b.
+  margin nor the 0.2 um spacing holds in the abstract of mend2.
+- Sign-off has not been recorded on mend2, for the base or the respin. The
+  sign-off figures in these notes are those of out48b (runs signoff4 and
+  signoff5).
 
 Run handoff1 also left these unchecked at a top:
 
