@@ -26,9 +26,10 @@ The build that these notes read has the final DEF of mend2 (MD5
 ``8eb2f7fa...``). The respin was built on it with ``make eco``, the
 project's own checks were run with ``make checks`` and ``make eco-checks``,
 and the hand-off views of both revisions were written with
-``make handoff``. Sign-off has not been recorded on mend2 in this revision
-of the notes, so every sign-off figure below is still that of out48b and
-names its run.
+``make handoff``. The sign-off of the base on mend2 was recorded as run
+signoff6, which gave SIGNOFF PASS. The respin's sign-off has not been
+recorded on mend2, so its sign-off figures below are still those of out48b
+and name their run.
 
 
 Outline and pins
@@ -181,8 +182,8 @@ Static IR drop              See the closure table
 
 ``scripts/bump_sources.py`` writes the feed points from the final DEF into
 the sign-off configuration, and ``make test`` checks them against the grid.
-The outline of mend2 gives the same 126 points of each rail as the 48%
-outline, because the next bump column (x = 300.4 um) and row
+The outline of mend2 gives the same 126 points of each rail as that of
+out48b, because the next bump column (x = 300.4 um) and row
 (y = 187.75 um) still lie outside the die (record Layout of the mended RTL
 on the grown outline). The floorplan also centres the three context macros
 under the VDD bump at x = 60.4 um of the top row. If your array differs in
@@ -200,8 +201,7 @@ slot active, the AHB idle and both clocks running.
 ================================================  =============  ==========================================
 Figure                                            Value          Run
 ================================================  =============  ==========================================
-Whole block, macros included                      108.64 mW      sign-off power check, run signoff4
-                                                                 on out48b, not measured on mend2
+Whole block, macros included                      110.58 mW      sign-off power check, run signoff6
 SRAM macros, from their Liberty views             66.92 mW       ``make check-idle-power``, mend2
                                                   (6.08 each)
 Standard cells on the workload                    45.690 mW      the same
@@ -296,9 +296,8 @@ worst setup and hold slack were 35.7 and 19.8 ps at SS, 135.3 and 12.8 at
 TT, and 185.3 and 8.0 at FF. The worst setup path ends at the fill's skid
 register at every corner. The worst hold at TT and FF is on the scan input
 of a spare flop on ``fab_clk``, and at SS on a scan input of a drain
-descriptor register. With the drivers, sign-off gave +11.4 ps of hold at
-FF and +33.4 ps of setup at SS on out48b (run signoff4). It has not been
-recorded on mend2.
+descriptor register. Sign-off, with the drivers, gave +10.5 ps of hold at
+FF and +30.5 ps of setup at SS (run signoff6).
 
 The respin's views differ from the base's by 0.05 ps at most, and its
 minimum ``core_clk`` period is the same to 0.01 ps. The minimum ``fab_clk``
@@ -344,27 +343,28 @@ and via layers alone. Its result goes in the closure table.
 Closure figures
 ===============
 
-The sign-off figures come from run signoff4, the recorded sign-off of layout
-out48b, which gave SIGNOFF PASS (record Sign-off of the base on the 48%
-outline), and from run signoff5, the recorded sign-off of its respin, which
-gave SIGNOFF PASS as well (record Sign-off of the respin on the 48%
-outline). They were not measured on mend2. The rate, peak and latency rest
-on the RTL alone, and the RTL of out48b does not hold the three mends.
-Setup is at SS and hold at FF, in the functional mode unless named.
+The ``harq`` column comes from run signoff6, the recorded sign-off of layout
+mend2, which gave SIGNOFF PASS. The ``harq_eco`` column comes from run
+signoff5, the recorded sign-off of the respin on out48b, which gave SIGNOFF
+PASS as well (record Sign-off of the respin on the 48% outline). The
+respin's sign-off figures were not measured on mend2. The rate, peak and
+latency rest on the RTL alone. In the respin's column they are those of the
+RTL of out48b, which does not hold the three mends. Setup is at SS and hold
+at FF, in the functional mode unless named.
 
 ==============================  ===============  ======================  ======================
-Figure                          Limit            ``harq``, signoff4      ``harq_eco``, signoff5
+Figure                          Limit            ``harq``, signoff6      ``harq_eco``, signoff5
 ==============================  ===============  ======================  ======================
-Setup, func, SS                 >= 0             +33.4 ps                +33.3 ps
-Hold, func, FF                  >= 0             +11.4 ps                +11.4 ps
-Setup, shift, SS                >= 0             +1,303.3 ps (1)         +1,303.2 ps (1)
-Hold, shift, FF                 >= 0             +11.4 ps                +11.4 ps
-Static IR drop, VDD             <= 2.5%          1.92%, 13.4 mV          1.92%, 13.4 mV
-Static IR drop, VSS             <= 2.5%          1.93%, 13.5 mV          1.93%, 13.5 mV
-Power on the workload                            108.6 mW                109.0 mW
+Setup, func, SS                 >= 0             +30.5 ps                +33.3 ps
+Hold, func, FF                  >= 0             +10.5 ps                +11.4 ps
+Setup, shift, SS                >= 0             +1,282.1 ps (1)         +1,303.2 ps (1)
+Hold, shift, FF                 >= 0             +10.5 ps                +11.4 ps
+Static IR drop, VDD             <= 2.5%          2.05%, 14.3 mV          1.92%, 13.4 mV
+Static IR drop, VSS             <= 2.5%          1.96%, 13.7 mV          1.93%, 13.5 mV
+Power on the workload                            110.6 mW                109.0 mW
 Sustained rate (LLR/cycle)      >= 10            10.97                   11.13
 Peak rate (LLR/cycle)           16               16                      16
-Latency, group, s <= 4 - nu     <= 13 cycles     12                      12
+Latency, group, s <= 4 - nu     <= 13 cycles     13                      12
 Routing, DRC, LVS               clean            pass                    pass
 Equivalence to the RTL          proved           proved                  proved
 Constraint audit                passes           pass                    pass
@@ -377,7 +377,7 @@ Figure                          Limit            ``harq``, mend2         ``harq_
 ==============================  ===============  ======================  ======================
 Idle against workload           <= 15%           8.95%                   8.82%
 Spare cells                     >= 2%, 20 um     2.21%, 16.20 um         26 gates, 2 flops used
-Equivalence to the RTL          proved           (sign-off only)         proved
+Equivalence to the RTL          proved           (in sign-off)           proved
 GDS XOR with the base           none below M1    (reference)             0 differences
 ==============================  ===============  ======================  ======================
 
@@ -395,7 +395,10 @@ the output ``ldpc_tvalid``, and both gave about +1,311 ps on it (+1,311.5 ps
 for the base in run shift1, +1,311.0 ps for the respin in run signoff3). The
 +4,923.7 ps once given for the respin was the register-only item (record
 Shift-mode setup of the base and the respin). On out48b the base's port
-path gives +1,303.3 ps and its register item +4,856.9 ps (run signoff4).
+path gave +1,303.3 ps and its register item +4,856.9 ps (run signoff4). On
+mend2 the port path is the same and gives +1,282.1 ps, and the register
+item gives +4,345.7 ps, from ``scan_en`` to a scan enable pin (run
+signoff6).
 
 
 Spare cells
@@ -447,9 +450,8 @@ These items are open:
   The placement stage places the pins again on M4 and M5 alone, with its
   default spacing of two tracks and no corner margin, so neither the corner
   margin nor the 0.2 um spacing holds in the abstract of mend2.
-- Sign-off has not been recorded on mend2, for the base or the respin. The
-  sign-off figures in these notes are those of out48b (runs signoff4 and
-  signoff5).
+- The respin's sign-off has not been recorded on mend2. Its sign-off
+  figures in these notes are those of out48b (run signoff5).
 
 Run handoff1 also left these unchecked at a top:
 
