@@ -72,6 +72,12 @@ signoff5  99132ac sign-off of respin48,      respin     +33.3     0         +11.
 mut6      8c4b4a9 bench phases for           function   not       not       not       not       not       not         mutants6.rst
           survivors 92 and 107, RTL of                  measured  measured  measured  measured  measured  measured
           82a77ba
+mend1     c682481 regroup mends on the       final      +27.0     0         +12.5     152       0         24,663      mend1.rst
+          293.3 x 183.3 um die (flow)
+mend2     c3ed42b all three mends, 297.0     final      +33.2     0         +11.2     262       0         24,843      mend2.rst
+          x 185.5 um die (flow figures)
+signoff6  c3bd75a sign-off of the mend2      final      +30.5     0         +10.5     262       0         24,655      signoff6.rst
+          layout, SIGNOFF PASS
 ========  =================================  =========  ========  ========  ========  ========  ========  ==========  =====================
 
 Overflow counts the tracks over the adjusted capacity that the flow's global
