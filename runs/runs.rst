@@ -78,6 +78,8 @@ mend2     c3ed42b all three mends, 297.0     final      +33.2     0         +11.
           x 185.5 um die (flow figures)
 signoff6  c3bd75a sign-off of the mend2      final      +30.5     0         +10.5     262       0         24,655      signoff6.rst
           layout, SIGNOFF PASS
+signoff7  da050a3 sign-off of the respin     respin     not       not       not       not       not       not         signoff7.rst
+          on mend2, not finished                        read      read      read      read      read      read
 ========  =================================  =========  ========  ========  ========  ========  ========  ==========  =====================
 
 Overflow counts the tracks over the adjusted capacity that the flow's global

@@ -2,7 +2,7 @@ Sign-off of the respin on layout mend2 (signoff7, not finished)
 ===============================================================
 
 Run signoff7 is ``signoff run signoff/harq_eco.toml --record -j 3`` on
-commit ``a84d686`` (the respin's configuration of ``82bece4``), on the
+commit ``da050a3`` (the respin's configuration of ``82bece4``), on the
 respin that ``make eco`` built on layout mend2, with the respin's testbench
 made from the base testbench of ``c3ed42b`` and ``eco/tb.patch``. It started
 at 22:20, after run signoff6, and had not ended when the session closed, so
