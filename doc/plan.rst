@@ -139,6 +139,16 @@ complete. Without the rule a detector that interleaved beats of several
 groups (A0, B0, C0, A1) would fill the double buffer with two open groups
 that the third could never join, and ingress would hang.
 
+A slot leaves ACTIVE only when a beat ahead of the open group reaches E, so
+a group that sees its slot in another state, while it is open, waits in the
+layer buffer or waits in the regroup's output register, lies wholly past E
+of the allocation it began in. The regroup marks such a group from that
+cycle until its half takes a new group. Its later layers are still taken in
+layer order, and its beats leave marked, so that the address path takes
+them as wholly past E (dropped, ERR[1]) whatever the slot holds by then. A
+new commit of the slot before the group's last layer therefore never
+receives the group's LLRs (interface specification, Acceptance).
+
 Descrambling
 ------------
 

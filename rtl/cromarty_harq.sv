@@ -87,6 +87,7 @@ module cromarty_harq
   logic                        rg_valid;
   logic [4:0]                  rg_slot;
   logic [SLOTS-1:0]            rg_slot_hot;
+  logic                        rg_stale;
   logic [LANES-1:0][LLR_W-1:0] rg_llr;
   logic [3:0]                  rg_nsym;
 
@@ -328,6 +329,7 @@ module cromarty_harq
     .rg_slot_hot    (rg_slot_hot),
     .rg_llr         (rg_llr),
     .rg_nsym        (rg_nsym),
+    .rg_stale       (rg_stale),
     .err_beat_state (err_beat_state),
     .err_layer_seq  (err_layer_seq)
   );
@@ -403,6 +405,7 @@ module cromarty_harq
     .rg_slot          (rg_slot),
     .rg_llr           (rg_llr),
     .rg_nsym          (rg_nsym),
+    .rg_stale         (rg_stale),
     .ctx_read_en      (ctx_read_en),
     .ctx_read_slot    (ctx_read_slot),
     .ctx_read_data0   (ctx_read_data0),

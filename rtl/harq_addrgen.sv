@@ -12,6 +12,7 @@ module harq_addrgen
   input  logic [4:0]                     rg_slot,
   input  logic [LANES-1:0][LLR_W-1:0]    rg_llr,
   input  logic [3:0]                     rg_nsym,
+  input  logic                           rg_stale,
 
   // Context macros
   output logic                           ctx_read_en,
@@ -227,7 +228,9 @@ module harq_addrgen
   // Take the progress of the previous beat of the slot, still in P2
   assign rg_follows_p2 = s1_valid & s1_write & (s1_slot == rg_slot);
   assign rg_follows_p3 = s2_valid & s2_write & (s2_slot == rg_slot);
-  assign rg_left = rg_follows_p2 ? s1_next_left : lookup_left;
+  // A beat of a group marked in the regroup belongs to an allocation that has
+  // reached E, so it is taken as wholly past E whatever the slot holds now.
+  assign rg_left = rg_stale ? 16'd0 : (rg_follows_p2 ? s1_next_left : lookup_left);
 
   // Count progress
   // A beat wholly past E leaves the counters and the scrambling state alone.

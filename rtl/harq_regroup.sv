@@ -27,6 +27,7 @@ module harq_regroup
   output logic [SLOTS-1:0]            rg_slot_hot,
   output logic [LANES-1:0][LLR_W-1:0] rg_llr,
   output logic [3:0]                  rg_nsym,
+  output logic                        rg_stale,
 
   // Error pulses
   output logic                        err_beat_state,
@@ -80,6 +81,11 @@ module harq_regroup
   logic [LANES-1:0][LLR_W-1:0]              hd_llr_held;
   logic [1:0]                               half_set;
   logic [1:0]                               half_release;
+  logic [1:0]                               half_holds;
+  logic [1:0]                               half_left;
+  logic [1:0]                               half_stale;
+  logic                                     drain_stale;
+  logic                                     rg_active;
 
   logic                                     drain_half;
   logic [1:0]                               beat;
@@ -236,6 +242,42 @@ module harq_regroup
       end
     end
   end
+
+  // Mark a group whose slot has left ACTIVE
+  // A group is opened only in an ACTIVE slot, and a slot leaves ACTIVE only
+  // when a beat ahead of the group reaches E, so every LLR of a group that
+  // sees its slot in another state lies past E of the allocation it began
+  // in. The slot may be committed again before the group's last layer comes,
+  // and the mark keeps the group from being written into the new allocation.
+  // It is kept from the first such cycle until the half takes a new group.
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      half_holds[h] = half_full[h] | (group_open & (fill_half == 1'(h)));
+      half_left[h] = half_holds[h] & ~slot_active[half_slot[h]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 2; h++) begin
+      if (rst) begin
+        half_stale[h] <= 1'b0;
+      end else if (start && fill_half == 1'(h)) begin
+        half_stale[h] <= 1'b0;
+      end else if (half_left[h]) begin
+        half_stale[h] <= 1'b1;
+      end
+    end
+  end
+
+  // A marked group's later layers are taken to keep the sequence, and its
+  // beats leave marked, so that the address path drops them as past E
+  // (ERR[1]). The mark is taken in the first cycle as well. A group that
+  // drains from the tags has just opened in an ACTIVE slot.
+  assign drain_stale = (half_stale[drain_half] | half_left[drain_half]) & ~drain_new;
+
+  // A beat held in the output register is marked the same way, since it
+  // reads the slot's count only when it moves on
+  assign rg_active = |(rg_slot_hot & slot_active);
 
   // Gate each row on its write
   // The rows are written in reset so that they never hold unknown values.
@@ -414,6 +456,14 @@ module harq_regroup
       rg_valid <= 1'b0;
     end else if (adv) begin
       rg_valid <= drain_full & (nsym != 4'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (adv && drain_any) begin
+      rg_stale <= drain_stale;
+    end else if (rg_valid && !rg_active) begin
+      rg_stale <= 1'b1;
     end
   end
 

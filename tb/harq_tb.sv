@@ -2067,20 +2067,79 @@ module harq_tb;
     check_err(6'b100000, "interleaved groups");
 
     beyond_e_after_drain();
-    if ($test$plusargs("stale_group"))
-      stale_group_into_fill();
+    stale_group_into_fill();
+    stale_group_into_commit(1'b1);
+    stale_group_into_commit(1'b0);
+  endtask
+
+  // A group past E is left open while its slot drains, and the slot is committed again. Once STATUS reads 0,
+  // the group's last layer comes, and then the beats of the new allocation. The layer belongs to the old
+  // allocation, so it must be dropped with ERR[1], and the new allocation must drain as its own beats give.
+  // The new allocation is a new transmission, or a retransmission whose fill waits until the layer is taken.
+  // The retransmission's layer comes 40 cycles after the commit, once the slot holds its new count.
+  task automatic stale_group_into_commit(bit new_tx);
+    harq_alloc target;
+    harq_alloc next;
+    harq_alloc plan[$];
+    beat_t beat;
+    string kind;
+    int fills_before;
+    kind = new_tx ? "new transmission" : "retransmission, ahead of its fill";
+    $display("phase: group past E left open through a drain, continued behind a new commit of its slot as a %s",
+             kind);
+    target = small_alloc(2, 2, 4096, 0, 32, 1'b0);
+    target.k0 = 0;
+    claim(target, free_slots[0]);
+    arm(target);
+    wait_cycles(40);
+    send_all(target);
+    beat = target.det_beat(2, 0, 1'b1);
+    beat.alloc = 0;
+    beat.llrs = 0;
+    det_queue.push_back(beat);
+    plan = '{target};
+    wait_done(plan);
+
+    next = small_alloc(8, 3, new_tx ? 2048 : 900, 0, 48, !new_tx);
+    take_slot(next, target.slot);
+    next.base = take_region(next.blocks());
+    fill_gap_percent = 100;
+    fill_taken_at.delete();
+    det_taken_at.delete();
+    port_trace = 1'b1;
+    arm(next);
+    if (!new_tx)
+      wait_cycles(40);
+    beat = target.det_beat(2, 1, 1'b1);
+    beat.alloc = 0;
+    beat.llrs = 0;
+    det_queue.push_back(beat);
+    while (det_taken_at.size() < 1)
+      @(posedge core_clk);
+    fills_before = fill_taken_at.size();
+    fill_gap_percent = 0;
+    if (!new_tx)
+      while (!next.fill_sent)
+        @(posedge core_clk);
+    $display("phase: layer 1 of the open group taken at cycle %0d, %0d fill beats taken by then", det_taken_at[0],
+             fills_before);
+    port_trace = 1'b0;
+    wait_cycles(40);
+    send_all(next);
+    plan = '{next};
+    wait_done(plan);
+    check_err(6'b000010, {"a group past E continued behind a new commit of its slot as a ", kind});
   endtask
 
   // A group past E is left open while its slot drains, and the slot is committed again as a retransmission.
   // The group's later layers arrive while the new fill is under way. They belong to the old allocation, so
-  // they must be dropped with ERR[1] and leave the new buffer as filled. Run only with +stale_group, since
-  // the RTL writes the group into the new allocation.
+  // they must be dropped with ERR[1] and leave the new buffer as filled.
   task automatic stale_group_into_fill();
     harq_alloc target;
     harq_alloc filled;
     harq_alloc plan[$];
     beat_t beat;
-    $display("phase: group past E left open through a drain, continued while the slot fills again (+stale_group)");
+    $display("phase: group past E left open through a drain, continued while the slot fills again");
     target = small_alloc(2, 4, 4096, 0, 96, 1'b0);
     claim(target, free_slots[0]);
     arm(target);
