@@ -90,8 +90,8 @@ reason = "the commit request and acknowledge, the slot busy and waiting bits, th
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb.x1_q", "u_ahb.x2_q", "u_ahb.filler_start_q", "u_ahb.slot_q", "u_ahb.ncb_m1_q", "u_ahb.word2_q", "u_ahb.word4_q", "spare_15_0_sdfhx1_2"]
-reason = "the staging words and the slot are held stable while a commit is pending, and the core copies them only on the synchronized request. The force bit reaches the core only through force_commit_q (the spare flop spare_15_0_sdfhx1_2 of the respin, as the ECO stage lists it in eco_registers.txt), which is loaded when a command is accepted and ORed into the staged new-transmission bit, so it is held for the whole handshake like the staging words"
+from = ["u_ahb.x1_q", "u_ahb.x2_q", "u_ahb.filler_start_q", "u_ahb.slot_q", "u_ahb.ncb_m1_q", "u_ahb.word2_q", "u_ahb.word4_q", "spare_31_0_sdfhx1_2"]
+reason = "the staging words and the slot are held stable while a commit is pending, and the core copies them only on the synchronized request. The force bit reaches the core only through force_commit_q (the spare flop spare_31_0_sdfhx1_2 of the respin, as the ECO stage lists it in eco_registers.txt), which is loaded when a command is accepted and ORed into the staged new-transmission bit, so it is held for the whole handshake like the staging words"
 
 # Ports that the function leaves unread or constant
 [[allow]]
