@@ -18,18 +18,19 @@ detector beat, because such a beat can wait for soft-buffer units that only
 the drain returns.
 
 Unless a figure names another run, the figures below come from layout
-mend2, recorded in the run record Layout of the mended RTL on the grown
-outline, and from its respin. The layout holds the RTL with the three mends
-of that record (fill beat after ``fill_tlast``, stray detector beats, short
-groups) on an outline grown from the 293.328 by 183.33 um of layout out48b.
-The build that these notes read has the final DEF of mend2 (MD5
-``8eb2f7fa...``). The respin was built on it with ``make eco``, the
-project's own checks were run with ``make checks`` and ``make eco-checks``,
-and the hand-off views of both revisions were written with
-``make handoff``. The sign-off of the base on mend2 was recorded as run
-signoff6, which gave SIGNOFF PASS. The respin's sign-off has not been
-recorded on mend2, so its sign-off figures below are still those of out48b
-and name their run.
+mend3, recorded in the run record Layout of the regroup mend, and from its
+respin. The layout holds the RTL of commit ``3df872b``, in which the regroup
+marks a group whose slot has left ACTIVE, so that a new commit of the slot
+never takes its beats. That mend comes on top of the three mends of layout
+mend2 (fill beat after ``fill_tlast``, stray detector beats, short groups),
+and mend3 keeps the outline and flow settings of mend2. The build that
+these notes read has the final DEF of mend3 (MD5 ``01a13a84...``). The
+respin was built on it with ``make eco``, the project's own checks were run
+with ``make checks`` and ``make eco-checks``, and the hand-off views of both
+revisions were written with ``make handoff``. Neither revision has a
+recorded sign-off on mend3 yet. Every sign-off figure below therefore names
+the earlier run it comes from, signoff6 for the base on mend2 and signoff5
+for the respin on out48b.
 
 
 Outline and pins
@@ -38,7 +39,7 @@ Outline and pins
 The pins stand on all four edges, grouped by interface. Each 128-bit data bus
 is placed as a group in bit order. The pins are placed on M4 on the west and
 east edges and on M5 on the north and south edges. In the abstract of
-mend2 the closest pins are two tracks (0.096 um) apart, and the outermost
+mend3 the closest pins are two tracks (0.096 um) apart, and the outermost
 pins on the west, east and north edges stand 0.78 um from a corner. The
 span below is the range of pin centres along each edge, measured from the
 south or west end.
@@ -48,7 +49,7 @@ Edge                           Ports                                            
 =============================  ========================================================  ====  =====  ===================
 West                           ``det_``                                                  153   M4     0.78 to 184.24
 East                           ``ldpc_``                                                 152   M4     0.78 to 15.28
-South                          ``fill_``, ``spill_``                                     304   M5     96.97 to 238.96
+South                          ``fill_``, ``spill_``                                     304   M5     73.55 to 226.38
 North, 0 to 118.8 um           ``ahb_``, ``fab_clk``, ``fab_rst_n``, ``scan_in[8]``,     83    M5     0.78 to 118.67
                                ``scan_out[8]``
 North, 118.8 um to the end     ``core_clk``, ``core_rst_n``, ``scan_en``,                20    M5     118.86 to 294.92
@@ -57,11 +58,11 @@ North, 118.8 um to the end     ``core_clk``, ``core_rst_n``, ``scan_en``,       
 
 The fabric part of the north edge is the west 40% of the die width. The
 east pins are packed at two-track pitch into the lowest 15.3 um of that
-edge, so plan the top's LDPC wiring for that corner. The abstract of mend2
+edge, so plan the top's LDPC wiring for that corner. The abstract of mend3
 has a ``SIZE`` of 297 by 185.49 um, holds 712 signal pins (305 shapes on
 M4, 407 on M5) and obstructs the whole die on the implant layers and M1 to
-M9. Route nothing over the block, and take the exact pin positions from the
-abstract.
+M9. The abstract of the respin is identical. Route nothing over the block,
+and take the exact pin positions from the abstract.
 
 
 Clocks and resets
@@ -78,10 +79,10 @@ Clock         Functional              Scan shift          Uncertainty (ps)
 ``fab_clk``   2,000 ps, 500 MHz       10 ns, 100 MHz      60 setup, 8 hold
 ============  ======================  ==================  ==================
 
-On the final layout of mend2 (``make clock_report`` on the final stage
-with extracted parasitics) the core tree reaches the register clock pins at
-359.9 ps on average at SS, within 39.3 ps, and the SRAM clock pins 27.5 to
-54.7 ps ahead of that mean. The respin's final layout gives the same figures
+On the final layout of mend3 (``make clock_report HARQ_CLOCK_STAGE=6_final
+HARQ_PARASITICS=extract``) the core tree reaches the register clock pins at
+362.7 ps on average at SS, within 36.9 ps, and the SRAM clock pins 21.9 to
+40.2 ps ahead of that mean. The respin's final layout gives the same figures
 to 0.1 ps. When the block has no work, a gate at the root of the core tree
 stops the core clock, and ``det_tready`` and ``fill_tready`` are 0 while it
 is stopped. The gate is inside the block, so keep both clocks running at the
@@ -160,7 +161,7 @@ Supply and bump feed
 ====================
 
 The block's supply pins are VDD and VSS on M9, 98 shapes in the abstract of
-mend2 (49 of each rail). M8 and M9 carry power only, as straps of 1.8 um in
+mend3 (49 of each rail). M8 and M9 carry power only, as straps of 1.8 um in
 VDD and VSS pairs on a 6 um pitch. The static IR analysis assumes that the
 accelerator's core supply reaches the block through a micro-bump array over
 it, as the Cromarty-HARQ specification, section Power grid, requires:
@@ -182,10 +183,12 @@ Static IR drop              See the closure table
 
 ``scripts/bump_sources.py`` writes the feed points from the final DEF into
 the sign-off configuration, and ``make test`` checks them against the grid.
-The outline of mend2 gives the same 126 points of each rail as that of
+The outline of mend3 gives the same 126 points of each rail as that of
 out48b, because the next bump column (x = 300.4 um) and row
 (y = 187.75 um) still lie outside the die (record Layout of the mended RTL
-on the grown outline). The floorplan also centres the three context macros
+on the grown outline). With the final DEF of mend3,
+``scripts/bump_sources.py --check`` passes on the sign-off configurations of
+both revisions. The floorplan also centres the three context macros
 under the VDD bump at x = 60.4 um of the top row. If your array differs in
 pitch, pattern or offset, the IR figure does not hold. The floorplan and
 the feed points must then follow the new array, and the IR analysis must be
@@ -201,14 +204,15 @@ slot active, the AHB idle and both clocks running.
 ================================================  =============  ==========================================
 Figure                                            Value          Run
 ================================================  =============  ==========================================
-Whole block, macros included                      110.58 mW      sign-off power check, run signoff6
-SRAM macros, from their Liberty views             66.92 mW       ``make check-idle-power``, mend2
+Whole block, macros included                      110.58 mW      sign-off power check, run signoff6 on
+                                                                 mend2 (not yet recorded on mend3)
+SRAM macros, from their Liberty views             66.92 mW       ``make check-idle-power``, mend3
                                                   (6.08 each)
-Standard cells on the workload                    45.690 mW      the same
-Standard cells at idle                            4.091 mW       the same
-Idle against workload (at most 15%)               8.95%          the same
-Idle against workload, respin                     8.82%          ``make eco-idle-power``, respin of mend2,
-                                                                 4.091 mW idle against 46.354 mW
+Standard cells on the workload                    44.227 mW      the same
+Standard cells at idle                            3.928 mW       the same
+Idle against workload (at most 15%)               8.88%          the same
+Idle against workload, respin                     8.75%          ``make eco-idle-power``, respin of mend3,
+                                                                 3.928 mW idle against 44.884 mW
 ================================================  =============  ==========================================
 
 The macros' power comes from their typical-only views, so the first two rows
@@ -221,7 +225,7 @@ Timing views
 
 ``make handoff`` writes every view of each revision into
 ``build/handoff/base`` and ``build/handoff/eco`` and then checks them. On
-mend2 and its respin the check gave ``HANDOFF PASSED`` for both:
+mend3 and its respin the check gave ``HANDOFF PASSED`` for both:
 
 ==================================  ==============================================
 File                                Contents
@@ -244,14 +248,14 @@ slow one is at 100 C:
 ======  ========  ========  ============  =================================
 Corner  Cell set  Supply    Parasitics    Minimum ``core_clk`` period (ps)
 ======  ========  ========  ============  =================================
-SS      WC        0.63 V    maximum RC    866.64
-TT      TC        0.70 V    nominal       652.56
-FF      BC        0.77 V    minimum RC    574.91
+SS      WC        0.63 V    maximum RC    879.72
+TT      TC        0.70 V    nominal       653.61
+FF      BC        0.77 V    minimum RC    565.53
 ======  ========  ========  ============  =================================
 
 The kit has one set of extraction rules, which sign-off also takes at every
-corner, so the three SPEF files are the same extraction (180,997 nets and
-317.31 pF in all on mend2).
+corner, so the three SPEF files are the same extraction (181,873 nets and
+317.58 pF in all on mend3).
 Note these points when you use the views:
 
 - The timing derates of the constraints (5% on cells and nets, 10% on the
@@ -268,44 +272,52 @@ The SRAM macros have a typical view only, which stands in at every corner.
 Every figure that rests on them is an estimate, and each timing view says so
 in its header. At each corner no port path passes through a macro, and the
 worst path through one has more setup slack than the block's worst path
-(96.2 against 35.7 ps at SS, 251.6 against 135.3 at TT, 329.3 against 185.3
-at FF on mend2). The port arcs and the minimum periods above therefore do
+(84.8 against 27.6 ps at SS, 250.6 against 129.9 at TT, 338.7 against 178.1
+at FF on mend3). The port arcs and the minimum periods above therefore do
 not rest on them, but the macros' power and the IR drop do.
 
 ``make handoff`` reads each view back in a top with a port on each pin,
 propagated clocks, ideal input edges and 5 fF on the outputs. The figures of
-mend2 are in ps, late and early for the clock-to-output. Setup is small or
+mend3 are in ps, late and early for the clock-to-output. Setup is small or
 negative at the inputs because the block's own tree delays its capture
 registers, and hold is large for the same reason.
 
 =================  =================  =============  =============  =============
 Port               Figure             SS             TT             FF
 =================  =================  =============  =============  =============
-``det_tready``     clock-to-output    640.1 / 568.4  464.3 / 415.0  362.6 / 324.5
-``ldpc_tvalid``    clock-to-output    621.2 / 522.3  467.2 / 386.5  378.0 / 307.3
-``spill_tvalid``   clock-to-output    588.6 / 482.1  442.2 / 353.8  358.1 / 280.5
-``ahb_hrdata[0]``  clock-to-output    497.5 / 280.9  359.1 / 201.1  279.0 / 155.4
-``det_tvalid``     setup / hold       50.2 / 230.9   20.8 / 178.2   8.5 / 150.7
-``ldpc_tready``    setup / hold       46.4 / 219.8   25.0 / 170.4   15.0 / 141.9
-``fill_tvalid``    setup / hold       -6.9 / 243.3   -16.0 / 184.3  -16.9 / 151.1
-``ahb_hwrite``     setup / hold       -1.5 / 53.3    -9.2 / 45.8    -9.4 / 41.8
+``det_tready``     clock-to-output    683.1 / 495.8  498.2 / 367.8  390.0 / 290.8
+``ldpc_tvalid``    clock-to-output    644.4 / 549.3  486.1 / 404.6  393.9 / 320.5
+``spill_tvalid``   clock-to-output    595.6 / 537.9  450.4 / 394.9  367.6 / 313.8
+``ahb_hrdata[0]``  clock-to-output    488.6 / 272.7  355.4 / 198.2  282.2 / 154.7
+``det_tvalid``     setup / hold       44.8 / 233.5   18.9 / 186.1   6.0 / 157.9
+``ldpc_tready``    setup / hold       29.3 / 254.4   10.7 / 198.7   3.1 / 165.9
+``fill_tvalid``    setup / hold       -26.7 / 270.9  -35.0 / 208.9  -35.2 / 172.1
+``ahb_hwrite``     setup / hold       -4.5 / 55.8    -11.7 / 48.4   -10.6 / 40.6
 =================  =================  =============  =============  =============
 
 In the sessions that wrote the base's views, without the port drivers, the
-worst setup and hold slack were 35.7 and 19.8 ps at SS, 135.3 and 12.8 at
-TT, and 185.3 and 8.0 at FF. The worst setup path ends at the fill's skid
-register at every corner. The worst hold at TT and FF is on the scan input
-of a spare flop on ``fab_clk``, and at SS on a scan input of a drain
-descriptor register. Sign-off, with the drivers, gave +10.5 ps of hold at
-FF and +30.5 ps of setup at SS (run signoff6).
+worst setup and hold slack were 27.6 and -10.4 ps at SS, 129.9 and 4.2 at
+TT, and 178.1 and 7.1 at FF. The worst setup path ends at a bank queue entry
+of the write arbiter (``u_write_arb.g_bank[2].u_queue.g_entry[5].row_q[3]``)
+at SS and at the drain's output register at TT and FF. The worst hold is on
+the scan input of the drain register ``u_drain.cb_filler[2]`` at every
+corner, and at SS it fails by 10.4 ps. The sign-off of mend3 has not been
+recorded, so there is no figure with the drivers yet. On mend2 sign-off
+gave +10.5 ps of hold at FF and +30.5 ps of setup at SS (run signoff6).
 
-The respin's views differ from the base's by 0.05 ps at most, and its
-minimum ``core_clk`` period is the same to 0.01 ps. The minimum ``fab_clk``
-period is longer in the respin, 487.5 ps against 446.8 at SS, 361.4 against
-334.8 at TT and 291.5 against 275.7 at FF, which is still far inside the
-2,000 ps period. In the respin's sessions the worst setup and hold slack
-were 35.6 and 19.8 ps at SS, 132.6 and 12.8 at TT, and 185.0 and 8.0 at FF,
-and its SPEF holds 181,027 nets and 317.43 pF.
+Compared value by value, the respin's timing views differ from the base's
+by 0.34 ps at most on every port outside the AHB interface. On the AHB ports
+the arcs of ``ahb_hrdata[1]`` move by up to 46.0 ps, those of
+``ahb_hrdata[0]`` by up to 4.3 ps and those of ``ahb_hwdata[1]`` by up to
+2.9 ps, and the rest by 0.8 ps at most. The worst ``fab_clk`` setup slack
+in the respin's SS session is 491.5 ps (513.4 in the base), at an
+``ahb_hrdata`` output. The respin's minimum ``core_clk`` period is the same
+to 0.01 ps. Its minimum ``fab_clk`` period is longer, 495.2 ps against
+460.7 at SS, 363.3 against 339.6 at TT and 293.7 against 275.5 at FF, which
+is still far inside the 2,000 ps period. In the respin's sessions the worst
+setup and hold slack were 27.6 and -8.9 ps at SS, 128.4 and 2.8 at TT, and
+178.0 and 7.1 at FF, on the same endpoints as in the base, and its SPEF
+holds 181,896 nets and 317.82 pF.
 
 
 The respin
@@ -343,17 +355,20 @@ and via layers alone. Its result goes in the closure table.
 Closure figures
 ===============
 
-The ``harq`` column comes from run signoff6, the recorded sign-off of layout
-mend2, which gave SIGNOFF PASS. The ``harq_eco`` column comes from run
-signoff5, the recorded sign-off of the respin on out48b, which gave SIGNOFF
-PASS as well (record Sign-off of the respin on the 48% outline). The
-respin's sign-off figures were not measured on mend2. The rate, peak and
-latency rest on the RTL alone. In the respin's column they are those of the
-RTL of out48b, which does not hold the three mends. Setup is at SS and hold
-at FF, in the functional mode unless named.
+The sign-off of mend3 has not been recorded for either revision, so no
+figure of this table has been measured on mend3. Until it is, the table
+gives the last recorded sign-off of each revision. The ``harq`` column comes
+from run signoff6 on layout mend2, which gave SIGNOFF PASS. The ``harq_eco``
+column comes from run signoff5 on the respin of out48b, which gave SIGNOFF
+PASS as well (record Sign-off of the respin on the 48% outline). The rate,
+peak and latency rest on the RTL alone. They are those of the RTL of mend2
+in the base's column and of out48b in the respin's, and neither holds the
+regroup mend of mend3. Setup is at SS and hold at FF, in the functional mode
+unless named.
 
 ==============================  ===============  ======================  ======================
 Figure                          Limit            ``harq``, signoff6      ``harq_eco``, signoff5
+                                                 (mend2)                 (out48b)
 ==============================  ===============  ======================  ======================
 Setup, func, SS                 >= 0             +30.5 ps                +33.3 ps
 Hold, func, FF                  >= 0             +10.5 ps                +11.4 ps
@@ -370,13 +385,13 @@ Equivalence to the RTL          proved           proved                  proved
 Constraint audit                passes           pass                    pass
 ==============================  ===============  ======================  ======================
 
-The project's own checks give these figures on mend2 and its respin:
+The project's own checks give these figures on mend3 and its respin:
 
 ==============================  ===============  ======================  ======================
-Figure                          Limit            ``harq``, mend2         ``harq_eco``, mend2
+Figure                          Limit            ``harq``, mend3         ``harq_eco``, mend3
 ==============================  ===============  ======================  ======================
-Idle against workload           <= 15%           8.95%                   8.82%
-Spare cells                     >= 2%, 20 um     2.21%, 16.20 um         26 gates, 2 flops used
+Idle against workload           <= 15%           8.88%                   8.75%
+Spare cells                     >= 2%, 20 um     2.22%, 16.13 um         17 gates, 2 flops used
 Equivalence to the RTL          proved           (in sign-off)           proved
 GDS XOR with the base           none below M1    (reference)             0 differences
 ==============================  ===============  ======================  ======================
@@ -398,7 +413,7 @@ Shift-mode setup of the base and the respin). On out48b the base's port
 path gave +1,303.3 ps and its register item +4,856.9 ps (run signoff4). On
 mend2 the port path is the same and gives +1,282.1 ps, and the register
 item gives +4,345.7 ps, from ``scan_en`` to a scan enable pin (run
-signoff6).
+signoff6). Neither item has been recorded on mend3.
 
 
 Spare cells
@@ -408,25 +423,27 @@ The Cromarty-HARQ specification, section Spare cells, places the spares in
 clusters of scan flops (SDFHx1), NAND2, NOR2, XOR2, AO22, inverters and tie
 cells, with their inputs tied off and their flops scanned. The clusters
 near the AHB block are clocked by ``fab_clk`` and the rest by ``core_clk``.
-The outline of mend2 has 105 clusters, each of 8 scan flops, 8 inverters,
+The outline of mend3 has 105 clusters, each of 8 scan flops, 8 inverters,
 4 each of NAND2, NOR2, XOR2 and AO22 and 2 tie cells, 3,360 spares in all
-besides the tie cells. In the base of mend2, spares make up 2.21% of the
-standard-cell area (545.5 of 24,654.7 um2), and every point of the core has
-a spare of every kind within 16.20 um (``make check-cells`` on the final
-DEF). Of the spare flops, 6 are SDFHx4 on the final layout, all in two
-clusters in the north-west, and the rest are SDFHx1.
+besides the tie cells. In the base of mend3, spares make up 2.22% of the
+standard-cell area (546.7 of 24,640.7 um2), and every point of the core has
+a spare of every kind within 16.13 um (``make check-cells`` on the final
+DEF). Of the spare flops, 19 are SDFHx4 on the final layout, all in three
+clusters in the north-west, one in the south-east is SDFHx2, and the rest
+are SDFHx1.
 
-The respin uses 26 gates (11 AO22, 11 inverters, 2 NAND2, 2 NOR2) and 2 scan
-flops, both SDFHx1. It takes nine more inverters than on out48b, because
-in the base netlist of mend2 the nets that the ECO stage finds for most bank
-counters have the other polarity. After the respin 3,332 spare cells are
-left, and every region of the core keeps some of every type:
+The respin uses 17 gates (11 AO22, 2 inverters, 2 NAND2, 2 NOR2) and 2 scan
+flops, within its allowance of 30 gates and 3 flops. The flops are
+``spare_31_0_sdfhx1_2``, an SDFHx4, for ``u_ahb.force_commit_q`` and
+``spare_31_1_sdfhx1_11``, an SDFHx1, for ``u_ahb.force_q``. After the
+respin 3,341 spare cells are left, and every region of the core keeps some
+of every type:
 
 ==============  =====  =====
 Type            Used   Left
 ==============  =====  =====
 AO22            11     409
-Inverter        11     829
+Inverter        2      838
 NAND2           2      418
 NOR2            2      418
 XOR2            0      420
@@ -449,9 +466,14 @@ These items are open:
   0.2 um between pins and M4 or M6 (west, east) and M5 or M7 (north, south).
   The placement stage places the pins again on M4 and M5 alone, with its
   default spacing of two tracks and no corner margin, so neither the corner
-  margin nor the 0.2 um spacing holds in the abstract of mend2.
-- The respin's sign-off has not been recorded on mend2. Its sign-off
-  figures in these notes are those of out48b (run signoff5).
+  margin nor the 0.2 um spacing holds in the abstract of mend3.
+- Neither revision has a recorded sign-off on mend3. The sign-off figures
+  in these notes are those of mend2 for the base (run signoff6) and of
+  out48b for the respin (run signoff5).
+- In the sessions that write the SS views of mend3, the hold check on the
+  scan input of ``u_drain.cb_filler[2]`` fails by 10.4 ps in the base and
+  by 8.9 ps in the respin. The same endpoint has +7.1 ps at FF, the corner
+  at which the closure table gives hold.
 
 Run handoff1 also left these unchecked at a top:
 
