@@ -1149,9 +1149,10 @@ the next allocation write while the one in front drains. A full-size code
 block is admitted when the one in front enters DRAIN and takes each unit as
 that drain returns it. In the life-cycle model the pool as specified takes
 11.26 LLRs a cycle on average and 10.64 on the lowest plan (run life-pool,
-record Workload rate attempts). The testbench's workload run on the pool RTL
-(commit ``82a77ba``) gave 10.81 at its default seed, 10.97 at the sign-off
-seed 1 and 10.43 to 12.21 over seeds 1 to 8. The figure still depends on
+record Workload rate attempts). The testbench's workload run on the RTL of
+layout mend3 (commit ``3df872b``) gives 10.80 at its default seed, 10.97 at
+the sign-off seed 1 and 10.43 to 12.20 over seeds 1 to 8 (record Layout of
+the regroup mend, section Frozen plans). The figure still depends on
 the mix of code-block sizes, which the testbench states and prints.
 
 The rate needs software to keep the next allocation ready. It commits one

@@ -80,6 +80,10 @@ signoff6  c3bd75a sign-off of the mend2      final      +30.5     0         +10.
           layout, SIGNOFF PASS
 signoff7  da050a3 sign-off of the respin     respin     not       not       not       not       not       not         signoff7.rst
           on mend2, not finished                        read      read      read      read      read      read
+stale1    3df872b regroup mark for stale     bench      not       not       not       not       not       not         stale_group.rst
+          groups, errors run                            read      read      read      read      read      read
+mend3     3df872b stale-group mend on the    final      +26.9     0         +8.1      156       0         24,829      mend3.rst
+          mend2 outline (flow figures)
 ========  =================================  =========  ========  ========  ========  ========  ========  ==========  =====================
 
 Overflow counts the tracks over the adjusted capacity that the flow's global
