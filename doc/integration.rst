@@ -27,10 +27,10 @@ and mend3 keeps the outline and flow settings of mend2. The build that
 these notes read has the final DEF of mend3 (MD5 ``01a13a84...``). The
 respin was built on it with ``make eco``, the project's own checks were run
 with ``make checks`` and ``make eco-checks``, and the hand-off views of both
-revisions were written with ``make handoff``. Neither revision has a
-recorded sign-off on mend3 yet. Every sign-off figure below therefore names
-the earlier run it comes from, signoff6 for the base on mend2 and signoff5
-for the respin on out48b.
+revisions were written with ``make handoff``. The base is signed off on
+mend3 (run signoff8, SIGNOFF PASS). The respin has no recorded sign-off on
+mend3 yet, so its sign-off figures below name the earlier run they come
+from, signoff5 on out48b.
 
 
 Outline and pins
@@ -204,8 +204,8 @@ slot active, the AHB idle and both clocks running.
 ================================================  =============  ==========================================
 Figure                                            Value          Run
 ================================================  =============  ==========================================
-Whole block, macros included                      110.58 mW      sign-off power check, run signoff6 on
-                                                                 mend2 (not yet recorded on mend3)
+Whole block, macros included                      109.21 mW      sign-off power check, run signoff8 on
+                                                                 mend3
 SRAM macros, from their Liberty views             66.92 mW       ``make check-idle-power``, mend3
                                                   (6.08 each)
 Standard cells on the workload                    44.227 mW      the same
@@ -301,9 +301,10 @@ TT, and 178.1 and 7.1 at FF. The worst setup path ends at a bank queue entry
 of the write arbiter (``u_write_arb.g_bank[2].u_queue.g_entry[5].row_q[3]``)
 at SS and at the drain's output register at TT and FF. The worst hold is on
 the scan input of the drain register ``u_drain.cb_filler[2]`` at every
-corner, and at SS it fails by 10.4 ps. The sign-off of mend3 has not been
-recorded, so there is no figure with the drivers yet. On mend2 sign-off
-gave +10.5 ps of hold at FF and +30.5 ps of setup at SS (run signoff6).
+corner, and at SS it fails by 10.4 ps. With the port drivers of the
+constraints, the base's sign-off gives that endpoint +18.7 ps at SS, and
++7.9 ps of hold at FF and +24.4 ps of setup at SS over the block (run
+signoff8).
 
 Compared value by value, the respin's timing views differ from the base's
 by 0.34 ps at most on every port outside the AHB interface. On the AHB ports
@@ -355,28 +356,26 @@ and via layers alone. Its result goes in the closure table.
 Closure figures
 ===============
 
-The sign-off of mend3 has not been recorded for either revision, so no
-figure of this table has been measured on mend3. Until it is, the table
-gives the last recorded sign-off of each revision. The ``harq`` column comes
-from run signoff6 on layout mend2, which gave SIGNOFF PASS. The ``harq_eco``
-column comes from run signoff5 on the respin of out48b, which gave SIGNOFF
-PASS as well (record Sign-off of the respin on the 48% outline). The rate,
-peak and latency rest on the RTL alone. They are those of the RTL of mend2
-in the base's column and of out48b in the respin's, and neither holds the
-regroup mend of mend3. Setup is at SS and hold at FF, in the functional mode
-unless named.
+The ``harq`` column comes from run signoff8 on layout mend3, which gave
+SIGNOFF PASS (record Sign-off of the base on layout mend3). The respin has
+no recorded sign-off on mend3 yet, so the ``harq_eco`` column gives the last
+one, run signoff5 on the respin of out48b, which gave SIGNOFF PASS as well
+(record Sign-off of the respin on the 48% outline). Its rate, peak and
+latency are those of the RTL of out48b, without the four mends. Setup is at
+SS and hold at FF, in the functional mode unless named.
 
 ==============================  ===============  ======================  ======================
-Figure                          Limit            ``harq``, signoff6      ``harq_eco``, signoff5
-                                                 (mend2)                 (out48b)
+Figure                          Limit            ``harq``, signoff8      ``harq_eco``, signoff5
+                                                 (mend3)                 (out48b)
 ==============================  ===============  ======================  ======================
-Setup, func, SS                 >= 0             +30.5 ps                +33.3 ps
-Hold, func, FF                  >= 0             +10.5 ps                +11.4 ps
-Setup, shift, SS                >= 0             +1,282.1 ps (1)         +1,303.2 ps (1)
-Hold, shift, FF                 >= 0             +10.5 ps                +11.4 ps
-Static IR drop, VDD             <= 2.5%          2.05%, 14.3 mV          1.92%, 13.4 mV
+Setup, func, SS                 >= 0             +24.4 ps                +33.3 ps
+Hold, func, FF                  >= 0             +7.9 ps                 +11.4 ps
+Hold, func, SS                  >= 0             +18.7 ps                not read
+Setup, shift, SS                >= 0             +1,253.4 ps (1)         +1,303.2 ps (1)
+Hold, shift, FF                 >= 0             +7.9 ps                 +11.4 ps
+Static IR drop, VDD             <= 2.5%          1.97%, 13.8 mV          1.92%, 13.4 mV
 Static IR drop, VSS             <= 2.5%          1.96%, 13.7 mV          1.93%, 13.5 mV
-Power on the workload                            110.6 mW                109.0 mW
+Power on the workload                            109.2 mW                109.0 mW
 Sustained rate (LLR/cycle)      >= 10            10.97                   11.13
 Peak rate (LLR/cycle)           16               16                      16
 Latency, group, s <= 4 - nu     <= 13 cycles     13                      12
@@ -413,7 +412,10 @@ Shift-mode setup of the base and the respin). On out48b the base's port
 path gave +1,303.3 ps and its register item +4,856.9 ps (run signoff4). On
 mend2 the port path is the same and gives +1,282.1 ps, and the register
 item gives +4,345.7 ps, from ``scan_en`` to a scan enable pin (run
-signoff6). Neither item has been recorded on mend3.
+signoff6). On mend3 the port item gives +1,253.4 ps (``core_rst_n`` to
+``det_tready``) and the register item +4,890.7 ps (``core_rst_n`` to
+``u_drain.fence[12]``); the worst ``scan_en`` path there, to the test enable
+of a clock gate, has +4,993.9 ps (run signoff8).
 
 
 Spare cells
@@ -467,13 +469,15 @@ These items are open:
   The placement stage places the pins again on M4 and M5 alone, with its
   default spacing of two tracks and no corner margin, so neither the corner
   margin nor the 0.2 um spacing holds in the abstract of mend3.
-- Neither revision has a recorded sign-off on mend3. The sign-off figures
-  in these notes are those of mend2 for the base (run signoff6) and of
-  out48b for the respin (run signoff5).
-- In the sessions that write the SS views of mend3, the hold check on the
-  scan input of ``u_drain.cb_filler[2]`` fails by 10.4 ps in the base and
-  by 8.9 ps in the respin. The same endpoint has +7.1 ps at FF, the corner
-  at which the closure table gives hold.
+- The respin has no recorded sign-off on mend3. Its sign-off figures in
+  these notes are those of out48b (run signoff5).
+- In the sessions that write the SS views of mend3, without port drivers,
+  the hold check on the scan input of ``u_drain.cb_filler[2]`` fails by
+  10.4 ps in the base and by 8.9 ps in the respin. The same endpoint has
+  +7.1 ps at FF in those sessions, and the base's sign-off, with the port
+  drivers of the constraints, gives it +18.7 ps at SS, from ``scan_in[5]``
+  (run signoff8). A top must time this input with its own driver of
+  ``scan_in``.
 
 Run handoff1 also left these unchecked at a top:
 

@@ -84,6 +84,8 @@ stale1    3df872b regroup mark for stale     bench      not       not       not 
           groups, errors run                            read      read      read      read      read      read
 mend3     3df872b stale-group mend on the    final      +26.9     0         +8.1      156       0         24,829      mend3.rst
           mend2 outline (flow figures)
+signoff8  66ad3cb sign-off of the mend3      final      +24.4     0         +7.9      156       0         24,641      signoff8.rst
+          layout, SIGNOFF PASS
 ========  =================================  =========  ========  ========  ========  ========  ========  ==========  =====================
 
 Overflow counts the tracks over the adjusted capacity that the flow's global
@@ -138,3 +140,5 @@ FF), not from the sign-off command, and cell area from the floorplan check
 on the final DEF (for out48c from the flow's design area less the macros).
 For signoff4 the cell area is the command's figure, which leaves out the tap
 cells that the floorplan check counts (24,529 um2 with them, out48b).
+For signoff8 the overflow is mend3's global route, the same layout rebuilt
+with an equal final DEF, and the cell area is the command's figure.

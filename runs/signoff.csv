@@ -4,20 +4,20 @@ harq,bench_cycles,17750
 harq,bench_latency_cycles,13
 harq,bench_llr_per_cycle,10.97
 harq,bench_peak_llr_per_cycle,16
-harq,cell_area_um2,24654.7
+harq,cell_area_um2,24640.7
 harq,core_area_um2,54053
 harq,die_area_um2,55090.5
-harq,excepted_endpoints,8070
+harq,excepted_endpoints,8060
 harq,exceptions,15
-harq,hold_slack_ns,0.010454
+harq,hold_slack_ns,0.007889
 harq,max_delays_ns,10.9042
 harq,period_ns,0.9042
-harq,power_mw,110.575
-harq,setup_slack_ns,0.030499
-harq,std_cell_utilisation_pct,48.2391
-harq,synth_cells,133415
-harq,timed_endpoints,98481
-harq,wire_length_um,1.59707e+06
+harq,power_mw,109.206
+harq,setup_slack_ns,0.024369
+harq,std_cell_utilisation_pct,48.2119
+harq,synth_cells,134875
+harq,timed_endpoints,98497
+harq,wire_length_um,1.59657e+06
 harq_eco,aspect_ratio,1.6
 harq_eco,bench_cycles,17503
 harq_eco,bench_latency_cycles,12
