@@ -86,6 +86,8 @@ mend3     3df872b stale-group mend on the    final      +26.9     0         +8.1
           mend2 outline (flow figures)
 signoff8  66ad3cb sign-off of the mend3      final      +24.4     0         +7.9      156       0         24,641      signoff8.rst
           layout, SIGNOFF PASS
+signoff9  66ad3cb sign-off of the respin     respin     not       not       not       not       not       not         signoff9.rst
+          on mend3, not finished                        read      read      read      read      read      read
 ========  =================================  =========  ========  ========  ========  ========  ========  ==========  =====================
 
 Overflow counts the tracks over the adjusted capacity that the flow's global
