@@ -14,7 +14,7 @@ of the base on layout mend3, section Memory): the kernel stopped two after
 had gone, which had to be stopped by hand.
 
 The fourth start, at 11:03 beside the last constraint audit of run
-signoff8 and then alone, was stopped by the end of the session after about
+signoff8 and then alone, was stopped by hand at the end of the session, after about
 5,600 s. Its checks that had ended by 5,521 s::
 
   PASS  lock         2 of 2 items passed, 0 s
