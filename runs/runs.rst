@@ -86,8 +86,8 @@ mend3     3df872b stale-group mend on the    final      +26.9     0         +8.1
           mend2 outline (flow figures)
 signoff8  66ad3cb sign-off of the mend3      final      +24.4     0         +7.9      156       0         24,641      signoff8.rst
           layout, SIGNOFF PASS
-signoff9  66ad3cb sign-off of the respin     respin     not       not       not       not       not       not         signoff9.rst
-          on mend3, not finished                        read      read      read      read      read      read
+signoff9  48e4b95 sign-off of the respin     respin     +27.0     0         +7.9      156       0         24,641      signoff9.rst
+          on mend3, SIGNOFF PASS                                                      (base)
 ========  =================================  =========  ========  ========  ========  ========  ========  ==========  =====================
 
 Overflow counts the tracks over the adjusted capacity that the flow's global
@@ -144,3 +144,6 @@ For signoff4 the cell area is the command's figure, which leaves out the tap
 cells that the floorplan check counts (24,529 um2 with them, out48b).
 For signoff8 the overflow is mend3's global route, the same layout rebuilt
 with an equal final DEF, and the cell area is the command's figure.
+For signoff9 the overflow is the base's, mend3's global route, since the
+respin routes only the nets it touches, and the cell area is the command's
+figure.
