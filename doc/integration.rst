@@ -28,9 +28,8 @@ these notes read has the final DEF of mend3 (MD5 ``01a13a84...``). The
 respin was built on it with ``make eco``, the project's own checks were run
 with ``make checks`` and ``make eco-checks``, and the hand-off views of both
 revisions were written with ``make handoff``. The base is signed off on
-mend3 (run signoff8, SIGNOFF PASS). The respin has no recorded sign-off on
-mend3 yet, so its sign-off figures below name the earlier run they come
-from, signoff5 on out48b.
+mend3 (run signoff8, SIGNOFF PASS), and so is the respin built on it (run
+signoff9, SIGNOFF PASS).
 
 
 Outline and pins
@@ -206,6 +205,8 @@ Figure                                            Value          Run
 ================================================  =============  ==========================================
 Whole block, macros included                      109.21 mW      sign-off power check, run signoff8 on
                                                                  mend3
+Whole block, macros included, respin              109.60 mW      sign-off power check, run signoff9 on
+                                                                 the respin of mend3
 SRAM macros, from their Liberty views             66.92 mW       ``make check-idle-power``, mend3
                                                   (6.08 each)
 Standard cells on the workload                    44.227 mW      the same
@@ -357,28 +358,27 @@ Closure figures
 ===============
 
 The ``harq`` column comes from run signoff8 on layout mend3, which gave
-SIGNOFF PASS (record Sign-off of the base on layout mend3). The respin has
-no recorded sign-off on mend3 yet, so the ``harq_eco`` column gives the last
-one, run signoff5 on the respin of out48b, which gave SIGNOFF PASS as well
-(record Sign-off of the respin on the 48% outline). Its rate, peak and
-latency are those of the RTL of out48b, without the four mends. Setup is at
-SS and hold at FF, in the functional mode unless named.
+SIGNOFF PASS (record Sign-off of the base on layout mend3), and the
+``harq_eco`` column from run signoff9 on the respin of mend3, which gave
+SIGNOFF PASS as well (record Sign-off of the respin on layout mend3). The
+respin's rate and latency are measured on its patched RTL. Setup is at SS
+and hold at FF, in the functional mode unless named.
 
 ==============================  ===============  ======================  ======================
-Figure                          Limit            ``harq``, signoff8      ``harq_eco``, signoff5
-                                                 (mend3)                 (out48b)
+Figure                          Limit            ``harq``, signoff8      ``harq_eco``, signoff9
+                                                 (mend3)                 (mend3)
 ==============================  ===============  ======================  ======================
-Setup, func, SS                 >= 0             +24.4 ps                +33.3 ps
-Hold, func, FF                  >= 0             +7.9 ps                 +11.4 ps
-Hold, func, SS                  >= 0             +18.7 ps                not read
-Setup, shift, SS                >= 0             +1,253.4 ps (1)         +1,303.2 ps (1)
-Hold, shift, FF                 >= 0             +7.9 ps                 +11.4 ps
-Static IR drop, VDD             <= 2.5%          1.97%, 13.8 mV          1.92%, 13.4 mV
-Static IR drop, VSS             <= 2.5%          1.96%, 13.7 mV          1.93%, 13.5 mV
-Power on the workload                            109.2 mW                109.0 mW
-Sustained rate (LLR/cycle)      >= 10            10.97                   11.13
+Setup, func, SS                 >= 0             +24.4 ps                +27.0 ps
+Hold, func, FF                  >= 0             +7.9 ps                 +7.9 ps
+Hold, func, SS                  >= 0             +18.7 ps                +21.3 ps
+Setup, shift, SS                >= 0             +1,253.4 ps (1)         +1,256.0 ps (1)
+Hold, shift, FF                 >= 0             +7.9 ps                 +7.9 ps
+Static IR drop, VDD             <= 2.5%          1.97%, 13.8 mV          1.97%, 13.8 mV
+Static IR drop, VSS             <= 2.5%          1.96%, 13.7 mV          1.96%, 13.7 mV
+Power on the workload                            109.2 mW                109.6 mW
+Sustained rate (LLR/cycle)      >= 10            10.97                   11.12
 Peak rate (LLR/cycle)           16               16                      16
-Latency, group, s <= 4 - nu     <= 13 cycles     13                      12
+Latency, group, s <= 4 - nu     <= 13 cycles     13                      13
 Routing, DRC, LVS               clean            pass                    pass
 Equivalence to the RTL          proved           proved                  proved
 Constraint audit                passes           pass                    pass
@@ -415,7 +415,8 @@ item gives +4,345.7 ps, from ``scan_en`` to a scan enable pin (run
 signoff6). On mend3 the port item gives +1,253.4 ps (``core_rst_n`` to
 ``det_tready``) and the register item +4,890.7 ps (``core_rst_n`` to
 ``u_drain.fence[12]``); the worst ``scan_en`` path there, to the test enable
-of a clock gate, has +4,993.9 ps (run signoff8).
+of a clock gate, has +4,993.9 ps (run signoff8). The respin of mend3 gives
++1,256.0, +4,893.3 and +4,996.5 ps on the same paths (run signoff9).
 
 
 Spare cells
@@ -469,15 +470,13 @@ These items are open:
   The placement stage places the pins again on M4 and M5 alone, with its
   default spacing of two tracks and no corner margin, so neither the corner
   margin nor the 0.2 um spacing holds in the abstract of mend3.
-- The respin has no recorded sign-off on mend3. Its sign-off figures in
-  these notes are those of out48b (run signoff5).
 - In the sessions that write the SS views of mend3, without port drivers,
   the hold check on the scan input of ``u_drain.cb_filler[2]`` fails by
   10.4 ps in the base and by 8.9 ps in the respin. The same endpoint has
-  +7.1 ps at FF in those sessions, and the base's sign-off, with the port
-  drivers of the constraints, gives it +18.7 ps at SS, from ``scan_in[5]``
-  (run signoff8). A top must time this input with its own driver of
-  ``scan_in``.
+  +7.1 ps at FF in those sessions, and the sign-off, with the port drivers
+  of the constraints, gives it +18.7 ps at SS in the base and +21.3 ps in
+  the respin, from ``scan_in[5]`` (runs signoff8 and signoff9). A top must
+  time this input with its own driver of ``scan_in``.
 
 Run handoff1 also left these unchecked at a top:
 
