@@ -119,3 +119,14 @@ runs the patched RTL (``eco/tb.patch``). The latency figure is 13 where run
 signoff5 gave 12, since the figure now covers every lone group with
 s <= 4 - nu, short last groups included. The mutant survivors are 31 (all),
 90 and 92 (control), as in run signoff8 and CI.
+
+The project's own checks
+------------------------
+
+After the run, ``make checks`` and ``make eco-checks`` were run again on
+the same build at commit ``2393d7b`` (19:35 to 20:00) and passed
+(``CHECKS PASSED``, ``ECO CHECKS PASSED``) with the figures of the record
+Layout of the regroup mend: SLVT share 28.47%, spares 2.22% and 16.13 um,
+idle 8.88% of the workload for the base and 8.75% for the respin (3.928 mW
+against 44.884 mW), and on the respin its cell count, spare names, GDS XOR
+below M1, equivalence to the patched RTL and scan shift.
